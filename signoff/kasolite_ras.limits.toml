@@ -95,3 +95,12 @@ max = 10
 figure = "beam_latency_spread"
 value = "bench_max_beam_latency - bench_min_beam_latency"
 max = 0
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+# Fixed at RTL freeze: the routed cell area of 1,022,932 um2 and the seven macros of 652,264 um2
+# at 53% utilization need 3.161 mm2 of core, or about 3.24 mm2 of die with its margins.
+[[goal]]
+figure = "die_area_um2"
+max = 3250000
