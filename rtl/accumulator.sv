@@ -558,7 +558,17 @@ module accumulator #(
 
   assign seg_done = seg_done_q;
 
-  a_queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+  // The queue count means nothing until a reset has cleared it, and a simulation from a random start
+  // state can push before the first reset, so the check starts with the first reset.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_queue_room : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     push |-> (queue_count_q < QUEUE_COUNT'(UPDATE_DEPTH)));
 
 endmodule
