@@ -17,6 +17,9 @@ EQUIV_STAGES   := tools/equiv_stages.tcl
 # Scan outputs that the RTL ties to 0 and the stitched netlist drives. Both sides lose them.
 EQUIV_REMOVED  := dft_so
 
+# Inputs held in the function mode, for the job and for the merge of register copies
+EQUIV_HELD     := dft_se=0 dft_tm=0
+
 export EQUIV_TOOL
 
 # ==================================================================
@@ -34,11 +37,16 @@ equiv_netlist = \
 	    $(call layout_command,checks/write_netlist.tcl) > $(2)/write_netlist.log 2>&1 \
 	    || { tail -5 $(2)/write_netlist.log; echo "$(1): FAIL, no netlist from $(PLACED_DB)"; exit 1; }
 
+# Copies that the clone stage made of a register go back into it, where both have the same cell
+# function and the same nets behind every input that they read with EQUIV_HELD held. The checker
+# leaves a netlist with copies undecided, because a copy may power up unlike its source.
 # $(call equiv_copy,NAME,FOLDER,OPTIONS)
 equiv_copy = \
 	python3 checks/netlist_copy.py $(2)/in/$(TOP).placed.v $(2)/in/$(TOP).candidate.v \
-	    $(addprefix --remove-port ,$(EQUIV_REMOVED)) $(3) > $(2)/netlist_copy.log 2>&1 \
-	    || { tail -3 $(2)/netlist_copy.log; echo "$(1): FAIL, no copy of the netlist"; exit 1; }
+	    $(addprefix --remove-port ,$(EQUIV_REMOVED)) $(3) --merge-copies --lib $(CELL_LIB) \
+	    $(addprefix --held ,$(EQUIV_HELD)) > $(2)/netlist_copy.log 2>&1 \
+	    || { tail -3 $(2)/netlist_copy.log; echo "$(1): FAIL, no copy of the netlist"; exit 1; }; \
+	sed -n 's/^netlist_copy: merged/$(1): note, merged/p' $(2)/netlist_copy.log
 
 # $(call equiv_reference,NAME,FOLDER)
 equiv_reference = \
@@ -52,7 +60,7 @@ equiv_reference = \
 # sums and products of the link input without them. The hints are checked, never believed.
 # $(call equiv_stages,NAME,FOLDER)
 equiv_stages = \
-	EQUIV_STAGES=$(2)/in/stages SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDE)" \
+	EQUIV_STAGES=$(2)/in/stages EQUIV_THREADS=$(EQUIV_THREADS) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDE)" \
 	SYNTH_OUT=$(2)/synth SYNTH_SDC=constraints/func.sdc CELL_LIB=$(CELL_LIB) SRAM_LIB=$(SRAM_LIB) \
 	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
 	timeout 300 $(SYNTH_TOOL) $(EQUIV_STAGES) > $(2)/stages.log 2>&1 \
@@ -62,7 +70,7 @@ equiv_stages = \
 # $(call equiv_job,NAME,FOLDER)
 equiv_job = \
 	python3 $(EQUIV_SCRIPT) job --name $(1) --findings $(2)/in/$(TOP).ref.findings \
-	    --netlist $(2)/in/$(TOP).candidate.v $(EQUIV_TEMPLATE) $(2)/$(TOP).job.yaml \
+	    $(addprefix --constant ,$(EQUIV_HELD)) $(EQUIV_TEMPLATE) $(2)/$(TOP).job.yaml \
 	    TOP=$(TOP) GOLDEN=in/$(TOP).ref.v BOXES=in/$(TOP).ref.v.boxes CANDIDATE=in/$(TOP).candidate.v \
 	    CELL_LIB=$(CELL_LIB) SRAM_LIB=$(SRAM_LIB) THREADS=$(EQUIV_THREADS) BUDGET=$(EQUIV_BUDGET) \
 	    STAGES=in/stages REPORT=$(TOP).report.json LOG=$(TOP).eqcheck.log

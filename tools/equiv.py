@@ -3,7 +3,7 @@
 # eqcheck job writer and verdict of the check
 # ------------------------------------------------------------------
 # Usage:
-#   python3 equiv.py job --name NAME --findings FILE [--netlist FILE] TEMPLATE JOB FIELD=VALUE...
+#   python3 equiv.py job --name NAME --findings FILE [--constant PORT=0|1]... TEMPLATE JOB FIELD=VALUE...
 #   python3 equiv.py run --name NAME --expect equivalent|different [--timeout S] [--record FILE] FOLDER JOB
 
 import argparse
@@ -30,8 +30,6 @@ REVIEWED_X = {
     "x acc_even_q",
     "x acc_odd_q",
 }
-
-CLONE = re.compile(r"^ \w+ +\\?\S*_clone\d+ +\(", re.M)
 
 
 def fail(name, message):
@@ -63,7 +61,14 @@ def write_job(arguments):
     name = arguments.name
     check_findings(name, arguments.findings)
     text = arguments.template.read_text()
-    for setting in arguments.settings:
+    constants = []
+    for setting in arguments.constant:
+        port, _, value = setting.partition("=")
+        if not port or value not in ("0", "1"):
+            fail(name, f"--constant takes PORT=0 or PORT=1, not '{setting}'")
+        constants.append(f"{port}: {value}")
+    settings = arguments.settings + [f"CONSTANTS={{{', '.join(constants)}}}"]
+    for setting in settings:
         field, separator, value = setting.partition("=")
         if not separator or f"@{field}@" not in text:
             fail(name, f"the template has no field for '{setting}'")
@@ -71,13 +76,6 @@ def write_job(arguments):
     left = sorted(set(re.findall(r"@(\w+)@", text)))
     if left:
         fail(name, f"fields left empty in the job: {', '.join(left)}")
-
-    if arguments.netlist:
-        clones = len(CLONE.findall(arguments.netlist.read_text()))
-        if clones:
-            registers = "a cloned register" if clones == 1 else f"{clones} cloned registers"
-            print(f"{name}: note, the netlist holds {registers}, which no job setting has proved "
-                  f"(tools/README.rst, section 4)")
 
     arguments.job.parent.mkdir(parents=True, exist_ok=True)
     arguments.job.write_text(text)
@@ -167,7 +165,7 @@ def main():
     job.add_argument("template", type=pathlib.Path)
     job.add_argument("job", type=pathlib.Path)
     job.add_argument("--findings", type=pathlib.Path, required=True)
-    job.add_argument("--netlist", type=pathlib.Path)
+    job.add_argument("--constant", action="append", default=[])
     job.add_argument("settings", nargs="*")
 
     run = commands.add_parser("run")

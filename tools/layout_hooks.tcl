@@ -7,6 +7,5 @@
 # Clock tree
 # ==================================================================
 # laypnr's tree builder trades skew for timing unless -max_skew bounds it.
-# -max_slew sets its slew aim, and -latency_as_skew lets the macro lead
-# of set_clock_latency count as wanted skew.
-set cts(tool_options) [list -max_slew $cts(max_slew) -max_skew $cts(max_skew) -latency_as_skew]
+# -max_slew sets its slew aim.
+set cts(tool_options) [list -max_slew $cts(max_slew) -max_skew $cts(max_skew)]
