@@ -232,6 +232,26 @@ A column update with an empty mask makes no memory access. Saturating
 addition of non-negative codes does not depend on order, so a segment's
 content depends only on its trapezoids, not on their order or grouping.
 
+The write of a column update enables byte k of the macro word (bits 8k to
+8k + 7 of ``A_BM``) exactly when at least one trapezoid of the stack
+touches row k in that column by the rule of section 3.2, also where the
+row's code is 0. Rows that only other stacks touch are left out, so the
+mask follows the stacks as the link timing closes them (section 3.5). The
+write data holds the sum in all eight bytes, and a byte outside the mask
+carries its old value, so a wider mask stores the same content and shows
+only at the macro pins. The bytes that each kind of macro write enables
+are listed in the table below.
+
+=================== ============================ ==========================================
+Write               Macro                        Bytes enabled
+=================== ============================ ==========================================
+column update       even or odd of the render    rows that the stack touches in the column
+                    buffer
+clear               both of the clearing buffer  all eight
+configuration write gain                         4h to 4h + 3 of half h, where the
+                                                 ``axi_wstrb`` bit of the byte is set
+=================== ============================ ==========================================
+
 4 Accumulator schedule
 ======================
 

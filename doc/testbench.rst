@@ -13,11 +13,13 @@ Kasolite-RAS testbench
 The testbench ``kasolite_ras_tb`` checks ``kasolite_ras`` at its ports
 against the Kasolite-RAS specification and interface documents. It was
 written from those documents alone and reaches no signal inside the
-design. It runs in Verilator (``--binary --timing``) and in the four-state
-simulator, once for each run named by ``+test=NAME`` (optionally
-``+seed=N``), from the project root. Its sources are
-``tb/kasolite_ras_tb_pkg.sv`` (register map and the arithmetic of the
-specification) and ``tb/kasolite_ras_tb.sv``, compiled in that order.
+design. The pins of the SRAM macros are seen through the testbench's own
+model of the macro (section 7). It runs in Verilator (``--binary
+--timing``) and in the four-state simulator, once for each run named by
+``+test=NAME`` (optionally ``+seed=N``), from the project root. Its
+sources are ``tb/kasolite_ras_tb_pkg.sv`` (register map and the arithmetic
+of the specification), ``tb/sram_macro_model.sv`` and
+``tb/kasolite_ras_tb.sv``, compiled in that order.
 ``+period_ns`` sets the period of ``clk_core`` (7.52 ns when absent), and
 ``clk_axi`` is made from it at twice the period, with its rising edges on
 every other rising edge of ``clk_core``.
@@ -39,6 +41,8 @@ Strobe driver          follows ``strobes.hex`` (``SEGMENTS`` polled over AXI) an
                        ``midcfg.hex``, or the strobes of a directed test
 Beam monitor           compares every beam word in order and measures the latency of
                        every pass
+Mask monitor           checks the byte mask of every render write at the macro pins
+                       against the trapezoids that the link delivered (section 7)
 Reference              area, code and beam-lane arithmetic of the specification, sections
                        3 and 6.4, for the segments that the bench makes itself
 Scoreboard, watchdog   counts checks, stops a run after 200 faults or 150,000 cycles
@@ -63,7 +67,9 @@ follow strobe i start 128 cycles of ``clk_core`` before strobe i + 1 is
 due, or at once after the last strobe, which is the timing that the model
 assumes. When the strobe plan has ended and every expected word has come,
 the bench waits until ``STATUS`` is unchanged over 300 cycles and makes
-the reads of ``final.hex``. Compare code 1 checks an upper bound.
+the reads of ``final.hex``. Compare code 1 checks an upper bound. The
+lines of ``plays.hex`` name the pass and direction of each played pass in
+the pass lines of section 5.
 
 The segments that the bench makes itself are slabs of one to four
 abutting trapezoids with common sides, in random order, with edge heights
@@ -209,51 +215,109 @@ Line                         Meaning
 ``FIGURE beam_latency N``    every run that plays a pass, printed only when every pass
                              had the same latency, from the edge that samples the strobe
                              to the edge after which the first word is valid
+``PASS run=...``             one line for each played pass: segment of the run, position,
+                             pass, direction and latency
+``render byte masks: ...``   render writes and segments checked, and render writes of
+                             segments that never played
 ``N passed, N failed``       checks of the run
 ============================ =============================================================
 
 6 Local runs
 ============
 
-``tb/bench_local.f`` lists the RTL, the kit's models of the clock gate cell
-and the SRAM (with ``FUNCTIONAL`` defined) and the bench, for runs outside
-sign-off, which supplies the kit models itself. For example::
+``tb/bench_local.f`` lists the testbench package, the macro model, the
+kit's models of the clock gate cell and of the SRAM core (with
+``FUNCTIONAL`` defined), the RTL and the bench, for runs outside sign-off.
+Sign-off supplies the kit models itself and takes the macro model from
+the ``[[macro]]`` entry of its configuration. For example::
 
     verilator --binary --timing -Wno-fatal --top kasolite_ras_tb -f tb/bench_local.f -o tb
     obj_dir/tb +test=axi +period_ns=7.52
 
 The results at the time of writing are given in the table below. Times
-are Verilator wall-clock seconds of each run, 13.5 s for all twelve. The
-four-state simulator gives the same verdicts. In the sign-off draw of
-mutants, the runs catch 28 of 30 over all modules and 20 of 20 in control
-logic. The two survivors are described in section 7.
+are Verilator wall-clock seconds of each run, 28.1 s for all twelve, taken
+one run at a time on a shared machine on which the testbench without the
+mask monitor took 25.9 s. The four-state simulator gives the same
+verdicts. In the sign-off draw of mutants, the runs catch 30 of 30 over
+all modules and 20 of 20 in control logic (section 7).
 
-============ ======== ======== ========================================================
-Run          Cycles   Time (s) Result
-============ ======== ======== ========================================================
-workload     27,253   1.2      pass, render_cycles 1,648, beam_latency 9
-geometry     9,457    0.3      pass
-random       32,301   1.6      pass
-passes       56,757   2.4      pass
-throughput   40,409   1.2      pass
-accumulator  11,633   0.4      pass
-link         36,583   1.4      pass
-errors       31,589   1.4      pass
-axi          22,105   0.7      pass, ``RENDER_MAX`` sweep with FULL 30 cycles after
-                               the link word: 5 writes after FULL, 11 before, 8 in
-                               between
-reset_core   49,633   1.5      pass
-reset_axi    27,285   0.9      pass
-reset_both   19,743   0.6      pass
-============ ======== ======== ========================================================
+============ ======== ======== ============== ==========================================
+Run          Cycles   Time (s) Render writes  Result
+============ ======== ======== ============== ==========================================
+workload     27,253   2.1      5,412          pass, render_cycles 1,648, beam_latency 9
+geometry     9,457    0.8      632            pass
+random       32,301   2.6      4,370          pass
+passes       56,757   3.9      5,706          pass
+throughput   40,409   2.6      2,114          pass
+accumulator  11,633   1.1      955            pass
+link         36,583   3.7      3,964          pass
+errors       31,589   2.4      1,830          pass
+axi          22,105   2.1      150            pass, ``RENDER_MAX`` sweep with FULL 30
+                                              cycles after the link word: 5 writes
+                                              after FULL, 11 before, 8 in between
+reset_core   49,633   3.5      1,962          pass
+reset_axi    27,285   1.9      2,699          pass
+reset_both   19,743   1.4      1,624          pass
+============ ======== ======== ============== ==========================================
 
-7 Surviving mutants
+7 Render byte masks
 ===================
 
-Two mutants of the sign-off draw survive every run. They are listed in
-the table below. Both widen the byte mask of a render write, and neither
-was found to change a port under the inputs that the specification
-allows, so no test was added for them.
+7.1 Macro model
+---------------
+
+The byte mask of a render write changes no port (specification, section
+3.6), so it is checked at the macro pins. ``tb/sram_macro_model.sv`` is
+the model of ``RM_IHPSG13_1P_256x64_c2_bm_bist``. It holds the kit's
+functional core and passes every access to the testbench through
+``macro_accesses`` in the testbench package, sampled at the falling edge
+of ``A_CLK``. The model serves RTL and netlists alike, where the macro
+instances keep their module but not their names, so the testbench tells
+the seven macros apart by what they do:
+
+- A clear writes zero to words 0 to 255 of both macros of a buffer, with
+  every byte enabled, in consecutive cycles. Writes that follow this
+  pattern are held aside, and become render writes if it breaks off. The
+  gain macro is never cleared.
+- A pass reads both macros of its buffer in every cycle, the even macro at
+  word c >> 1 and the odd macro at word (c - 1) >> 1. Two macros that read
+  in 8 consecutive cycles are the buffer in play, and the one that is a
+  word ahead is the even macro. A render read never runs that long on one
+  macro, because each one is followed by a write on the same macro.
+- At the first pass after a clear, the render writes that the two macros
+  received since the clear belong to the oldest segment that the link
+  completed, since segments play in the order they render. Its trapezoids
+  are the words that crossed the link since the last core reset.
+
+7.2 Check
+---------
+
+For each column of the segment, the trapezoids that cover it are listed in
+link order with their touched rows and codes. Where stacks close depends
+on the link timing, so every split of the list into stacks is followed,
+each stack being up to four trapezoids with equal sides that arrived one
+after another. A render write must enable exactly the rows that one such
+stack touches, and must carry the saturated sum of the codes up to that
+stack's last trapezoid in all eight bytes. A stack that touches no row
+makes no write. After the last write every trapezoid of the column must
+be accounted for. A failure names the write, for example::
+
+    render write 0 to column 10 (word 5 of the even macro) of segment 0: byte mask 10001110,
+    but its stack touches rows 00001110 (row 7 first)
+
+A run also fails when fewer than seven macro models are bound, or when it
+plays a pass but checks no render write. Over the twelve runs, 31,418
+render writes of 101 segments are checked, and the gate-level runs of
+sign-off check the same writes on the synthesized and the routed netlist. The 1,431 render writes of
+segments that a core reset removed before they played, in the axi,
+reset_core and reset_both runs, are not checked.
+
+7.3 Mutants
+-----------
+
+Two mutants of the sign-off draw widen the byte mask of render writes and
+leave the stored content as it is. Before the check above, both survived
+every run. They are listed in the table below.
 
 ====== ============================= ===============================================
 Mutant Place                         Change
@@ -261,33 +325,28 @@ Mutant Place                         Change
 10     ``rtl/segment_buffer.sv``,    the ``ROLE_RENDER`` item of the role
        line 98                       multiplexer never matches for the mask of the
                                      odd macro of buffer 0, so its render writes
-                                     write all eight bytes
+                                     enable all eight bytes
 30     ``rtl/accumulator.sv``,       bit 7 of ``dout_mask_q`` stuck at 1, so every
-       line 263                      render write also writes byte 7
+       line 263                      render write also enables byte 7
 ====== ============================= ===============================================
 
-The argument is the same for both. A render buffer holds zero in every
-byte after its clear. The accumulator forms each sum from the newest
-content of its column in all eight bytes (specification, section 4.2) and
-adds nothing to a byte outside the mask, because a row that no pixel
-touched gathers a code of 0. Such a byte of the sum therefore equals the
-byte that the sum was formed from. The writes of one macro are performed
-in the order in which their sums were formed (section 4.1), so by
-induction over the writes of a column the stored word equals the last
-sum written, in every byte. A byte outside the mask of the next write
-already holds the value that either mutant writes into it, and the
-content of the buffer, every beam word and every register stay the same.
+Each was applied by hand to a copy of the RTL and fails ten of the twelve
+runs. The workload and axi runs pass, because the stacks that they check
+touch every row that either mutant adds. The first faults of the geometry
+run are given below.
 
-This is an argument and not a proof. It rests on the forwarding of
-section 4.2 being complete in every byte, including bytes that the later
-update does not touch. That is checked in simulation by the accumulator's
-own assertions and by the comparison of every beam word, and was not
-proved formally. It also needs ``dft_se`` low during a render, as mode
-``func`` requires. A monitor of the macro ports, run outside the
-testbench over the twelve runs and eight more seeds of the random run,
-saw 68,016 render writes with 173,107 bytes outside the mask (28,702 of
-them non-zero in the stored word) and none that differed from the stored
-byte.
+====== =================================================================================
+Mutant First fault
+====== =================================================================================
+10     render write 0 to column 11 (word 5 of the odd macro) of segment 0: byte mask
+       11111111, but its stack touches rows 00000010
+30     render write 0 to column 2 (word 1 of the even macro) of segment 0: byte mask
+       11111111, but its stack touches rows 01111111
+====== =================================================================================
+
+The sign-off mutant check then catches 30 of 30 mutants over all modules,
+with one more set aside and redrawn, and 20 of 20 in control logic. There
+is no survivor, and mutants 10 and 30 are caught by the geometry run.
 
 8 What is not checked
 =====================
@@ -298,4 +357,58 @@ event set meets its clear cannot be seen at the ports, so that rule is
 checked by its order over a sweep of positions. The edge at which a
 buffer enters FULL is seen only through the strobe that first plays it
 (section 3.1). ``dft_so`` is not checked, because scan insertion connects
-it.
+it. Render byte masks are checked only for segments that play (section
+7.2). The byte mask of a gain configuration write is not checked at the
+pins, but a wider one changes the stored word, which the gain reads of
+the axi run compare.
+
+9 Planted faults
+================
+
+The design's own hazards are planted as faults, one patch each in
+``tests/faults``, and listed under ``[[fault]]`` in the sign-off
+configuration. Sign-off applies each patch to a copy of the project and
+expects a bench run that passes without it to fail. The configuration
+names the passes run for the faults that the bench catches, and the whole
+bench for the others. The faults are listed in the table below, with the
+runs that fail on each. Section numbers refer to the Kasolite-RAS
+specification and item names to the design review.
+
+========================== ============================================ ========= ===============
+Fault                      Change                                       Sections  Runs that fail
+========================== ============================================ ========= ===============
+forward_store_short        forwarding store of five entries             4.2, S3   none
+edge_column_kept           ``CTRL.STRIPE_START`` leaves the kept        6.3, S4   passes
+                           column 511, which becomes the next edge
+                           column
+lane_offset_from_register  the lanes take the offset from ``PASS_CFG``  6.2, R5   all but axi
+                           of the newest pass instead of the copy that
+                           travels with the column
+read_held_behind_write     a read is held whenever the write buffer of  4.1, R1   none
+                           its macro is full
+first_pass_late            the first pass of each segment starts one    6.2       all twelve
+                           cycle late, with a latency of 10 cycles
+========================== ============================================ ========= ===============
+
+The short forwarding store changes no beam word in the present runs. The
+sixth entry is needed only when a write waits the full four cycles in
+the write buffer and its column is read again in the last cycle before
+the write is performed, and no case makes that schedule. The deepest
+entry that any run needs is the fourth. A case that catches the fault
+reads one macro in four consecutive cycles, leaves it without a read for
+three cycles and then reads it three more times, the last of them at the
+column of the fourth read. Three segments made of such groups, run in
+place of the accumulator case, needed the sixth entry 37 times, and the
+fault then failed the beam-word comparison.
+
+The held read changes only the render time. In the present runs it adds
+at most 26 cycles to a segment (1,487 to 1,513 cycles in the link run),
+and the bounds of ``RENDER_MAX`` and ``RENDER_LAST`` allow 64 cycles
+above the render work (specification, section 7). The rule that the
+design review found in R1, a read held behind every write that falls due,
+also stays within those bounds, because ``throughput_r1_split`` renders
+in 101 cycles instead of 79 against a bound of 130. A segment of 511
+stacks of two columns with one packing cycle each, every stack meeting
+the next inside a column, catches both. The design renders it in 1,035
+cycles for a render work of 1,022, and either fault takes 1,290 cycles,
+above the bound of 1,086.

@@ -139,6 +139,8 @@ strobes.hex    strobe plan, 12 digits: segments to wait for (4), then cycles sin
 midcfg.hex     AXI writes made between strobes, 14 digits: strobe index after which the write is
                made (3), address (3), data (8)
 expect.hex     expected beam words of every played pass in order, 12 digits each
+plays.hex      every played pass in order, 5 digits: segment (2), position (1), pass (1),
+               direction (1: 0 forward, 1 reverse)
 segments.hex   expected content of every segment in rendering order, 512 column words of 16
                digits each, column 0 first, with row k in byte k
 final.hex      AXI reads at the end, 12 digits: address (3), compare (1: 0 equal, 1 at most),
@@ -229,3 +231,57 @@ Every case except ``workload`` and ``reset_traffic`` carries the render
 bound. A strobe that comes fewer than 512 cycles after an underrun, while
 no pass is reading, is handled as any other strobe (case ``strobes``,
 strobes 1 and 20).
+
+3 Beam-word latency
+===================
+
+The beam-word latency is counted from the edge that samples a strobe to
+the edge after which the first word of its pass is valid, and must be 9
+cycles for every pass, position, order and direction (specification,
+section 6.2). The testbench measures it for every pass and prints one line
+for each, with the pass and direction taken from ``plays.hex`` or from its
+own plan:
+
+::
+
+    PASS run=workload segment=0 position=0 pass=2 direction=reverse latency=9
+
+The figures below come from one set of all twelve runs at commit
+``35bfb5c``, with the testbench and test vectors of this document, built
+and run as the testbench document, section 6, gives::
+
+    verilator --binary --timing -Wno-fatal --top kasolite_ras_tb -f tb/bench_local.f -o tb
+    obj_dir/tb +test=NAME +period_ns=7.52        (random also with +seed=1)
+
+The passes of each run are given in the table below, by pass number, as
+forward / reverse passes. The orders are the ``PASS_ORDER`` values of the
+segments that played all four positions, with their number of segments.
+Every one of the 324 passes had a latency of 9 cycles, so the spread is 0
+in each cell, in each run and over all runs.
+
+============ ====== ======= ======= ======= ======= ============================== =========
+Run          Passes Pass 0  Pass 1  Pass 2  Pass 3  Orders                         Latency
+============ ====== ======= ======= ======= ======= ============================== =========
+workload     40     10 / 0  0 / 10  0 / 10  10 / 0  72 (10)                        9
+geometry     8      2 / 0   2 / 0   0 / 2   2 / 0   E4 (2)                         9
+random       40     4 / 6   10 / 0  6 / 4   4 / 6   4E (6), 9C (4)                 9
+passes       68     12 / 10 5 / 9   9 / 7   7 / 9   00 (2), 1B (3), 72 (7),        9
+                                                    8D (1), B4 (1), BB (1), E4 (2)
+throughput   20     0 / 5   0 / 5   5 / 0   5 / 0   B1 (5)                         9
+accumulator  12     3 / 0   0 / 3   3 / 0   3 / 0   D8 (3)                         9
+link         40     10 / 0  10 / 0  10 / 0  6 / 4   39 (4), D2 (6)                 9
+errors       24     3 / 3   3 / 3   0 / 6   3 / 3   93 (3), D8 (3)                 9
+axi          25     25 / 0  0 / 0   0 / 0   0 / 0   first position only            9
+reset_core   18     3 / 2   3 / 2   4 / 0   4 / 0   1E (2), E4 (2), one segment    9
+                                                    cut after two positions
+reset_axi    20     5 / 0   3 / 2   4 / 1   4 / 1   2D (1), 36 (1), 87 (1), E4 (2) 9
+reset_both   9      2 / 0   2 / 0   3 / 0   2 / 0   E4 (2), one segment cut after  9
+                                                    one position
+All          324    79 / 26 38 / 34 44 / 30 50 / 23                                9
+============ ====== ======= ======= ======= ======= ============================== =========
+
+Every pass number was played in both directions. The axi run plays only
+the first position of each of its 25 one-segment trials. The orders with
+repeated passes (``00`` and ``BB``) come from the passes run, which writes
+them on purpose.
+

@@ -666,6 +666,8 @@ def case_files(case, result, options):
         files["midcfg.hex"] = [f"{item.after:03x}{item.address:03x}{item.data:08x}" for item in case.midcfg]
     if result.passes:
         files["expect.hex"] = [f"{word:012x}" for word in result.beam_words]
+        files["plays.hex"] = [f"{played.segment:02x}{played.position:x}{played.number:x}{int(played.reverse):x}"
+                              for played in result.passes]
     files["segments.hex"] = [f"{column_word(segment.pixels, column):016x}"
                              for segment in result.segments for column in range(COLUMNS)]
     files["final.hex"] = [f"{address:03x}{compare:x}{value:08x}"

@@ -293,6 +293,16 @@ def test_strobe_errors_and_underruns():
     assert len(result.beam_words) == 8 * 512
 
 
+def test_plays_file_names_each_pass():
+    plan = [(1, 16)] + [(0, 512)] * 3
+    case = small_case(plan, segments=1, config=[(model.PASS_ORDER, 0x72), (model.PASS_DIR, 0x5)])
+    result = model.run(case)
+    files = generate.case_files(case, result, {"render_limit": None})
+    # order 0x72 plays passes 2, 0, 3, 1, and PASS_DIR 0x5 reverses passes 0 and 2
+    assert files["plays.hex"] == ["00021", "00101", "00230", "00310"]
+    assert len(files["expect.hex"]) == 512 * len(files["plays.hex"])
+
+
 def test_order_latched_at_first_strobe():
     plan = [(1, 16)] + [(0, 512)] * 7
     midcfg = [MidWrite(1, model.PASS_ORDER, 0xE4), MidWrite(1, model.PASS_DIR, 0x0)]

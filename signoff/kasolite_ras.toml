@@ -17,8 +17,11 @@ gds   = "build/flow/final/kasolite_ras.gds"
 # ==================================================================
 # Macros
 # ==================================================================
+# The bench's model wraps the kit's functional core and hands each access to the bench, which
+# checks the byte mask of every render write.
 [[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "tb/sram_macro_model.sv"
 
 # ==================================================================
 # Modes
@@ -69,3 +72,26 @@ reason = "every register is 32 bits wide and the interface ignores address bits 
 # this size, so a working run leaves them out, as a release run does.
 [decks]
 extra_rules = false
+
+# ==================================================================
+# Faults
+# ==================================================================
+[[fault]]
+patch = "tests/faults/forward_store_short.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/edge_column_kept.patch"
+fails = "bench:run/test=passes"
+
+[[fault]]
+patch = "tests/faults/lane_offset_from_register.patch"
+fails = "bench:run/test=passes"
+
+[[fault]]
+patch = "tests/faults/read_held_behind_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/first_pass_late.patch"
+fails = "bench:run/test=passes"

@@ -3,10 +3,11 @@
 // RTL, kit models and testbench for local runs
 // ------------------------------------------------------------------
 +define+FUNCTIONAL
+tb/kasolite_ras_tb_pkg.sv
+tb/sram_macro_model.sv
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 rtl/clock_gate.sv
 rtl/reset_sync.sv
 rtl/sram_256x64.sv
@@ -21,5 +22,4 @@ rtl/beam_lane.sv
 rtl/gain_store.sv
 rtl/axi_regs.sv
 rtl/kasolite_ras.sv
-tb/kasolite_ras_tb_pkg.sv
 tb/kasolite_ras_tb.sv

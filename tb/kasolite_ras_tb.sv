@@ -326,6 +326,19 @@ module kasolite_ras_tb;
   bit          latency_mixed;
   int          link_transfers;
 
+  typedef struct packed {
+    int         segment;
+    int         position;
+    int         pass;
+    logic       reverse;
+    int         latency;
+  } pass_record_t;
+
+  // Each strobe that is expected to play labels its pass, in order.
+  pass_record_t pass_labels [$];
+  pass_record_t pass_records [$];
+  int           segments_labelled;
+
   initial begin
     capture_enable    = 1'b0;
     pass_words        = 0;
@@ -335,11 +348,24 @@ module kasolite_ras_tb;
     latency_measured  = -1;
     latency_mixed     = 1'b0;
     link_transfers    = 0;
+    segments_labelled = 0;
   end
 
+  function automatic void label_pass(input int position, input int pass, input bit reverse);
+    pass_record_t label;
+    if (position == 0) segments_labelled++;
+    label.segment  = segments_labelled - 1;
+    label.position = position;
+    label.pass     = pass;
+    label.reverse  = reverse;
+    label.latency  = -1;
+    pass_labels.push_back(label);
+  endfunction
+
   function automatic void pass_started(input int first_edge);
-    int latency;
-    int latest;
+    int           latency;
+    int           latest;
+    pass_record_t record;
     latency = -1;
     latest  = -1;
     foreach (strobe_edges[index]) begin
@@ -355,6 +381,16 @@ module kasolite_ras_tb;
                     first_edge - pass_start_edge));
     if (latency_measured < 0) latency_measured = latency;
     else if (latency != latency_measured) latency_mixed = 1'b1;
+    if (pass_labels.size() > 0) begin
+      record = pass_labels.pop_front();
+    end else begin
+      record          = '0;
+      record.segment  = -1;
+      record.position = -1;
+      record.pass     = -1;
+    end
+    record.latency = latency;
+    pass_records.push_back(record);
     pass_start_edge = first_edge;
     passes_seen++;
     while (strobe_edges.size() > 0 && strobe_edges[0] < first_edge - 4 * PASS_CYCLES)
@@ -406,7 +442,10 @@ module kasolite_ras_tb;
       if (beam_valid !== 1'b0) fault("beam_valid is not low in the core reset");
     end
 
-    if (trap_valid === 1'b1 && trap_ready === 1'b1) link_transfers++;
+    if (trap_valid === 1'b1 && trap_ready === 1'b1) begin
+      link_transfers++;
+      mask_take_word(trap_data);
+    end
 
     if (rst_core_n !== 1'b1) begin
       pass_words      = 0;
@@ -420,6 +459,384 @@ module kasolite_ras_tb;
     end
     if (beam_valid !== 1'b1 && !data_exempt && beam_data !== 48'd0)
       fault($sformatf("beam_data is %h while beam_valid is low", beam_data));
+  endfunction
+
+  // ==================================================================
+  // Render byte masks
+  // ==================================================================
+
+  // Pass reads run on both macros of a buffer in every cycle, and a
+  // render read never runs this long on one macro, because each read
+  // is followed by its write on the same macro.
+  localparam int PLAY_READ_RUN = 8;
+
+  // Each queue of a macro or a column sits in an object of its own,
+  // because a push onto a queue that is an element of an array selected
+  // by a variable is lost in Verilator 5.046.
+  class write_queue;
+    render_write_t items [$];
+    function void push(render_write_t item);
+      items.push_back(item);
+    endfunction
+    function render_write_t pop();
+      return items.pop_front();
+    endfunction
+    function render_write_t get(int index);
+      return items[index];
+    endfunction
+    function int size();
+      return items.size();
+    endfunction
+    function void clear();
+      items.delete();
+    endfunction
+  endclass
+
+  class entry_queue;
+    column_entry_t items [$];
+    function void push(column_entry_t item);
+      items.push_back(item);
+    endfunction
+    function column_entry_t get(int index);
+      return items[index];
+    endfunction
+    function int size();
+      return items.size();
+    endfunction
+    function void clear();
+      items.delete();
+    endfunction
+  endclass
+
+  // Kept trapezoids and segment ends as the link delivered them since
+  // the last core reset, oldest first.
+  logic [127:0] mask_words [$];
+  int           mask_segments_waiting;
+  int           mask_segments_checked;
+  int           mask_writes_checked;
+  int           mask_writes_dropped;
+  int           macro_sweep [MACROS];
+  int           macro_read_run [MACROS];
+  logic [7:0]   macro_read_address [MACROS][2];
+  bit           macro_cleared [MACROS];
+  write_queue   macro_pending [MACROS];
+  write_queue   macro_tentative [MACROS];
+  entry_queue   column_entries [COLUMNS];
+  write_queue   column_writes [COLUMNS];
+
+  initial begin
+    mask_segments_checked = 0;
+    mask_writes_checked   = 0;
+    mask_writes_dropped   = 0;
+    for (int id = 0; id < MACROS; id++) begin
+      macro_pending[id]   = new();
+      macro_tentative[id] = new();
+    end
+    for (int column = 0; column < COLUMNS; column++) begin
+      column_entries[column] = new();
+      column_writes[column]  = new();
+    end
+    mask_state_clear();
+  end
+
+  function automatic void mask_state_clear();
+    mask_words.delete();
+    mask_segments_waiting = 0;
+    macro_accesses.delete();
+    for (int id = 0; id < MACROS; id++) begin
+      if (macro_cleared[id]) mask_writes_dropped += macro_pending[id].size();
+      macro_sweep[id]           = 0;
+      macro_read_run[id]        = 0;
+      macro_read_address[id][0] = 8'd0;
+      macro_read_address[id][1] = 8'd0;
+      macro_cleared[id]         = 1'b0;
+      macro_pending[id].clear();
+      macro_tentative[id].clear();
+    end
+  endfunction
+
+  function automatic void mask_take_word(input logic [127:0] word);
+    if (word[1:0] == CMD_SEGMENT_END) begin
+      mask_words.push_back(word);
+      mask_segments_waiting++;
+    end else if (word[1:0] == CMD_TRAPEZOID && !word_is_malformed(word) && word[19:2] != word[37:20]) begin
+      mask_words.push_back(word);
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Accesses of one cycle
+  // ------------------------------------------------------------------
+
+  always @(posedge clk_core) macro_cycle();
+
+  function automatic void macro_cycle();
+    bit            read_now [MACROS];
+    bit            write_now [MACROS];
+    int            starts [$];
+    macro_access_t access;
+    int            id;
+
+    if (!judge_core || run_over || rst_core_n !== 1'b1) begin
+      mask_state_clear();
+      return;
+    end
+
+    for (id = 0; id < MACROS; id++) begin
+      read_now[id]  = 1'b0;
+      write_now[id] = 1'b0;
+    end
+    while (macro_accesses.size() > 0) begin
+      access = macro_accesses.pop_front();
+      id     = int'(access.id);
+      if (id >= MACROS) begin
+        fault($sformatf("macro monitor %0d of more than %0d", id, MACROS));
+      end else if (access.unknown) begin
+        fault($sformatf("macro %0d: unknown enable, address, data or mask pins", id));
+      end else if (access.write) begin
+        write_now[id] = 1'b1;
+        macro_write(id, access);
+      end else begin
+        read_now[id] = 1'b1;
+        macro_read_address[id][1] = macro_read_address[id][0];
+        macro_read_address[id][0] = access.address;
+      end
+    end
+
+    for (id = 0; id < MACROS; id++) begin
+      if (!write_now[id] && macro_sweep[id] > 0) sweep_broken(id);
+      macro_read_run[id] = read_now[id] ? macro_read_run[id] + 1 : 0;
+      if (macro_read_run[id] == PLAY_READ_RUN) starts.push_back(id);
+    end
+    if (starts.size() == 2) play_seen(starts[0], starts[1]);
+    else if (starts.size() != 0) fault($sformatf("pass reads start on %0d macros", starts.size()));
+  endfunction
+
+  // A clear writes zero to words 0 to 255 with every byte enabled, in
+  // consecutive cycles. Writes are held aside until the clear is whole,
+  // and become render writes if it breaks off.
+  function automatic void macro_write(input int id, input macro_access_t access);
+    render_write_t item;
+    item.address = access.address;
+    item.data    = access.data;
+    item.uniform = 1'b1;
+    for (int index = 0; index < 8; index++) begin
+      item.mask[index] = access.bit_mask[8 * index];
+      if (access.bit_mask[8*index +: 8] != {8{access.bit_mask[8 * index]}}) item.uniform = 1'b0;
+    end
+
+    if (access.data == 64'd0 && access.bit_mask == '1 && int'(access.address) == macro_sweep[id]) begin
+      macro_tentative[id].push(item);
+      macro_sweep[id]++;
+      if (macro_sweep[id] == 256) begin
+        if (macro_pending[id].size() > 0)
+          fault($sformatf("macro %0d cleared with %0d render writes that no pass read", id, macro_pending[id].size()));
+        macro_sweep[id] = 0;
+        macro_tentative[id].clear();
+        macro_pending[id].clear();
+        macro_cleared[id] = 1'b1;
+      end
+      return;
+    end
+    if (macro_sweep[id] > 0) sweep_broken(id);
+    macro_pending[id].push(item);
+  endfunction
+
+  function automatic void sweep_broken(input int id);
+    while (macro_tentative[id].size() > 0) macro_pending[id].push(macro_tentative[id].pop());
+    macro_sweep[id] = 0;
+  endfunction
+
+  // The even macro reads word c >> 1 and the odd macro (c - 1) >> 1, so
+  // at an even column the even macro is one word ahead.
+  function automatic void play_seen(input int first, input int second);
+    bit first_ahead;
+    bit second_ahead;
+    int even_id;
+    int odd_id;
+    first_ahead  = 1'b0;
+    second_ahead = 1'b0;
+    for (int back = 0; back < 2; back++) begin
+      if (macro_read_address[first][back] == macro_read_address[second][back] + 8'd1) first_ahead = 1'b1;
+      if (macro_read_address[second][back] == macro_read_address[first][back] + 8'd1) second_ahead = 1'b1;
+    end
+    if (first_ahead == second_ahead) begin
+      fault($sformatf("pass reads of macros %0d and %0d: words %0d, %0d and %0d, %0d", first, second,
+                      macro_read_address[first][1], macro_read_address[first][0],
+                      macro_read_address[second][1], macro_read_address[second][0]));
+      return;
+    end
+    even_id = first_ahead ? first : second;
+    odd_id  = first_ahead ? second : first;
+
+    // later passes of a segment find no clear since the first
+    if (!macro_cleared[even_id] && !macro_cleared[odd_id]) return;
+    if (!macro_cleared[even_id] || !macro_cleared[odd_id]) begin
+      fault($sformatf("pass reads macros %0d and %0d, of which only one was cleared", even_id, odd_id));
+      return;
+    end
+    macro_cleared[even_id] = 1'b0;
+    macro_cleared[odd_id]  = 1'b0;
+    check_segment_masks(even_id, odd_id);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Masks of one segment
+  // ------------------------------------------------------------------
+
+  // The render writes of the buffer that starts playing, against the
+  // oldest segment that the link completed.
+  function automatic void check_segment_masks(input int even_id, input int odd_id);
+    logic [127:0]  word;
+    logic [7:0]    rows [COLUMNS];
+    logic [63:0]   codes [COLUMNS];
+    column_entry_t entry;
+    render_write_t item;
+    int            first;
+    int            last;
+    int            index;
+
+    for (int column = 0; column < COLUMNS; column++) begin
+      column_entries[column].clear();
+      column_writes[column].clear();
+    end
+    if (mask_segments_waiting == 0) begin
+      fault("a buffer plays, but the link has completed no segment for it");
+      macro_pending[even_id].clear();
+      macro_pending[odd_id].clear();
+      return;
+    end
+
+    index = 0;
+    while (mask_words[0][1:0] != CMD_SEGMENT_END) begin
+      word = mask_words.pop_front();
+      trapezoid_pixels(word, first, last, rows, codes);
+      for (int column = first; column <= last; column++) begin
+        entry.sides = word[37:2];
+        entry.index = index;
+        entry.rows  = rows[column];
+        entry.codes = codes[column];
+        column_entries[column].push(entry);
+      end
+      index++;
+    end
+    void'(mask_words.pop_front());
+    mask_segments_waiting--;
+
+    while (macro_pending[even_id].size() > 0) begin
+      item = macro_pending[even_id].pop();
+      column_writes[2 * int'(item.address)].push(item);
+    end
+    while (macro_pending[odd_id].size() > 0) begin
+      item = macro_pending[odd_id].pop();
+      column_writes[2 * int'(item.address) + 1].push(item);
+    end
+    for (int column = 0; column < COLUMNS; column++) check_column_masks(column);
+    mask_segments_checked++;
+  endfunction
+
+  // Entries start to start + size - 1 of a column can form one stack:
+  // kept trapezoids in a row on the link, with the same sides.
+  function automatic bit one_stack(input int column, input int start, input int size);
+    column_entry_t head;
+    column_entry_t tail;
+    head = column_entries[column].get(start);
+    tail = column_entries[column].get(start + size - 1);
+    return size <= 4 && tail.sides == head.sides && tail.index == head.index + size - 1;
+  endfunction
+
+  // A stack that touches no row of the column makes no write.
+  function automatic void skip_untouched(input int column, ref bit reach []);
+    int         count;
+    logic [7:0] rows;
+    count = column_entries[column].size();
+    for (int start = 0; start < count; start++) begin
+      if (!reach[start]) continue;
+      rows = 8'd0;
+      for (int size = 1; size <= 4 && start + size <= count; size++) begin
+        if (!one_stack(column, start, size)) break;
+        rows |= column_entries[column].get(start + size - 1).rows;
+        if (rows != 8'd0) break;
+        reach[start + size] = 1'b1;
+      end
+    end
+  endfunction
+
+  // The link timing decides where stacks close, so every split of the
+  // column's trapezoids into stacks is followed at once. A write must
+  // enable exactly the rows that its stack touches and carry the
+  // saturated sum of the codes up to the stack's last trapezoid.
+  function automatic void check_column_masks(input int column);
+    int            count;
+    bit            reach [];
+    bit            next [];
+    logic [63:0]   prefix [];
+    logic [7:0]    rows;
+    logic [7:0]    expected;
+    bit            known;
+    bit            found;
+    render_write_t item;
+    string         side;
+    string         place;
+
+    count  = column_entries[column].size();
+    reach  = new[count + 1];
+    next   = new[count + 1];
+    prefix = new[count + 1];
+    prefix[0] = 64'd0;
+    for (int entry = 0; entry < count; entry++)
+      prefix[entry + 1] = add_saturating(prefix[entry], column_entries[column].get(entry).codes);
+    for (int entry = 0; entry <= count; entry++) reach[entry] = (entry == 0);
+    skip_untouched(column, reach);
+    if (column[0]) side = "odd";
+    else side = "even";
+
+    for (int write = 0; write < column_writes[column].size(); write++) begin
+      item  = column_writes[column].get(write);
+      place = $sformatf("render write %0d to column %0d (word %0d of the %s macro) of segment %0d", write, column,
+                        int'(item.address), side, mask_segments_checked);
+      mask_writes_checked++;
+      if (!item.uniform) begin
+        fault({place, ": a byte of A_BM is partly enabled"});
+        return;
+      end
+      if (count == 0) begin
+        fault({place, ": no trapezoid of the segment covers the column"});
+        return;
+      end
+
+      found = 1'b0;
+      known = 1'b0;
+      for (int entry = 0; entry <= count; entry++) next[entry] = 1'b0;
+      for (int start = 0; start < count; start++) begin
+        if (!reach[start]) continue;
+        rows = 8'd0;
+        for (int size = 1; size <= 4 && start + size <= count; size++) begin
+          if (!one_stack(column, start, size)) break;
+          rows |= column_entries[column].get(start + size - 1).rows;
+          if (prefix[start + size] !== item.data) continue;
+          if (!known) expected = rows;
+          known = 1'b1;
+          if (rows != 8'd0 && rows == item.mask) begin
+            next[start + size] = 1'b1;
+            found = 1'b1;
+          end
+        end
+      end
+      if (!found) begin
+        if (known)
+          fault($sformatf("%s: byte mask %b, but its stack touches rows %b (row 7 first)", place, item.mask, expected));
+        else
+          fault($sformatf("%s: byte mask %b, data %h is no sum of the column's stacks", place, item.mask, item.data));
+        return;
+      end
+      reach = next;
+      skip_untouched(column, reach);
+    end
+
+    if (!reach[count])
+      fault($sformatf("column %0d of segment %0d: %0d render writes leave trapezoids of the column unwritten",
+                      column, mask_segments_checked, column_writes[column].size()));
   endfunction
 
   // ==================================================================
@@ -1266,6 +1683,7 @@ module kasolite_ras_tb;
     model_drops   = 0;
     model_segments_started = 0;
     segments_known         = 0;
+    pass_labels.delete();
   endfunction
 
   function automatic void model_stripe_start();
@@ -1330,6 +1748,7 @@ module kasolite_ras_tb;
     for (int zone = 0; zone < ZONES; zone++)
       if (!gain_known[pass * ZONES + zone]) fault($sformatf("bench plan: gain word %0d unknown", pass * ZONES + zone));
     pass_words_into(pass, play_dir[pass], shadow_cfg[pass], play_edge, expected_words);
+    label_pass(play_position, pass, play_dir[pass]);
     play_position++;
   endtask
 
@@ -1461,6 +1880,7 @@ module kasolite_ras_tb;
   logic [47:0]  case_strobes [$];
   logic [55:0]  case_midcfg [$];
   logic [47:0]  case_expect [$];
+  logic [19:0]  case_plays [$];
   logic [47:0]  case_final [$];
 
   task automatic read_hex(input string path, input int digits, output bit found);
@@ -1533,6 +1953,11 @@ module kasolite_ras_tb;
     any |= found;
     foreach (file_items[index]) case_expect.push_back(file_items[index][47:0]);
 
+    case_plays.delete();
+    read_hex({base, "plays.hex"}, 5, found);
+    any |= found;
+    foreach (file_items[index]) case_plays.push_back(file_items[index][19:0]);
+
     case_final.delete();
     read_hex({base, "final.hex"}, 12, found);
     any |= found;
@@ -1544,6 +1969,8 @@ module kasolite_ras_tb;
     end
     if (case_expect.size() % PASS_CYCLES != 0)
       fault($sformatf("%sexpect.hex has %0d words, not whole passes", base, case_expect.size()));
+    if (case_plays.size() * PASS_CYCLES != case_expect.size())
+      fault($sformatf("%splays.hex has %0d passes for %0d beam words", base, case_plays.size(), case_expect.size()));
     loaded = 1'b1;
   endtask
 
@@ -1646,6 +2073,8 @@ module kasolite_ras_tb;
     words_before = beam_words_seen;
     expected_words.delete();
     foreach (case_expect[index]) expected_words.push_back(case_expect[index]);
+    foreach (case_plays[index])
+      label_pass(int'(case_plays[index][11:8]), int'(case_plays[index][7:4]), case_plays[index][3:0] != 4'd0);
 
     link_gap_percent = gap_percent;
     link_gap_max     = gap_max;
@@ -2022,6 +2451,7 @@ module kasolite_ras_tb;
     for (zone = 0; zone < ZONES; zone++) gain_shadow[zone] = new_row[zone];
     pass_words_into(0, 1'b1, cfg, play_edge, new_words);
     for (zone = 0; zone < ZONES; zone++) gain_shadow[zone] = old_row[zone];
+    label_pass(play_position, 0, play_dir[0]);
     play_position++;
 
     captured_words.delete();
@@ -3058,6 +3488,7 @@ module kasolite_ras_tb;
         pass_words_into(pass_cleared, play_dir[pass_cleared], 8'd0, play_edge, cleared);
       end
 
+      label_pass(play_position, pass_written, play_dir[pass_written]);
       captured_words.delete();
       capture_enable = 1'b1;
       core_align();
@@ -3096,6 +3527,10 @@ module kasolite_ras_tb;
         if (new_segment && !same_written && same_cleared) begin
           play_order = PASS_ORDER_RESET[7:0];
           play_dir   = 4'd0;
+          if (pass_records.size() > 0) begin
+            pass_records[pass_records.size() - 1].pass    = pass_cleared;
+            pass_records[pass_records.size() - 1].reverse = 1'b0;
+          end
         end
         if (offset <= -6) check(same_cleared, $sformatf("AXI reset %0d cycles before the strobe did not act", -offset));
         if (offset >= 2) check(same_written, $sformatf("AXI reset %0d cycles after the strobe changed the pass", offset));
@@ -3319,6 +3754,7 @@ module kasolite_ras_tb;
   // ==================================================================
 
   function automatic void finish_run();
+    int unchecked;
     if (run_over) return;
     if (print_render_figure) $display("FIGURE render_cycles %0d", render_figure);
     if (passes_seen > 0) begin
@@ -3328,6 +3764,28 @@ module kasolite_ras_tb;
       end else begin
         $display("FIGURE beam_latency %0d", latency_measured);
       end
+    end
+    foreach (pass_records[index]) begin
+      if (pass_records[index].pass < 0)
+        $display("PASS run=%s segment=unknown latency=%0d", test_name, pass_records[index].latency);
+      else
+        $display("PASS run=%s segment=%0d position=%0d pass=%0d direction=%s latency=%0d", test_name,
+                 pass_records[index].segment, pass_records[index].position, pass_records[index].pass,
+                 pass_records[index].reverse ? "reverse" : "forward", pass_records[index].latency);
+    end
+
+    // render byte masks
+    unchecked = mask_writes_dropped;
+    for (int id = 0; id < MACROS; id++) if (macro_cleared[id]) unchecked += macro_pending[id].size();
+    $display("render byte masks: %0d writes of %0d segments checked, %0d writes of segments that never played",
+             mask_writes_checked, mask_segments_checked, unchecked);
+    if (macro_monitors != MACROS) begin
+      checks_failed++;
+      $display("ERROR: %0d macro monitors bound, expected %0d", macro_monitors, MACROS);
+    end
+    if (passes_seen > 0 && mask_segments_checked == 0) begin
+      checks_failed++;
+      $display("ERROR: passes were played, but no render write was checked");
     end
     run_over = 1'b1;
     $display("test %s seed %0d: %0d cycles, %0d passes, %0d beam words, %0d link words, %0d strobes",

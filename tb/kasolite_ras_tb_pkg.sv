@@ -162,8 +162,10 @@ package kasolite_ras_tb_pkg;
     return clamp_int(walked >>> 15, -4096, 4095);
   endfunction
 
-  // Adds the codes of one trapezoid word into a segment, saturating.
-  task automatic render_word(input logic [127:0] word, ref logic [63:0] segment [COLUMNS]);
+  // Touched rows and codes of one trapezoid word in the columns it
+  // covers. A word that renders nothing gives first > last.
+  function automatic void trapezoid_pixels(input logic [127:0] word, output int first, output int last,
+                                           ref logic [7:0] rows [COLUMNS], ref logic [63:0] codes [COLUMNS]);
     int xl;
     int xr;
     int y0_bot;
@@ -189,8 +191,9 @@ package kasolite_ras_tb_pkg;
     int area_bot;
     int cov2;
     int code;
-    int sum;
 
+    first = 1;
+    last  = 0;
     if (word[1:0] != CMD_TRAPEZOID) return;
     xl     = int'(word[19:2]);
     xr     = int'(word[37:20]);
@@ -201,10 +204,12 @@ package kasolite_ras_tb_pkg;
     y0_top = int'(word[94:83]);
     s_top  = int'($signed(word[114:95]));
     i_top  = int'(word[127:115]);
+    first  = xl >> 8;
+    last   = (xr - 1) >> 8;
 
     walk_bot = y0_bot <<< 15;
     walk_top = y0_top <<< 15;
-    for (int column = xl >> 8; column <= (xr - 1) >> 8; column++) begin
+    for (int column = first; column <= last; column++) begin
       x0       = max_int(xl, 256 * column);
       x1       = min_int(xr, 256 * column + 256);
       width    = x1 - x0;
@@ -216,17 +221,40 @@ package kasolite_ras_tb_pkg;
       yb_top   = edge_height(next_top);
       row_low  = max_int(0, floor_div_256(min_int(ya_bot, yb_bot)));
       row_high = min_int(7, floor_div_256(max_int(ya_top, yb_top) - 1));
+      rows[column]  = 8'd0;
+      codes[column] = 64'd0;
       for (int row = row_low; row <= row_high; row++) begin
         area_top = edge_area2(ya_top, yb_top, i_top, width, row);
         area_bot = edge_area2(ya_bot, yb_bot, i_bot, width, row);
         cov2     = max_int(0, area_top - area_bot);
         code     = (cov2 * 255 + 65536) >>> 17;
-        sum      = int'(segment[column][8*row +: 8]) + code;
-        segment[column][8*row +: 8] = (sum > 255) ? 8'd255 : sum[7:0];
+        rows[column][row]         = 1'b1;
+        codes[column][8*row +: 8] = code[7:0];
       end
       walk_bot = next_bot;
       walk_top = next_top;
     end
+  endfunction
+
+  function automatic logic [63:0] add_saturating(logic [63:0] old_word, logic [63:0] codes);
+    logic [63:0] sum_word;
+    int          sum;
+    for (int row = 0; row < BEAMS; row++) begin
+      sum = int'(old_word[8*row +: 8]) + int'(codes[8*row +: 8]);
+      sum_word[8*row +: 8] = (sum > 255) ? 8'd255 : sum[7:0];
+    end
+    return sum_word;
+  endfunction
+
+  // Adds the codes of one trapezoid word into a segment, saturating.
+  task automatic render_word(input logic [127:0] word, ref logic [63:0] segment [COLUMNS]);
+    logic [7:0]  rows [COLUMNS];
+    logic [63:0] codes [COLUMNS];
+    int          first;
+    int          last;
+    trapezoid_pixels(word, first, last, rows, codes);
+    for (int column = first; column <= last; column++)
+      segment[column] = add_saturating(segment[column], codes[column]);
   endtask
 
   // ==================================================================
@@ -255,6 +283,47 @@ package kasolite_ras_tb_pkg;
       word[6*beam +: 6] = intensity[5:0];
     end
     return word;
+  endfunction
+
+  // ==================================================================
+  // Macro ports
+  // ==================================================================
+
+  // Six segment buffer macros and the gain macro
+  localparam int MACROS = 7;
+
+  typedef struct packed {
+    logic [7:0]  id;
+    logic        unknown;
+    logic        write;
+    logic [7:0]  address;
+    logic [63:0] data;
+    logic [63:0] bit_mask;
+  } macro_access_t;
+
+  typedef struct packed {
+    logic [7:0]  address;
+    logic [63:0] data;
+    logic [7:0]  mask;
+    logic        uniform;
+  } render_write_t;
+
+  // One trapezoid of a segment in one column
+  typedef struct packed {
+    logic [35:0] sides;
+    int          index;
+    logic [7:0]  rows;
+    logic [63:0] codes;
+  } column_entry_t;
+
+  // The macro model fills these, and the testbench empties the queue
+  // at every rising edge of clk_core.
+  int            macro_monitors = 0;
+  macro_access_t macro_accesses [$];
+
+  function automatic int macro_monitor_register();
+    macro_monitors++;
+    return macro_monitors - 1;
   endfunction
 
 endpackage
