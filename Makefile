@@ -130,23 +130,43 @@ picture: $(PICTURE)
 # ==================================================================
 floorplan_check = CHECK_DEF=$(1) CHECK_SETTINGS=$(2) timeout 600 openroad -no_init -exit checks/floorplan_check.tcl
 
-.PHONY: floorplan-check floorplan-check-bad
+# The placed layout has no tree, hold buffers or late repair yet, so its utilization is held to 53%
+# within 2 points. The routed layout is held within the check's own half point.
+PLACED_BAND := 2.0
+
+.PHONY: floorplan-check floorplan-check-bad floorplan-check-final floorplan-check-final-bad
 floorplan-check: $(FLOW)/$(TOP).placed.def
-	$(call floorplan_check,$<,flow/settings.tcl)
+	CHECK_BAND=$(PLACED_BAND) $(call floorplan_check,$<,flow/settings.tcl)
 
 # Each bad case must fail the check, with the miss that it was made for.
-BAD_CASES := $(FLOW)/floorplan_bad
-floorplan-check-bad: $(FLOW)/$(TOP).placed.def
-	@mkdir -p $(BAD_CASES)
-	python3 tests/cases/floorplan_bad/make_cases.py $< flow/settings.tcl $(BAD_CASES)
-	@for case in $(BAD_CASES)/*.case; do \
+# $(call bad_cases,FOLDER,BAND)
+bad_cases = \
+	for case in $(1)/*.case; do \
 	    read def settings expected < $$case; \
-	    if $(call floorplan_check,$$def,$$settings) > $$case.log 2>&1; then \
+	    if CHECK_BAND=$(2) $(call floorplan_check,$$def,$$settings) > $$case.log 2>&1; then \
 	        echo "$$case passed the check"; exit 1; \
 	    fi; \
 	    grep -q "$$expected" $$case.log || { echo "$$case failed for another reason"; tail -5 $$case.log; exit 1; }; \
 	    echo "$$case fails as it should: $$expected"; \
 	done
+
+BAD_CASES := $(FLOW)/floorplan_bad
+floorplan-check-bad: $(FLOW)/$(TOP).placed.def
+	@rm -rf $(BAD_CASES); mkdir -p $(BAD_CASES)
+	python3 tests/cases/floorplan_bad/make_cases.py $< flow/settings.tcl $(BAD_CASES)
+	@$(call bad_cases,$(BAD_CASES),$(PLACED_BAND))
+
+# The final check never starts the flow, so a missing routed layout fails it.
+floorplan-check-final:
+	@test -r $(FLOW)/final/$(TOP).def || { echo "$@: FAIL, no final layout $(FLOW)/final/$(TOP).def (make route)"; exit 1; }
+	$(call floorplan_check,$(FLOW)/final/$(TOP).def,flow/settings.tcl)
+
+FINAL_BAD_CASES := $(FLOW)/floorplan_final_bad
+floorplan-check-final-bad:
+	@test -r $(FLOW)/final/$(TOP).def || { echo "$@: FAIL, no final layout $(FLOW)/final/$(TOP).def (make route)"; exit 1; }
+	@rm -rf $(FINAL_BAD_CASES); mkdir -p $(FINAL_BAD_CASES)
+	python3 tests/cases/floorplan_bad/make_cases.py --final $(FLOW)/final/$(TOP).def flow/settings.tcl $(FINAL_BAD_CASES)
+	@$(call bad_cases,$(FINAL_BAD_CASES),0.5)
 
 # ==================================================================
 # Early sign-off
@@ -158,10 +178,20 @@ early: $(FLOW)/$(TOP).placed.def
 # ==================================================================
 # Scan shift and four-state simulation
 # ==================================================================
-CHECKS        := $(BUILD)/checks
+# CI checks the netlist of the placed layout. Sign-off checks the final netlist of the hand-off
+# views, with its clock trees, hold buffers and antenna cells (CHECK_STAGE=final).
+CHECK_STAGE   ?= placed
 PLACED_DB     := $(FLOW)/7_detail_place.odb
 STITCH_REPORT := $(FLOW)/reports/scan_stitch.rpt
+ifeq ($(CHECK_STAGE),final)
+CHECKS        := $(BUILD)/checks_final
+CHECK_NETLIST := $(FLOW)/views/$(TOP).v
+else ifeq ($(CHECK_STAGE),placed)
+CHECKS        := $(BUILD)/checks
 CHECK_NETLIST := $(CHECKS)/$(TOP).placed.v
+else
+$(error CHECK_STAGE is '$(CHECK_STAGE)', not placed or final)
+endif
 CHECK_SEED    ?= 1
 SIM_DEFINES   := FUNCTIONAL
 SIM_INCLUDES  := $(RTL_INCLUDE)
@@ -175,6 +205,11 @@ need_simulator = $(sim_found) || { echo "$@: FAIL, the simulator $(SIM_TOOL) is 
 
 # A check never starts the layout flow, so a missing placed database fails it. The netlist is
 # written again when the database is newer.
+ifeq ($(CHECK_STAGE),final)
+need_netlist = \
+	test -s $(CHECK_NETLIST) || { echo "$@: FAIL, no final netlist $(CHECK_NETLIST) (make views)"; exit 1; }; \
+	mkdir -p $(CHECKS)
+else
 need_netlist = \
 	test -r $(PLACED_DB) || { echo "$@: FAIL, no placed database $(PLACED_DB) (make place)"; exit 1; }; \
 	if [ ! -s $(CHECK_NETLIST) ] || [ $(PLACED_DB) -nt $(CHECK_NETLIST) ] \
@@ -185,6 +220,7 @@ need_netlist = \
 	        $(call layout_command,checks/write_netlist.tcl) > $(CHECKS)/write_netlist.log 2>&1 \
 	        || { tail -5 $(CHECKS)/write_netlist.log; echo "$@: FAIL, no netlist from $(PLACED_DB)"; exit 1; }; \
 	fi
+endif
 
 # $(call file_list,LIST,SOURCES)
 file_list = \
@@ -199,7 +235,7 @@ chain_lengths = \
 # clk_axi rise on every other edge of clk_core, as in function.
 scan_shift_command = $(call gate_sim_command,$(CHECKS)/scan_shift.f,scan_shift_tb,$(CHECK_SEED)) $$lengths
 
-.PHONY: scan-shift scan-shift-bad four-state four-state-bad
+.PHONY: scan-shift scan-shift-bad four-state four-state-bad four-state-netlist-bad
 scan-shift:
 	@$(need_simulator)
 	@$(need_netlist)
@@ -241,6 +277,18 @@ four-state-bad:
 	@$(run_check) --expect $(RESET_BAD)/expected $@ "FOUR STATE" \
 	    "broken RTL:$(RESET_BAD)/four_state.log:$(call sim_command,$(RESET_BAD)/four_state.f,four_state_tb,$(CHECK_SEED))"
 
+# The same register loses its reset in a copy of the checked netlist.
+NETLIST_RESET_BAD := $(CHECKS)/four_state_netlist_bad
+four-state-netlist-bad:
+	@$(need_simulator)
+	@$(need_netlist)
+	@rm -rf $(NETLIST_RESET_BAD)
+	@python3 checks/netlist_reset_break.py $(CHECK_NETLIST) $(NETLIST_RESET_BAD)/$(TOP).broken.v $(NETLIST_RESET_BAD)/expected \
+	    > /dev/null || { echo "$@: FAIL, no broken netlist copy"; exit 1; }
+	@$(call file_list,$(NETLIST_RESET_BAD)/four_state.f,$(CELL_MODELS) $(NETLIST_RESET_BAD)/$(TOP).broken.v checks/four_state_tb.sv)
+	@$(run_check) --expect $(NETLIST_RESET_BAD)/expected $@ "FOUR STATE" \
+	    "broken netlist:$(NETLIST_RESET_BAD)/four_state.log:$(call gate_sim_command,$(NETLIST_RESET_BAD)/four_state.f,four_state_tb,$(CHECK_SEED))"
+
 # ==================================================================
 # Model and bench
 # ==================================================================
@@ -277,12 +325,16 @@ AFTER_TREE    := flow/after_tree.tcl
 
 $(eval $(call stamp,cts,flow/cts.tcl $(AFTER_TREE) $(FLOW_COMMON) $(FLOW)/7_detail_place.odb))
 $(eval $(call stamp,route,flow/route.tcl $(AFTER_TREE) $(FLOW_COMMON) $(FLOW)/8_cts.odb))
+$(eval $(call stamp,eco,flow/eco.tcl $(AFTER_TREE) $(FLOW_COMMON) $(FLOW)/10_route.odb))
 
 $(FLOW)/8_cts.odb: $(STAMPS)/cts.sha
 	$(call layout_stage,cts)
 
-$(FLOW)/10_route.odb $(FINAL_DEF) $(FINAL)/$(TOP).v &: $(STAMPS)/route.sha
+$(FLOW)/10_route.odb: $(STAMPS)/route.sha
 	$(call layout_stage,route)
+
+$(FLOW)/11_eco.odb $(FINAL_DEF) $(FINAL)/$(TOP).v &: $(STAMPS)/eco.sha
+	$(call layout_stage,eco)
 
 # The platform's technology file names its layer properties and layer map beside it, so the three
 # are copied into the build before the merge.
@@ -300,11 +352,11 @@ $(FINAL_GDS): $(STAMPS)/gds.sha
 	    -rd out=$@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 	@grep -h '^gds:' $(LOGS)/gds.log
 
-VIEW_FILES    := $(addprefix $(VIEWS)/$(TOP),.lef .v .sdc .model.sdc .slow.spef .fast.spef .pins.csv)
+VIEW_FILES    := $(addprefix $(VIEWS)/$(TOP),.lef .v .func.sdc .shift.sdc .model.sdc .slow.spef .fast.spef .pins.csv)
 TIMING_MODELS := $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
 
-$(eval $(call stamp,finish,flow/finish.tcl flow/pin_order.tcl $(FLOW_COMMON) $(FLOW)/10_route.odb))
-$(eval $(call stamp,timing_model,flow/timing_model.tcl $(FLOW_COMMON) $(FLOW)/10_route.odb $(VIEW_FILES)))
+$(eval $(call stamp,finish,flow/finish.tcl flow/pin_order.tcl $(FLOW_COMMON) $(FLOW)/11_eco.odb))
+$(eval $(call stamp,timing_model,flow/timing_model.tcl $(FLOW_COMMON) $(FLOW)/11_eco.odb $(VIEW_FILES)))
 
 $(VIEW_FILES) &: $(STAMPS)/finish.sha
 	$(call layout_stage,finish)
@@ -314,21 +366,107 @@ $(VIEWS)/$(TOP)_%.lib: $(STAMPS)/timing_model.sha
 	FLOW_BUILD=$(FLOW) VIEW_CORNER=$* $(call layout_command,flow/timing_model.tcl) > $(LOGS)/timing_model_$*.log 2>&1 \
 	    || { tail -20 $(LOGS)/timing_model_$*.log; exit 1; }
 
-FINAL_PICTURE := doc/$(TOP).png
+# The README's picture is the floorplan, drawn from the routed DEF. The routed picture of the GDS
+# is written into the build for the run record.
+FINAL_PICTURE  := doc/$(TOP).png
+ROUTED_PICTURE := $(FINAL)/$(TOP).routed.png
+PICTURE_LEFS   := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+PICTURE_LYP    := $(PLATFORM)/sg13g2.lyp
 
-$(eval $(call stamp,picture_final,flow/layout_picture.py $(FINAL_GDS)))
+$(eval $(call stamp,picture_final,flow/floorplan_picture.py $(FINAL_DEF) $(PICTURE_LEFS)))
+$(eval $(call stamp,picture_routed,flow/layout_picture.py $(FINAL_GDS) $(PICTURE_LYP)))
 
 $(FINAL_PICTURE): $(STAMPS)/picture_final.sha
 	@mkdir -p $(LOGS)
-	timeout 600 klayout -zz -r flow/layout_picture.py -rd gds=$(FINAL_GDS) -rd lyp=$(GDS_TECH)/sg13g2.lyp \
-	    -rd png=$@ -rd width=800 > $(LOGS)/picture_final.log 2>&1 || { tail -20 $(LOGS)/picture_final.log; exit 1; }
+	timeout 600 klayout -zz -r flow/floorplan_picture.py -rd design_def=$(FINAL_DEF) -rd lefs="$(PICTURE_LEFS)" \
+	    -rd png=$@ -rd width=1000 > $(LOGS)/picture_final.log 2>&1 || { tail -20 $(LOGS)/picture_final.log; exit 1; }
+	@grep -h '^floorplan picture:' $(LOGS)/picture_final.log
 
-.PHONY: cts route gds views picture-final
+$(ROUTED_PICTURE): $(STAMPS)/picture_routed.sha
+	@mkdir -p $(LOGS)
+	timeout 600 klayout -zz -r flow/layout_picture.py -rd gds=$(FINAL_GDS) -rd lyp=$(PICTURE_LYP) \
+	    -rd png=$@ -rd width=1000 > $(LOGS)/picture_routed.log 2>&1 || { tail -20 $(LOGS)/picture_routed.log; exit 1; }
+
+.PHONY: cts route eco gds views picture-final picture-routed
 cts: $(FLOW)/8_cts.odb
-route: $(FINAL_DEF)
+route: $(FLOW)/10_route.odb
+eco: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 views: $(VIEW_FILES) $(TIMING_MODELS)
 picture-final: $(FINAL_PICTURE)
+picture-routed: $(ROUTED_PICTURE)
+
+# ==================================================================
+# Hand-off views check
+# ==================================================================
+# Each Liberty model is read back into sta with the constraints that it was written from and held to
+# the flat layout (final netlist and SPEF) at its corner. The abstract is held to the pin order and
+# the routed DEF. Like the other checks it never starts the layout flow.
+VIEWS_CHECK     := $(FLOW)/views_check
+VIEWS_CORNERS   := slow fast
+VIEWS_LIBS_slow := $(CELL_LIB) $(SRAM_LIB)
+VIEWS_LIBS_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+VIEWS_LAYERS    := Metal1 Metal2 Metal3 Metal4 Metal5
+VIEWS_STRAPS    := TopMetal1
+VIEWS_WRAPPER   := $(VIEWS_CHECK)/$(TOP)_views.v
+views_check      = python3 checks/views_check.py
+
+# $(call views_session,NAME,LIBERTY,NETLIST,TOP,SDC,FOLDER,SETTINGS) runs one sta session.
+views_session = VIEWS_LIBERTY="$(2)" VIEWS_NETLIST=$(3) VIEWS_TOP=$(4) VIEWS_SDC=$(5) VIEWS_OUT=$(6)/$(1).csv $(7) \
+                timeout 900 sta -no_init -exit checks/views_timing.tcl > $(6)/$(1).log 2>&1
+views_flat    = $(call views_session,flat_$(1),$(VIEWS_LIBS_$(1)),$(VIEWS)/$(TOP).v,$(TOP),$(VIEWS)/$(TOP).model.sdc,$(2),VIEWS_SPEF=$(VIEWS)/$(TOP).$(1).spef)
+views_model   = $(call views_session,model_$(1),$(firstword $(VIEWS_LIBS_$(1))) $(3),$(VIEWS_WRAPPER),$(TOP)_views,$(VIEWS)/$(TOP).model.sdc,$(2),VIEWS_MODEL=1)
+views_read    = $(call views_session,read_$(1)_$(2),$(VIEWS_LIBS_$(2)),$(VIEWS)/$(TOP).v,$(TOP),$(VIEWS)/$(TOP).$(1).sdc,$(3),VIEWS_READ_ONLY=1)
+views_pins    = $(views_check) pins --top $(TOP) --lef $(1) --pins $(VIEWS)/$(TOP).pins.csv --def $(FINAL_DEF) \
+                --strap-layer $(VIEWS_STRAPS) --layers $(VIEWS_LAYERS)
+
+need_views = \
+	command -v sta > /dev/null || { echo "$@: FAIL, sta is not installed"; exit 1; }; \
+	for file in $(VIEW_FILES) $(TIMING_MODELS) $(FINAL_DEF); do \
+	    test -r $$file || { echo "$@: FAIL, no view $$file (make views)"; exit 1; }; \
+	done; \
+	mkdir -p $(VIEWS_CHECK); \
+	$(views_check) wrapper --netlist $(VIEWS)/$(TOP).v --top $(TOP) --instance u_block --out $(VIEWS_WRAPPER) \
+	    || { echo "$@: FAIL, no wrapper for the model"; exit 1; }
+
+# Four sessions at a time, each on one thread
+.PHONY: views-check views-check-bad
+views-check:
+	@$(need_views)
+	@rm -f $(VIEWS_CHECK)/*.csv $(VIEWS_CHECK)/*.log
+	@$(foreach corner,$(VIEWS_CORNERS),$(call views_flat,$(corner),$(VIEWS_CHECK)) & \
+	    $(call views_model,$(corner),$(VIEWS_CHECK),$(VIEWS)/$(TOP)_$(corner).lib) &) wait
+	@$(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),$(call views_read,$(mode),$(corner),$(VIEWS_CHECK)) &)) wait
+	@failed=0; \
+	$(views_check) timing $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) \
+	    $(VIEWS_CHECK)/flat_$(corner).csv $(VIEWS_CHECK)/model_$(corner).csv) | tee $(VIEWS_CHECK)/timing.rpt || failed=1; \
+	$(views_check) sdc $(VIEWS_CHECK)/*.log || failed=1; \
+	$(call views_pins,$(VIEWS)/$(TOP).lef) | tee $(VIEWS_CHECK)/pins.rpt || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "$@: FAIL, see $(VIEWS_CHECK)"; exit 1; fi; \
+	echo "$@: PASS"
+
+# Each bad case must fail the check, with the miss that it was made for: the abstract with trap_valid
+# moved one track north, and the fast model standing in for the slow one.
+VIEWS_BAD := $(VIEWS_CHECK)/bad
+views-check-bad:
+	@$(need_views)
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	@python3 checks/views_break.py $(VIEWS)/$(TOP).lef $(VIEWS_BAD)/$(TOP).lef --pin trap_valid --step 0.42
+	@if $(call views_pins,$(VIEWS_BAD)/$(TOP).lef) > $(VIEWS_BAD)/pins.rpt 2>&1; then \
+	    echo "$@: FAIL, the moved pin passed the check"; exit 1; fi; \
+	grep -q "^MISS  trap_valid: LEF" $(VIEWS_BAD)/pins.rpt \
+	    || { echo "$@: FAIL, the moved pin failed for another reason"; tail -5 $(VIEWS_BAD)/pins.rpt; exit 1; }; \
+	grep -h "^MISS\|FAIL" $(VIEWS_BAD)/pins.rpt; \
+	echo "$@: the moved pin fails as it should"
+	@$(call views_flat,slow,$(VIEWS_BAD)) & $(call views_model,slow,$(VIEWS_BAD),$(VIEWS)/$(TOP)_fast.lib) & wait
+	@if $(views_check) timing --corner slow $(VIEWS_BAD)/flat_slow.csv $(VIEWS_BAD)/model_slow.csv \
+	        > $(VIEWS_BAD)/timing.rpt 2>&1; then \
+	    echo "$@: FAIL, the fast model passed at the slow corner"; exit 1; fi; \
+	grep -q "^MISS  slow: .* in the model" $(VIEWS_BAD)/timing.rpt \
+	    || { echo "$@: FAIL, the fast model failed for another reason"; tail -5 $(VIEWS_BAD)/timing.rpt; exit 1; }; \
+	grep -h "FAIL" $(VIEWS_BAD)/timing.rpt; \
+	echo "$@: the fast model at the slow corner fails as it should"
 
 # ==================================================================
 # Clock tree check
@@ -342,7 +480,7 @@ clock_check    = CLOCK_DEF=$(FINAL_DEF) CLOCK_MODE=$(1) CLOCK_SPEF=$(CLOCK_CHECK
                  $(if $(CLOCK_MAX_SKEW),CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW)) \
                  timeout 1800 openroad -no_init -exit checks/clock_tree_check.tcl
 
-.PHONY: clock-check
+.PHONY: clock-check clock-check-bad
 clock-check:
 	@command -v openroad > /dev/null || { echo "$@: FAIL, openroad is not installed"; exit 1; }
 	@test -r $(FINAL_DEF) || { echo "$@: FAIL, no final layout $(FINAL_DEF) (make route)"; exit 1; }
@@ -356,6 +494,17 @@ clock-check:
 	done; \
 	[ $$failed -eq 0 ] && echo "$@: PASS"; exit $$failed
 
+# The same check with the skew limit tightened to 0.1 ns must refuse the layout in mode func.
+clock-check-bad:
+	@command -v openroad > /dev/null || { echo "$@: FAIL, openroad is not installed"; exit 1; }
+	@test -r $(FINAL_DEF) || { echo "$@: FAIL, no final layout $(FINAL_DEF) (make route)"; exit 1; }
+	@mkdir -p $(CLOCK_CHECK)
+	@CLOCK_MAX_SKEW=0.1 $(call clock_check,func) > $(CLOCK_CHECK)/func_bad.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "$@: FAIL, the tightened check passed"; exit 1; fi; \
+	grep -q '^MISS  func clk_core slow: skew' $(CLOCK_CHECK)/func_bad.log \
+	    || { echo "$@: FAIL, refused for another reason (exit $$status)"; tail -3 $(CLOCK_CHECK)/func_bad.log; exit 1; }; \
+	echo "$@: PASS, refused as expected: $$(grep -m1 '^MISS' $(CLOCK_CHECK)/func_bad.log)"
+
 # ==================================================================
 # Sign-off
 # ==================================================================
@@ -363,11 +512,18 @@ clock-check:
 # The sign-off command stands on a line of its own, so that make -n does not start it.
 SIGNOFF_FAILED := $(FLOW)/signoff.failed
 
+# Each own check runs beside the planted fault that it must refuse. The scan-shift and four-state
+# simulations take the final netlist of the hand-off views.
+LAYOUT_CHECKS := floorplan-check-final floorplan-check-final-bad clock-check clock-check-bad \
+                 views-check views-check-bad
+NETLIST_CHECKS := scan-shift scan-shift-bad four-state four-state-netlist-bad
+
 .PHONY: signoff
-signoff: synth place cts route gds views
+signoff: synth place cts route eco gds views picture-final picture-routed
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/$(TOP).toml || touch $(SIGNOFF_FAILED)
-	$(MAKE) -k --no-print-directory scan-shift four-state clock-check || touch $(SIGNOFF_FAILED)
+	$(MAKE) -k --no-print-directory $(LAYOUT_CHECKS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) -k --no-print-directory CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "$@: FAIL"; exit 1; fi
 
 # ==================================================================

@@ -107,3 +107,60 @@ proc is_idle_input {name} {
     foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { return 0 } }
     return 1
 }
+
+# ==================================================================
+# Detailed route
+# ==================================================================
+# Routes what is left unrouted and returns the number of violations that the router left.
+proc route_in_detail {report} {
+    global route
+    file delete $report
+    detailed_route -bottom_routing_layer $route(detail_min_layer) -top_routing_layer $route(max_layer) \
+        -output_drc $report -droute_time_limit $route(time_limit)
+    set violations 0
+    if {[file exists $report]} {
+        set file [open $report]
+        set violations [regexp -all -line {^\s*violation type:} [read $file]]
+        close $file
+    }
+    return $violations
+}
+
+# ==================================================================
+# Results of a routed stage
+# ==================================================================
+# Cell count, cell area and utilization, with the slack at each corner, to a figures file.
+proc report_routed_figures {stage violations antenna_nets {extra {}}} {
+    global cts
+    set core [[block] getCoreArea]
+    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+    set cell_area 0.0
+    set macro_area 0.0
+    set cells 0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+            incr cells
+        }
+    }
+    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    set file [open [stage_report $stage.figures] w]
+    puts $file [format "cells            %d" $cells]
+    puts $file [format "cell_area_um2    %.1f" $cell_area]
+    puts $file [format "utilization_pct  %.2f" $utilization]
+    foreach scene $cts(corners) {
+        puts $file [format "wns_%s_ns      %.3f" $scene [sta::worst_slack -max -scene $scene]]
+        puts $file [format "tns_%s_ns      %.3f" $scene [sta::total_negative_slack -max -scene $scene]]
+        puts $file [format "hold_%s_ns     %.3f" $scene [sta::worst_slack -min -scene $scene]]
+    }
+    foreach {name value} $extra { puts $file [format "%-16s %s" $name $value] }
+    puts $file [format "violations       %d" $violations]
+    puts $file [format "antenna_nets     %d" $antenna_nets]
+    close $file
+    puts [format "%s: %d cells, %.0f um2, utilization %.2f%%" $stage $cells $cell_area $utilization]
+}

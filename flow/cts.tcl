@@ -16,11 +16,18 @@ estimate_parasitics -placement
 # ==================================================================
 # Clock trees
 # ==================================================================
-# The tree builder turns the latency set on a sink into skew and then removes the setting, so the
-# macro clock pins come out ahead of the registers by the lead.
-set macro_clocks {}
-foreach inst [macro_instances] { lappend macro_clocks [get_pins [$inst getName]/$cts(macro_clock_pin)] }
-set_clock_latency -$cts(macro_lead) $macro_clocks
+# The macro clock pins are taken off the clock while the tree is built, and each is then hung on the
+# register tree where that tree arrives the lead ahead of the registers' mean. The tree builder put
+# the macros on a tree of their own, whose arrival moved unlike the registers' once routed: in run 011
+# u_seg1.u_even.u_macro came 0.20 ns after the mean at the fast corner, and A_DIN missed hold by
+# 0.24 ns.
+set macro_pins {}
+foreach inst [macro_instances] {
+    set pin [$inst findITerm $cts(macro_clock_pin)]
+    if {[$pin getNet] eq "NULL"} { fail "cts: [$inst getName]/$cts(macro_clock_pin) is not connected" }
+    lappend macro_pins $pin
+    $pin disconnect
+}
 
 # Options of the tree builder beyond OpenROAD's come from the tool layer, when it gives a hook.
 set cts(tool_options) {}
@@ -29,6 +36,107 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 }
 clock_tree_synthesis -sink_clustering_size $cts(leaf_sinks) {*}$cts(tool_options)
 report_cts -out_file [stage_report cts.tree.rpt]
+estimate_parasitics -placement
+
+# Candidates are the ungated nets of the clk_core tree with a pin within reach of the macro's pin.
+proc driver_arrival {net scene} {
+    global cts
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+        if {[regexp "\\($cts(core_clock) \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+            return [list $iterm [expr {($early + $late) / 2.0}]]
+        }
+    }
+    return {}
+}
+
+# Each macro pin gets a buffer of its own at the candidate's pin nearest to it, so that the long wire
+# to the macro loads the buffer and not the tree net. The net is chosen in a few passes, first with
+# an assumed delay of the buffer and its wire, then each time with the delay that the last choice
+# measured, and the choice that came nearest the target is kept.
+proc pin_arrival {pin scene} {
+    global cts
+    set name [string map {\\ {}} "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+    with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $name]]
+    if {![regexp "\\($cts(core_clock) \\^\\) r (\\S+):(\\S+)" $text -> early late]} { fail "cts: no arrival at $name" }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc choose_net {x y target} {
+    global cts
+    set reach [dbu $cts(macro_reach)]
+    set best {}
+    set best_error 1e9
+    foreach net [[block] getNets] {
+        if {![string match "clknet_*_$cts(core_clock)" [$net getName]]} continue
+        if {[string match "$cts(macro_net_prefix)*" [$net getName]]} continue
+        set found [driver_arrival $net slow]
+        if {![llength $found]} continue
+        set arrival [lindex $found 1]
+        set tap ""
+        set tap_distance $reach
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+            if {$distance <= $tap_distance} {
+                set tap $iterm
+                set tap_distance $distance
+            }
+        }
+        if {$tap eq ""} continue
+        if {abs($arrival - $target) < $best_error} {
+            set best [list $net $arrival [[$tap getInst] getBBox]]
+            set best_error [expr {abs($arrival - $target)}]
+        }
+    }
+    return $best
+}
+
+proc hang_buffer {buffer input net arrival tap_box} {
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $net
+    $buffer setLocation [$tap_box xMin] [$tap_box yMin]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+}
+
+set register_times [lmap entry [clock_arrivals $cts(core_clock) slow] {lindex $entry 1}]
+set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+set target [expr {$register_mean - $cts(macro_lead)}]
+set master [[ord::get_db] findMaster $cts(macro_buffer)]
+foreach pin $macro_pins {
+    set macro [[$pin getInst] getName]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set buffer [odb::dbInst_create [block] $master $cts(macro_buffer_prefix)[string map {. _} $macro]]
+    set wire [odb::dbNet_create [block] $cts(macro_net_prefix)[string map {. _} $macro]_$cts(core_clock)]
+    set input [lindex [lmap term [$buffer getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+    set output [lindex [lmap term [$buffer getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    $output connect $wire
+    $pin connect $wire
+    set delay $cts(macro_buffer_delay)
+    set best {}
+    set best_error 1e9
+    for {set pass 0} {$pass < $cts(macro_passes)} {incr pass} {
+        set chosen [choose_net $x $y [expr {$target - $delay}]]
+        if {![llength $chosen]} { fail "cts: no $cts(core_clock) net within $cts(macro_reach) um of $macro" }
+        hang_buffer $buffer $input {*}$chosen
+        set arrival [pin_arrival $pin slow]
+        set delay [expr {$arrival - [lindex $chosen 1]}]
+        if {abs($arrival - $target) < $best_error} {
+            set best $chosen
+            set best_error [expr {abs($arrival - $target)}]
+        }
+    }
+    hang_buffer $buffer $input {*}$best
+    set net [lindex $best 0]
+    $buffer setDoNotTouch 1
+    puts [format "cts: %s/%s on %s through %s, arrival %.3f ns against %.3f ns" $macro $cts(macro_clock_pin) \
+        [$net getName] [$buffer getName] [pin_arrival $pin slow] $target]
+}
 
 # ==================================================================
 # Balance of clk_axi
@@ -46,23 +154,48 @@ proc arrival_gap {} {
     return [expr {[mean_register_arrival $cts(core_clock) slow] - [mean_register_arrival $cts(axi_clock) slow]}]
 }
 
-# Each delay cell goes between the clk_axi port and its tree, until the gap is under half a cell.
-set port_net [[[block] findBTerm $cts(axi_clock)] getNet]
-set added 0
-set cell_delay 0.0
-for {set step 0} {$step < 8} {incr step} {
-    set gap [arrival_gap]
-    if {$gap <= 0 || $gap < $cell_delay / 2} break
-    set cell [insert_buffer -net [$port_net getName] -buffer_cell $cts(balance_cell) \
-        -buffer_name $cts(axi_clock)_balance_$step -net_name $cts(axi_clock)_balanced_$step]
-    set_dont_touch $cell
-    incr added
-    estimate_parasitics -placement
-    set cell_delay [expr {$gap - [arrival_gap]}]
-    if {$cell_delay <= 0} { fail "cts: a $cts(balance_cell) at the $cts(axi_clock) root adds no delay" }
+# Delay cells go between the clk_axi port and its tree, each kind in turn, coarse before fine. A
+# cell that leaves a larger gap than before is taken out again, and the next kind is tried. With the
+# coarse kind alone, run 009 stopped 0.30 ns short, because one more cell would have overshot.
+proc take_out {name} {
+    set inst [[block] findInst $name]
+    set input [lindex [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
+    set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+    set before [$input getNet]
+    set after [$output getNet]
+    foreach iterm [$after getITerms] {
+        if {$iterm eq $output} continue
+        $iterm disconnect
+        $iterm connect $before
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $after
 }
-puts [format "cts: %d %s at the %s root, register arrival gap %.3f ns at the slow corner" \
-    $added $cts(balance_cell) $cts(axi_clock) [arrival_gap]]
+
+set port_net [[[block] findBTerm $cts(axi_clock)] getNet]
+set added {}
+set cells {}
+foreach kind $cts(balance_cells) {
+    for {set step 0} {$step < 8} {incr step} {
+        set gap [arrival_gap]
+        if {$gap <= 0} break
+        set index [llength $added]
+        set name $cts(axi_clock)_balance_$index
+        set cell [insert_buffer -net [$port_net getName] -buffer_cell $kind -buffer_name $name \
+            -net_name $cts(axi_clock)_balanced_$index]
+        estimate_parasitics -placement
+        if {abs([arrival_gap]) >= abs($gap)} {
+            take_out [get_full_name $cell]
+            estimate_parasitics -placement
+            break
+        }
+        lappend cells $cell
+        lappend added $kind
+    }
+}
+foreach cell $cells { set_dont_touch $cell }
+puts [format "cts: %d delay cells (%s) at the %s root, register arrival gap %.3f ns at the slow corner" \
+    [llength $added] [join $added {, }] $cts(axi_clock) [arrival_gap]]
 
 # ==================================================================
 # Repair after the tree

@@ -14,6 +14,35 @@ set_routing_layers -signal $place(min_layer)-$place(max_layer)
 global_connect
 
 # ==================================================================
+# Clock gates
+# ==================================================================
+# Each clock gate is moved to the center of the registers that it clocks, and legalization then
+# finds it a site. The placer puts a gate by its enable logic: in run 008 the DOUT capture gates of
+# seg0 lay in the seg1 channel, a macro pair away from their registers, and once routed that branch
+# arrived 0.39 ns after the mean of clk_core.
+set moved 0
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne $scan(clock_gate)} continue
+    set xs {}
+    set ys {}
+    foreach iterm [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] {
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set box [[$load getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    if {![llength $xs]} { fail "clock gate [$inst getName] clocks nothing" }
+    set box [$inst getBBox]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - ([$box xMax] - [$box xMin]) / 2}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - ([$box yMax] - [$box yMin]) / 2}]
+    $inst setLocation $x $y
+    incr moved
+}
+puts "placement: $moved clock gates moved to the center of their registers"
+
+# ==================================================================
 # Repair and legalization
 # ==================================================================
 estimate_parasitics -placement

@@ -48,8 +48,13 @@ report_stage_timing global_route_before_repair
 # Repair on global routes
 # ==================================================================
 # The routes are made again in full, because an incremental update lets overflow stand.
+#
+# Hold is repaired after the tree and after the detailed route, not here. The global routes of the
+# clock nets to the macro pins detour far round the column, and in run 010 they put the clock of
+# u_seg1.u_even.u_macro 0.90 ns after the mean at the fast corner, against 0.19 ns once routed. Hold
+# repair on those figures strung up to five delay cells ahead of A_DIN, and their delay broke setup.
 repair_design -cap_margin $route(cap_margin) -slew_margin $route(slew_margin)
-repair_timing -setup -hold -setup_margin $route(setup_margin) -hold_margin $route(hold_margin)
+repair_timing -setup -setup_margin $route(setup_margin)
 detailed_placement
 global_connect
 set crowded [route_globally global_route]
@@ -81,30 +86,11 @@ check_placement -verbose -report_file_name [stage_report route.placement.rpt]
 # ==================================================================
 # Detailed route
 # ==================================================================
-set final $design(build)/final
-file mkdir $final
-set violations_file $final/$design(top).drc.rpt
-detailed_route -bottom_routing_layer $route(detail_min_layer) -top_routing_layer $route(max_layer) \
-    -output_drc $violations_file -droute_time_limit $route(time_limit)
-
-# ==================================================================
-# Final database and views
-# ==================================================================
-# The database and the DEF are written before extraction, which drops the router's patches.
-save_stage 10_route
-write_def $final/$design(top).def
-write_verilog -remove_cells $route(fill_cells) $final/$design(top).v
-
-set violations 0
-if {[file exists $violations_file]} {
-    set file [open $violations_file]
-    set violations [regexp -all -line {^\s*violation type:} [read $file]]
-    close $file
-}
-set file [open $final/$design(top).drc.count w]
-puts $file $violations
-close $file
+set violations [route_in_detail [stage_report route.drc.rpt]]
 puts "route: $violations violations left by the router"
+
+# The database is written before extraction, which drops the router's patches.
+save_stage 10_route
 
 # ==================================================================
 # Checks and results
@@ -119,37 +105,7 @@ extract_parasitics -for_timing
 report_stage_timing route
 report_clock_tree route
 
-set core [[block] getCoreArea]
-set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set cell_area 0.0
-set macro_area 0.0
-set cells 0
-foreach inst [[block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER"} continue
-    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-        incr cells
-    }
-}
-set file [open [stage_report route.figures] w]
-puts $file [format "cells            %d" $cells]
-puts $file [format "cell_area_um2    %.1f" $cell_area]
-puts $file [format "utilization_pct  %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
-foreach scene $cts(corners) {
-    puts $file [format "wns_%s_ns      %.3f" $scene [sta::worst_slack -max -scene $scene]]
-    puts $file [format "tns_%s_ns      %.3f" $scene [sta::total_negative_slack -max -scene $scene]]
-    puts $file [format "hold_%s_ns     %.3f" $scene [sta::worst_slack -min -scene $scene]]
-}
-puts $file [format "crowded_edges    %d" $crowded]
-puts $file [format "violations       %d" $violations]
-puts $file [format "antenna_nets     %d" $antenna_nets]
-close $file
-puts [format "route: %d cells, %.0f um2, utilization %.2f%%" $cells $cell_area \
-    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+report_routed_figures route $violations $antenna_nets [list crowded_edges $crowded]
 
 if {$violations || $antenna_nets} {
     fail "route: $violations router violations and $antenna_nets antenna nets left"

@@ -60,6 +60,9 @@ proc remove_dead {net} {
     foreach feed $feeds { remove_dead $feed }
 }
 
+# The port buffers are kept through repair. In run 007 repair removed five of the eight input
+# buffers, and no hold buffer is added on a net that a port drives, so chain 2 reached its first
+# flop with 4 ps of hold at the fast corner.
 proc new_buffer {name master from to x y} {
     set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
     foreach iterm [$inst getITerms] {
@@ -68,6 +71,7 @@ proc new_buffer {name master from to x y} {
     }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
     return $inst
 }
 
@@ -88,9 +92,14 @@ foreach inst [[block] getInsts] {
 # ==================================================================
 # Order
 # ==================================================================
-# Flops are visited in bands across the die, east and west in turn, and each clock's list is cut
+# The flops of one clock gate are stitched one after another, and within a gate and between gates
+# they are visited in bands across the die, east and west in turn. Each clock's list is then cut
 # into chains of equal length. A synchronizer's stages stay together in their own order, so that its
 # first stage feeds its second stage alone and no chain ends on it.
+#
+# A link between two gates shares only the upper tree, and the derates on the rest of both clock
+# paths leave it short of hold. In run 006, stitched by place alone, 2,025 of the 3,827 links
+# between gates needed hold buffers (2,298 cells), against 14 of the 4,485 links within a gate.
 proc center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -144,15 +153,59 @@ proc synchronizer_stages {insts} {
 }
 
 set band [dbu $scan(band)]
+proc visit_key {x y} {
+    upvar #0 band band
+    set row [expr {$y / $band}]
+    return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
+
 proc visit_order {units} {
-    upvar band band
     set keyed {}
     foreach unit $units {
-        lassign [center [lindex $unit 0]] x y
-        set row [expr {$y / $band}]
-        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit]
+        lappend keyed [list {*}[visit_key {*}[center [lindex $unit 0]]] $unit]
     }
     return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# The clock gate whose output clocks the flop, or the clock port for a flop without one.
+proc clock_branch {inst} {
+    global scan
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq "NULL"} { return "" }
+        if {[is_port $driver]} { return [$driver getName] }
+        set source [$driver getInst]
+        if {[[$source getMaster] getName] eq $scan(clock_gate)} { return [$source getName] }
+        set inputs [lmap pin [$source getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+        if {[llength $inputs] != 1} { return "" }
+        set iterm [lindex $inputs 0]
+    }
+    return ""
+}
+
+# Units grouped by clock branch, each group in visit order, the groups in the order of their centers.
+proc branch_order {units} {
+    set groups {}
+    foreach unit $units {
+        set branch [clock_branch [lindex $unit 0]]
+        if {$branch eq ""} { fail "no clock branch found for [string map {\\ {}} [[lindex $unit 0] getName]]" }
+        dict lappend groups $branch $unit
+    }
+    set keyed {}
+    dict for {branch members} $groups {
+        set xs [lmap unit $members {lindex [center [lindex $unit 0]] 0}]
+        set ys [lmap unit $members {lindex [center [lindex $unit 0]] 1}]
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        lappend keyed [list {*}[visit_key $x $y] [visit_order $members]]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered {*}[lindex $entry 2]
+    }
+    puts "scan stitch: [dict size $groups] clock branches"
+    return $ordered
 }
 
 set chains {}
@@ -173,7 +226,7 @@ foreach clock [list $scan(clock_core) $scan(clock_axi)] count [list $scan(chains
     set total [llength [dict get $flops $clock]]
     set members {}
     set made 0
-    foreach unit [visit_order $units] {
+    foreach unit [branch_order $units] {
         lappend members {*}$unit
         if {$made < $count - 1 && [llength $members] >= round(double($total) / $count)} {
             lappend chains [list $clock $members]

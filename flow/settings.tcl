@@ -40,7 +40,8 @@ set kit(dont_use)       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlhq_1 sg13g2_dlhr_
 # ==================================================================
 set design(top)         kasolite_ras
 set design(sdc)         constraints/func.sdc
-set design(threads)     8
+# Runs repeat exactly at a fixed thread count. FLOW_THREADS may lower it for a trial beside others.
+set design(threads)     [expr {[info exists env(FLOW_THREADS)] ? $env(FLOW_THREADS) : 8}]
 set design(corners)     {slow}
 set design(build)       [expr {[info exists env(FLOW_BUILD)] ? $env(FLOW_BUILD) : "build/flow"}]
 set design(netlist)     [expr {[info exists env(FLOW_NETLIST)] ? $env(FLOW_NETLIST) : "$design(build)/synth/kasolite_ras.v"}]
@@ -53,8 +54,8 @@ set design(ground)      VSS
 # ==================================================================
 # Floorplan
 # ==================================================================
-set floorplan(core_width)       2131.20
-set floorplan(core_height)      1421.28
+set floorplan(core_width)       2152.80
+set floorplan(core_height)      1436.40
 # Die margins on the site grid (x) and on whole rows (y)
 set floorplan(margin_x)         10.08
 set floorplan(margin_y)         11.34
@@ -68,8 +69,8 @@ set floorplan(track_y_pitch)    0.42
 # Macro column, from the south edge upwards. Origins are rounded to whole rows, and the last word of
 # each slot names the space above the macro. Each even macro is mirrored so that its pins face up
 # into its channel.
-set floorplan(column_x)         834.24
-set floorplan(column_bottom)    56.0
+set floorplan(column_x)         849.12
+set floorplan(column_bottom)    63.56
 set floorplan(channel)          110.0
 set floorplan(pair_gap)         12.0
 set floorplan(column) {
@@ -95,15 +96,15 @@ set floorplan(mouth_width)      20.0
 # pitch and the ports in order (bits of a bus in ascending order). West and east run south to north,
 # north runs west to east.
 set pins(groups) {
-    {test      west  Metal3  120.12  4.20  {dft_se dft_tm dft_si[*] dft_so[*]}}
-    {trap_low  west  Metal3  415.38  4.20  {trap_data[0:63]}}
-    {clocks    west  Metal3  697.62  8.40  {rst_axi_n clk_axi clk_core rst_core_n}}
-    {trap_high west  Metal3  740.04  4.20  {trap_data[64:127] trap_valid trap_ready}}
-    {strobe    west  Metal3 1030.26  4.20  {scan_start}}
+    {test      west  Metal3  127.68  4.20  {dft_se dft_tm dft_si[*] dft_so[*]}}
+    {trap_low  west  Metal3  422.94  4.20  {trap_data[0:63]}}
+    {clocks    west  Metal3  705.18  8.40  {rst_axi_n clk_axi clk_core rst_core_n}}
+    {trap_high west  Metal3  747.60  4.20  {trap_data[64:127] trap_valid trap_ready}}
+    {strobe    west  Metal3 1037.82  4.20  {scan_start}}
     {config    north Metal2   60.00  5.76  {axi_awaddr[*] axi_awvalid axi_awready axi_wdata[*] axi_wstrb[*] axi_wvalid
                                           axi_wready axi_bresp[*] axi_bvalid axi_bready axi_araddr[*] axi_arvalid
                                           axi_arready axi_rdata[*] axi_rresp[*] axi_rvalid axi_rready irq}}
-    {beam      east  Metal3  468.72  10.08 {beam_data[*] beam_valid}}
+    {beam      east  Metal3  476.28  10.08 {beam_data[*] beam_valid}}
 }
 
 # ==================================================================
@@ -140,6 +141,7 @@ set scan(input)                 dft_si
 set scan(output)                dft_so
 set scan(port_buffer)           sg13g2_buf_2
 set scan(band)                  50.0
+set scan(clock_gate)            sg13g2_slgcp_1
 set scan(synchronizers)         {u_reset_core u_reset_axi}
 
 # ==================================================================
@@ -170,16 +172,23 @@ set cts(max_skew)               0.30
 # Leaves aim at this slew at the slow corner. At the libraries' own 92 ps the tree came out three
 # levels deeper and came within 0.05 ns of the insertion limit after routing (run 005).
 set cts(max_slew)               0.15
-# The macro clock pins are built this far ahead of the registers, at the early side of the skew
-# window, which eases the 1.0 to 1.2 ns of hold on A_DIN and A_BM. Routing spreads the registers
-# by about 0.3 ns, and a lead of 0.25 ns or more then broke the 0.6 ns of skew (run 005).
+# The macro clock pins are hung on the register tree where it arrives this far ahead of the
+# registers' mean, at the early side of the skew window, which eases the 1.0 to 1.2 ns of hold on
+# A_DIN and A_BM. Routing spreads the registers by about 0.3 ns, and a lead of 0.25 ns or more then
+# broke the 0.6 ns of skew (run 005). The net is sought among tree nets with a pin within the reach.
 set cts(macro_clock_pin)        A_CLK
 set cts(macro_lead)             0.15
+set cts(macro_reach)            400.0
+set cts(macro_buffer)           sg13g2_buf_8
+set cts(macro_buffer_delay)     0.12
+set cts(macro_passes)           4
+set cts(macro_net_prefix)       clknet_macro_
+set cts(macro_buffer_prefix)    clkbuf_macro_
 # clk_axi has few sinks and a short tree, so delay cells at its root bring its mean arrival to that
-# of clk_core.
+# of clk_core, coarse ones first and fine ones for the rest.
 set cts(core_clock)             clk_core
 set cts(axi_clock)              clk_axi
-set cts(balance_cell)           sg13g2_dlygate4sd1_1
+set cts(balance_cells)          {sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set cts(setup_margin)           0.0
 set cts(hold_margin)            0.10
 
@@ -213,3 +222,17 @@ set route(rc_rules)             $kit(platform)/rcx_patterns.rules
 set route(rc_scale,slow)        1.12
 set route(rc_scale,typ)         1.00
 set route(rc_scale,fast)        0.88
+
+# ==================================================================
+# Repair on the routed database
+# ==================================================================
+# This stage reads the extraction scaled as sign-off reads it, so small margins are kept only
+# against the wires of the repair's own cells.
+set eco(setup_margin)           0.02
+set eco(hold_margin)            0.02
+set eco(slew_margin)            10
+set eco(cap_margin)             10
+
+# Nets whose wires are made again here. The router left a Metal1 notch between its own patches at the
+# Q pin of this flop (sign-off's routing check, run 013), which its own check does not report.
+set eco(reroute_nets)           {u_accumulator.g_macro[0].port_din_q[5]}
