@@ -13,11 +13,10 @@ proc stop {text} { puts "MISS  $text"; puts "CLOCK TREE CHECK FAIL"; exit 1 }
 # ==================================================================
 # Targets
 # ==================================================================
-# Kasolite-RAS requirements, Targets. Insertion is judged at the slow corner and skew at every corner.
+# Kasolite-RAS requirements, Targets. Insertion and skew are judged at every corner.
 # CLOCK_MAX_INSERTION and CLOCK_MAX_SKEW tighten the limits for a run that must fail.
 set target(insertion)        2.7
 set target(skew)             0.6
-set target(insertion_corner) slow
 set target(clocks)           {clk_core clk_axi}
 set target(corners)          {slow typ fast}
 set target(modes)            {func constraints/func.sdc shift constraints/shift.sdc}
@@ -159,10 +158,8 @@ foreach corner $target(corners) {
         puts [format "%-6s %-9s %-5s %6d %8.3f %8.3f %8.3f %8.3f %s" $env(CLOCK_MODE) $clock $corner [llength $times] \
             $mean $first $last $skew $macro_span]
         set where "$env(CLOCK_MODE) $clock $corner"
-        if {$corner eq $target(insertion_corner)} {
-            set text [format "%s: insertion delay %.3f ns (mean %.3f) within %.3f ns" $where $last $mean $target(insertion)]
-            if {$last <= $target(insertion)} { pass $text } else { miss $text }
-        }
+        set text [format "%s: insertion delay %.3f ns (mean %.3f) within %.3f ns" $where $last $mean $target(insertion)]
+        if {$last <= $target(insertion)} { pass $text } else { miss $text }
         set text [format "%s: skew %.3f ns over %d sinks within %.3f ns" $where $skew [llength $times] $target(skew)]
         if {$skew <= $target(skew)} { pass $text } else { miss $text }
     }

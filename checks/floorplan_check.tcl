@@ -16,7 +16,7 @@ proc stop {text} { puts "MISS  $text"; puts "FLOORPLAN CHECK FAIL"; exit 1 }
 # ==================================================================
 # Kasolite-RAS floorplan, sections 2, 3, 4, 6, 7 and 9.
 set target(utilization)  53.0
-set target(band)         2.0
+set target(band)         0.5
 set target(signal_layers) {Metal1 Metal2 Metal3 Metal4 Metal5}
 set target(chip_layer)   TopMetal2
 set target(supply_layer) TopMetal1
@@ -54,6 +54,13 @@ foreach name {CHECK_DEF CHECK_SETTINGS} {
     if {![info exists env($name)]} { stop "$name is not set" }
     if {![file readable $env($name)]} { stop "$name names $env($name), which cannot be read" }
 }
+
+# A placed layout lacks the clock tree, the hold buffers and the repair after the tree, which added
+# 5 to 7% of cell area in runs 005 and 007, so the check of a placed layout is given a wider band.
+if {[info exists env(CHECK_BAND)]} {
+    if {![string is double -strict $env(CHECK_BAND)] || $env(CHECK_BAND) <= 0} { stop "CHECK_BAND is '$env(CHECK_BAND)'" }
+    set target(band) $env(CHECK_BAND)
+}
 if {[catch {source $env(CHECK_SETTINGS)} message]} { stop "settings: $message" }
 foreach name {tech_lef cell_lef sram_lef} {
     if {![file readable $kit($name)]} { stop "kit file $kit($name) cannot be read" }
@@ -77,8 +84,8 @@ proc name_of {object} { return [string map {\\ {}} [$object getName]] }
 # ==================================================================
 # Settings
 # ==================================================================
-judge {abs($floorplan(utilization) - $target(utilization)) <= $target(band) / 2} \
-    "settings: utilization target $floorplan(utilization)% within a point of $target(utilization)%"
+judge {$floorplan(utilization) == $target(utilization)} \
+    "settings: utilization target $floorplan(utilization)%"
 set signal_levels [lmap name $target(signal_layers) {[[[ord::get_db] getTech] findLayer $name] getRoutingLevel}]
 set highest [tcl::mathfunc::max {*}$signal_levels]
 foreach name [list $place(min_layer) $place(max_layer)] {
@@ -108,7 +115,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / $core_area}]
 judge {abs($utilization - $target(utilization)) <= $target(band)} \
-    [format "utilization %.2f%% of the core (target %.0f%%, within %.0f points)" $utilization $target(utilization) $target(band)]
+    [format "utilization %.2f%% of the core (target %.1f%%, within %.1f points)" $utilization $target(utilization) $target(band)]
 
 # ==================================================================
 # Macros and keep-outs
@@ -246,14 +253,25 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach box [$wire getGeometry] {
-        if {[$box isVia]} continue
-        if {[[$box getTechLayer] getRoutingLevel] > $highest} { incr signal_above }
+}
+
+# The database gives no shapes of a routed wire here, so the signal routing is read from the DEF's
+# NETS section, where each wire and via names its layer.
+set above_names [lmap layer [[[ord::get_db] getTech] getLayers] {
+    expr {[$layer getRoutingLevel] > $highest || ([$layer getType] eq "CUT" && [string match Top* [$layer getName]])
+          ? [$layer getName] : [continue]}
+}]
+set file [open $env(CHECK_DEF)]
+set in_nets 0
+while {[gets $file line] >= 0} {
+    if {[regexp {^NETS } $line]} { set in_nets 1; continue }
+    if {[regexp {^END NETS} $line]} break
+    if {!$in_nets} continue
+    foreach name $above_names {
+        if {[regexp "\\m$name\\M" $line]} { incr signal_above }
     }
 }
+close $file
 foreach obstruction $obstructions {
     if {[[[$obstruction getBBox] getTechLayer] getName] eq $target(chip_layer)} { incr on_chip_layer }
 }

@@ -2,8 +2,9 @@
 # make_cases.py
 # Bad inputs that the floorplan check must refuse
 # ------------------------------------------------------------------
-# Usage: python3 make_cases.py PLACED_DEF SETTINGS FOLDER. Each case is a DEF, a settings file and the
-# start of the line that the check must print for it, written to FOLDER/NAME.case.
+# Usage: python3 make_cases.py [--final] DEF SETTINGS FOLDER. Each case is a DEF, a settings file and
+# the start of the line that the check must print for it, written to FOLDER/NAME.case. With --final,
+# DEF is the routed layout, and the cases have their buffers drawn larger or a wire on TopMetal1.
 
 import pathlib
 import re
@@ -31,12 +32,45 @@ def set_utilization(text, value):
     return changed
 
 
+def widen_buffers(text):
+    """Draws every sg13g2_buf_1 as sg13g2_buf_16, which has the same pins and far more area."""
+    widened, count = re.subn(r"^(\s*- \S+ )sg13g2_buf_1( )", r"\g<1>sg13g2_buf_16\g<2>", text, flags=re.M)
+    if count < 1000:
+        sys.exit(f"make_cases: only {count} sg13g2_buf_1 cells in the DEF")
+    return widened
+
+
+def lift_wire(text):
+    """Moves the first Metal5 segment of a signal net's routing onto TopMetal1."""
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    nets = text[start:end]
+    lifted, count = re.subn(r"(ROUTED|NEW) Metal5 ", r"\g<1> TopMetal1 ", nets, count=1)
+    if count != 1:
+        sys.exit("make_cases: no signal wire on Metal5 in the DEF")
+    return text[:start] + lifted + text[end:]
+
+
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: make_cases.py PLACED_DEF SETTINGS FOLDER")
-    placed, settings, folder = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2]), pathlib.Path(sys.argv[3])
+    arguments = sys.argv[1:]
+    final = arguments[:1] == ["--final"]
+    if final:
+        arguments = arguments[1:]
+    if len(arguments) != 3:
+        sys.exit("usage: make_cases.py [--final] DEF SETTINGS FOLDER")
+    placed, settings, folder = (pathlib.Path(argument) for argument in arguments)
     folder.mkdir(parents=True, exist_ok=True)
     layout = placed.read_text()
+
+    if final:
+        wide = folder / "wide_buffers.def"
+        wide.write_text(widen_buffers(layout))
+        write_case(folder, "wide_buffers", wide, settings, "MISS  utilization")
+        lifted = folder / "lifted_wire.def"
+        lifted.write_text(lift_wire(layout))
+        write_case(folder, "lifted_wire", lifted, settings, "MISS  no signal wire above Metal5")
+        return
+
     flow_settings = settings.read_text()
 
     wrong_pin = folder / "wrong_pin.def"
