@@ -40,7 +40,19 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 for layer in view.each_layer():
     layer.visible = (layer.source_layer, layer.source_datatype) in shown
-box = view.active_cellview().cell.dbbox()
+
+# A layer that the GDS lacks would leave the picture black without a warning.
+layout = view.active_cellview().layout()
+top = view.active_cellview().cell
+missing = set(shown)
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if not top.bbox_per_layer(index).empty():
+        missing.discard((info.layer, info.datatype))
+if missing:
+    fail(f"the GDS has no shapes on {', '.join(f'{layer}/{datatype}' for layer, datatype in sorted(missing))}")
+
+box = top.dbbox()
 view.zoom_box(box)
 
 # ==================================================================

@@ -15,7 +15,7 @@ set views $design(build)/views
 set_thread_count $design(threads)
 read_liberty $kit(cells,$corner)
 read_liberty $kit(sram,$corner)
-read_db $design(build)/10_route.odb
+read_db $design(build)/11_eco.odb
 read_sdc $views/$design(top).model.sdc
 read_spef $views/$design(top).$corner.spef
 
