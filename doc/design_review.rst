@@ -18,11 +18,11 @@ specification now holds, and the test or run that covers it.
 ==== ========================================== ======== ============================================== ==========================================
 Item Failing case                               Severity Fix                                            Covered by
 ==== ========================================== ======== ============================================== ==========================================
-R1   A 2-group trapezoid followed by a 1-group  serious  reads go first, one-entry write buffer per     bench run throughput, R1 case with a
-     one on columns 10 to 31: a rule that held           macro, a read held only when a second write    RENDER_MAX bound; workload render_cycles
-     reads behind writes ran B at half rate              falls due (specification, section 4.1)
-R2   render time measured from the first                serious  render_cycles counts from EMPTY to RENDER      workload run with its UNDERRUNS = 0
-     accepted trapezoid counted the wait for an                  until FULL (specification, section 5.1)        check
+R1   A 2-group trapezoid followed by a 1-group  serious  reads go first, one-entry write buffer per     bench run throughput, case
+     one on columns 10 to 31: a rule that held           macro, a read held only when a second write    throughput_joints, stacks meeting inside a
+     reads behind writes ran B at half rate              falls due (specification, section 4.1)         column, with its RENDER_MAX bound
+R2   render time measured from the first        serious  render_cycles counts from EMPTY to RENDER      workload run with its UNDERRUNS = 0
+     accepted trapezoid counted the wait for an          until FULL (specification, section 5.1)        check
      empty buffer
 R3   N = 3 needs 1,980 to 2,130 cycles a        serious  N is 4 or 5, chosen by cell count              first-synthesis record in runs/, workload
      segment                                                                                            figure at the chosen N
@@ -35,8 +35,8 @@ R5   next pass's settings loaded while the      serious  settings travel with th
 R6   asynchronous reset cut a macro write, a    serious  clocked reset for every register except the    bench reset runs at each cycle of a gain
      shadow register load and an outstanding             port registers; SLVERR for an outstanding      access and of a configuration transfer
      gain access                                         gain access (specification, section 9.2)
-R7   outline left 2.5 um of height and assumed  minor    0.70 mm2 of cells, core about 1,960 x 1,310 um floorplan check at placement and on the
-     the smallest cell area                              with 90 um channels                            final layout
+R7   outline left 2.5 um of height and assumed  minor    0.70 mm2 of cells, core about 1,960 x          floorplan check at placement and on the
+     the smallest cell area                              1,310 um with 90 um channels                   final layout
 R8   a pass-order change within a segment       minor    order and directions latched at a segment's    bench run passes, PASS_ORDER written
      played one pass twice                               first strobe (specification, section 6.1)      between strobes of one segment
 R9   macro hold understated, fast SRAM view at  minor    Liberty values by pin group, cells'            hold at both corners, placed and routed,
@@ -58,10 +58,10 @@ S1   five trapezoids of 20/256 row, all in row  serious  any N touched pixels pe
 S2   asynchronous core reset cleared a          serious  only port registers take the asynchronous      bench reset runs, core reset at each cycle
      play-out request while a gain write                 reset, and none lies in the fan-in of a macro- of a gain write during play-out
      waited, so the macro pins took a mixture            pin or cross-domain register
-S3   two slabs meeting inside a column: a sum   serious  each sum stays until one cycle after its      bench run rereads at distances 1 to 7;
-     written before a pending read reached the           write; store depth six, derived in the         schedule assertions in the accumulator
-     adder was lost from the store                       specification, section 4.2
-S4   second tap of column 511 repeated column   serious  blend of columns c and c - 1, the previous    bench run passes, a line at column 0 and
+S3   two slabs meeting inside a column: a sum   serious  each sum stays until one cycle after its       bench run accumulator, case
+     written before a pending read reached the           write; store depth six, derived in the         accumulator_store, a column read again one
+     adder was lost from the store                       specification, section 4.2                     cycle before its buffered write
+S4   second tap of column 511 repeated column   serious  blend of columns c and c - 1, the previous     bench run passes, a line at column 0 and
      511, so every segment boundary lost or              segment's column 511 kept as the edge column   at column 511 with offset 8
      doubled dose at a nonzero offset                    (specification, section 6.3)
 ==== ========================================== ======== ============================================== ==========================================

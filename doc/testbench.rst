@@ -71,6 +71,14 @@ the reads of ``final.hex``. Compare code 1 checks an upper bound. The
 lines of ``plays.hex`` name the pass and direction of each played pass in
 the pass lines of section 5.
 
+The render-time bounds of ``final.hex`` follow the rule of the
+specification, section 7. The bound of a segment is its render work, plus
+one cycle for each dropped or discarded link word, plus 64 cycles.
+``RENDER_MAX`` is held to the largest bound of the case's segments and
+``RENDER_LAST`` to the bound of its last segment. The segment of
+``throughput_joints``, for example, has a render work of 1,022 cycles and
+no dropped word, so both registers must read at most 1,086.
+
 The segments that the bench makes itself are slabs of one to four
 abutting trapezoids with common sides, in random order, with edge heights
 of 0 to 2,048 at both sides, slopes rounded from those heights and inverse
@@ -106,8 +114,10 @@ throughput   throughput_r1,         ``RENDER_MAX`` and ``RENDER_LAST`` bounds of
              throughput_r1_split,
              throughput_r4,
              throughput_thin,
-             throughput_limit
-accumulator  accumulator            none
+             throughput_limit,
+             throughput_joints
+accumulator  accumulator,           none
+             accumulator_store
 link         link_errors (link      six segments with gaps of 35 %, stacks longer than four,
              gaps of 30 %)          one-column and sub-pixel slabs, an empty segment and
                                     malformed words: the link stalls with every buffer
@@ -235,29 +245,28 @@ the ``[[macro]]`` entry of its configuration. For example::
     obj_dir/tb +test=axi +period_ns=7.52
 
 The results at the time of writing are given in the table below. Times
-are Verilator wall-clock seconds of each run, 28.1 s for all twelve, taken
-one run at a time on a shared machine on which the testbench without the
-mask monitor took 25.9 s. The four-state simulator gives the same
-verdicts. In the sign-off draw of mutants, the runs catch 30 of 30 over
-all modules and 20 of 20 in control logic (section 7).
+are Verilator wall-clock seconds of each run, 26.6 s for all twelve, taken
+one run at a time on a shared machine. The four-state simulator gives the
+same verdicts. In the sign-off draw of mutants, the runs catch 30 of 30
+over all modules and 20 of 20 in control logic (section 7).
 
 ============ ======== ======== ============== ==========================================
 Run          Cycles   Time (s) Render writes  Result
 ============ ======== ======== ============== ==========================================
-workload     27,253   2.1      5,412          pass, render_cycles 1,648, beam_latency 9
-geometry     9,457    0.8      632            pass
-random       32,301   2.6      4,370          pass
-passes       56,757   3.9      5,706          pass
-throughput   40,409   2.6      2,114          pass
-accumulator  11,633   1.1      955            pass
-link         36,583   3.7      3,964          pass
-errors       31,589   2.4      1,830          pass
-axi          22,105   2.1      150            pass, ``RENDER_MAX`` sweep with FULL 30
+workload     27,253   2.0      5,412          pass, render_cycles 1,648, beam_latency 9
+geometry     9,457    0.6      632            pass
+random       32,301   2.1      4,370          pass
+passes       56,757   4.0      5,706          pass
+throughput   48,619   3.3      3,136          pass
+accumulator  23,183   1.5      1,753          pass
+link         36,583   2.6      3,964          pass
+errors       31,589   2.2      1,830          pass
+axi          22,105   1.4      150            pass, ``RENDER_MAX`` sweep with FULL 30
                                               cycles after the link word: 5 writes
                                               after FULL, 11 before, 8 in between
 reset_core   49,633   3.5      1,962          pass
-reset_axi    27,285   1.9      2,699          pass
-reset_both   19,743   1.4      1,624          pass
+reset_axi    27,285   2.0      2,699          pass
+reset_both   19,743   1.5      1,624          pass
 ============ ======== ======== ============== ==========================================
 
 7 Render byte masks
@@ -306,8 +315,8 @@ be accounted for. A failure names the write, for example::
     but its stack touches rows 00001110 (row 7 first)
 
 A run also fails when fewer than seven macro models are bound, or when it
-plays a pass but checks no render write. Over the twelve runs, 31,418
-render writes of 101 segments are checked, and the gate-level runs of
+plays a pass but checks no render write. Over the twelve runs, 33,238
+render writes of 105 segments are checked, and the gate-level runs of
 sign-off check the same writes on the synthesized and the routed netlist. The 1,431 render writes of
 segments that a core reset removed before they played, in the axi,
 reset_core and reset_both runs, are not checked.
@@ -369,46 +378,70 @@ The design's own hazards are planted as faults, one patch each in
 ``tests/faults``, and listed under ``[[fault]]`` in the sign-off
 configuration. Sign-off applies each patch to a copy of the project and
 expects a bench run that passes without it to fail. The configuration
-names the passes run for the faults that the bench catches, and the whole
-bench for the others. The faults are listed in the table below, with the
-runs that fail on each. Section numbers refer to the Kasolite-RAS
-specification and item names to the design review.
+names the passes run for three of the faults and the whole bench for the
+other two. The faults are listed in the table below, with the runs that
+fail on each. Section numbers refer to the Kasolite-RAS specification and
+item names to the design review.
 
 ========================== ============================================ ========= ===============
 Fault                      Change                                       Sections  Runs that fail
 ========================== ============================================ ========= ===============
-forward_store_short        forwarding store of five entries             4.2, S3   none
+forward_store_short        forwarding store of five entries             4.2, S3   accumulator
 edge_column_kept           ``CTRL.STRIPE_START`` leaves the kept        6.3, S4   passes
                            column 511, which becomes the next edge
                            column
 lane_offset_from_register  the lanes take the offset from ``PASS_CFG``  6.2, R5   all but axi
                            of the newest pass instead of the copy that
                            travels with the column
-read_held_behind_write     a read is held whenever the write buffer of  4.1, R1   none
+read_held_behind_write     a read is held whenever the write buffer of  4.1, R1   throughput
                            its macro is full
 first_pass_late            the first pass of each segment starts one    6.2       all twelve
                            cycle late, with a latency of 10 cycles
 ========================== ============================================ ========= ===============
 
-The short forwarding store changes no beam word in the present runs. The
-sixth entry is needed only when a write waits the full four cycles in
-the write buffer and its column is read again in the last cycle before
-the write is performed, and no case makes that schedule. The deepest
-entry that any run needs is the fourth. A case that catches the fault
-reads one macro in four consecutive cycles, leaves it without a read for
-three cycles and then reads it three more times, the last of them at the
-column of the fourth read. Three segments made of such groups, run in
-place of the accumulator case, needed the sixth entry 37 times, and the
-fault then failed the beam-word comparison.
+9.1 Short forwarding store
+--------------------------
 
-The held read changes only the render time. In the present runs it adds
-at most 26 cycles to a segment (1,487 to 1,513 cycles in the link run),
-and the bounds of ``RENDER_MAX`` and ``RENDER_LAST`` allow 64 cycles
-above the render work (specification, section 7). The rule that the
-design review found in R1, a read held behind every write that falls due,
-also stays within those bounds, because ``throughput_r1_split`` renders
-in 101 cycles instead of 79 against a bound of 130. A segment of 511
-stacks of two columns with one packing cycle each, every stack meeting
-the next inside a column, catches both. The design renders it in 1,035
-cycles for a render work of 1,022, and either fault takes 1,290 cycles,
-above the bound of 1,086.
+The sixth entry of the forwarding store is needed only when a write waits
+the full four cycles in the write buffer and its column is read again in
+the cycle before the write is performed. Only ``accumulator_store``
+makes that schedule. Each of its segments holds 19 groups of one-column
+stacks of one to four rows, in the link order below, with b even:
+
+1. the left halves of columns b, b + 2, b + 4 and b + 6, read from the even
+   macro in four consecutive cycles,
+2. columns b + 9, b + 11 and b + 13 on the odd macro, while the four writes
+   fall due one after another and the write of b + 6 enters the buffer,
+3. columns b + 14 and b + 16, then the right half of b + 6, whose read
+   comes one cycle before the write of b + 14 falls due and pushes the
+   buffered write of b + 6 out,
+4. columns b + 19, b + 21, b + 23 and b + 25 on the odd macro, so the
+   even write buffer is empty when the next group starts.
+
+A copy of the RTL with a counter on the forwarding store shows the sixth
+entry in use once in each group, 57 times in the case, where no other run
+needs an entry deeper than the fourth. With a store of five entries the
+adder takes the macro word, which lacks the buffered sum, and the
+accumulator run stops after 209 faults. The first are render writes of the
+case's first segment whose data is no sum of the column's stacks (section
+7.2), followed by beam words that differ from the model.
+
+9.2 Held read
+-------------
+
+The held read changes only the render time. It adds 26 cycles to a
+segment of the link run (1,487 to 1,513 cycles) and 19 cycles to one of
+``accumulator_store``, and every run but throughput passes with it,
+because the bounds of ``RENDER_MAX`` and ``RENDER_LAST`` allow 64 cycles
+above the render work. The segment of ``throughput_joints`` holds 511
+stacks of one flat trapezoid of one to four rows, stack k from
+x = 256k + 128 to 256k + 384. Every stack takes one packing cycle in each
+of its two columns and meets the next inside a column, so every column is
+read twice in consecutive cycles and the reads of each macro come in
+pairs. The second write of a pair falls due with the first read of the
+next pair on that macro and waits in the write buffer through the second
+read, which the fault holds. The design renders the segment in 1,035
+cycles against the bound of 1,086 (section 2). With the fault it takes
+1,290 cycles, and so does the rule that the design review found in R1, a
+read held behind every write that falls due, which ``throughput_r1_split``
+does not catch on its own (101 cycles against a bound of 130).

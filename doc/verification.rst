@@ -212,10 +212,15 @@ throughput_r4       1        4      32-column slabs cut into 2.5, 2, 2 and 1.5 r
 throughput_thin     1        4      five layers 20/256 high in row 0 over all columns, render work
                                     1,024
 throughput_limit    1        4      narrow slabs and short stacks, render work 1,792
+throughput_joints   1        4      511 stacks of two columns, each meeting the next inside a
+                                    column, one packing cycle a column, render work 1,022
 accumulator         3        12     slabs meeting inside a column with 0 to 6 cycles of other stacks
                                     between the two updates, chains of such joints with second
                                     stacks of 1 to 4 trapezoids and 1 to 8 packing cycles, runs of
                                     one-column stacks on one parity, repeated updates of one column
+accumulator_store   3        12     19 groups a segment of one-column stacks in which a write waits
+                                    four cycles in the write buffer and its column is read again in
+                                    the cycle before the write is performed
 link_errors         4        16     reserved codes, xl > xr, xr > 131072, zero width, segment ends
                                     with stray fields, a segment of dropped words only and an empty
                                     segment, ``DROP_COUNT`` 11

@@ -89,6 +89,12 @@ def rows_band(rng, first, last):
     return 256 * first + rng.randint(0, 255), 256 * last + rng.randint(1, 256)
 
 
+def solid_band(rng, count):
+    """Flat bottom and top over count rows at a random height, at least a quarter row apart."""
+    first = rng.randint(0, ROWS - count)
+    return 256 * first + rng.randint(0, 96), 256 * (first + count - 1) + rng.randint(160, 256)
+
+
 def flat(xl, xr, bottom, top):
     return trapezoid(xl, xr, (bottom, bottom), (top, top))
 
@@ -450,6 +456,13 @@ def limit_segment(rng):
     return commands
 
 
+def joint_pairs(rng):
+    """Stacks of two columns, each meeting the next inside a column, with one packing cycle in
+    every column."""
+    return [flat(256 * index + 128, 256 * index + 384, *solid_band(rng, rng.randint(1, 4)))
+            for index in range(COLUMNS - 1)]
+
+
 def case_throughput():
     rng = random.Random(606)
     return {
@@ -458,6 +471,7 @@ def case_throughput():
         "throughput_r4": throughput_case(613, r4_slabs(rng)),
         "throughput_thin": throughput_case(614, thin_layers()),
         "throughput_limit": throughput_case(615, limit_segment(rng)),
+        "throughput_joints": throughput_case(616, joint_pairs(rng)),
     }
 
 
@@ -542,10 +556,36 @@ def parity_segment(rng):
     return commands
 
 
+def late_write_segment(rng):
+    """Groups of one-column stacks in which a write waits the full four cycles in the write buffer
+    and its column is read again in the cycle before the write is performed."""
+    commands = []
+    column = 256
+
+    def single(index, xl=0, xr=256):
+        return flat(index * column + xl, index * column + xr, *solid_band(rng, rng.randint(1, 4)))
+
+    # Four odd columns end each group, so the even write buffer is empty when the next one starts.
+    for base in range(4, 487, 26):
+        commands += [single(base + offset, xr=128) for offset in (0, 2, 4, 6)]
+        commands += [single(base + offset) for offset in (9, 11, 13, 14, 16)]
+        commands.append(single(base + 6, xl=128))
+        commands += [single(base + offset) for offset in (19, 21, 23, 25)]
+    return commands
+
+
 def case_accumulator():
     rng = random.Random(707)
     segments = [joint_segment(rng), adjacent_segment(rng), parity_segment(rng)]
     config = [(PASS_ORDER, 0xD8), (PASS_DIR, 0x2)] + pass_config(random_settings(rng))
+    case = Case(link_words(segments), config, random_gains(rng, 96, 160), steady_plan(4 * len(segments)))
+    return case, {"render_limit": "work", "report": True}
+
+
+def case_accumulator_store():
+    rng = random.Random(717)
+    segments = [late_write_segment(rng) for _ in range(3)]
+    config = [(PASS_ORDER, 0x8D), (PASS_DIR, 0x5)] + pass_config(random_settings(rng))
     case = Case(link_words(segments), config, random_gains(rng, 96, 160), steady_plan(4 * len(segments)))
     return case, {"render_limit": "work", "report": True}
 
@@ -686,6 +726,7 @@ def all_cases():
     cases.update(case_throughput())
     cases.update({
         "accumulator": case_accumulator(),
+        "accumulator_store": case_accumulator_store(),
         "link_errors": case_link_errors(),
         "strobes": case_strobes(),
         "reset_traffic": case_reset_traffic(),

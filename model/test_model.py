@@ -208,6 +208,25 @@ def test_review_render_work():
     assert model.render(commands)[1] <= 6144
 
 
+def test_joint_pairs():
+    commands = generate.joint_pairs(random.Random(1))
+    stacks = model.form_stacks(commands)
+    assert len(stacks) == 511
+    assert model.render_work(commands) == 1022
+    assert all(0 < count <= model.COVERAGE_UNITS for item in stacks for count in model.stack_pixels(item))
+
+
+def test_late_write_groups():
+    stacks = model.form_stacks(generate.late_write_segment(random.Random(1)))
+    assert all(len(model.stack_pixels(item)) == 1 for item in stacks)
+    assert all(0 < model.stack_pixels(item)[0] <= model.COVERAGE_UNITS for item in stacks)
+    columns = [item[0].xl >> 8 for item in stacks]
+    for start in range(0, len(columns), 14):
+        group = columns[start:start + 14]
+        assert [column % 2 for column in group] == [0] * 4 + [1] * 3 + [0] * 3 + [1] * 4
+        assert group[9] == group[3]
+
+
 # ------------------------------------------------------------------
 # Play-out
 # ------------------------------------------------------------------

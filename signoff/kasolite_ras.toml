@@ -78,7 +78,7 @@ extra_rules = false
 # ==================================================================
 [[fault]]
 patch = "tests/faults/forward_store_short.patch"
-fails = "bench"
+fails = "bench:run/test=accumulator"
 
 [[fault]]
 patch = "tests/faults/edge_column_kept.patch"
@@ -90,7 +90,7 @@ fails = "bench:run/test=passes"
 
 [[fault]]
 patch = "tests/faults/read_held_behind_write.patch"
-fails = "bench"
+fails = "bench:run/test=throughput"
 
 [[fault]]
 patch = "tests/faults/first_pass_late.patch"

@@ -2256,13 +2256,14 @@ module kasolite_ras_tb;
 
   task automatic test_throughput();
     string names [$];
-    names = '{"throughput_r1", "throughput_r1_split", "throughput_r4", "throughput_thin", "throughput_limit"};
+    names = '{"throughput_r1", "throughput_r1_split", "throughput_r4", "throughput_thin", "throughput_limit",
+              "throughput_joints"};
     run_case_list(names, 0, 1);
   endtask
 
   task automatic test_accumulator();
     string names [$];
-    names = '{"accumulator"};
+    names = '{"accumulator", "accumulator_store"};
     run_case_list(names, 0, 1);
   endtask
 
