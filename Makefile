@@ -506,6 +506,25 @@ clock-check-bad:
 	echo "$@: PASS, refused as expected: $$(grep -m1 '^MISS' $(CLOCK_CHECK)/func_bad.log)"
 
 # ==================================================================
+# Clone record
+# ==================================================================
+# Fanout and worst slack of the broadcast registers and of every register of 16 or more loads, as
+# the clone stage saw them and on the final layout. Both sessions read databases of the flow.
+CLONE_RECORD := $(FLOW)/reports/clone_record.rst
+
+$(CLONE_RECORD): flow/clone_record.tcl flow/clone_record.py $(FLOW)/4_global_place.odb $(FLOW)/11_eco.odb
+	@mkdir -p $(LOGS)
+	for stage in placed routed; do \
+	    FLOW_BUILD=$(FLOW) CLONE_STAGE=$$stage $(call layout_command,flow/clone_record.tcl) \
+	        > $(LOGS)/clone_record_$$stage.log 2>&1 || { tail -20 $(LOGS)/clone_record_$$stage.log; exit 1; }; \
+	done
+	python3 flow/clone_record.py $(FLOW)/reports/clone_record.placed.tsv $(FLOW)/reports/clone_record.routed.tsv \
+	    $(FLOW)/reports/clone.rst $@
+
+.PHONY: clone-record
+clone-record: $(CLONE_RECORD)
+
+# ==================================================================
 # Sign-off
 # ==================================================================
 # The project's own checks run even where sign-off fails, and the target fails if any of them does.
@@ -519,7 +538,7 @@ LAYOUT_CHECKS := floorplan-check-final floorplan-check-final-bad clock-check clo
 NETLIST_CHECKS := scan-shift scan-shift-bad four-state four-state-netlist-bad
 
 .PHONY: signoff
-signoff: synth place cts route eco gds views picture-final picture-routed
+signoff: synth place cts route eco gds views picture-final picture-routed clone-record
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/$(TOP).toml || touch $(SIGNOFF_FAILED)
 	$(MAKE) -k --no-print-directory $(LAYOUT_CHECKS) || touch $(SIGNOFF_FAILED)

@@ -157,10 +157,24 @@ set place(wns_target)           -0.38
 # ==================================================================
 # Cloning
 # ==================================================================
-set clone(slack_margin)         0.30
+# A register is cloned when its paths come within this margin of failing at global placement. Of the
+# broadcast registers within 3 ns of failing on the final layout, the worst lost 0.583 ns between
+# global placement and sign-off's extraction (u_gain.lane_gain_q[20], run 013), so the margin is
+# 0.60 ns. The derivation is in the floorplan document, section 11.
+set clone(slack_margin)         0.60
 set clone(min_fanout)           16
 set clone(loads_per_copy)       24
 set clone(max_copies)           8
+
+# Broadcast registers by group: the pass offset and dither phase that the pass reader hands to the
+# eight mapper lanes, the gain bytes of the lanes, and the edge parameters of the stack, which
+# every coverage unit's lane picks from. The clone record lists them all.
+set clone(broadcast_groups) {
+    "pass offset"     {u_pass_reader.offset_5_q*}
+    "dither phase"    {u_pass_reader.phase_x_5_q* u_pass_reader.phase_y_5_q*}
+    "gain word"       {u_gain.lane_gain_q*}
+    "edge parameters" {u_edge_walker.g_bank*}
+}
 
 # ==================================================================
 # Clock tree
@@ -202,9 +216,6 @@ set route(max_layer)            Metal5
 set route(detail_min_layer)     Metal1
 set route(layer_adjustment)     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set route(setup_margin)         0.0
-# Extraction after the detailed route moved hold by up to 0.07 ns against the global routes, so
-# the repair keeps this much in hand.
-set route(hold_margin)          0.10
 # Sign-off times the slow corner with 1.12 times the extracted capacitance, and long nets come out
 # longer than their global routes, so the repair keeps this share of each capacitance and slew limit
 # in hand, in percent. With 15 on capacitance alone, three pins broke the slew limit (run 005).

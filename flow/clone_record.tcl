@@ -1,0 +1,100 @@
+# ------------------------------------------------------------------
+# clone_record.tcl
+# Fanout and slack of broadcast and high-fanout registers
+# ------------------------------------------------------------------
+# Run with CLONE_STAGE set to placed (the database that the clone stage read, with placement
+# estimates at the slow corner) or routed (the final database, with the extraction scaled as
+# sign-off reads it). Writes one line a register to reports/clone_record.CLONE_STAGE.tsv.
+
+source flow/settings.tcl
+source flow/common.tcl
+source flow/after_tree.tcl
+
+set stage $env(CLONE_STAGE)
+if {$stage eq "placed"} {
+    open_stage $design(build)/4_global_place.odb
+    estimate_parasitics -placement
+    set scene ""
+} elseif {$stage eq "routed"} {
+    open_tree_stage $design(build)/11_eco.odb
+    set_extraction_rules_file $route(rc_rules)
+    extract_parasitics
+    set folder $design(build)/clone_record
+    file mkdir $folder
+    write_spef $folder/nominal.spef
+    set file [open $folder/nominal.spef]
+    set text [read $file]
+    close $file
+    foreach corner $cts(corners) {
+        set file [open $folder/$corner.spef w]
+        puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $route(rc_scale,$corner) PF"]
+        close $file
+        read_spef -corner $corner $folder/$corner.spef
+    }
+    unset text
+    set scene slow
+} else {
+    fail "clone record: CLONE_STAGE is '$stage', not placed or routed"
+}
+
+# ==================================================================
+# Loads through buffers
+# ==================================================================
+proc is_buffer {inst} {
+    set cell [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
+    return [expr {$cell ne "" && [$cell is_buffer]}]
+}
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { incr count [load_count [$pin getNet]] }
+            }
+        } elseif {[[$iterm getMTerm] getName] ne "SCD"} {
+            incr count
+        }
+    }
+    incr count [llength [$net getBTerms]]
+    return $count
+}
+
+# Worst setup slack of the paths that start at the register, over both of its outputs
+proc register_slack {inst scene} {
+    set worst 1e9
+    foreach output {Q Q_N} {
+        set iterm [$inst findITerm $output]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins [string map {\\ {}} "[$inst getName]/$output"]]
+        set option [expr {$scene eq "" ? {} : [list -scene $scene]}]
+        set paths [find_timing_paths -path_delay max -through $pin {*}$option]
+        foreach path $paths { set worst [expr {min($worst, [get_property $path slack])}] }
+    }
+    return $worst
+}
+
+# ==================================================================
+# Registers
+# ==================================================================
+set file [open [stage_report clone_record.$stage.tsv] w]
+foreach inst [[block] getInsts] {
+    if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    set group ""
+    foreach {label patterns} $clone(broadcast_groups) {
+        foreach pattern $patterns { if {[string match $pattern $name]} { set group $label } }
+    }
+    set loads 0
+    foreach output {Q Q_N} {
+        set iterm [$inst findITerm $output]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { incr loads [load_count [$iterm getNet]] }
+    }
+    if {$group eq "" && $loads < $clone(min_fanout)} continue
+    set slack [register_slack $inst $scene]
+    puts $file [join [list $name [expr {$group eq "" ? "-" : $group}] $loads [format %.3f $slack]] \t]
+}
+close $file
+puts "clone record: [stage_report clone_record.$stage.tsv]"
