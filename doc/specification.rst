@@ -63,6 +63,42 @@ Wrappers                     ``sram_256x64``,     kit SRAM, ``sg13g2_slgcp_1`` c
                              ``reset_sync``
 ============================ ==================== ===========================================================
 
+1.2 Size
+--------
+
+The statement of work estimates the block at about 30,000 standard cells.
+The first synthesis gave 41,753 cells at N = 4 and 46,177 at N = 5 (run
+000), so N is 4, the count nearer the estimate, and N = 3 is ruled out by
+the render budget (design review, R3). The planned size is corrected from
+that synthesis, and no function is added or cut to reach a number. The
+sign-off limits plan 60,000 cells, and the size check holds the
+synthesized netlist to 1.5 times that. The frozen RTL synthesizes to
+41,688 cells (sign-off's count) with 8,359 registers, which are given by
+unit in the table below.
+
+============================ =========
+Unit                         Registers
+============================ =========
+``u_edge_walker``            2,620
+``u_accumulator``            1,839
+``g_coverage`` (4 units)     1,063
+``u_trap_input``             808
+``g_lane`` (8 lanes)         577
+``u_pass_reader``            451
+``u_seg0`` to ``u_seg2``     417
+``u_gain``                   227
+``u_pass_sequencer``         182
+``u_axi_regs``               167
+``u_reset_core``,            8
+``u_reset_axi``
+============================ =========
+
+Most of the difference to the estimate lies in registers. The edge walker
+holds a four-entry trapezoid bank and its walk copy, the accumulator a
+nine-entry update queue and the six-entry forwarding store, and the link
+input its skid buffer and product pipeline. After the scan swap each
+register takes 68.9 um2, so the registers alone take about 576,000 um2.
+
 2 Link word
 ===========
 
