@@ -514,8 +514,12 @@ CLONE_RECORD := $(FLOW)/reports/clone_record.rst
 
 $(CLONE_RECORD): flow/clone_record.tcl flow/clone_record.py $(FLOW)/4_global_place.odb $(FLOW)/11_eco.odb
 	@mkdir -p $(LOGS)
-	for stage in placed routed; do \
-	    FLOW_BUILD=$(FLOW) CLONE_STAGE=$$stage $(call layout_command,flow/clone_record.tcl) \
+	@rm -f $(FLOW)/reports/clone_record.*.tsv
+	for stage in placed routed placed; do \
+	    other=$$([ $$stage = placed ] && echo routed || echo placed); \
+	    names=$(FLOW)/reports/clone_record.$$other.tsv; \
+	    FLOW_BUILD=$(FLOW) CLONE_STAGE=$$stage CLONE_NAMES=$$names \
+	        $(call layout_command,flow/clone_record.tcl) \
 	        > $(LOGS)/clone_record_$$stage.log 2>&1 || { tail -20 $(LOGS)/clone_record_$$stage.log; exit 1; }; \
 	done
 	python3 flow/clone_record.py $(FLOW)/reports/clone_record.placed.tsv $(FLOW)/reports/clone_record.routed.tsv \
@@ -523,6 +527,12 @@ $(CLONE_RECORD): flow/clone_record.tcl flow/clone_record.py $(FLOW)/4_global_pla
 
 .PHONY: clone-record
 clone-record: $(CLONE_RECORD)
+
+# Ten worst setup and hold paths of each mode and corner, the electrical summary and the clock-tree
+# table, from the last whole sign-off run and clock-tree check.
+.PHONY: report-excerpts
+report-excerpts:
+	python3 flow/report_excerpts.py $(BUILD)/signoff/$(TOP) $(CLOCK_CHECK) $(FLOW)/reports/signoff_excerpts.rst
 
 # ==================================================================
 # Sign-off

@@ -143,13 +143,13 @@ def main():
     reconnect(edits, flops[middle + 1], "SCD", flops[middle - 1].pins["Q"])
     failures.append(f"chain 5 has {len(flops) - 1} flops, not {len(flops)}")
 
-    # Chain 7: one link is fed from the inverted output.
+    # Chain 7: one link from the middle on is fed from the inverted output of a flop that has one in use.
     flops = chains[7]
     middle = len(flops) // 2
-    inverted = flops[middle - 1].pins.get("Q_N", "")
-    if not inverted:
-        sys.exit(f"scan_chain_break: {flops[middle - 1].name} has no Q_N net")
-    reconnect(edits, flops[middle], "SCD", inverted)
+    source = next((index for index in range(middle - 1, len(flops) - 1) if flops[index].pins.get("Q_N")), None)
+    if source is None:
+        sys.exit("scan_chain_break: no flop of chain 7 from its middle on has a Q_N net")
+    reconnect(edits, flops[source + 1], "SCD", flops[source].pins["Q_N"])
     failures.append(f"chain 7 inverts, {len(flops)} flops")
 
     broken.write_text(apply(text, edits))

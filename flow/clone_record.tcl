@@ -4,7 +4,8 @@
 # ------------------------------------------------------------------
 # Run with CLONE_STAGE set to placed (the database that the clone stage read, with placement
 # estimates at the slow corner) or routed (the final database, with the extraction scaled as
-# sign-off reads it). Writes one line a register to reports/clone_record.CLONE_STAGE.tsv.
+# sign-off reads it). Writes one line a register to reports/clone_record.CLONE_STAGE.tsv. CLONE_NAMES
+# may name the other stage's table, if it exists yet, whose registers are then listed too.
 
 source flow/settings.tcl
 source flow/common.tcl
@@ -79,6 +80,15 @@ proc register_slack {inst scene} {
 # ==================================================================
 # Registers
 # ==================================================================
+set wanted {}
+if {[info exists env(CLONE_NAMES)] && [file exists $env(CLONE_NAMES)]} {
+    set names [open $env(CLONE_NAMES)]
+    foreach line [split [read $names] \n] {
+        if {$line ne ""} { dict set wanted [lindex [split $line \t] 0] 1 }
+    }
+    close $names
+}
+
 set file [open [stage_report clone_record.$stage.tsv] w]
 foreach inst [[block] getInsts] {
     if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} continue
@@ -92,7 +102,7 @@ foreach inst [[block] getInsts] {
         set iterm [$inst findITerm $output]
         if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { incr loads [load_count [$iterm getNet]] }
     }
-    if {$group eq "" && $loads < $clone(min_fanout)} continue
+    if {$group eq "" && $loads < $clone(min_fanout) && ![dict exists $wanted $name]} continue
     set slack [register_slack $inst $scene]
     puts $file [join [list $name [expr {$group eq "" ? "-" : $group}] $loads [format %.3f $slack]] \t]
 }
