@@ -32,8 +32,32 @@ Run   Commit or state           Stage reached WNS (ns) TNS    Hold     Overflow 
                                 route, GDS                                                um2
 006   f6395c4, sign-off         sign-off      +0.359   0      +0.004   0 (2,443)    0     1,022,932    55.30%
                                 PASS                                                      um2
+007   scan stitched by clock    detailed      +0.565   0      +0.004   0 (2,364)    0     1,004,691    52.42%
+      gate, first derived       route                                                     um2
+      outline
+008   second derived outline    detailed      -0.325   -4.208 +0.005   0 (1,937)    0     1,038,947    54.08%
+                                route                                                     um2
+009   clock gates at their      detailed      -0.225   -0.464 +0.060   0 (2,173)    0     1,021,986    53.54%
+      registers                 route                                                     um2
+010   clk_axi balanced fine     detailed      -0.376   -2.075 -0.062   0 (2,144)    0     1,008,944    53.12%
+                                route                                                     um2
+011   no hold repair on global  detailed      +0.466   0      -0.236   0 (2,124)    0     993,466 um2  52.63%
+      routes                    route
+012   macro clocks on the       detailed      +0.365   0      -0.024   0 (2,046)    0     985,092 um2  52.36%
+      register tree             route
+012e  routed repair on run 012  routed        +0.269   0      +0.051   -            0     985,430 um2  52.37%
+                                repair
+013   third derived outline     sign-off      +0.511   0      +0.080   0 (2,584)    0     992,617 um2  53.19%
+                                FAIL
+014   fffb657, final            sign-off      +0.521   0      +0.080   0 (2,584)    0     992,617 um2  53.19%
+                                PASS
 ===== ========================= ============= ======== ====== ======== ============ ===== ============ ======
 
 Run 000 gives the estimate of synthesis and the cell area before the scan
-swap. The hold figures lie at the macro pins, whose hold cannot be met
-with ideal clocks.
+swap. The hold figures of runs 001 to 004 lie at the macro pins, whose
+hold cannot be met with ideal clocks. Runs 007 to 012 give the flow's own
+timing of the routed layout (unscaled extraction), run 012e and later
+that of the scaled extraction that sign-off reads, and runs 013 and 014
+sign-off's. Run 011 is recorded with run 010, and run 012e with run 012.
+Records 015 (clone record), 016 (hand-off views) and 017 (the kit's extra
+DRC rules) were made on the layout of run 014.
