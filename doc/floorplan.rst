@@ -31,41 +31,59 @@ then by instance name, so no instance list is written anywhere.
 2 Outline
 =========
 
-The first placement of the full design was made on the planned core of
-1,959.84 x 1,307.88 um. It measured 952,313 um2 of standard cells after the
-scan swap and repair, against the 0.70 mm2 of the plan, and reached 62.6%
-utilization. Its repeat on the committed RTL (run 001) measured 963,846
-um2, the difference being repair buffers at that density. The cells and
-the seven macros (652,264 um2) need a core of
-(952,313 + 652,264) / 0.53 = 3,027,500 um2 at 53%. At 3:2 with the long
-side east-west this is 2,131.0 x 1,420.7 um, which is rounded up to whole
-sites and rows.
+The outline was fixed at RTL freeze from the routed cell area, because
+the clock trees, hold buffers and repair after placement add 4 to 7% to
+the placed area. Utilization counts standard cells and macros over the
+core. The seven macros take 7 x 784.48 x 118.78 = 652,264 um2.
 
-The outline that results is given in the table below.
+The routed area moved three times while the hold buffers were cut down by
+class (section 12), so the outline was derived three times. Each
+derivation takes the routed cell area of the run before it, divides cells
+and macros by 0.53, sets the core at 3:2 with the long side east-west and
+rounds up to whole sites (0.48 um) and rows (3.78 um). The derivations
+are given in the table below.
+
+======== ================ ================= ===================== ==============
+From run Routed cell area Core              Routed utilization    In run
+======== ================ ================= ===================== ==============
+006      1,022,932 um2    2,177.76 x        52.42%                007
+                          1,451.52
+007      1,004,691 um2    2,165.76 x        52.36%                012
+                          1,443.96
+012      985,430 um2      2,152.80 x        53.19%                013
+                          1,436.40
+======== ================ ================= ===================== ==============
+
+The first two outlines missed the target band, because the fix that
+followed each of them took hold buffers out (section 12). The third
+holds. The outline that results is given in the table below.
 
 ==================== ======================= ==========================
 Figure               Value                   Derivation
 ==================== ======================= ==========================
-core width           2,131.20                4,440 sites of 0.48
-core height          1,421.28                376 rows of 3.78
-core area            3,029,032 um2
-die                  2,151.36 x 1,443.96     core and margins
-cell area            955,080 um2             placement, run 004
-macro area           652,264 um2             7 x 784.48 x 118.78
-utilization          53.06%                  cells and macros over core
+core width           2,152.80                4,485 sites of 0.48
+core height          1,436.40                380 rows of 3.78
+core area            3,092,282 um2           (985,430 + 652,264) / 0.53
+                                             = 3,089,989, rounded up
+die                  2,172.96 x 1,459.08     core and margins
+die area             3,170,523 um2           goal at most 3,250,000
+routed cell area     992,617 um2             run 013
+utilization          53.19%                  run 013
 ==================== ======================= ==========================
 
-Utilization counts standard cells and macros over the core. The floorplan
-check holds it to 53% within 2 points.
+The floorplan check holds the routed layout of ``make signoff`` to 53%
+within half a point (``make floorplan-check-final``). CI checks the placed
+layout, which lacks the trees, the hold buffers and the repair after
+placement, so it holds that one within 2 points.
 
 3 Macro column
 ==============
 
-The first placement put 494,150 um2 of cells west of the column, 297,518
-east of it and 160,645 in the channels, a split of 62 to 38 between the
-two regions. The width left outside the column (784.48) and its two mouths of
-20 each is 1,306.72, and the west region takes 62% of it. The column
-therefore starts at x = 834.24 (1,738 sites) and ends at 1,618.72.
+The first placement put 62.42% of the cell area outside the column into
+the west region (494,150 um2 west and 297,518 um2 east, run 004). The
+width outside the column (784.48) and its two mouths of 20 each is
+1,328.32, and the west region takes 62.42% of it, 829.1 um. The column
+therefore starts at x = 849.12 (1,769 sites) and ends at 1,633.60.
 
 The macro's pins all lie on one long edge on Metal2, from x = 3.3 to 781.2,
 at the south edge in R0. An odd macro (R0) therefore faces down into the
@@ -79,13 +97,13 @@ The macros are placed as given in the table below.
 ========================== ====== ==================== ===================== ============
 Instance                   Orient x                    y                     Pins face
 ========================== ====== ==================== ===================== ============
-u_seg0.u_even.u_macro      MX     834.24 to 1,618.72   56.70 to 175.48       up
-u_seg0.u_odd.u_macro       R0     834.24 to 1,618.72   287.28 to 406.06      down
-u_seg1.u_even.u_macro      MX     834.24 to 1,618.72   419.58 to 538.36      up
-u_seg1.u_odd.u_macro       R0     834.24 to 1,618.72   650.16 to 768.94      down
-u_seg2.u_even.u_macro      MX     834.24 to 1,618.72   782.46 to 901.24      up
-u_seg2.u_odd.u_macro       R0     834.24 to 1,618.72   1,013.04 to 1,131.82  down
-u_gain.u_sram.u_macro      MX     834.24 to 1,618.72   1,145.34 to 1,264.12  up
+u_seg0.u_even.u_macro      MX     849.12 to 1,633.60   64.26 to 183.04       up
+u_seg0.u_odd.u_macro       R0     849.12 to 1,633.60   294.84 to 413.62      down
+u_seg1.u_even.u_macro      MX     849.12 to 1,633.60   427.14 to 545.92      up
+u_seg1.u_odd.u_macro       R0     849.12 to 1,633.60   657.72 to 776.50      down
+u_seg2.u_even.u_macro      MX     849.12 to 1,633.60   790.02 to 908.80      up
+u_seg2.u_odd.u_macro       R0     849.12 to 1,633.60   1,020.60 to 1,139.38  down
+u_gain.u_sram.u_macro      MX     849.12 to 1,633.60   1,152.90 to 1,271.68  up
 ========================== ====== ==================== ===================== ============
 
 4 Channels, margins and keep-outs
@@ -96,25 +114,24 @@ The vertical stack is given in the table below, from south to north.
 ===================== ====================== ========= ==========================
 Space                 y                      Height    Content
 ===================== ====================== ========= ==========================
-south margin          0 to 56.70             56.70     cells of both regions
-seg0 channel          175.48 to 287.28       111.80    seg0 port logic
-seg0 to seg1 gap      406.06 to 419.58       13.52     routing
-seg1 channel          538.36 to 650.16       111.80    seg1 port logic
-seg1 to seg2 gap      768.94 to 782.46       13.52     routing
-seg2 channel          901.24 to 1,013.04     111.80    seg2 port logic
-seg2 to gain gap      1,131.82 to 1,145.34   13.52     routing
-gain channel          1,264.12 to 1,421.28   157.16    gain port logic, cells
+south margin          0 to 64.26             64.26     cells of both regions
+seg0 channel          183.04 to 294.84       111.80    seg0 port logic
+seg0 to seg1 gap      413.62 to 427.14       13.52     routing
+seg1 channel          545.92 to 657.72       111.80    seg1 port logic
+seg1 to seg2 gap      776.50 to 790.02       13.52     routing
+seg2 channel          908.80 to 1,020.60     111.80    seg2 port logic
+seg2 to gain gap      1,139.38 to 1,152.90   13.52     routing
+gain channel          1,271.68 to 1,436.40   164.72    gain port logic, cells
 ===================== ====================== ========= ==========================
 
 The channels were first planned at 90 um (89.12 after rounding, run 002).
 The trial global routes of those placements found their crowded gcell
 edges in the channels, and with 90-um channels two of three placements
 overflowed the tracks in the seg1 channel, where the wires drop to both
-macros' pins. The outline leaves 193.8 um of height beyond the 90-um stack,
-so the channels were widened to 110 um, and no placement of three then
-overflowed (runs 003 and 004). The 113.8 um that then remains is split
-evenly between the south margin (56.70 after rounding) and the rows north
-of the gain macro, which serve as its channel (157.16 in all).
+macros' pins. The channels were therefore widened to 110 um, and no
+placement of three then overflowed (runs 003 and 004). The height that
+remains beyond the stack is split between the south margin and the rows
+north of the gain macro, which serve as its channel.
 
 Three kinds of keep-out are drawn. Rows are cut under each macro and
 4.80 um round it, so no cell lies in the halo. Metal1 to Metal4 are closed
@@ -122,7 +139,7 @@ over each macro by routing obstructions, except for a 2.0-um strip along
 its pins, so no signal crosses the column north-south. The supply nets are
 let through these obstructions, because the macro grid lands on the Metal4
 supply pins. Soft placement blockages cover the two mouths of the column,
-x = 814.24 to 834.24 and 1,618.72 to 1,638.72, over the full height. The
+x = 829.12 to 849.12 and 1,633.60 to 1,653.60, over the full height. The
 global placer keeps logic out of them, and repair can still put buffers
 there.
 
@@ -132,25 +149,25 @@ Metal5 over the macros.
 5 Placement of the units
 ========================
 
-The regions of the plan are a west region from x = 0 to 814.24, the
-column from 834.24 to 1,618.72 with its channels, and an east region from
-1,638.72 to 2,131.20. They are not fences: the placer puts each unit by
+The regions of the plan are a west region from x = 0 to 829.12, the
+column from 849.12 to 1,633.60 with its channels, and an east region from
+1,653.60 to 2,152.80. They are not fences: the placer puts each unit by
 its connections. The table below gives where each unit's registers came to
-lie in run 004, as the 10th and 90th percentiles of their centers.
+lie in run 013, as the 10th and 90th percentiles of their centers.
 
 ================== ========= ==================== ====================
 Unit               Registers x                    y
 ================== ========= ==================== ====================
-u_trap_input       812       23 to 345            599 to 1,219
-u_edge_walker      2,634     191 to 697           629 to 1,366
-g_coverage         1,067     225 to 809           187 to 958
-u_accumulator      1,859     766 to 1,780         32 to 580
-u_seg0 to u_seg2   1,275     927 to 1,614         in their channels
-u_gain             371       988 to 1,854         1,000 to 1,302
-u_axi_regs         168       900 to 1,533         1,329 to 1,385
-u_pass_sequencer   182       1,294 to 1,533       958 to 1,400
-u_pass_reader      454       1,515 to 1,839       660 to 966
-g_lane             585       1,783 to 2,087       652 to 1,132
+u_trap_input       808       6 to 236             306 to 994
+u_edge_walker      2,620     138 to 536           174 to 1,104
+g_coverage         1,063     449 to 881           367 to 1,361
+u_accumulator      1,839     657 to 1,667         38 to 571
+u_seg0 to u_seg2   417       967 to 1,695         in their channels
+u_gain             227       1,090 to 1,924       828 to 1,312
+u_axi_regs         167       982 to 1,539         1,338 to 1,418
+u_pass_sequencer   182       1,304 to 1,551       956 to 1,410
+u_pass_reader      451       1,529 to 1,854       582 to 960
+g_lane             577       1,787 to 2,076       669 to 1,111
 ================== ========= ==================== ====================
 
 The link input lies at the west edge and the edge walker and coverage
@@ -159,7 +176,8 @@ south margin and the seg0 and seg1 channels from the west mouth to the east
 mouth, because it reads and writes all three buffers. The configuration
 registers lie north of the gain macro beside the gain store and the pass
 sequencer, which they feed, and not under the AXI4-Lite pins. Their paths
-meet timing there, so no unit is fenced.
+meet timing there, so no unit is fenced. The README's picture shows the
+cells of each unit in their own color.
 
 6 Pins
 ======
@@ -173,23 +191,24 @@ north edge, with the bits of a bus in ascending order.
 ====== ==================================================== ===================== ======
 Edge   Ports in order                                       First to last pin     Pitch
 ====== ==================================================== ===================== ======
-west   dft_se, dft_tm, dft_si[0:7], dft_so[0:7]             y 131.46 to 202.86    4.20
-west   trap_data[0:63]                                      y 426.72 to 691.32    4.20
-west   rst_axi_n, clk_axi, clk_core, rst_core_n             y 708.96 to 734.16    8.40
-west   trap_data[64:127], trap_valid, trap_ready            y 751.38 to 1,024.38  4.20
-west   scan_start                                           y 1,041.60
+west   dft_se, dft_tm, dft_si[0:7], dft_so[0:7]             y 139.02 to 210.42    4.20
+west   trap_data[0:63]                                      y 434.28 to 698.88    4.20
+west   rst_axi_n, clk_axi, clk_core, rst_core_n             y 716.52 to 741.72    8.40
+west   trap_data[64:127], trap_valid, trap_ready            y 758.94 to 1,031.94  4.20
+west   scan_start                                           y 1,049.16
 north  axi_awaddr[0:11], axi_awvalid, axi_awready,          x 70.08 to 680.64     5.76
        axi_wdata[0:31], axi_wstrb[0:3], axi_wvalid,
        axi_wready, axi_bresp[0:1], axi_bvalid, axi_bready,
        axi_araddr[0:11], axi_arvalid, axi_arready,
        axi_rdata[0:31], axi_rresp[0:1], axi_rvalid,
        axi_rready, irq
-east   beam_data[0:47], beam_valid                          y 480.06 to 963.90    10.08
+east   beam_data[0:47], beam_valid                          y 487.62 to 971.46    10.08
 ====== ==================================================== ===================== ======
 
-The clocks and resets sit at the middle of the west edge (y = 722), the
-test ports in its south part and the AXI4-Lite pins in the west half of
-the north edge.
+The positions are the pins' centers. The clocks and resets sit at the
+middle of the west edge (y = 729), the test ports in its south part and
+the AXI4-Lite pins in the west half of the north edge. The hand-off views
+give every pin with its box and clock (``kasolite_ras.pins.csv``).
 
 7 Power grid
 ============
@@ -286,12 +305,24 @@ Every flip-flop is swapped for its scan twin (``sg13g2_dfrbp_1`` for
 ``sg13g2_sdfrbp_1``) right after the floorplan, before the power grid,
 because ``scan_replace`` fails on this kit once the grid exists. The scan
 enable ``SCE`` of every flop joins ``dft_se``, which repair gives a buffer
-tree of its own. The chains are stitched by place after global placement
-and cloning. Each clock's flops are visited in bands of 50 um across the
-die, east and west in turn, and the list is cut into chains of nearly
-equal length.
+tree of its own. The chains are stitched after global placement and cloning. The flops of
+each clock are grouped by the clock gate that clocks them, or by the port
+for a flop without one (62 groups on ``clk_core`` and 2 on ``clk_axi``),
+and the flops of one group are stitched one after another. Within a group,
+and from group to group by their centers, the flops are visited in bands
+of 50 um across the die, east and west in turn. Each clock's list is then
+cut into chains of nearly equal length.
 
-The chains of run 004 are given in the table below.
+A link between two flops of one gate shares the gate and the tree above
+it, so the 5% derates act only on the short branches below the gate. A
+link between two gates shares only the upper tree, and the derates on the
+rest of both clock paths leave it short of hold at the fast corner. Run
+006 was stitched by place alone: 2,025 of its 3,827 links between gates
+needed hold buffers (2,298 cells), against 14 of its 4,485 links within a
+gate. Stitched by gate, run 013 has 16 hold buffers on scan links
+(section 12).
+
+The chains of run 013 are given in the table below.
 
 ===== ======== ================= ==========
 Chain Clock    Ports             Flops
@@ -307,36 +338,167 @@ No chain crosses a clock. The flops of each ``reset_sync`` stay together
 in their own order, so its first stage feeds only its second stage, and no
 chain ends on a first stage. Each chain enters through a buffer at its
 ``dft_si`` pin and leaves through a buffer at its ``dft_so`` pin, which
-replaces the tie of the RTL. The floorplan check traces every chain from
+replaces the tie of the RTL. These buffers are kept through repair. In run
+007 repair removed five of the eight input buffers, and because no hold
+buffer is added on a net that a port drives, chain 2 reached its first
+flop with 4 ps of hold at the fast corner. The floorplan check traces every chain from
 pin to pin through the repair's buffers and inverter pairs.
 
 10 Placement
 ============
 
-The placed figures of run 004 are given in the table below. Timing is at
+The placed figures of run 013 are given in the table below. Timing is at
 ``slow_1p08V_125C`` with ideal clocks, scan flops, clock gates, 5% derates
 and 0.23 ns of setup uncertainty.
 
 ======================== ===============================
 Figure                   Value
 ======================== ===============================
-cells                    49,218
-cell area                955,080 um2
-utilization              53.06%
-worst setup slack        +0.781 ns (target -0.38 ns)
+cells                    48,282
+cell area                949,347 um2
+utilization              51.79%
+worst setup slack        +0.921 ns (target -0.38 ns)
 total negative slack     0
-worst hold slack         -0.688 ns, at macro pins
+worst hold slack         -0.649 ns, at macro pins
 gcell edges over the     0
 tracks
-gcell edges over         2,419
+gcell edges over         2,006
 adjusted capacity
 ======================== ===============================
 
-The hold misses lie at the macros' data and mask pins, which ask for about
-1 ns of hold at the slow corner (0.948 ns at ``A_DIN[12]`` of the gain
-macro, the worst pin of run 004). With ideal clocks these pins cannot meet
-it. The clock tree places the macro clocks early and delay cells make up
-the rest, so hold is judged after the tree. The worst setup path is a macro
-read (5.449 ns) into its capture register. Cloning found no register with
-16 or more loads within 0.3 ns of failing on this outline (run 004). On the
-planned outline it copied one (run 001).
+The hold misses lie at the macros' data and mask pins, which ask for
+1.01 to 1.22 ns of hold at the slow corner. With ideal clocks these pins
+cannot meet it. The clock tree places the macro clocks early and delay
+cells make up the rest, so hold is judged after the tree. Before the
+clock gates are legalized, each is moved to the center of the registers
+that it clocks. The placer puts a gate by its enable logic, and in run
+008 the DOUT capture gates of seg0 lay in the seg1 channel, a macro pair
+away from their registers, whose branch arrived 0.39 ns after the mean
+once routed.
+
+11 Cloning
+==========
+
+After global placement the clone stage copies each register with 16 or
+more loads whose paths come within a margin of failing, and gives each
+copy the loads nearest it. The margin is derived from the slack that the
+broadcast registers lose between global placement, where the stage
+judges them, and the final layout under sign-off's extraction. The
+broadcast registers are the pass offset and dither phase of the pass
+reader's last stage, the gain bytes of the lanes and the edge parameters
+of the stack in the edge walker. Their loss in run 013 is given in the
+table below.
+
+================ ========= ============ ============ ============
+Group            Registers Worst placed Worst routed Largest loss
+================ ========= ============ ============ ============
+pass offset      4         +1.372 ns    +0.918 ns    0.454 ns
+dither phase     4         +3.626 ns    +3.603 ns    0.023 ns
+gain word        64        +2.196 ns    +1.780 ns    0.583 ns
+edge parameters  852       +4.522 ns    +3.107 ns    3.054 ns
+================ ========= ============ ============ ============
+
+Of the 68 broadcast registers within 3 ns of failing on the final
+layout, the largest loss is 0.583 ns (``u_gain.lane_gain_q[20]``), and
+over all 924 the 99th percentile is 0.454 ns. The one larger loss (3.054
+ns) lies on an edge-parameter register that keeps 3.1 ns of slack. The
+margin is therefore 0.60 ns. No register of 16 or more loads comes
+within 0.60 ns of failing on this outline (the nearest has +0.773 ns), so
+none is cloned. The clone record gives every register with its slacks
+(runs, record 015). The stage counts the loads that a register's Q drives
+through buffers. A register whose loads hang on Q_N is not a candidate,
+and none of those comes within the margin either.
+
+12 Clock trees
+==============
+
+The tree builder builds each clock with leaves of at most 8 sinks (the
+Liberty fanout limit), a slew aim of 0.15 ns at the slow corner and a
+skew bound of 0.30 ns. The settings follow from the reports:
+
+- At the libraries' own slew aim of 92 ps the tree came out three levels
+  deeper and came within 0.05 ns of the insertion limit after routing
+  (run 005), so the aim is 0.15 ns.
+- The skew bound of 0.30 ns leaves room for the spread that routing adds
+  (0.1 to 0.2 ns in runs 005 to 013) and for the macro lead within the
+  0.6 ns limit.
+
+The macro clock pins are taken off the clock while the tree is built.
+Each is then hung, through an ``sg13g2_buf_8`` of its own, on the
+ungated ``clk_core`` tree where that tree arrives 0.15 ns ahead of the
+registers' mean at the slow corner, among the tree nets with a pin within
+400 um of the macro's clock pin. The lead eases the 1.0 to 1.2 ns of hold
+on ``A_DIN`` and ``A_BM``. It stays at 0.15 ns because the registers
+spread by about 0.3 ns once routed, and a lead of 0.25 ns or more broke
+the 0.6 ns of skew (run 005). When the tree builder built the macros a
+tree of their own, their arrival drifted up to 0.20 ns after the mean
+once routed (run 011).
+
+``clk_axi`` has 171 sinks and a short tree. Delay cells between its port
+and its tree bring its mean arrival to that of ``clk_core``, coarse cells
+(``sg13g2_dlygate4sd1_1``) first and fine ones (``sg13g2_buf_1``) for
+the rest.
+
+The as-built trees of run 013 are given in the table below, from the
+clock-tree check on the final layout (``make clock-check``), with
+arrivals in ns. Both modes share one tree, and the check gives the same
+figures in both.
+
+========= ====== ====== ====== ====== ====== =====================
+Clock     Corner Mean   First  Last   Skew   Macros
+========= ====== ====== ====== ====== ====== =====================
+clk_core  slow   1.761  1.545  2.028  0.483  1.545 to 1.910
+clk_axi   slow   1.719  1.657  1.754  0.097
+clk_core  typ    1.113  0.979  1.305  0.326  0.979 to 1.242
+clk_axi   typ    1.084  1.025  1.098  0.073
+clk_core  fast   0.745  0.660  0.882  0.221  0.660 to 0.851
+clk_axi   fast   0.724  0.668  0.731  0.063
+========= ====== ====== ====== ====== ====== =====================
+
+13 Hold buffers by class
+========================
+
+Each hold buffer of the final layout is sorted by the pins that it
+finally reaches through other hold buffers. The classes before the
+closure (run 006) and after it (run 013) are given in the table below.
+
+========================== ============ ============ ===========================
+Class                      Run 006      Run 013      Cause and fix
+========================== ============ ============ ===========================
+scan links (SCD)           2,319 cells  16 cells     links between clock gates;
+                           22,279 um2   152 um2      chains stitched gate by
+                                                     gate (section 9)
+register data and logic    1,086 cells  431 cells    spread of the register tree;
+                           11,280 um2   5,410 um2    macros off the tree builder's
+                                                     tree, gates at their
+                                                     registers (section 12)
+macro data and mask pins   493 cells    466 cells    1.0 to 1.2 ns of hold at the
+                           6,149 um2    6,753 um2    macro, of which the lead
+                                                     covers 0.15 ns
+ports                      9 cells      16 cells     minimum input delay of 0
+                           65 um2       116 um2
+all                        3,907 cells  929 cells
+                           39,774 um2   12,432 um2
+========================== ============ ============ ===========================
+
+The macro class stays at about one delay cell a pin. Its hold is set by
+the macro's own hold time, and a lead large enough to cover it would
+break the 0.6 ns of skew. Hold is repaired after the tree, with 0.10 ns
+in hand at both corners, and on the routed database (section 14), not on
+global routes: their estimate put the macro clocks up to 0.9 ns late at
+the fast corner (run 010), and the delay that repair strung ahead of the
+macro pins for it broke setup.
+
+14 Repair on the routed database
+================================
+
+After the detailed route, a last stage (``flow/eco.tcl``) reads the
+extraction with the capacitance scaled as sign-off reads it (1.12 at the
+slow corner, 0.88 at the fast), and repairs slew, capacitance, setup and
+hold with margins of 10% and 0.02 ns. Cells that it does not change are
+locked while the new and resized ones are legalized, and only the nets
+whose pins changed lose their wires and are routed again, with any net
+named in ``eco(reroute_nets)``. In run 013 the stage found setup at
+-0.313 ns on a long net whose detailed route came out longer than its
+global route, added 30 cells and routed 74 nets again, and left setup at
++0.121 ns and hold at +0.036 ns.

@@ -1,0 +1,371 @@
+.. ------------------------------------------------------------------
+.. integration.rst
+.. Kasolite-RAS hand-off views and chip integration
+.. ------------------------------------------------------------------
+
+==============================
+Kasolite-RAS integration
+==============================
+
+1 Design
+========
+
+The chip carries four copies of ``kasolite_ras``, a flat hard block in IHP
+SG13G2 with signal pins on its west, north and east edges and supply pins
+on TopMetal1. Each copy is delivered as the views of section 2, all
+written from one routed database. The figures in this document come from
+the runs named beside them in ``runs/`` and stand in tables, to be renewed
+with each new layout. They are those of the final layout of run 014
+(commit fffb657) unless a row names another run. The outline of the views
+is given in the table below.
+
+============================ ======================
+Figure                       Value
+============================ ======================
+die (LEF size)               2,172.96 x 1,459.08 um
+die area                     3.171 mm2
+four copies                  12.68 mm2
+============================ ======================
+
+2 Views
+=======
+
+The views are built by ``make views`` from ``build/flow/11_eco.odb``
+into ``build/flow/views/``, and ``make signoff`` builds them before it
+runs the checks. The files are listed in the table below.
+
+=========================== ================================ =============================================
+File                        Content                          Written by
+=========================== ================================ =============================================
+``kasolite_ras.gds``        layout, in ``build/flow/final/`` GDS merge (``make gds``)
+``kasolite_ras.lef``        abstract: size, signal pins,     ``flow/finish.tcl``
+                            supply pins, obstructions
+``kasolite_ras.v``          final netlist, without fill      ``flow/finish.tcl``
+``kasolite_ras.slow.spef``  parasitics, slow corner          ``flow/finish.tcl``
+``kasolite_ras.fast.spef``  parasitics, fast corner          ``flow/finish.tcl``
+``kasolite_ras.func.sdc``   constraints of mode ``func``     ``flow/finish.tcl``
+``kasolite_ras.shift.sdc``  constraints of mode ``shift``    ``flow/finish.tcl``
+``kasolite_ras.model.sdc``  ``func`` without driving cells,  ``flow/finish.tcl``
+                            from which the models are made
+``kasolite_ras_slow.lib``   timing model, slow_1p08V_125C    ``flow/timing_model.tcl``, one session
+``kasolite_ras_fast.lib``   timing model, fast_1p32V_m40C    ``flow/timing_model.tcl``, one session
+``kasolite_ras.pins.csv``   pin order                        ``flow/finish.tcl``, ``flow/pin_order.tcl``
+=========================== ================================ =============================================
+
+The constraint files stand alone. They source no file and use no
+variable, and each port delay is written against a named register clock
+pin of the final netlist (``-reference_pin``), the one nearest the mean
+clock arrival at both corners. The driving cell is named without its
+library, so each corner takes its own ``sg13g2_buf_4``. The SPEF files
+hold the nominal extraction with the capacitance scaled by 1.12 (slow)
+and 0.88 (fast). Each timing model is written in a session that holds its
+own corner alone.
+
+``make views-check`` holds the views to the layout, and ``make signoff``
+runs it after the views. It checks the following:
+
+- Each model is read back into ``sta`` under ``kasolite_ras.model.sdc``
+  and its port timing is compared with that of the final netlist and SPEF
+  at the same corner. The model may read at most 10 ps better than the
+  flat layout, or 50 ps worse.
+- Both constraint files are read alone on the final netlist at each
+  corner, without a warning.
+- The signal pins of the abstract, the pin order and the routed DEF have
+  the same names, directions, layers, boxes and edges. The supply pins are
+  exactly the DEF's TopMetal1 straps. Metal1 to Metal5 are obstructed over
+  the whole die except an opening round each signal pin on its own layer,
+  and no wire of another net runs in an opening.
+
+``make views-check-bad`` shows that the check fails on an abstract with
+one pin moved and on a fast model put in place of the slow one.
+
+3 Pins
+======
+
+Signal pins are 0.72 x 0.20 um on Metal3 on the west and east edges and
+0.20 x 0.72 um on Metal2 on the north edge. The south edge holds no pin.
+The edges are summarized in the table below. The full order is given in
+the Kasolite-RAS floorplan, section 6, and the pin order file is the
+reference for a chip script.
+
+====== ====== ===== ================================================ =============================
+Edge   Layer  Pins  Interfaces                                       Span (um from the die's
+                                                                     south-west corner)
+====== ====== ===== ================================================ =============================
+west   Metal3 153   test, trapezoid link, clocks and resets,         y 138.92 to 1,049.26
+                    scan-start strobe
+north  Metal2 107   AXI4-Lite, irq                                   x 69.98 to 680.74
+east   Metal3 49    beam output                                      y 487.52 to 971.56
+====== ====== ===== ================================================ =============================
+
+The pin order file has one row a signal pin, with the columns in the table
+below.
+
+=========== =============================================================
+Column      Content
+=========== =============================================================
+edge        west, north, east or south
+order       1 upwards, south to north on the west and east edges, west to
+            east on the north edge
+pin         port name, bits of a bus as ``name[i]``
+direction   input or output
+clock       clock of the pin's port delays in the constraints, or the clock
+            that a clock pin carries
+layer       pin layer
+x_min_um    pin box, um from the die's south-west corner
+y_min_um
+x_max_um
+y_max_um
+=========== =============================================================
+
+``dft_se`` and ``dft_tm`` are timed against ``clk_core``, and the resets
+against the clock of their own synchronizer. Six pins have no timing in
+the models: ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]``, which the block
+does not read, and ``axi_bresp[0]`` and ``axi_rresp[0]``, which are
+always 0. ``dft_se`` and ``dft_tm`` are constant in each mode and have no
+timing either.
+
+Over the whole die the abstract obstructs Metal1 to Metal5, in which the
+block routes and places its macros and straps. Each signal pin keeps an
+opening of one routing pitch round it on its own layer (0.48 um on Metal2,
+0.42 um on Metal3), so the pins are reached from outside the edge.
+TopMetal1 carries the supply pins alone and is not obstructed.
+
+4 Clocks
+========
+
+``clk_axi`` is ``clk_core`` divided by two outside the block. Its rising
+edges must coincide with every other rising edge of ``clk_core`` at the
+two pins, because every path between the clocks is timed as a
+single-cycle path of 7.52 ns with the edges aligned there. The constraints
+allow no offset between the pins.
+
+The port budgets count from the mean clock arrival at the block's
+registers. The upstream decoder, which drives the link and the strobe, and
+the modulator driver, which takes the beam output, must therefore clock
+their port registers at the block's mean arrival, measured from the
+block's clock pin. The AXI4-Lite master does the same on ``clk_axi``. The
+as-built insertion delay and skew of the routed trees are given in the
+table below, in ns from the clock pin, for both modes (run 014, clock tree
+check on the final layout). The macros' clock pins are built early on
+purpose and lie at the low end of each window.
+
+======== ====== ====== ======= ======= ======= ======= =============
+Clock    Corner Sinks  Mean    First   Last    Skew    Macro pins
+======== ====== ====== ======= ======= ======= ======= =============
+clk_core slow   8,195  1.761   1.545   2.028   0.483   1.545-1.910
+clk_core typ    8,195  1.113   0.979   1.305   0.326   0.979-1.242
+clk_core fast   8,195  0.745   0.660   0.882   0.221   0.660-0.851
+clk_axi  slow   171    1.719   1.657   1.754   0.097
+clk_axi  typ    171    1.084   1.025   1.098   0.073
+clk_axi  fast   171    0.724   0.668   0.731   0.063
+======== ====== ====== ======= ======= ======= ======= =============
+
+The models carry the tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on each clock pin. The views' SPEF comes from
+the router's extraction, which puts the mean arrivals slightly earlier
+than the clock tree check and sign-off do (43 ps at the slow corner in
+run 006).
+
+5 Port timing
+=============
+
+5.1 Budgets
+-----------
+
+The functional port budgets are given in the table below, in ns after the
+mean clock arrival, with minimum delays of 0. Every input is driven by
+``sg13g2_buf_4`` and every output loaded with 15 fF. Setup uncertainty is
+0.23 ns and hold uncertainty 0.05 ns. In mode ``shift`` both clocks run at
+40 ns and every port has 10 ns.
+
+============================== ========= ======= ========
+Interface                      Clock     Input   Output
+============================== ========= ======= ========
+trapezoid link                 clk_core  3.0     3.0
+scan-start strobe              clk_core  3.4
+beam output                    clk_core          3.8
+AXI4-Lite                      clk_axi   6.8     6.8
+irq                            clk_axi           3.0
+test, chains 0 to 6            clk_core  3.0     3.0
+test, chain 7                  clk_axi   3.0     3.0
+============================== ========= ======= ========
+
+The resets keep a bound of one core period (7.52 ns) from the pin, clock
+latency ignored, and have no hold check.
+
+5.2 As-built port timing
+------------------------
+
+The port timing of the models is given in the table below (run 014). Setup
+and hold count at the inputs and clock to output at the outputs, in ns
+from the clock edge at the block's clock pin, with an ideal input
+transition, 15 fF of load, the 5% derates and no uncertainty. Each figure
+is the worst over the interface's ports: the largest setup, hold and
+latest output, and the earliest output.
+
+============== ====== ======= ======= ========== ==========
+Interface      Corner Setup   Hold    Output,    Output,
+                                      latest     earliest
+============== ====== ======= ======= ========== ==========
+trapezoid link slow   -0.445  1.223   2.773      2.363
+trapezoid link fast   -0.178  0.485   1.078      0.913
+scan-start     slow   -0.140  0.685
+scan-start     fast   -0.151  0.359
+beam output    slow                   3.279      2.048
+beam output    fast                   1.223      0.839
+AXI4-Lite      slow   3.561   1.127   3.763      2.178
+AXI4-Lite      fast   1.221   0.475   1.425      0.861
+test           slow   0.023   1.156   3.352      2.321
+test           fast   -0.072  0.466   1.354      0.920
+resets         slow   -0.910
+resets         fast   -0.376
+============== ====== ======= ======= ========== ==========
+
+An input meets its budget when budget + mean arrival + setup is at most
+the period less the setup uncertainty, and when the mean arrival is at
+least hold + hold uncertainty. The hold times lie below the mean arrival
+at every interface, so data launched by a register clocked at the mean
+arrival meets them through any wire.
+
+The clock-to-output arcs of the models are written without derates and
+their setup and hold arcs with them, so the chip applies its own 5%
+derates to the block as to any cell. Each model also lumps the wire
+behind a pin into the pin's capacitance, so a driver at the chip sees no
+wire resistance. The accuracy of the models against the flat layout at
+the slow corner is given in the table below, in ps, model less flat, where
+a positive figure is pessimistic (run 014, and run 006 for the rows with
+``sg13g2_buf_4``, which the views check leaves out).
+
+================================== ========================== =======
+Condition                          Worst port                 Figure
+================================== ========================== =======
+model constraints, AXI valids      ``axi_arvalid`` hold       +39.8
+model constraints, other ports     ``axi_wdata[12]`` hold     +10.1
+model constraints, other ports     AXI4-Lite earliest output  -1.4
+``sg13g2_buf_4`` driving the pins  ``dft_si[1]`` setup        +39.0
+``sg13g2_buf_4`` driving the pins  ``dft_si[1]`` hold         -34.0
+================================== ========================== =======
+
+The hold of ``axi_arvalid`` and ``axi_wvalid`` differs between the
+router's timer, which wrote the models, and ``sta`` on one weakly driven
+input net. The test inputs have long nets behind their pins (0.165 pF on
+``dft_si[1]``), so the chip must keep 35 ps of hold margin on ``dft_si``
+beyond what the models give.
+
+6 Resets
+========
+
+Each reset is asserted asynchronously and released through a
+synchronizer of its own domain (Kasolite-RAS specification, section 9.2).
+The minimum low times count clock cycles, so the clock of each reset must
+run while it is low. The two resets are independent, and either may be
+asserted alone. At power-up both must be held for their minimum times,
+and the gain memory must be written before the first segment plays.
+
+=========== ======================= =================================================
+Reset       Minimum low time        Effect of this reset alone
+=========== ======================= =================================================
+rst_core_n  8 cycles of clk_core    render and play-out return to idle, all three buffers
+            (60.2 ns)               are cleared, counters, events, edge column and render
+                                    figures are cleared, trap_ready and beam_valid are low;
+                                    configuration registers and gain memory keep their content
+rst_axi_n   4 cycles of clk_axi     the AXI slave and every configuration register return
+            (60.2 ns)               to their reset values and irq falls; a pass in progress
+                                    finishes with the settings it latched
+=========== ======================= =================================================
+
+A gain-window access while the core is in reset ends with SLVERR. A link
+word in the first cycle after ``rst_core_n`` rises waits for
+``trap_ready``, and a strobe in that cycle is lost.
+
+7 Beam alignment
+================
+
+The first beam word of a pass is presented exactly 9 cycles of
+``clk_core`` after its strobe. The strobe is sampled at edge 0, and
+``beam_valid`` is high after edge 9. The 512 words of the pass follow in
+consecutive cycles. The latency is the same for every pass, position,
+order and direction, so the modulator driver can align each pass to the
+strobe that it sends by a fixed count. Strobes exactly 512 cycles apart
+play back to back, and a strobe during a pass is ignored
+(Kasolite-RAS specification, section 6).
+
+8 Power
+=======
+
+The supply nets are ``VDD`` and ``VSS``. Their pins are the core straps on
+TopMetal1, which run north-south over the whole core and on which the
+chip's TopMetal2 grid lands. The block draws nothing on TopMetal2. The
+straps are given in the table below (run 014, abstract).
+
+====== ====== ======= ======= ============================ ======================
+Net    Straps Width   Pitch   First strap, x (um)          Extent, y (um)
+====== ====== ======= ======= ============================ ======================
+VSS    29     2.20    75.60   22.58 to 24.78               10.71 to 1,448.37
+VDD    28     2.20    75.60   60.38 to 62.58               11.12 to 1,447.96
+====== ====== ======= ======= ============================ ======================
+
+Straps of ``VDD`` and ``VSS`` alternate every 37.80 um. The power of one
+copy and its static drop are given in the table below (run 014, sign-off
+at the typical corner with the bench's workload, mode ``func``).
+
+============================ ============
+Figure                       Value
+============================ ============
+power                        49.62 mW
+internal                     39.70 mW
+switching                    9.90 mW
+leakage                      0.014 mW
+clock network                7.84 mW
+macros                       14.71 mW
+static IR drop, worst rail   0.072% (0.86 mV)
+============================ ============
+
+The drop is measured from the straps, each fed over its whole length. It
+adds to the chip's own drop down to TopMetal1, and the two together must
+stay within the specification's 3% per rail.
+
+9 Keep-outs and fill
+====================
+
+TopMetal2 over the block is free for the chip, which must land its grid
+on the TopMetal1 straps and may route signals there. The block holds no
+metal fill and no active fill, only filler cells in its rows, and its
+density was not checked. The chip's fill must therefore cover the block's
+area, with the block's GDS merged, and meet the density rules there.
+
+10 Placement of the copies
+==========================
+
+A copy may be placed R0, MX, MY or R180. These keep its cell rows
+east-west and its straps north-south, across the chip's TopMetal2 grid.
+A rotation by 90 degrees turns the straps parallel to that grid and is
+not allowed. The outline includes margins of 10.08 um (east and west) and
+11.34 um (north and south) between the block's edge and its core.
+
+Copies should stand in a column, north edge to south edge and in one
+orientation, so that the link, strobe and beam pins of every copy stay
+free on the west and east edges. The channel between two copies then
+carries only the 107 AXI4-Lite wires of the lower copy. At 0.42 um they
+take 45 um of tracks on one horizontal layer, or 23 um on two, so a
+channel of 30 um is recommended. A halo of 10 um round each copy, kept
+free of the chip's cells, leaves the track in front of each pin open to
+the chip's router, as the block's own margin does inside the edge.
+
+11 Not checked
+==============
+
+The following were not checked for the hand-off:
+
+- the density rules, over the block alone and merged into a chip, and
+  the kit's extra DRC rules merged into a chip (over the block alone they
+  found nothing, run 017)
+- the antenna values of the abstract, which the router wrote for 205 of
+  the 309 signal pins
+- the models and constraints in a timer other than the router's and
+  ``sta``
+- a model of mode ``shift`` or of the typical corner, none of which was
+  written
+- access to the pins by a chip router, the placement of section 10 and
+  the chip's IR drop
