@@ -96,9 +96,29 @@ proc cluster {points count} {
     return [list $centers $members]
 }
 
+# Worst slack through either output of a register
 proc q_slack {inst} {
-    set slack [get_property [get_pins [$inst getName]/Q] slack_max]
-    return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
+    set worst 1e9
+    foreach output {Q Q_N} {
+        set iterm [$inst findITerm $output]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set slack [get_property [get_pins [$inst getName]/$output] slack_max]
+        if {$slack ne "" && $slack ne "INF"} { set worst [expr {min($worst, $slack)}] }
+    }
+    return $worst
+}
+
+# {output leaves buffers} for each output of a register that drives a net. Synthesis takes either
+# output, so a register's loads may hang on Q, on Q_N or on both.
+proc output_trees {inst} {
+    set trees {}
+    foreach output {Q Q_N} {
+        set iterm [$inst findITerm $output]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lassign [tree [$iterm getNet] $inst] leaves buffers
+        lappend trees [list $output $leaves $buffers]
+    }
+    return $trees
 }
 
 # ==================================================================
@@ -109,14 +129,13 @@ set considered {}
 foreach cell [all_registers -edge_triggered -cells] {
     set inst [sta::sta_to_db_inst $cell]
     if {[[$inst getMaster] isBlock]} continue
-    set output [$inst findITerm Q]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    lassign [tree [$output getNet] $inst] leaves buffers
-    if {[llength $leaves] < $clone(min_fanout)} continue
+    set fanout 0
+    foreach entry [output_trees $inst] { incr fanout [llength [lindex $entry 1]] }
+    if {$fanout < $clone(min_fanout)} continue
     set slack [q_slack $inst]
-    lappend considered [list $inst [llength $leaves] $slack]
+    lappend considered [list $inst $fanout $slack]
     if {$slack > $clone(slack_margin)} continue
-    lappend candidates [list $inst [llength $leaves] $slack]
+    lappend candidates [list $inst $fanout $slack]
 }
 puts "clone: [llength $candidates] registers with $clone(min_fanout) or more loads within $clone(slack_margin) ns of failing"
 
@@ -129,24 +148,28 @@ set cloned {}
 foreach candidate $candidates {
     lassign $candidate inst fanout slack
     set name [$inst getName]
-    set net [[$inst findITerm Q] getNet]
-    lassign [tree $net $inst] leaves buffers
-    set count [expr {min($clone(max_copies), max(2, int(ceil(double($fanout) / $clone(loads_per_copy)))))}]
-    lassign [cluster [lmap leaf $leaves {location $leaf}] $count] centers members
-
-    foreach buffer $buffers {
-        foreach iterm [$buffer getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                set inner [$iterm getNet]
-                $iterm disconnect
-                foreach pin [$inner getITerms] { $pin disconnect }
-                foreach port [$inner getBTerms] { $port disconnect }
-                odb::dbNet_destroy $inner
+    set nets {}
+    set tagged {}
+    foreach entry [output_trees $inst] {
+        lassign $entry output leaves buffers
+        dict set nets $output [[$inst findITerm $output] getNet]
+        foreach leaf $leaves { lappend tagged [list $output $leaf] }
+        foreach buffer $buffers {
+            foreach iterm [$buffer getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set inner [$iterm getNet]
+                    $iterm disconnect
+                    foreach pin [$inner getITerms] { $pin disconnect }
+                    foreach port [$inner getBTerms] { $port disconnect }
+                    odb::dbNet_destroy $inner
+                }
             }
+            odb::dbInst_destroy $buffer
         }
-        odb::dbInst_destroy $buffer
     }
-    foreach leaf $leaves { $leaf disconnect }
+    set count [expr {min($clone(max_copies), max(2, int(ceil(double($fanout) / $clone(loads_per_copy)))))}]
+    lassign [cluster [lmap entry $tagged {location [lindex $entry 1]}] $count] centers members
+    foreach entry $tagged { [lindex $entry 1] disconnect }
 
     lassign [location [$inst findITerm Q]] home_x home_y
     set home 0
@@ -158,12 +181,14 @@ foreach candidate $candidates {
         incr group
     }
 
+    # A copy drives its loads from the same output as the register did. Its Q always gets a net,
+    # because stitching takes the scan data from it.
     set copies {}
     for {set group 0} {$group < $count} {incr group} {
         set chosen [lindex $members $group]
         if {![llength $chosen]} continue
         if {$group == $home} {
-            set target $net
+            set targets $nets
         } else {
             set copy [odb::dbInst_create [block] [$inst getMaster] "${name}_clone[incr serial($name)]"]
             foreach iterm [$inst getITerms] {
@@ -171,19 +196,28 @@ foreach candidate $candidates {
                 if {![$iterm isInputSignal] || $pin eq "SCD" || [$iterm getNet] eq "NULL"} continue
                 [$copy findITerm $pin] connect [$iterm getNet]
             }
-            set target [odb::dbNet_create [block] "[$copy getName].q"]
-            [$copy findITerm Q] connect $target
-            [$copy findITerm SCD] connect $target
+            set targets [dict create Q [odb::dbNet_create [block] "[$copy getName].q"]]
+            [$copy findITerm Q] connect [dict get $targets Q]
+            [$copy findITerm SCD] connect [dict get $targets Q]
+            if {[dict exists $nets Q_N]} {
+                dict set targets Q_N [odb::dbNet_create [block] "[$copy getName].qn"]
+                [$copy findITerm Q_N] connect [dict get $targets Q_N]
+            }
             lassign [lindex $centers $group] x y
             $copy setLocation [expr {round($x)}] [expr {round($y)}]
             $copy setPlacementStatus PLACED
             lappend copies $copy
         }
-        foreach index $chosen { [lindex $leaves $index] connect $target }
+        foreach index $chosen {
+            lassign [lindex $tagged $index] output leaf
+            $leaf connect [dict get $targets $output]
+        }
     }
     # The register's own SCD may have hung on the tree that was removed.
     set scan_in [$inst findITerm SCD]
-    if {$scan_in ne "NULL" && [$scan_in getNet] eq "NULL"} { $scan_in connect $net }
+    if {$scan_in ne "NULL" && [$scan_in getNet] eq "NULL"} {
+        $scan_in connect [dict get $nets [expr {[dict exists $nets Q] ? "Q" : "Q_N"}]]
+    }
     lappend cloned [list $inst $fanout [expr {[llength $copies] + 1}] $slack $copies]
 }
 
@@ -207,7 +241,7 @@ foreach entry [lsort -real -index 3 $cloned] {
 }
 puts $file $rule
 puts $file ""
-puts $file "Registers with $clone(min_fanout) or more loads, and the worst slack through their Q at global placement:"
+puts $file "Registers with $clone(min_fanout) or more loads on Q and Q_N, and the worst slack through them at global placement:"
 puts $file ""
 set rule "[string repeat = 48] ====== ======="
 puts $file $rule
