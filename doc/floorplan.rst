@@ -405,9 +405,13 @@ ns) lies on an edge-parameter register that keeps 3.1 ns of slack. The
 margin is therefore 0.60 ns. No register of 16 or more loads comes
 within 0.60 ns of failing on this outline (the nearest has +0.773 ns), so
 none is cloned. The clone record gives every register with its slacks
-(runs, record 015). The stage counts the loads that a register's Q drives
-through buffers. A register whose loads hang on Q_N is not a candidate,
-and none of those comes within the margin either.
+(runs, record 015). The stage counts the loads that a register drives
+through buffers from Q and from Q_N, because synthesis takes either
+output, and a copy drives its loads from the output that they hung on.
+On the planned outline the stage copied
+``u_trap_input.decode_slope_q[1][6]``, whose loads hang on both outputs
+(slack +0.540 to +0.789 ns), and the equivalence check proved that
+netlist equal to the RTL.
 
 12 Clock trees
 ==============

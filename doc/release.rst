@@ -65,8 +65,6 @@ equivalence, final netlist to RTL    467 of 27,139 compare points on 20,000 rand
 models on ``dft_si``                 34 ps optimistic in hold with ``sg13g2_buf_4``
                                      driving (run 006); a margin in integration,
                                      section 5.2
-clone stage                          counts loads on Q only; no register on Q_N comes
-                                     within the margin (record 015)
 shift-mode timing in simulation      the scan-shift simulation runs without delays;
                                      shift timing is sign-off's static timing
 ==================================== ==================================================

@@ -51,9 +51,13 @@ and 41 on the final layout, where repair has buffered its logic. It ends
 at +0.770 ns. The clone stage's own table of this run is empty, and is
 given at the end of the generated list.
 
-Not covered: the clone stage counts only the loads that a register's Q
-drives through buffers, while this record also counts Q_N. No register
-whose loads hang on Q_N comes within the margin on this layout. Whether
-the equivalence check decides a netlist with copies was shown on a
-placement of the planned outline, where the stage copied four registers
-(``tools/README.rst``, section 4).
+The clone stage first counted only the loads on a register's Q, while
+this record counts Q and Q_N. It now counts both and gives a copy the
+loads of each output that they hung on (commit 652d9c0); 24
+registers of 16 or more loads are then considered on this layout, none
+within the margin, and the layout is the same (same DEF SHA-256). On the
+planned outline (core 1,959.84 x 1,307.88 um, 90-um channels) the stage
+then copied ``u_trap_input.decode_slope_q[1][6]`` (18 loads on Q and
+Q_N, slack +0.540 ns before and +0.789 ns after), and ``make equiv``
+proved that placed netlist equal to the RTL in 11 s, with the copy
+merged, while ``make equiv-bad`` still found the planted gate change.

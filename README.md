@@ -90,8 +90,6 @@ planted fault that it must refuse. Its failures are the next work.
 - The equivalence of the final netlist with the RTL rests for 467 of
   27,139 compare points on 20,000 random cycles, as sign-off's rtl check
   notes.
-- The clone stage counts the loads on a register's Q only. No register
-  whose loads hang on Q_N comes within the margin on this layout.
 - The views' models are written for mode `func` at the slow and fast
   corners; the test inputs' long port nets make the models 34 ps
   optimistic in hold on `dft_si` when driven by `sg13g2_buf_4` (run 006),
