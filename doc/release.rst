@@ -10,9 +10,11 @@ Kasolite-RAS release 1.0
 1 Release
 =========
 
-Release 1.0 of ``kasolite_ras`` is commit 120cda0. Its RTL was frozen at
+Release 1.0 of ``kasolite_ras`` is commit 5403db0. Its RTL was frozen at
 commit e12f9c0, and its layout is that of commit fffb657 (run 014), which
-the later commits leave unchanged. The release run of the sign-off
+the later commits leave unchanged (the same DEF). A first release run was
+made from commit 120cda0; the clone stage then learned to count the loads
+on Q_N (652d9c0), and the release run was repeated from 5403db0. The release run of the sign-off
 command on that layout gave:
 
 ::

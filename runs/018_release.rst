@@ -8,7 +8,10 @@ Run 018: release 1.0
 =====================================================
 
 The release run of the sign-off command was made on the layout of run 014
-from commit 120cda0, with nothing open in ``signoff/pending``:
+from commit 120cda0, with nothing open in ``signoff/pending``, and again
+from commit 5403db0, after the clone stage had learned to count the loads
+on Q_N (652d9c0), which left the layout the same. Both gave the same
+verdict and figures:
 
 ::
 
@@ -22,8 +25,8 @@ from commit 120cda0, with nothing open in ``signoff/pending``:
 No bar held the release. The kit's extra DRC rules, which a release run
 leaves out at this size, had passed on the same GDS (record 017).
 
-``make signoff`` was then run from a clean clone of commit 120cda0, with
-an empty build folder and ``HOME`` set to a scratch folder. It rebuilt
+``make signoff`` was then run from a clean clone of each of the two
+commits, 120cda0 and 5403db0, with an empty build folder and ``HOME`` set to a scratch folder. It rebuilt
 every stage from synthesis to the GDS, the routed repair, the views, both
 pictures and the clone record, and the whole sign-off run gave SIGNOFF
 PASS with 31 checks, its record check matching all 18 recorded figures.
@@ -48,5 +51,6 @@ four-state, four-state-netlist-bad      PASS on RTL and final netlist; the copy
                                         without a reset refused
 ======================================= ============================================
 
-``make signoff`` took 22 min 29 s and ended with exit 0. The README's
-figures are those of run 014 and were reproduced.
+``make signoff`` took 22 min 29 s from 120cda0 and 25 min 58 s from
+5403db0, and ended with exit 0 both times, with the same DEF and the same
+results. The README's figures are those of run 014 and were reproduced.

@@ -51,7 +51,7 @@ Run   Commit or state           Stage reached WNS (ns) TNS    Hold     Overflow 
                                 FAIL
 014   fffb657, final            sign-off      +0.521   0      +0.080   0 (2,584)    0     992,617 um2  53.19%
                                 PASS
-018   120cda0, release 1.0      release       +0.521   0      +0.080   0 (2,584)    0     992,617 um2  53.19%
+018   5403db0, release 1.0      release       +0.521   0      +0.080   0 (2,584)    0     992,617 um2  53.19%
                                 PASS
 ===== ========================= ============= ======== ====== ======== ============ ===== ============ ======
 
@@ -63,5 +63,5 @@ that of the scaled extraction that sign-off reads, and runs 013 and 014
 sign-off's. Run 011 is recorded with run 010, and run 012e with run 012.
 Records 015 (clone record), 016 (hand-off views) and 017 (the kit's extra
 DRC rules) were made on the layout of run 014. Run 018 is the release run
-on that layout, and ``make signoff`` from a clean checkout of its commit
-reproduced it.
+on that layout, from commits 120cda0 and 5403db0, and ``make signoff``
+from a clean checkout of each reproduced it.

@@ -15,7 +15,8 @@ The sign-off command gives **SIGNOFF PASS** on the final routed layout
 (run 014, layout of commit fffb657, RTL frozen at e12f9c0), and the
 project's own checks pass on the same layout and its final netlist. Every
 target below is met, and `signoff/pending` is empty. Release 1.0 is
-described in `doc/release.rst`.
+commit 5403db0, whose release run gave SIGNOFF PASS (`doc/release.rst`,
+`runs/018_release.rst`).
 
 ## Targets and results
 
