@@ -211,6 +211,13 @@ has been asserted.
   Both are high after two idle cycles.
 - Control outputs and valid response data are never unknown.
 
+The RTL carries assertions of its own, which every run evaluates. The
+accumulator's ``a_queue_room`` (no push into a full update queue) holds
+only from the first reset on, because a simulation from a random start
+state can push before any reset has cleared the queue count: in Verilator
+with random initial values it fired at the first clock edge in two of
+eight seeds, and in none once it waited for the reset.
+
 5 Figures
 =========
 
