@@ -473,31 +473,15 @@ module kasolite_ras_tb;
   // Each queue of a macro or a column sits in an object of its own,
   // because a push onto a queue that is an element of an array selected
   // by a variable is lost in Verilator 5.046.
-  class write_queue;
-    render_write_t items [$];
-    function void push(render_write_t item);
+  class item_queue #(type T = int);
+    T items [$];
+    function void push(T item);
       items.push_back(item);
     endfunction
-    function render_write_t pop();
+    function T pop();
       return items.pop_front();
     endfunction
-    function render_write_t get(int index);
-      return items[index];
-    endfunction
-    function int size();
-      return items.size();
-    endfunction
-    function void clear();
-      items.delete();
-    endfunction
-  endclass
-
-  class entry_queue;
-    column_entry_t items [$];
-    function void push(column_entry_t item);
-      items.push_back(item);
-    endfunction
-    function column_entry_t get(int index);
+    function T get(int index);
       return items[index];
     endfunction
     function int size();
@@ -519,10 +503,10 @@ module kasolite_ras_tb;
   int           macro_read_run [MACROS];
   logic [7:0]   macro_read_address [MACROS][2];
   bit           macro_cleared [MACROS];
-  write_queue   macro_pending [MACROS];
-  write_queue   macro_tentative [MACROS];
-  entry_queue   column_entries [COLUMNS];
-  write_queue   column_writes [COLUMNS];
+  item_queue #(render_write_t) macro_pending [MACROS];
+  item_queue #(render_write_t) macro_tentative [MACROS];
+  item_queue #(column_entry_t) column_entries [COLUMNS];
+  item_queue #(render_write_t) column_writes [COLUMNS];
 
   initial begin
     mask_segments_checked = 0;
