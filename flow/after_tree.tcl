@@ -15,6 +15,16 @@ proc open_tree_stage {database} {
     set_dont_use $::kit(dont_use)
 }
 
+# As open_tree_stage, with the routing layers and their global-route adjustments set.
+proc open_routing_stage {database} {
+    global route
+    open_tree_stage $database
+    set_routing_layers -signal $route(min_layer)-$route(max_layer)
+    foreach {layer adjustment} $route(layer_adjustment) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
 # ==================================================================
 # Clock arrivals
 # ==================================================================
@@ -132,22 +142,8 @@ proc route_in_detail {report} {
 # Cell count, cell area and utilization, with the slack at each corner, to a figures file.
 proc report_routed_figures {stage violations antenna_nets {extra {}}} {
     global cts
-    set core [[block] getCoreArea]
-    set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-    set cell_area 0.0
-    set macro_area 0.0
-    set cells 0
-    foreach inst [[block] getInsts] {
-        set master [$inst getMaster]
-        if {[$master getType] eq "CORE_SPACER"} continue
-        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-        if {[$master isBlock]} {
-            set macro_area [expr {$macro_area + $area}]
-        } else {
-            set cell_area [expr {$cell_area + $area}]
-            incr cells
-        }
-    }
+    set areas [design_areas]
+    dict with areas {}
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
     set file [open [stage_report $stage.figures] w]
     puts $file [format "cells            %d" $cells]

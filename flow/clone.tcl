@@ -14,36 +14,8 @@ estimate_parasitics -placement
 # ==================================================================
 # Load trees
 # ==================================================================
-# A register's loads are the pins and ports that its Q reaches through buffers, so that the trees that
-# repair built count as the one net they replace.
-proc is_buffer {inst} {
-    set cell [get_lib_cells -quiet [[$inst getMaster] getName]]
-    return [expr {$cell ne "" && [$cell is_buffer]}]
-}
-
-proc tree {net owner} {
-    set leaves {}
-    set buffers {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {$inst eq $owner} continue
-        if {[is_buffer $inst]} {
-            lappend buffers $inst
-            set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
-            if {[$output getNet] ne "NULL"} {
-                lassign [tree [$output getNet] $owner] more_leaves more_buffers
-                lappend leaves {*}$more_leaves
-                lappend buffers {*}$more_buffers
-            }
-        } else {
-            lappend leaves $iterm
-        }
-    }
-    foreach bterm [$net getBTerms] { lappend leaves $bterm }
-    return [list $leaves $buffers]
-}
-
+# A register's loads are the pins and ports that its outputs reach through buffers
+# (buffered_loads), so that the trees that repair built count as the one net they replace.
 proc location {object} {
     if {[is_port $object]} {
         set box [$object getBBox]
@@ -115,7 +87,7 @@ proc output_trees {inst} {
     foreach output {Q Q_N} {
         set iterm [$inst findITerm $output]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        lassign [tree [$iterm getNet] $inst] leaves buffers
+        lassign [buffered_loads [$iterm getNet] $inst] leaves buffers
         lappend trees [list $output $leaves $buffers]
     }
     return $trees

@@ -18,21 +18,9 @@ if {$stage eq "placed"} {
     set scene ""
 } elseif {$stage eq "routed"} {
     open_tree_stage $design(build)/11_eco.odb
-    set_extraction_rules_file $route(rc_rules)
-    extract_parasitics
-    set folder $design(build)/clone_record
-    file mkdir $folder
-    write_spef $folder/nominal.spef
-    set file [open $folder/nominal.spef]
-    set text [read $file]
-    close $file
-    foreach corner $cts(corners) {
-        set file [open $folder/$corner.spef w]
-        puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $route(rc_scale,$corner) PF"]
-        close $file
-        read_spef -corner $corner $folder/$corner.spef
+    dict for {corner spef} [write_scaled_spef $design(build)/clone_record/routed] {
+        read_spef -corner $corner $spef
     }
-    unset text
     set scene slow
 } else {
     fail "clone record: CLONE_STAGE is '$stage', not placed or routed"
@@ -41,25 +29,12 @@ if {$stage eq "placed"} {
 # ==================================================================
 # Loads through buffers
 # ==================================================================
-proc is_buffer {inst} {
-    set cell [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
-    return [expr {$cell ne "" && [$cell is_buffer]}]
-}
-
-proc load_count {net} {
+# The clone stage's count (buffered_loads), with the scan inputs left out
+proc load_count {net owner} {
     set count 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[is_buffer $inst]} {
-            foreach pin [$inst getITerms] {
-                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { incr count [load_count [$pin getNet]] }
-            }
-        } elseif {[[$iterm getMTerm] getName] ne "SCD"} {
-            incr count
-        }
+    foreach leaf [lindex [buffered_loads $net $owner] 0] {
+        if {[is_port $leaf] || [[$leaf getMTerm] getName] ne "SCD"} { incr count }
     }
-    incr count [llength [$net getBTerms]]
     return $count
 }
 
@@ -100,7 +75,7 @@ foreach inst [[block] getInsts] {
     set loads 0
     foreach output {Q Q_N} {
         set iterm [$inst findITerm $output]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { incr loads [load_count [$iterm getNet]] }
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { incr loads [load_count [$iterm getNet] $inst] }
     }
     if {$group eq "" && $loads < $clone(min_fanout) && ![dict exists $wanted $name]} continue
     set slack [register_slack $inst $scene]

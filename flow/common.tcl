@@ -103,6 +103,80 @@ proc microns {value} { return [expr {double($value) / [[ord::get_db] getDbuPerMi
 
 proc dbu {value} { return [expr {round($value * [[ord::get_db] getDbuPerMicron])}] }
 
+# With several corners loaded a master has a Liberty cell in each, and any of them tells.
+proc is_buffer {inst} {
+    set cell [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
+    return [expr {$cell ne "" && [$cell is_buffer]}]
+}
+
+# {leaves buffers}: the pins and ports that a net reaches through buffers, and those buffers, leaving
+# out the pins of the owner. A repair's buffer tree so counts as the one net that it replaced.
+proc buffered_loads {net {owner ""}} {
+    set leaves {}
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {$inst eq $owner} continue
+        if {[is_buffer $inst]} {
+            lappend buffers $inst
+            set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+            if {[$output getNet] ne "NULL"} {
+                lassign [buffered_loads [$output getNet] $owner] more_leaves more_buffers
+                lappend leaves {*}$more_leaves
+                lappend buffers {*}$more_buffers
+            }
+        } else {
+            lappend leaves $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] { lappend leaves $bterm }
+    return [list $leaves $buffers]
+}
+
+# Cell count and areas in um2, fill left out, as a dict: cells cell_area macro_area core_area.
+proc design_areas {} {
+    set core [[block] getCoreArea]
+    set areas [dict create cells 0 cell_area 0.0 macro_area 0.0 \
+        core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]]
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            dict set areas macro_area [expr {[dict get $areas macro_area] + $area}]
+        } else {
+            dict set areas cell_area [expr {[dict get $areas cell_area] + $area}]
+            dict incr areas cells
+        }
+    }
+    return $areas
+}
+
+# Extracts the layout and writes PREFIX.CORNER.spef for each corner of the clock tree stages. The
+# rules are nominal, so each corner's file scales the capacitance as sign-off does. Returns a
+# dict of corner and file.
+proc write_scaled_spef {prefix} {
+    global route cts
+    file mkdir [file dirname $prefix]
+    set_extraction_rules_file $route(rc_rules)
+    extract_parasitics
+    write_spef $prefix.nominal.spef
+    set file [open $prefix.nominal.spef]
+    set text [read $file]
+    close $file
+    file delete $prefix.nominal.spef
+    if {![regexp -line {^\*C_UNIT 1 PF$} $text]} { fail "the extracted parasitics are not in pF" }
+    set written {}
+    foreach corner $cts(corners) {
+        set file [open $prefix.$corner.spef w]
+        puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $route(rc_scale,$corner) PF"]
+        close $file
+        dict set written $corner $prefix.$corner.spef
+    }
+    return $written
+}
+
 proc macro_instances {} {
     global design
     set found {}

@@ -68,21 +68,8 @@ check_constraints detail_place
 estimate_parasitics -placement
 set wns [report_stage_timing detail_place]
 
-set core [[block] getCoreArea]
-set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set cell_area 0.0
-set macro_area 0.0
-set cells 0
-foreach inst [[block] getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-        incr cells
-    }
-}
+set areas [design_areas]
+dict with areas {}
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set file [open [stage_report detail_place.figures] w]
 puts $file [format "cells            %d" $cells]

@@ -7,34 +7,16 @@ source flow/settings.tcl
 source flow/common.tcl
 source flow/after_tree.tcl
 
-open_tree_stage $design(build)/10_route.odb
-set_routing_layers -signal $route(min_layer)-$route(max_layer)
-foreach {layer adjustment} $route(layer_adjustment) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+open_routing_stage $design(build)/10_route.odb
 
 # ==================================================================
 # Extracted parasitics
 # ==================================================================
-# The rules are nominal, so each corner reads the extraction with its capacitance scaled, as the
-# hand-off views and sign-off do.
+# Each corner reads the extraction with its capacitance scaled, as the hand-off views and sign-off do.
 proc read_extraction {name} {
-    global route design cts
-    set folder $design(build)/eco
-    file mkdir $folder
-    set_extraction_rules_file $route(rc_rules)
-    extract_parasitics
-    write_spef $folder/$name.spef
-    set file [open $folder/$name.spef]
-    set text [read $file]
-    close $file
-    if {![regexp -line {^\*C_UNIT 1 PF$} $text]} { fail "eco: the extracted parasitics are not in pF" }
-    foreach corner $cts(corners) {
-        set scaled $folder/$name.$corner.spef
-        set file [open $scaled w]
-        puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $route(rc_scale,$corner) PF"]
-        close $file
-        read_spef -corner $corner $scaled
+    global design
+    dict for {corner spef} [write_scaled_spef $design(build)/eco/$name] {
+        read_spef -corner $corner $spef
     }
 }
 

@@ -117,22 +117,9 @@ puts "finish: abstract with obstructions on [lsearch -all -inline -not $occupied
 # ==================================================================
 # Parasitics
 # ==================================================================
-# The rules are nominal, so each corner's file scales the capacitance.
-set_extraction_rules_file $route(rc_rules)
-extract_parasitics
-write_spef $views/$design(top).nominal.spef
-set file [open $views/$design(top).nominal.spef]
-set text [read $file]
-close $file
-if {![regexp -line {^\*C_UNIT 1 PF$} $text]} { fail "finish: the extracted parasitics are not in pF" }
-foreach corner $cts(corners) {
-    set file [open $views/$design(top).$corner.spef w]
-    puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $route(rc_scale,$corner) PF"]
-    close $file
-    read_spef -name $corner $views/$design(top).$corner.spef
+dict for {corner spef} [write_scaled_spef $views/$design(top)] {
+    read_spef -name $corner $spef
 }
-unset text
-file delete $views/$design(top).nominal.spef
 
 # ==================================================================
 # Constraints

@@ -7,11 +7,7 @@ source flow/settings.tcl
 source flow/common.tcl
 source flow/after_tree.tcl
 
-open_tree_stage $design(build)/8_cts.odb
-set_routing_layers -signal $route(min_layer)-$route(max_layer)
-foreach {layer adjustment} $route(layer_adjustment) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+open_routing_stage $design(build)/8_cts.odb
 
 # ==================================================================
 # Global route

@@ -105,34 +105,13 @@ proc center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc is_buffer {inst} {
-    set cell [get_lib_cells -quiet [[$inst getMaster] getName]]
-    return [expr {$cell ne "" && [$cell is_buffer]}]
-}
-
-# The data pins that a net reaches through buffers.
-proc data_loads {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[is_buffer $inst]} {
-            foreach pin [$inst getITerms] {
-                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend found {*}[data_loads [$pin getNet]] }
-            }
-        } else {
-            lappend found $iterm
-        }
-    }
-    return $found
-}
-
 # A synchronizer's flops in the order in which each feeds the next one's D.
 proc synchronizer_stages {insts} {
     set next_of {}
     set fed {}
     foreach inst $insts {
-        foreach iterm [data_loads [[$inst findITerm Q] getNet]] {
+        foreach iterm [lindex [buffered_loads [[$inst findITerm Q] getNet]] 0] {
+            if {[is_port $iterm]} continue
             set load [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "D" && $load in $insts && $load ne $inst} {
                 dict set next_of $inst $load
