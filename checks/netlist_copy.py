@@ -15,8 +15,8 @@ import pathlib
 import re
 import sys
 
-INSTANCE = re.compile(r"^ (\w+) +(\\\S+|\w+) +\((.*?)\);", re.S | re.M)
-CONNECTION = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+from netlist_text import CONNECTION, instances
+
 ASSIGN = re.compile(r"^ assign (\S+) = (\S+);", re.M)
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "A_DOUT"}
@@ -184,21 +184,9 @@ def pass_gates(library):
 # ==================================================================
 # Netlist
 # ==================================================================
-class Instance:
-    def __init__(self, match):
-        self.cell = match[1]
-        self.name = match[2]
-        self.cell_start = match.start(1)
-        self.cell_end = match.end(1)
-        self.start = match.start()
-        self.end = match.end() + match.string.startswith("\n", match.end())
-        self.pins = dict(CONNECTION.findall(match[3]))
-
-
 def read_drivers(text):
     drivers = {}
-    for match in INSTANCE.finditer(text):
-        instance = Instance(match)
+    for instance in instances(text):
         for pin, net in instance.pins.items():
             if pin in OUTPUT_PINS and net:
                 drivers[net] = instance
@@ -350,13 +338,13 @@ def merge_copies(text, library, held):
     for port in held:
         if port not in ports:
             fail(f"the held input {port} is no port")
-    instances = [Instance(match) for match in INSTANCE.finditer(text)]
-    by_name = {bare(instance.name): instance for instance in instances}
-    nets = Nets(instances, dict(ASSIGN.findall(text)), library, held)
+    found = instances(text)
+    by_name = {bare(instance.name): instance for instance in found}
+    nets = Nets(found, dict(ASSIGN.findall(text)), library, held)
 
     renamed = {}
     removed = []
-    for copy in instances:
+    for copy in found:
         match = COPY.match(bare(copy.name))
         if not match:
             continue

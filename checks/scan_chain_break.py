@@ -10,31 +10,19 @@ import pathlib
 import re
 import sys
 
+import netlist_text
+
 CHAINS = 8
 SCAN_IN = "scan_in_buffer_{}"
 SCAN_OUT = "scan_out_buffer_{}"
 
-INSTANCE = re.compile(r"^ (\w+) +(\\\S+|\w+) +\((.*?)\);", re.S | re.M)
-CONNECTION = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
-
-
 # ==================================================================
 # Netlist
 # ==================================================================
-class Instance:
-    def __init__(self, match):
-        self.cell = match[1]
-        self.name = match[2]
-        self.start = match.start(3)
-        self.end = match.end(3)
-        self.pins = {pin: net for pin, net in CONNECTION.findall(match[3])}
-
-
 def read_netlist(text):
     instances = {}
     loads = {}
-    for match in INSTANCE.finditer(text):
-        instance = Instance(match)
+    for instance in netlist_text.instances(text):
         instances[instance.name] = instance
         for pin, net in instance.pins.items():
             if net:
@@ -113,11 +101,11 @@ def reconnect(edits, instance, pin, net):
 
 def apply(text, edits):
     for instance, pin, net in sorted(edits, key=lambda edit: edit[0].start, reverse=True):
-        body = text[instance.start:instance.end]
+        body = text[instance.pins_start:instance.pins_end]
         body, count = re.subn(r"\." + pin + r"\(\s*[^()]*?\s*\)", lambda _: f".{pin}({net})", body)
         if count != 1:
             sys.exit(f"scan_chain_break: {instance.name} has no single pin {pin}")
-        text = text[:instance.start] + body + text[instance.end:]
+        text = text[:instance.pins_start] + body + text[instance.pins_end:]
     return text
 
 
