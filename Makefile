@@ -581,3 +581,28 @@ equiv-bad:
 .PHONY: clean
 clean:
 	rm -rf $(FLOW)
+
+# ==================================================================
+# Release 1.1 sources
+# ==================================================================
+# The RTL, testbench, model and vectors of release 1.0 stay as they are. Release 1.1 is their copy in
+# the build with the patches of eco/ applied in this order.
+ECO_BUILD    := $(BUILD)/eco
+ECO_SRC      := $(ECO_BUILD)/src
+ECO_JSON     := designs/kasolite_ras_eco.json
+ECO_PATCHES  := eco/rtl.patch
+ECO_ORIGINAL := $(shell git ls-files rtl tb model tests/cases 2>/dev/null)
+
+$(eval $(call stamp,eco_sources,$(ECO_PATCHES) $(ECO_ORIGINAL)))
+
+$(ECO_SRC)/.applied: $(STAMPS)/eco_sources.sha
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@tar -cf - $(ECO_ORIGINAL) | tar -xf - -C $(ECO_SRC)
+	@for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "eco-sources: FAIL, $$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+	@echo "eco-sources: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/.applied
