@@ -68,7 +68,9 @@ in which it is high is a strobe (specification, section 6.1). The first
 beam word of a pass follows the strobe by exactly 9 cycles, and the 512
 words of a pass come in consecutive cycles with ``beam_valid`` high. In a
 forward pass the words are columns 0 to 511, and in a reverse pass columns
-511 to 0. ``beam_data`` is 0 while ``beam_valid`` is low.
+511 to 0. ``beam_data`` is 0 while ``beam_valid`` is low. In release 1.1,
+the word of a blanked beam is also 0 while ``beam_valid`` is high
+(section 2.3).
 
 1.3 AXI4-Lite
 -------------
@@ -114,6 +116,7 @@ Offset Name                Access Reset      Fields
 0x038  SEGMENTS            RO     0          segments that reached FULL, wraps at 65,536
 0x03C  RENDER_LAST         RO     0          render cycles of the last segment
 0x040  RENDER_MAX          RO/W   0          largest render cycles; any write clears it
+0x044  BEAM_BLANK          RW     0          bits 7:0, bit k = 1 blanks beam k (release 1.1)
 0x800  GAIN                RW     -          gain window, 0x800 + 8w + 4h, see section 2.2
 ====== =================== ====== ========== ==================================================
 
@@ -123,6 +126,8 @@ Offset Name                Access Reset      Fields
 the core and are cleared by ``rst_core_n``. The other writable registers
 belong to the AXI side and are cleared by ``rst_axi_n``. ``irq`` is high
 while any bit of ``EVENTS`` and the same bit of ``IRQ_ENABLE`` are both 1.
+``BEAM_BLANK`` is new in release 1.1. Release 1.0 has no register at
+0x044, which there reads 0 and ignores writes like any unmapped address.
 
 2.1 Events
 ----------
@@ -140,6 +145,15 @@ bytes 0 to 3 (beams 0 to 3) and 0x800 + 8w + 4 for bytes 4 to 7 (beams 4
 to 7). Word w holds pass ``w >> 6`` and zone ``w & 63``. A write changes
 the bytes whose strobes are set. The response is OKAY, or SLVERR while the
 core is in reset (specification, section 9.2).
+
+2.3 Beam blanking
+-----------------
+
+``BEAM_BLANK`` is a pass setting of release 1.1 (specification, section
+6.6). Lane k presents 0 for every word of a pass that latched bit k as 1,
+and ``beam_valid`` and the other lanes are unchanged. A read returns the
+register, not the mask of the pass in play. The field lies in byte 0, so a
+write with ``axi_wstrb[0]`` low leaves the register as it is.
 
 3 Requests that meet
 ====================
@@ -171,4 +185,52 @@ AXI access in the first cycle after rst_axi_n rises         waits for ready, the
 link word in the first cycle after rst_core_n rises         waits for trap_ready, then is accepted and rendered
 strobe in the first cycle after rst_core_n rises            lost and not counted, because the clocked reset still
                                                             holds the strobe register
+=========================================================== ==========================================================
+
+3.1 Beam blanking
+-----------------
+
+The mask that a pass gets is the value of ``BEAM_BLANK`` at the
+``clk_core`` edge that latches the pass settings, which is the edge after
+the one that samples the strobe (specification, section 6.2). A write
+changes ``BEAM_BLANK`` at the ``clk_axi`` edge at which ``axi_bvalid``
+rises, and ``clk_axi`` edges fall on every other ``clk_core`` edge. A pass
+therefore gets a write when the register changes at or before the edge
+that samples its strobe, and the next pass that starts gets it otherwise.
+
+The cases of release 1.1 are given in the table below. Edges are counted
+in cycles of ``clk_core`` from edge 0, at which the strobe is sampled, and
+the change is the edge at which ``BEAM_BLANK`` takes the written value.
+Every write in the table is a write of ``BEAM_BLANK``, and a strobe is
+named by the edge that samples it.
+
+=========================================================== ==========================================================
+Case                                                        Outcome
+=========================================================== ==========================================================
+strobe at a clk_axi edge, change at edge 0 or earlier       the pass gets the new value, because edge 1 is no clk_axi
+                                                            edge and follows the change
+strobe at a clk_axi edge, change at edge 2 or later         the next pass gets the new value
+strobe between clk_axi edges, change at edge -1 or earlier  the pass gets the new value
+strobe between clk_axi edges, change at edge 1 or later     the next pass gets the new value, because the latch at
+                                                            edge 1 takes the value from before that edge
+write performed in the clk_axi cycle of the strobe          the pass gets the new value when scan_start is high in
+                                                            the second clk_core cycle of that clk_axi cycle, and the
+                                                            next pass when it is high in the first
+write while a pass plays                                    the pass keeps its mask, and the next pass that starts
+                                                            gets the new value
+strobe ignored or underrun                                  no mask changes
+write while rst_axi_n is low                                not accepted, because the ready outputs are low (section
+                                                            1.3), so the write waits and completes after the release
+write accepted before rst_axi_n falls                       can still be performed until the clocked AXI reset is
+                                                            asserted, which then returns BEAM_BLANK to 0, and a pass
+                                                            that starts in between can latch the written value
+write in the first cycle after rst_axi_n rises              waits for ready, then completes normally
+write while only rst_core_n is low                          completes with OKAY, because the register lives on
+                                                            clk_axi, and the first pass after the reset gets the
+                                                            new value
+write in the first cycle after rst_core_n rises             completes normally, and the next pass that starts gets
+                                                            the new value
+read of BEAM_BLANK                                          bits 7:0 return the register and bits 31:8 read 0, and a
+                                                            read performed in the cycle of a write returns the value
+                                                            before the write
 =========================================================== ==========================================================

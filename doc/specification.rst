@@ -28,6 +28,12 @@ is cleared or waits.
 The RTL was frozen at commit e12f9c0. A later change to it needs a reason
 from a report, a review or a failing test, named in its commit.
 
+Release 1.0 is this RTL. Release 1.1 adds per-beam blanking (section 6.6)
+as an ECO on the release 1.0 layout. Its RTL change is the patch
+``eco/rtl.patch``, which the build applies to a copy of the sources, so
+``rtl/`` keeps release 1.0. Text that holds for one release only names
+that release.
+
 The data flows from west to east. The render units (link input, edge
 walker, coverage units, accumulator) sit in the west region, the seven
 macros form one column in the middle, and the play-out units (pass reader,
@@ -55,7 +61,8 @@ Segment buffers (3)          ``segment_buffer``   port logic of one even/odd mac
 Bank and pass sequencer      ``pass_sequencer``   buffer states, strobe handling, pass order and direction,
                                                   column counter, counters and events
 Pass reader                  ``pass_reader``      both taps of a column, buffer select, tap swap, edge column
-Mapper lanes (8)             ``beam_lane``        blend, gain, rounding, 4x4 ordered dither, 6-bit code
+Mapper lanes (8)             ``beam_lane``        blend, gain, rounding, 4x4 ordered dither, 6-bit code,
+                                                  blanking (release 1.1)
 Gain store                   ``gain_store``       gain macro port, zone reads, configuration accesses
 Configuration                ``axi_regs``         AXI4-Lite slave on ``clk_axi``, registers, interrupt
 Wrappers                     ``sram_256x64``,     kit SRAM, ``sg13g2_slgcp_1`` clock gate, reset
@@ -73,25 +80,34 @@ the render budget (design review, R3). The planned size is corrected from
 that synthesis, and no function is added or cut to reach a number. The
 sign-off limits plan 60,000 cells, and the size check holds the
 synthesized netlist to 1.5 times that. The frozen RTL synthesizes to
-41,688 cells (sign-off's count) with 8,359 registers, which are given by
-unit in the table below.
+41,688 cells (sign-off's count) with 8,359 registers.
 
-============================ =========
-Unit                         Registers
-============================ =========
-``u_edge_walker``            2,620
-``u_accumulator``            1,839
-``g_coverage`` (4 units)     1,063
-``u_trap_input``             808
-``g_lane`` (8 lanes)         577
-``u_pass_reader``            451
-``u_seg0`` to ``u_seg2``     417
-``u_gain``                   227
-``u_pass_sequencer``         182
-``u_axi_regs``               167
-``u_reset_core``,            8
+Release 1.1 adds 28 flip-flops and a gate in front of each lane's output
+register. The flip-flops are the 8 bits of ``BEAM_BLANK`` on ``clk_axi``
+behind the configuration clock gate, the 8 bits of the mask latched in the
+pass sequencer, 4 first-column markers in the pass reader for stages 5 to
+8, and one stage-9 copy of its bit in each of the 8 lanes. Synthesis of
+the patched RTL gives 41,747 cells and 8,387 registers, against 41,695
+cells in synthesis's own report of release 1.0. The registers of both
+releases are given by unit in the table below.
+
+============================ =========== ===========
+Unit                         Release 1.0 Release 1.1
+============================ =========== ===========
+``u_edge_walker``            2,620       2,620
+``u_accumulator``            1,839       1,839
+``g_coverage`` (4 units)     1,063       1,063
+``u_trap_input``             808         808
+``g_lane`` (8 lanes)         577         585
+``u_pass_reader``            451         455
+``u_seg0`` to ``u_seg2``     417         417
+``u_gain``                   227         227
+``u_pass_sequencer``         182         190
+``u_axi_regs``               167         175
+``u_reset_core``,            8           8
 ``u_reset_axi``
-============================ =========
+Total                        8,359       8,387
+============================ =========== ===========
 
 Most of the difference to the estimate lies in registers. The edge walker
 holds a four-entry trapezoid bank and its walk copy, the accumulator a
@@ -391,8 +407,9 @@ segment. Position i (0 to 3) of the segment plays pass
 ``PASS_ORDER[2i+1:2i]``, and pass p plays in reverse, starting at column
 511, when ``PASS_DIR[p]`` is 1. At each strobe, the pass's own register
 ``PASS_CFG[p]`` (offset and dither phase) is latched, together with the
-pass number p, which selects the gain row. A pass finishes with the
-settings that it latched, whatever is written meanwhile.
+pass number p, which selects the gain row. In release 1.1 the blanking
+register ``BEAM_BLANK`` is latched at the same strobe (section 6.6). A pass
+finishes with the settings that it latched, whatever is written meanwhile.
 
 A strobe is handled as below.
 
@@ -422,7 +439,8 @@ stages are listed in the table below.
 Edge Register stage
 ==== ==================================================================
 0    strobe input register, west edge
-1    sequencer: pass start, read addresses, pass settings
+1    sequencer: pass start, read addresses, pass settings, blanking mask
+     (release 1.1)
 2    macro captures the addresses
 3    DOUT capture registers
 4    buffer select, tap swap, edge column
@@ -430,12 +448,24 @@ Edge Register stage
 6    two-tap blend
 7    gain multiply, first half
 8    gain multiply, second half, rounding
-9    dither, 6-bit code, output register at the east edge
+9    dither, 6-bit code, blanking (release 1.1), output register at the
+     east edge
 ==== ==================================================================
 
 The pass settings travel with the columns. Each stage's copy of a setting
 loads when column 0 of the new pass reaches it, so the last columns of one
 pass and the first of the next never share a setting.
+
+The blanking mask of release 1.1 does not travel with the columns. The
+sequencer latches it into one copy on ``clk_core`` at edge 1, and a
+marker of the pass's first column (column 511 in a reverse pass) follows
+stages 5 to 8 in the pass reader. Each lane keeps a stage-9 copy of its
+bit, which it loads when the first column of the new pass enters stage 9,
+and that column itself takes the sequencer's copy as it enters. The
+sequencer's copy is read 8 cycles after it is latched, and the next pass
+latches a new one no earlier than 512 cycles later. The last word of one
+pass and the first of the next therefore each use their own pass's mask,
+also when the passes play back to back.
 
 6.3 Taps and the edge column
 ----------------------------
@@ -489,6 +519,27 @@ stage, and it grants configuration reads and writes in the other cycles.
 When a configuration write and a play-out read of the same word fall in
 one cycle, the play-out read goes first and returns the old word. The
 gain memory is not initialized. It must be written before use.
+
+6.6 Beam blanking
+-----------------
+
+Release 1.1 adds the register ``BEAM_BLANK``, in which bit k switches
+beam k off (interface document, section 2). Release 1.0 can already darken
+a beam with a gain byte of 0, but that takes 256 gain writes, one per gain
+word, and they land at no defined column while passes play (section 6.5).
+The beam's calibrated gains must then be written again to bring it back.
+``BEAM_BLANK`` switches a beam off or on with one write, exactly at a pass
+boundary, and leaves the gain memory as it is.
+
+``BEAM_BLANK`` is a pass setting. It is latched at each strobe that starts
+a pass, together with ``PASS_CFG[p]``, and applied at stage 9 (section
+6.2). When bit k of the latched mask is 1, lane k presents 0 on
+``beam_data[6k+5:6k]`` for every word of that pass. ``beam_valid``, the
+latency of 9 cycles, the words of the beams that are not blanked and every
+other register behave as in release 1.0, also when beam 0 is blanked. A
+strobe that is ignored or underruns latches no mask, so it changes
+nothing. The pass that a write of ``BEAM_BLANK`` reaches is given in the
+interface document, section 3.1.
 
 7 Throughput
 ============
@@ -577,6 +628,13 @@ rst_axi_n   4 cycles of clk_axi     the AXI slave and every configuration regist
             (60.2 ns)               to their reset values and irq falls; a pass in progress
                                     finishes with the settings it latched
 =========== ======================= =================================================
+
+In release 1.1, an AXI reset alone returns ``BEAM_BLANK`` to 0, and a pass
+in progress finishes with the mask that it latched. A core reset ends the
+pass and clears the core's copies of the mask, which are the sequencer's
+latched copy and the lanes' stage-9 copies, together with the first-column
+markers. ``BEAM_BLANK`` keeps its value through a core reset, as every
+configuration register does.
 
 A gain-window access while the core is in reset is answered with SLVERR
 and has no effect. An access that is outstanding when the core's reset
@@ -686,6 +744,7 @@ Signal               Width  From      Meaning
 cfg_pass_order       8      axi_regs  ``PASS_ORDER``
 cfg_pass_dir         4      axi_regs  ``PASS_DIR``
 cfg_pass_cfg         32     axi_regs  ``PASS_CFG0`` to ``PASS_CFG3``, 8 bits each
+cfg_beam_blank       8      axi_regs  ``BEAM_BLANK`` (release 1.1)
 cfg_stripe_start     1      axi_regs  pulse, write of 1 to ``CTRL.STRIPE_START``
 cfg_event_clear      4      axi_regs  pulse, bits written 1 to ``EVENTS``
 cfg_render_clear     1      axi_regs  pulse, write to ``RENDER_MAX``
