@@ -590,7 +590,7 @@ clean:
 ECO_BUILD    := $(BUILD)/eco
 ECO_SRC      := $(ECO_BUILD)/src
 ECO_JSON     := designs/kasolite_ras_eco.json
-ECO_PATCHES  := eco/rtl.patch
+ECO_PATCHES  := eco/rtl.patch eco/model.patch eco/vectors.patch eco/bench.patch
 ECO_ORIGINAL := $(shell git ls-files rtl tb model tests/cases 2>/dev/null)
 
 $(eval $(call stamp,eco_sources,$(ECO_PATCHES) $(ECO_ORIGINAL)))
@@ -606,3 +606,96 @@ $(ECO_SRC)/.applied: $(STAMPS)/eco_sources.sha
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/.applied
+
+# ==================================================================
+# Release 1.1 synthesis and ECO
+# ==================================================================
+# The patched copy is synthesized with the release script. Its cones are compared with the final
+# netlist of release 1.0, and the ECO stages change the release 1.0 routed database. The release 1.0
+# stages and their outputs stay as they are.
+ECO_FLOW      := $(ECO_BUILD)/flow
+ECO_LOGS      := $(ECO_FLOW)/logs
+ECO_NETLIST   := $(ECO_BUILD)/synth/$(TOP).v
+ECO_RTL       := $(call read_json,$(ECO_JSON),["files"])
+ECO_PATCH_TCL := $(ECO_FLOW)/eco/eco_patch.tcl
+ECO_FINAL     := $(ECO_FLOW)/final
+ECO_DEF       := $(ECO_FINAL)/$(TOP).def
+ECO_GDS       := $(ECO_FINAL)/$(TOP).gds
+ECO_VIEWS     := $(ECO_FLOW)/views
+ECO_SCRIPTS   := flow/eco_settings.tcl $(AFTER_TREE) $(FLOW_COMMON)
+
+$(ECO_RTL): $(ECO_SRC)/.applied ;
+
+$(eval $(call stamp,eco_synth,$(ECO_JSON) $(ECO_RTL) $(SYNTH_INPUTS) $(CONSTRAINTS)))
+
+$(ECO_NETLIST): $(STAMPS)/eco_synth.sha
+	@mkdir -p $(ECO_LOGS) $(@D)
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(ECO_RTL)" SYNTH_INCLUDES="$(RTL_INCLUDE)" SYNTH_OUT=$(@D) \
+	SYNTH_SDC=constraints/func.sdc CELL_LIB=$(CELL_LIB) SRAM_LIB=$(SRAM_LIB) \
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
+	$(synth_command) > $(ECO_LOGS)/synth.log 2>&1 || { tail -40 $(ECO_LOGS)/synth.log; exit 1; }
+
+# The cone comparison proves its matches with a solver from the Python package z3-solver.
+need_solver = python3 -c "import z3" 2> /dev/null || python3 -m pip install --no-cache-dir --quiet z3-solver
+
+$(eval $(call stamp,eco_cones,flow/eco_cones.py checks/netlist_copy.py $(ECO_NETLIST) $(FINAL)/$(TOP).v $(RTL_FILES) $(ECO_RTL)))
+
+$(ECO_PATCH_TCL): $(STAMPS)/eco_cones.sha
+	@mkdir -p $(ECO_LOGS) $(ECO_FLOW)/reports
+	@$(need_solver)
+	python3 flow/eco_cones.py --start $(FINAL)/$(TOP).v --target $(ECO_NETLIST) --rtl-start rtl \
+	    --rtl-target $(ECO_SRC)/rtl --liberty $(CELL_LIB) \
+	    --liberty $(SRAM_LIB) --skip-port dft_so --out $@ --report $(ECO_FLOW)/reports/eco_cones.rpt \
+	    > $(ECO_LOGS)/eco_cones.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_cones.log; exit 1; }
+	@grep -h "^eco cones:" $(ECO_LOGS)/eco_cones.log
+
+# $(call eco_stage,SCRIPT) runs a stage of the ECO in its own build folder.
+define eco_stage
+	@mkdir -p $(ECO_LOGS)
+	FLOW_BUILD=$(ECO_FLOW) ECO_START=$(FLOW)/11_eco.odb ECO_PATCH=$(ECO_PATCH_TCL) \
+	    $(call layout_command,flow/$(1).tcl) > $(ECO_LOGS)/$(1).log 2>&1 || { tail -40 $(ECO_LOGS)/$(1).log; exit 1; }
+	@grep -h "^$(subst _, ,$(1)):" $(ECO_LOGS)/$(1).log || true
+endef
+
+$(eval $(call stamp,function_eco,flow/function_eco.tcl $(ECO_SCRIPTS) $(FLOW)/11_eco.odb $(ECO_PATCH_TCL)))
+$(eval $(call stamp,function_repair,flow/function_repair.tcl $(ECO_SCRIPTS) $(ECO_FLOW)/12_function_eco.odb))
+
+$(ECO_FLOW)/12_function_eco.odb: $(STAMPS)/function_eco.sha
+	$(call eco_stage,function_eco)
+
+$(ECO_FLOW)/11_eco.odb $(ECO_DEF) $(ECO_FINAL)/$(TOP).v &: $(STAMPS)/function_repair.sha
+	$(call eco_stage,function_repair)
+
+$(eval $(call stamp,eco_gds,flow/gds_merge.py $(ECO_DEF) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)))
+
+$(ECO_GDS): $(STAMPS)/eco_gds.sha
+	@mkdir -p $(ECO_FINAL)/klayout $(ECO_LOGS)
+	cp $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.lyp $(PLATFORM)/sg13g2.map $(ECO_FINAL)/klayout/
+	timeout 1800 klayout -zz -r flow/gds_merge.py -rd tech=$(ECO_FINAL)/klayout/sg13g2.lyt -rd design_def=$(ECO_DEF) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd gds="$(CELL_GDS) $(SRAM_GDS)" -rd top=$(TOP) \
+	    -rd out=$@ > $(ECO_LOGS)/gds.log 2>&1 || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
+	@grep -h '^gds:' $(ECO_LOGS)/gds.log
+
+ECO_VIEW_FILES    := $(addprefix $(ECO_VIEWS)/$(TOP),.lef .v .func.sdc .shift.sdc .model.sdc .slow.spef .fast.spef .pins.csv)
+ECO_TIMING_MODELS := $(ECO_VIEWS)/$(TOP)_slow.lib $(ECO_VIEWS)/$(TOP)_fast.lib
+
+$(eval $(call stamp,eco_finish,flow/finish.tcl flow/pin_order.tcl $(FLOW_COMMON) $(ECO_FLOW)/11_eco.odb))
+$(eval $(call stamp,eco_timing_model,flow/timing_model.tcl $(FLOW_COMMON) $(ECO_FLOW)/11_eco.odb $(ECO_VIEW_FILES)))
+
+$(ECO_VIEW_FILES) &: $(STAMPS)/eco_finish.sha
+	@mkdir -p $(ECO_LOGS)
+	FLOW_BUILD=$(ECO_FLOW) $(call layout_command,flow/finish.tcl) > $(ECO_LOGS)/finish.log 2>&1 \
+	    || { tail -40 $(ECO_LOGS)/finish.log; exit 1; }
+
+$(ECO_VIEWS)/$(TOP)_%.lib: $(STAMPS)/eco_timing_model.sha
+	@mkdir -p $(ECO_LOGS)
+	FLOW_BUILD=$(ECO_FLOW) VIEW_CORNER=$* $(call layout_command,flow/timing_model.tcl) > $(ECO_LOGS)/timing_model_$*.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/timing_model_$*.log; exit 1; }
+
+.PHONY: eco-synth eco-cones function-eco eco-route eco-gds eco-views
+eco-synth: $(ECO_NETLIST)
+eco-cones: $(ECO_PATCH_TCL)
+function-eco: $(ECO_FLOW)/12_function_eco.odb
+eco-route: $(ECO_DEF)
+eco-gds: $(ECO_GDS)
+eco-views: $(ECO_VIEW_FILES) $(ECO_TIMING_MODELS)
