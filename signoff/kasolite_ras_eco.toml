@@ -68,3 +68,24 @@ reason = "every register is 32 bits wide and the interface ignores address bits 
 # ==================================================================
 [decks]
 extra_rules = false
+
+# ==================================================================
+# Faults
+# ==================================================================
+# Each patch changes the patched copy of the RTL in the build, which
+# make eco-sources writes before the run.
+[[fault]]
+patch = "tests/faults/blank_from_sequencer.patch"
+fails = "bench:run/test=passes"
+
+[[fault]]
+patch = "tests/faults/blank_lanes_swapped.patch"
+fails = "bench:run/test=passes"
+
+[[fault]]
+patch = "tests/faults/blank_from_register.patch"
+fails = "bench:run/test=reset_axi"
+
+[[fault]]
+patch = "tests/faults/blank_latched_at_ignored_strobe.patch"
+fails = "bench:run/test=errors"
