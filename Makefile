@@ -309,9 +309,12 @@ bench:
 CI_CHECKS := synth place floorplan-check floorplan-check-bad equiv equiv-bad early \
              scan-shift scan-shift-bad four-state four-state-bad
 
+# Release 1.1 adds its patched copy's lock, design, bench, coverage and mutants.
 .PHONY: ci
 ci: model-test vectors-check
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff
+	$(MAKE) eco-sources
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff_eco
 	$(MAKE) $(CI_CHECKS)
 
 # ==================================================================

@@ -52,51 +52,100 @@ proc net_signatures {} {
 remove_fillers
 set masters {}
 set places {}
+set orients {}
 foreach inst [[block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
     dict set places [$inst getName] [$inst getLocation]
+    dict set orients [$inst getName] [$inst getOrient]
 }
 set signatures [net_signatures]
 global_route -start_incremental
 
-# Existing buffers stay, so that the repair adds cells and resizes, and removes nothing.
-if {$hold_before < $function_eco(hold_margin) || $setup_before < $function_eco(setup_margin)} {
+# The cells that the ECO stage added may move. Every cell of release 1.0 keeps its place.
+set eco_added {}
+set file [open [stage_report function_eco.rpt]]
+foreach line [split [read $file] \n] {
+    if {[regexp {^added\s+(\S+)} $line -> name]} { dict set eco_added $name 1 }
+}
+close $file
+if {![dict size $eco_added]} { fail "function repair: the ECO stage's record names no added cell" }
+proc is_start_cell {name} {
+    global masters eco_added
+    return [expr {[dict exists $masters $name] && ![dict exists $eco_added [plain $name]]}]
+}
+
+# The first round may resize and move cells of the start. Each one goes back to its place, and
+# where its new master would overlap a neighbour in its row, it takes its old master back. Existing
+# buffers stay, so that the repair adds cells and resizes, and removes nothing.
+proc repair_round {} {
+    global function_eco
     repair_design -slew_margin $function_eco(slew_margin) -cap_margin $function_eco(cap_margin)
     repair_timing -setup -hold -setup_margin $function_eco(setup_margin) -hold_margin $function_eco(hold_margin) \
         -skip_buffer_removal
 }
 
-# A resized cell keeps its place. Where its new master would overlap a neighbour in its row, it
-# takes its old master back.
-set rows {}
-foreach inst [[block] getInsts] {
-    if {[[$inst getMaster] isBlock] || ![dict exists $masters [$inst getName]]} continue
-    dict lappend rows [[$inst getBBox] yMin] $inst
-}
-set resized {}
+if {$hold_before < $function_eco(hold_margin) || $setup_before < $function_eco(setup_margin)} { repair_round }
+
+# Each cell of the start that a round moved goes back to its place, and a resized one whose new
+# master would overlap a neighbour in its row takes its old master back.
+set returned {}
 set reverted {}
+proc put_back {} {
+    global masters places orients returned reverted
+    set rows {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] isBlock] || ![is_start_cell $name]} continue
+        if {[dict get $places $name] ne [$inst getLocation] || [dict get $orients $name] ne [$inst getOrient]} {
+            $inst setOrient [dict get $orients $name]
+            $inst setLocation {*}[dict get $places $name]
+            lappend returned [plain $name]
+        }
+        dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {![is_start_cell $name] || [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+        set box [$inst getBBox]
+        foreach other [dict get $rows [$box yMin]] {
+            if {$other eq $inst} continue
+            set near [$other getBBox]
+            if {[$near xMin] < [$box xMax] && [$box xMin] < [$near xMax]} {
+                $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+                lappend reverted [plain $name]
+                break
+            }
+        }
+    }
+}
+put_back
+
+# A second round may not touch the cells of the start, so what the first round had to give back
+# is mended by new cells alone. It times the nets of the start on their extraction as before.
+foreach inst [[block] getInsts] {
+    if {[is_start_cell [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+if {[sta::worst_slack -min] < $function_eco(hold_margin) || [sta::worst_slack -max] < $function_eco(setup_margin)} {
+    repair_round
+}
+foreach inst [[block] getInsts] {
+    if {[is_start_cell [$inst getName]]} { $inst setDoNotTouch 0 }
+}
+put_back
+set resized {}
 foreach inst [[block] getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-    set box [$inst getBBox]
-    set overlap 0
-    foreach other [dict get $rows [$box yMin]] {
-        if {$other eq $inst} continue
-        set near [$other getBBox]
-        if {[$near xMin] < [$box xMax] && [$box xMin] < [$near xMax]} { set overlap 1; break }
-    }
-    if {$overlap} {
-        $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
-        lappend reverted [plain $name]
-    } else {
+    if {[is_start_cell $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
         lappend resized [list [plain $name] [dict get $masters $name] [[$inst getMaster] getName]]
     }
 }
+set returned [lsort -unique $returned]
+set reverted [lsort -unique $reverted]
 
-# Every cell of the start keeps its place while the new cells are legalized.
+# Every cell of the start is locked while the new cells are legalized.
 set locked {}
 foreach inst [[block] getInsts] {
-    if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[is_start_cell [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -108,7 +157,7 @@ global_connect
 set moved {}
 foreach inst [[block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] ne [$inst getLocation]} { lappend moved [plain $name] }
+    if {[is_start_cell $name] && [dict get $places $name] ne [$inst getLocation]} { lappend moved [plain $name] }
 }
 if {[llength $moved]} { fail "function repair: [llength $moved] start cells moved, such as [lrange $moved 0 4]" }
 
@@ -129,9 +178,9 @@ foreach inst [[block] getInsts] {
 filler_placement $route(fill_cells)
 global_connect
 check_placement -verbose -report_file_name [stage_report function_repair.placement.rpt]
-puts [format "function repair: setup %.3f ns and hold %.3f ns before, %d cells added, %d resized, %d kept\
-    their master for want of room, %d nets to route again" $setup_before $hold_before [llength $added] \
-    [llength $resized] [llength $reverted] [llength $rerouted]]
+puts [format "function repair: setup %.3f ns and hold %.3f ns before, %d cells added, %d resized, %d put back\
+    in place, %d kept their master for want of room, %d nets to route again" $setup_before $hold_before \
+    [llength $added] [llength $resized] [llength $returned] [llength $reverted] [llength $rerouted]]
 
 set violations [route_in_detail [stage_report function_repair.drc.rpt]]
 puts "function repair: $violations violations left by the router"
@@ -154,6 +203,7 @@ close $file
 set file [open [stage_report function_repair.rpt] w]
 foreach entry $added { puts $file "added    [join $entry { }]" }
 foreach entry $resized { puts $file "resized  [join $entry { }]" }
+foreach name $returned { puts $file "returned $name" }
 foreach name $reverted { puts $file "kept     $name" }
 foreach name $rerouted { puts $file "rerouted $name" }
 close $file
@@ -181,6 +231,26 @@ proc chain_clock {inst} {
     return ""
 }
 
+# The pins and ports that a net reaches through buffers and inverters, since the repair of release
+# 1.0 drives some scan links through inverter pairs.
+proc scan_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set cell [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
+        if {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend found {*}[scan_loads [$output getNet]] }
+            }
+        } else {
+            lappend found $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] { lappend found $bterm }
+    return $found
+}
+
 set chains {}
 set chain_count [expr {$scan(chains_core) + $scan(chains_axi)}]
 for {set index 0} {$index < $chain_count} {incr index} {
@@ -188,11 +258,13 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set members {}
     set reached ""
     while {$reached eq "" && [llength $members] < 20000} {
-        lassign [buffered_loads $net] leaves
         set next ""
-        foreach leaf $leaves {
-            if {[is_port $leaf]} { set reached [$leaf getName]; break }
-            if {[[$leaf getMTerm] getName] eq "SCD"} { set next [$leaf getInst] }
+        foreach leaf [scan_loads $net] {
+            if {[is_port $leaf]} {
+                if {[string match "$scan(output)\\\[*" [$leaf getName]]} { set reached [$leaf getName] }
+            } elseif {[[$leaf getMTerm] getName] eq "SCD"} {
+                set next [$leaf getInst]
+            }
         }
         if {$reached ne ""} break
         if {$next eq ""} { fail "function repair: chain $index ends after [llength $members] flops without a port" }
