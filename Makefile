@@ -702,3 +702,11 @@ function-eco: $(ECO_FLOW)/12_function_eco.odb
 eco-route: $(ECO_DEF)
 eco-gds: $(ECO_GDS)
 eco-views: $(ECO_VIEW_FILES) $(ECO_TIMING_MODELS)
+
+# The frozen table of the ECO's sign-off lists the cells that the stage removed and the clock sinks
+# and buffers that it added, from the stage's record. It is committed, and written again here.
+ECO_FROZEN := signoff/$(TOP)_eco_frozen.toml
+
+.PHONY: eco-frozen
+eco-frozen: $(ECO_DEF)
+	python3 flow/eco_frozen.py $(ECO_FLOW)/reports/function_eco.rpt $(FINAL_DEF) $(ECO_FROZEN)

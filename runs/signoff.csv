@@ -15,3 +15,19 @@ kasolite_ras,setup_slack_ns,0.520691
 kasolite_ras,synth_cells,41688
 kasolite_ras,timed_endpoints,43072
 kasolite_ras,wire_length_um,3.80637e+06
+kasolite_ras_eco,beam_latency_spread,0
+kasolite_ras_eco,bench_beam_latency,9
+kasolite_ras_eco,bench_render_cycles,1648
+kasolite_ras_eco,cell_area_um2,996434
+kasolite_ras_eco,core_area_um2,3.09228e+06
+kasolite_ras_eco,die_area_um2,3.17052e+06
+kasolite_ras_eco,excepted_endpoints,12
+kasolite_ras_eco,exceptions,8
+kasolite_ras_eco,hold_slack_ns,0.072763
+kasolite_ras_eco,max_delays_ns,47.52
+kasolite_ras_eco,period_ns,7.52
+kasolite_ras_eco,power_mw,49.7885
+kasolite_ras_eco,setup_slack_ns,0.521815
+kasolite_ras_eco,synth_cells,41740
+kasolite_ras_eco,timed_endpoints,43212
+kasolite_ras_eco,wire_length_um,3.85045e+06

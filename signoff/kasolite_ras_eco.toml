@@ -3,7 +3,7 @@
 # Sign-off configuration of release 1.1, the blanking ECO
 # ------------------------------------------------------------------
 
-include = "signoff/kasolite_ras_eco.limits.toml"
+include = ["signoff/kasolite_ras_eco.limits.toml", "signoff/kasolite_ras_eco_frozen.toml"]
 design  = "designs/kasolite_ras_eco.json"
 
 # ==================================================================
@@ -89,3 +89,26 @@ fails = "bench:run/test=reset_axi"
 [[fault]]
 patch = "tests/faults/blank_latched_at_ignored_strobe.patch"
 fails = "bench:run/test=errors"
+
+# ==================================================================
+# ECO goals
+# ==================================================================
+# Bounds from the trial run of the ECO stages (run 019), which added 367 cells, removed 138, moved
+# none and routed 948 nets again. The cone comparison fixes the removed cells, so they get 10% of
+# margin. The repair's hold and slew buffers and the router's rip-up of neighbouring nets follow the
+# extraction, so cells added and nets rerouted get 25%. No cell of release 1.0 may move.
+[[goal]]
+figure = "cells_added"
+max    = 460
+
+[[goal]]
+figure = "cells_removed"
+max    = 152
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1185
