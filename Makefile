@@ -710,3 +710,17 @@ ECO_FROZEN := signoff/$(TOP)_eco_frozen.toml
 .PHONY: eco-frozen
 eco-frozen: $(ECO_DEF)
 	python3 flow/eco_frozen.py $(ECO_FLOW)/reports/function_eco.rpt $(FINAL_DEF) $(ECO_FROZEN)
+
+# The ECO record's picture marks the cells that the ECO added and removed in the region that they span.
+ECO_PICTURE := $(ECO_FINAL)/$(TOP).eco.png
+ECO_RECORDS := $(ECO_FLOW)/reports/function_eco.rpt $(ECO_FLOW)/reports/function_repair.rpt
+
+$(ECO_PICTURE): flow/eco_picture.py $(ECO_DEF)
+	@mkdir -p $(ECO_LOGS)
+	timeout 600 klayout -zz -r flow/eco_picture.py -rd design_def=$(ECO_DEF) -rd start_def=$(FINAL_DEF) \
+	    -rd lefs="$(PICTURE_LEFS)" -rd records="$(ECO_RECORDS)" -rd png=$@ -rd width=1000 \
+	    > $(ECO_LOGS)/eco_picture.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_picture.log; exit 1; }
+	@grep -h '^eco picture:' $(ECO_LOGS)/eco_picture.log
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE)
