@@ -382,13 +382,13 @@ $(eval $(call stamp,picture_routed,flow/layout_picture.py $(FINAL_GDS) $(PICTURE
 $(FINAL_PICTURE): $(STAMPS)/picture_final.sha
 	@mkdir -p $(LOGS)
 	timeout 600 klayout -zz -r flow/floorplan_picture.py -rd design_def=$(FINAL_DEF) -rd lefs="$(PICTURE_LEFS)" \
-	    -rd png=$@ -rd width=1000 > $(LOGS)/picture_final.log 2>&1 || { tail -20 $(LOGS)/picture_final.log; exit 1; }
+	    -rd png=$@ -rd width=1600 > $(LOGS)/picture_final.log 2>&1 || { tail -20 $(LOGS)/picture_final.log; exit 1; }
 	@grep -h '^floorplan picture:' $(LOGS)/picture_final.log
 
 $(ROUTED_PICTURE): $(STAMPS)/picture_routed.sha
 	@mkdir -p $(LOGS)
 	timeout 600 klayout -zz -r flow/layout_picture.py -rd gds=$(FINAL_GDS) -rd lyp=$(PICTURE_LYP) \
-	    -rd png=$@ -rd width=1000 > $(LOGS)/picture_routed.log 2>&1 || { tail -20 $(LOGS)/picture_routed.log; exit 1; }
+	    -rd png=$@ -rd width=1600 > $(LOGS)/picture_routed.log 2>&1 || { tail -20 $(LOGS)/picture_routed.log; exit 1; }
 
 .PHONY: cts route eco gds views picture-final picture-routed
 cts: $(FLOW)/8_cts.odb
@@ -718,7 +718,7 @@ ECO_RECORDS := $(ECO_FLOW)/reports/function_eco.rpt $(ECO_FLOW)/reports/function
 $(ECO_PICTURE): flow/eco_picture.py $(ECO_DEF)
 	@mkdir -p $(ECO_LOGS)
 	timeout 600 klayout -zz -r flow/eco_picture.py -rd design_def=$(ECO_DEF) -rd start_def=$(FINAL_DEF) \
-	    -rd lefs="$(PICTURE_LEFS)" -rd records="$(ECO_RECORDS)" -rd png=$@ -rd width=1000 \
+	    -rd lefs="$(PICTURE_LEFS)" -rd records="$(ECO_RECORDS)" -rd png=$@ -rd width=1600 \
 	    > $(ECO_LOGS)/eco_picture.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_picture.log; exit 1; }
 	@grep -h '^eco picture:' $(ECO_LOGS)/eco_picture.log
 

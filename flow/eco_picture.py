@@ -59,7 +59,7 @@ for path in lefs:
         elif words[0] == "END" and len(words) > 1 and words[1] == macro:
             macro = None
 
-COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\S+\s+)?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 
 
 def read_def(path):
@@ -82,6 +82,8 @@ def read_def(path):
             if match:
                 name = match[1].replace("\\", "")
                 cells[name] = (match[2], float(match[3]) / units, float(match[4]) / units, match[5])
+            elif line.lstrip().startswith("-"):
+                fail(f"{path}: component line not understood: {line.strip()}")
     if die is None or not cells:
         fail(f"{path} gives no die or no placed components")
     return die, cells
@@ -143,9 +145,9 @@ def layer(fill, frame=None):
 old_shapes = layer(OLD_CELL, 0xa0a0a0)
 macro_shapes = layer(MACRO, 0x505050)
 removed_shapes = layer(None, REMOVED)
-repair_shapes = layer(REPAIR, 0x8c4a00)
-added_shapes = layer(ADDED, 0x7a0000)
-clock_shapes = layer(CLOCK, 0x0b3c66)
+repair_shapes = layer(REPAIR)
+added_shapes = layer(ADDED)
+clock_shapes = layer(CLOCK)
 frame_shapes = layer(None, 0x000000)
 
 for name, entry in cells.items():
