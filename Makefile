@@ -550,12 +550,20 @@ LAYOUT_CHECKS := floorplan-check-final floorplan-check-final-bad clock-check clo
                  views-check views-check-bad
 NETLIST_CHECKS := scan-shift scan-shift-bad four-state four-state-netlist-bad
 
+# Release 1.1 is signed off after release 1.0, and its own checks run in a second make whose build
+# folder is the ECO's, so that they read its final layout, netlist and views.
+ECO_CHECKS = $(MAKE) -k --no-print-directory BUILD=$(BUILD)/eco DESIGN_JSON=designs/$(TOP)_eco.json
+
 .PHONY: signoff
-signoff: synth place cts route eco gds views picture-final picture-routed clone-record
+signoff: synth place cts route eco gds views picture-final picture-routed clone-record \
+         eco-sources eco-route eco-gds eco-views eco-picture eco-frozen-check
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/$(TOP).toml || touch $(SIGNOFF_FAILED)
 	$(MAKE) -k --no-print-directory $(LAYOUT_CHECKS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) -k --no-print-directory CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)
+	signoff run signoff/$(TOP)_eco.toml || touch $(SIGNOFF_FAILED)
+	$(ECO_CHECKS) $(LAYOUT_CHECKS) || touch $(SIGNOFF_FAILED)
+	$(ECO_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "$@: FAIL"; exit 1; fi
 
 # ==================================================================
@@ -707,9 +715,23 @@ eco-views: $(ECO_VIEW_FILES) $(ECO_TIMING_MODELS)
 # and buffers that it added, from the stage's record. It is committed, and written again here.
 ECO_FROZEN := signoff/$(TOP)_eco_frozen.toml
 
-.PHONY: eco-frozen
-eco-frozen: $(ECO_DEF)
-	python3 flow/eco_frozen.py $(ECO_FLOW)/reports/function_eco.rpt $(FINAL_DEF) $(ECO_FROZEN)
+# eco-frozen writes the committed table again, and eco-frozen-check stops where the table that this
+# build's record gives differs from the committed one.
+ECO_FROZEN_BUILT := $(ECO_FLOW)/$(TOP)_eco_frozen.toml
+
+$(ECO_FROZEN_BUILT): flow/eco_frozen.py $(ECO_DEF)
+	python3 flow/eco_frozen.py $(ECO_FLOW)/reports/function_eco.rpt $(FINAL_DEF) $@
+
+.PHONY: eco-frozen eco-frozen-check
+eco-frozen: $(ECO_FROZEN_BUILT)
+	cp $< $(ECO_FROZEN)
+
+eco-frozen-check: $(ECO_FROZEN_BUILT)
+	@cmp -s $< $(ECO_FROZEN) || { diff $(ECO_FROZEN) $< | head -20; echo "eco-frozen-check: FAIL, $(ECO_FROZEN) differs from the table of this build's ECO record"; exit 1; }
+	@echo "eco-frozen-check: PASS, $(ECO_FROZEN) matches this build's ECO record"
+
+# The hand-off views of release 1.1 are built beside those of release 1.0.
+views: eco-views eco-gds
 
 # The ECO record's picture marks the cells that the ECO added and removed in the region that they span.
 ECO_PICTURE := $(ECO_FINAL)/$(TOP).eco.png
