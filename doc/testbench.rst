@@ -101,8 +101,8 @@ geometry     geometry               none
 random       random_stream (link    four random segments with random gaps, malformed words,
              gaps of 20 to 50 %)    random strobe spacing and ``PASS_CFG`` rewrites, all from
                                     ``+seed``
-passes       passes, edge_column    six segments: orders with repeats, every direction pattern,
-                                    16 offsets and 16 dither phases, strobes 512 cycles apart
+passes       passes, edge_column,   six segments: orders with repeats, every direction pattern,
+             blanking (release 1.1) 16 offsets and 16 dither phases, strobes 512 cycles apart
                                     with other settings and other buffers, ``PASS_ORDER`` and
                                     ``PASS_DIR`` written between strobes, ``PASS_CFGp`` written
                                     during pass p, ``CTRL.STRIPE_START`` between segments, an
@@ -452,3 +452,212 @@ cycles against the bound of 1,086 (section 2). With the fault it takes
 1,290 cycles, and so does the rule that the design review found in R1, a
 read held behind every write that falls due, which ``throughput_r1_split``
 does not catch on its own (101 cycles against a bound of 130).
+
+10 Release 1.1 bench
+====================
+
+The bench of release 1.1 is that of ``tb/`` with ``eco/bench.patch``
+applied. ``make eco-sources`` applies it, after the patches of the RTL, the
+model and the vectors, to the copy in ``build/eco/src``. The patched bench
+reads its cases from ``build/eco/src/tests/cases`` unless ``+cases=FOLDER``
+names another folder, and its ``bench_local.f`` lists the patched sources
+by their paths from the project root. A local run of release 1.1 is
+therefore::
+
+    make eco-sources
+    verilator --binary --timing -Wno-fatal --top kasolite_ras_tb -f build/eco/src/tb/bench_local.f -o tb
+    obj_dir/tb +test=errors +period_ns=7.52
+
+The twelve runs keep their names and no run is added, because the design
+check of sign-off allows at most twelve. The blanking case of the model is
+played by the passes run.
+
+10.1 Shadow and reference
+-------------------------
+
+The patch adds ``BEAM_BLANK`` to the parts of the bench listed in the
+table below. The checks in every cycle (section 4) are unchanged.
+
+=============== =================================================================
+Part            Change
+=============== =================================================================
+Register map    ``REG_BEAM_BLANK`` at 0x044, and 0x050 in place of 0x044 among
+                the unmapped addresses of the axi run
+Register server 8-bit shadow of ``BEAM_BLANK``, merged with the byte strobes of
+                each write and cleared by every AXI reset, read with the other
+                configuration registers after each reset and in the register
+                snapshot, which now reads 18 registers
+Reference       ``blank_lanes`` in the package sets the field of every blanked
+                beam to 0 in each expected word
+Beam monitor    unchanged, so it compares the blanked lanes as 0 in every word
+                and takes the latency from ``beam_valid``, also for a pass with
+                every beam blanked
+Settings        ``config_random`` writes a mask of one to seven beams
+Case results    ``final.hex`` of every case but ``reset_traffic`` reads
+                ``BEAM_BLANK`` at the end
+=============== =================================================================
+
+The expected words of a pass are made when the bench plans its strobe,
+with the shadow's mask at that moment unless the test gives another. A
+write made while a pass plays therefore reaches only the next pass that
+the bench plans, as the interface document, section 3.1, requires.
+
+10.2 Runs
+---------
+
+The checks that release 1.1 adds to each run are listed in the table
+below. The workload, geometry, throughput and accumulator runs change only
+by the read of ``BEAM_BLANK`` in ``final.hex``.
+
+============ ====================================================================
+Run          Release 1.1 checks
+============ ====================================================================
+random       a random mask in the settings of the bench segments, and a random
+             32-bit write of ``BEAM_BLANK`` after a position, with a chance of
+             one in three
+passes       case ``blanking`` (verification document, section 4.3), and in the
+             bench segments a new random mask written during every pass for the
+             next position, with strobes 512 cycles apart
+link         a random mask in the settings of the bench segments
+errors       a random mask in the settings, ``BEAM_BLANK`` written against a
+             strobe (section 10.3), then a new mask, a strobe that underruns,
+             and a segment whose four passes must carry the new mask
+axi          ``BEAM_BLANK`` among the writable registers (all ones read as
+             0xFF, random values, zero), each of the 32 data bits written alone
+             and all but it, byte strobes 0xE and 0x0 that leave the register
+             and 0x1 that writes it, and a write during a core reset, read in
+             the reset and after it
+reset_core   mask 0x81 kept through a core reset in mid-pass, 0 written before
+             ``reset_traffic``, which expects reset values, and a write of 0x42
+             in the first cycle after a core reset of 8 cycles, beside the link
+             word and the strobe, read back and then carried by four passes
+reset_axi    a random mask on the pass that an AXI reset meets 150 cycles in
+             (the pass keeps it, ``BEAM_BLANK`` reads 0 and the next passes are
+             not blanked), a random mask written with ``PASS_CFGp`` before each
+             of the 13 resets around a strobe (the pass carries both written
+             values or both reset values), and a write of 0x69 in the first
+             cycle after an AXI reset, read back and carried by one pass
+reset_both   in mid-traffic, the write in the first cycle after both resets is
+             ``BEAM_BLANK`` (data 0xFFFFFF5A) in place of ``PASS_CFG0``, every
+             configuration register is read, and four passes carry mask 0x5A
+============ ====================================================================
+
+10.3 Write against a strobe
+---------------------------
+
+The errors run ends with six trials in which a strobe meets a write of
+``BEAM_BLANK``. Each trial starts the write at a ``clk_axi`` stimulus point
+and checks that ``axi_bvalid`` rises 4 ``clk_core`` edges later, which is
+the edge at which the register changes. The new mask is the old one with a
+random mask of beams inverted. The strobe that plays is sampled from 3
+edges before the change to 2 after it, so it falls at and between
+``clk_axi`` edges. One cycle after the later of the strobe and the change,
+a second strobe is driven, which must be ignored and leave the pass as it
+is. The mask that each pass must carry is given in the table below.
+
+================== ============== ============
+Strobe sampled at  ``clk_axi``    Mask of the
+                   edge           pass
+================== ============== ============
+change - 3         no             old
+change - 2         yes            old
+change - 1         no             old
+change             yes            new
+change + 1         no             new
+change + 2         yes            new
+================== ============== ============
+
+The run then expects ``STROBE_ERRORS`` to have risen by 6.
+
+10.4 Cases of the blanking function
+-----------------------------------
+
+The cases of the blanking function and the runs that carry them are given
+in the table below.
+
+========================================== =================== =========================================
+Case                                       Runs                Extent
+========================================== =================== =========================================
+write and read-back of every bit           axi                 all 32 data bits, each alone and all
+                                                               but it
+byte strobes                               axi                 0xE, 0x0 and 0x1
+masks over all eight beams, every pass     passes              partly, see below
+order, both directions
+back-to-back passes with different masks   passes              21 pairs in the blanking case, and the
+                                                               random masks of the bench segments
+write against a strobe in both ``clk_axi`` errors              section 10.3
+phases
+ignored strobe with a new mask             errors, passes      1 to 4 cycles after the strobe that
+                                                               plays (errors), 300 cycles after it
+                                                               (blanking case)
+underrun with a new mask                   errors, passes      one in errors, four in the blanking case
+AXI reset alone in mid-pass                reset_axi           150 cycles into a pass, and 13 positions
+                                                               around a strobe
+core reset alone                           reset_core, axi     register kept through a reset in
+                                                               mid-pass and written during one
+write in the first cycle after a reset     reset_core,         core, AXI and both resets
+                                           reset_axi,
+                                           reset_both
+beam-word latency of 9                     every run           every pass, each pass number in both
+                                                               directions with a mask in the blanking
+                                                               case, and one pass with all eight beams
+                                                               blanked
+========================================== =================== =========================================
+
+The masks are only partly covered. The blanking case blanks each beam
+alone in one pass and lights each beam alone in another, and it plays
+every pass at every position and in both directions with a mask. It does so with six orders (0xE4, 0x39, 0x4E, 0x93, 0x1B and 0xB1),
+and the bench segments of the passes run add random masks under 0xE4,
+0x1B, 0x72, 0x00 and two random orders. No run plays every pass order with
+every beam blanked.
+
+10.5 Results
+------------
+
+The runs of the partial sign-off run on the ECO configuration, commit
+40e2828, are given in the table below, with cycles of ``clk_core`` as
+sign-off counts them. Every run passed and printed
+``FIGURE beam_latency 9``, and all 376 passes had a latency of 9 cycles.
+
+============ ======== ====== ============== ======== =========================
+Run          Cycles   Passes Render writes  Checks   Result
+============ ======== ====== ============== ======== =========================
+workload     27,256   40     5,412          21,587   pass, render_cycles 1,648
+geometry     9,460    8      632            4,786    pass
+random       32,982   40     4,318          22,213   pass
+passes       75,412   92     8,781          51,228   pass
+throughput   48,642   24     3,136          17,460   pass
+accumulator  23,190   24     1,753          13,735   pass
+link         36,288   40     3,949          23,095   pass
+errors       45,782   36     3,448          22,259   pass
+axi          22,924   25     150            4,691    pass
+reset_core   49,730   18     1,952          15,774   pass
+reset_axi    27,326   20     2,704          6,008    pass, 6 of the 13 passes
+                                                     around an AXI reset kept
+                                                     the written settings
+reset_both   19,892   9      1,624          7,111    pass
+============ ======== ====== ============== ======== =========================
+
+The runs check 37,859 render writes of 114 segments. The 1,424 render
+writes of segments that a core reset removed before they played are not
+checked.
+
+10.6 What is not checked
+------------------------
+
+Besides the pass orders of section 10.4, some rules of the blanking
+function cannot be seen at the ports or are not exercised.
+
+- A mask latched by an underrun would be replaced by the next pass's own
+  latch, so the runs can only check that the passes after an underrun
+  carry the register's value.
+- A mask latched by an ignored strobe shows only when the strobe comes
+  before column 0 of the pass reaches stage 9. Only the errors run does
+  that, and the ignored strobes of the blanking case cannot show it.
+- The clear of the sequencer's copy, the lanes' stage-9 copies and the
+  first-column markers by a core reset is not seen, because every pass
+  after the reset latches and loads its own.
+- No run writes ``BEAM_BLANK`` while ``rst_axi_n`` is low, or accepts a
+  write just before it falls (interface document, section 3.1).
+- No run reads ``BEAM_BLANK`` in the cycle of its own write. The axi run
+  makes that read for ``PASS_CFG3`` only.
