@@ -746,3 +746,19 @@ $(ECO_PICTURE): flow/eco_picture.py $(ECO_DEF)
 
 .PHONY: eco-picture
 eco-picture: $(ECO_PICTURE)
+
+# The ECO record times the registers below the clock nets that got a new load, on both releases.
+ECO_LEAF_REPORTS := $(ECO_FLOW)/reports/eco_leaf_hold_release_1_1.rpt $(ECO_FLOW)/reports/eco_leaf_hold_release_1_0.rpt
+
+$(ECO_LEAF_REPORTS) &: flow/eco_leaf_hold.tcl $(ECO_FLOW)/11_eco.odb $(FLOW)/11_eco.odb
+	@mkdir -p $(ECO_LOGS)
+	FLOW_BUILD=$(ECO_FLOW) LEAF_DATABASE=$(ECO_FLOW)/11_eco.odb LEAF_LABEL=release_1_1 LEAF_WRITE=1 \
+	    LEAF_RECORD=$(ECO_FLOW)/reports/function_eco.rpt $(call layout_command,flow/eco_leaf_hold.tcl) \
+	    > $(ECO_LOGS)/eco_leaf_hold_1_1.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_leaf_hold_1_1.log; exit 1; }
+	FLOW_BUILD=$(ECO_FLOW) LEAF_DATABASE=$(FLOW)/11_eco.odb LEAF_LABEL=release_1_0 \
+	    LEAF_RECORD=$(ECO_FLOW)/reports/function_eco.rpt $(call layout_command,flow/eco_leaf_hold.tcl) \
+	    > $(ECO_LOGS)/eco_leaf_hold_1_0.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_leaf_hold_1_0.log; exit 1; }
+	@grep -h '^eco leaf hold:' $(ECO_LOGS)/eco_leaf_hold_1_1.log $(ECO_LOGS)/eco_leaf_hold_1_0.log
+
+.PHONY: eco-leaf-hold
+eco-leaf-hold: $(ECO_LEAF_REPORTS)
