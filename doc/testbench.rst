@@ -469,8 +469,8 @@ therefore::
     obj_dir/tb +test=errors +period_ns=7.52
 
 The twelve runs keep their names and no run is added, because the design
-check of sign-off allows at most twelve. The blanking case of the model is
-played by the passes run.
+check of sign-off allows at most twelve. The two blanking cases of the
+model, ``blanking`` and ``blanking_orders``, are played by the passes run.
 
 10.1 Shadow and reference
 -------------------------
@@ -495,6 +495,8 @@ Beam monitor    unchanged, so it compares the blanked lanes as 0 in every word
 Settings        ``config_random`` writes a mask of one to seven beams
 Case results    ``final.hex`` of every case but ``reset_traffic`` reads
                 ``BEAM_BLANK`` at the end
+Watchdog        300,000 cycles for the passes run, which ``blanking_orders``
+                takes past 150,000, and 150,000 for the other runs
 =============== =================================================================
 
 The expected words of a pass are made when the bench plans its strobe,
@@ -515,9 +517,10 @@ Run          Release 1.1 checks
 random       a random mask in the settings of the bench segments, and a random
              32-bit write of ``BEAM_BLANK`` after a position, with a chance of
              one in three
-passes       case ``blanking`` (verification document, section 4.3), and in the
-             bench segments a new random mask written during every pass for the
-             next position, with strobes 512 cycles apart
+passes       cases ``blanking`` and ``blanking_orders`` (verification document,
+             sections 4.3 and 4.4), and in the bench segments a new random mask
+             written during every pass for the next position, with strobes 512
+             cycles apart
 link         a random mask in the settings of the bench segments
 errors       a random mask in the settings, ``BEAM_BLANK`` written against a
              strobe (section 10.3), then a new mask, a strobe that underruns,
@@ -581,10 +584,13 @@ Case                                       Runs                Extent
 write and read-back of every bit           axi                 all 32 data bits, each alone and all
                                                                but it
 byte strobes                               axi                 0xE, 0x0 and 0x1
-masks over all eight beams, every pass     passes              partly, see below
-order, both directions
-back-to-back passes with different masks   passes              21 pairs in the blanking case, and the
-                                                               random masks of the bench segments
+masks over all eight beams, every pass     passes              the 24 orders of four different passes,
+order, both directions                                         each with a direction pattern and its
+                                                               complement, 192 different masks
+                                                               (``blanking_orders``)
+back-to-back passes with different masks   passes              21 pairs in ``blanking``, 191 in
+                                                               ``blanking_orders``, and the random
+                                                               masks of the bench segments
 write against a strobe in both ``clk_axi`` errors              section 10.3
 phases
 ignored strobe with a new mask             errors, passes      1 to 4 cycles after the strobe that
@@ -599,25 +605,28 @@ write in the first cycle after a reset     reset_core,         core, AXI and bot
                                            reset_axi,
                                            reset_both
 beam-word latency of 9                     every run           every pass, each pass number in both
-                                                               directions with a mask in the blanking
-                                                               case, and one pass with all eight beams
-                                                               blanked
+                                                               directions with a mask under every order
+                                                               of four different passes, and one pass
+                                                               with all eight beams blanked in each
+                                                               blanking case
 ========================================== =================== =========================================
 
-The masks are only partly covered. The blanking case blanks each beam
-alone in one pass and lights each beam alone in another, and it plays
-every pass at every position and in both directions with a mask. It does so with six orders (0xE4, 0x39, 0x4E, 0x93, 0x1B and 0xB1),
-and the bench segments of the passes run add random masks under 0xE4,
-0x1B, 0x72, 0x00 and two random orders. No run plays every pass order with
-every beam blanked.
+The blanking case plays every pass at every position and in both
+directions with a mask, under six orders. ``blanking_orders`` plays each
+of the 24 orders of four different passes on two segments, once with a
+direction pattern and once with its complement, so every pass runs in
+both directions under every order. Its 192 passes carry 192 different
+masks, among them each beam blanked alone, each beam lit alone, none and
+all. Orders that play a pass more than once (0x00 among them) get masks
+only from the bench segments of the passes run.
 
 10.5 Results
 ------------
 
-The runs of the partial sign-off run on the ECO configuration, commit
-40e2828, are given in the table below, with cycles of ``clk_core`` as
+The runs of the partial sign-off run on the ECO configuration at this
+commit are given in the table below, with cycles of ``clk_core`` as
 sign-off counts them. Every run passed and printed
-``FIGURE beam_latency 9``, and all 376 passes had a latency of 9 cycles.
+``FIGURE beam_latency 9``, and all 568 passes had a latency of 9 cycles.
 
 ============ ======== ====== ============== ======== =========================
 Run          Cycles   Passes Render writes  Checks   Result
@@ -625,7 +634,8 @@ Run          Cycles   Passes Render writes  Checks   Result
 workload     27,256   40     5,412          21,587   pass, render_cycles 1,648
 geometry     9,460    8      632            4,786    pass
 random       32,982   40     4,318          22,213   pass
-passes       75,412   92     8,781          51,228   pass
+passes       180,612  284    33,361         151,265  pass, blanking_orders
+                                                     104,864 cycles
 throughput   48,642   24     3,136          17,460   pass
 accumulator  23,190   24     1,753          13,735   pass
 link         36,288   40     3,949          23,095   pass
@@ -638,15 +648,16 @@ reset_axi    27,326   20     2,704          6,008    pass, 6 of the 13 passes
 reset_both   19,892   9      1,624          7,111    pass
 ============ ======== ====== ============== ======== =========================
 
-The runs check 37,859 render writes of 114 segments. The 1,424 render
+The runs check 62,439 render writes of 162 segments. The 1,424 render
 writes of segments that a core reset removed before they played are not
-checked.
+checked. The runs took 48 s of processor time together, 18 s of it in the
+passes run, against the 40 s that sign-off aims at.
 
 10.6 What is not checked
 ------------------------
 
-Besides the pass orders of section 10.4, some rules of the blanking
-function cannot be seen at the ports or are not exercised.
+Some rules of the blanking function cannot be seen at the ports or are
+not exercised.
 
 - A mask latched by an underrun would be replaced by the next pass's own
   latch, so the runs can only check that the passes after an underrun

@@ -205,7 +205,7 @@ diff -ruN a/tb/kasolite_ras_tb.sv b/tb/kasolite_ras_tb.sv
      int          last;
  
 -    names = '{"passes", "edge_column"};
-+    names = '{"passes", "edge_column", "blanking"};
++    names = '{"passes", "edge_column", "blanking", "blanking_orders"};
      run_case_list(names, 0, 1);
  
      note("pass settings of the bench");
@@ -569,6 +569,17 @@ diff -ruN a/tb/kasolite_ras_tb.sv b/tb/kasolite_ras_tb.sv
      gains_expect_all();
      play_positions(4, PASS_CYCLES);
      wait_expected_drained(2 * PASS_CYCLES);
+@@ -3719,7 +3894,9 @@
+   initial begin : watchdog
+     int limit;
+     #1;
+-    limit = 150000;
++    // The 192 passes of blanking_orders take the passes run past 150,000
++    // cycles, so it gets a limit of its own.
++    limit = (test_name == "passes") ? 300000 : 150000;
+     void'($value$plusargs("watchdog=%d", limit));
+     repeat (limit) @(posedge clk_core);
+     fault($sformatf("watchdog: test %s still running after %0d cycles", test_name, limit));
 diff -ruN a/tb/kasolite_ras_tb_pkg.sv b/tb/kasolite_ras_tb_pkg.sv
 --- a/tb/kasolite_ras_tb_pkg.sv
 +++ b/tb/kasolite_ras_tb_pkg.sv

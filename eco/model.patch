@@ -14,7 +14,7 @@ diff -ruN a/model/generate.py b/model/generate.py
      RENDER_LAST, RENDER_MAX, ROWS, SEGMENT_WIDTH, SEGMENTS, STRIPE_HEIGHT, STROBE_ERRORS,
      UNDERRUNS, Case, Command, MidWrite, PassSettings, Strobe, column_word, encode,
      pass_config_address, render, render_work, run, segment_end, stack, trapezoid)
-@@ -380,6 +380,97 @@
+@@ -380,6 +380,161 @@
  
  
  # ------------------------------------------------------------------
@@ -92,27 +92,91 @@ diff -ruN a/model/generate.py b/model/generate.py
 +    return case, {"render_limit": "work", "check": check_blanking}
 +
 +
++def check_masks(result):
++    for lane in range(ROWS):
++        if {(played.blank >> lane) & 1 for played in result.passes} != {0, 1}:
++            raise ValueError(f"beam {lane} is never blanked or never lit")
++    for earlier, later in zip(result.passes, result.passes[1:]):
++        if earlier.blank == later.blank:
++            raise ValueError(f"passes of strobes {earlier.strobe} and {later.strobe} share a mask")
++
++
 +def check_blanking(result):
 +    kinds = "".join(outcome[0][0] for outcome in result.outcomes)
 +    if kinds.count("u") != 4 or kinds.count("e") != 4 or kinds.count("p") != 24:
 +        raise ValueError(f"unexpected strobe outcomes {kinds}")
-+    for lane in range(ROWS):
-+        if {(played.blank >> lane) & 1 for played in result.passes} != {0, 1}:
-+            raise ValueError(f"beam {lane} is never blanked or never lit")
 +    plays = {(played.number, played.position) for played in result.passes}
 +    directions = {(played.number, played.reverse) for played in result.passes if played.blank}
 +    if len(plays) != 16 or len(directions) != 8:
 +        raise ValueError("a pass misses a position or a direction with a mask")
-+    for earlier, later in zip(result.passes, result.passes[1:]):
-+        if earlier.blank == later.blank:
-+            raise ValueError(f"passes of strobes {earlier.strobe} and {later.strobe} share a mask")
++    check_masks(result)
++
++
++def distinct_orders():
++    """The 24 values of PASS_ORDER that play four different passes."""
++    return [order for order in range(256)
++            if {(order >> (2 * position)) & 3 for position in range(PASSES)} == {0, 1, 2, 3}]
++
++
++def case_blanking_orders():
++    rng = random.Random(1212)
++
++    # Every order plays twice, with a direction pattern and with its complement, so each pass
++    # runs both ways under every order. The 16 patterns come up three times each.
++    halves = list(range(8)) * 3
++    rng.shuffle(halves)
++    plays = []
++    for order, half in zip(distinct_orders(), halves):
++        pattern = half ^ rng.choice((0x0, 0xF))
++        plays += [(order, pattern), (order, pattern ^ 0xF)]
++    rng.shuffle(plays)
++    segments = [covered_segment(rng) for _ in plays]
++
++    # one mask per pass, none repeated
++    masks = blanking_masks(rng)
++    masks += rng.sample(sorted(set(range(256)) - set(masks)), 4 * len(plays) - len(masks))
++    rng.shuffle(masks)
++
++    config = [(PASS_ORDER, plays[0][0]), (PASS_DIR, plays[0][1]), (BEAM_BLANK, masks[0])]
++    config += pass_config(random_settings(rng))
++
++    # next mask during every pass, next order and directions during position 1
++    midcfg = []
++    for strobe in range(4 * len(plays) - 1):
++        segment, position = divmod(strobe, 4)
++        if position == 1 and segment + 1 < len(plays):
++            midcfg += [MidWrite(strobe, PASS_ORDER, plays[segment + 1][0]),
++                       MidWrite(strobe, PASS_DIR, plays[segment + 1][1])]
++        midcfg.append(MidWrite(strobe, BEAM_BLANK, masks[strobe + 1]))
++
++    case = Case(link_words(segments), config, random_gains(rng, 96, 200), steady_plan(4 * len(plays)), midcfg)
++    return case, {"render_limit": "work", "check": check_blanking_orders}
++
++
++def check_blanking_orders(result):
++    kinds = "".join(outcome[0][0] for outcome in result.outcomes)
++    if kinds != "p" * (PASSES * len(result.segments)):
++        raise ValueError(f"unexpected strobe outcomes {kinds}")
++    plays = set()
++    for segment in range(len(result.segments)):
++        passes = [played for played in result.passes if played.segment == segment]
++        order = sum(played.number << (2 * played.position) for played in passes)
++        pattern = sum(int(played.reverse) << played.number for played in passes)
++        plays.add((order, pattern))
++    missing = set(distinct_orders()) - {order for order, _ in plays}
++    if missing:
++        raise ValueError(f"orders {sorted(missing)} are not played")
++    for order, pattern in sorted(plays):
++        if (order, pattern ^ 0xF) not in plays:
++            raise ValueError(f"order {order:02X} plays directions {pattern:X} but not {pattern ^ 0xF:X}")
++    check_masks(result)
 +
 +
 +# ------------------------------------------------------------------
  # Throughput
  # ------------------------------------------------------------------
  def throughput_case(seed, commands):
-@@ -681,7 +772,7 @@
+@@ -681,7 +836,7 @@
      reads = []
      if addresses is None:
          addresses = [ID, PASS_ORDER, PASS_DIR] + [pass_config_address(n) for n in range(PASSES)]
@@ -121,11 +185,12 @@ diff -ruN a/model/generate.py b/model/generate.py
      for address in addresses:
          if address in result.registers:
              reads.append((address, 0, result.registers[address]))
-@@ -722,6 +813,7 @@
+@@ -722,6 +877,8 @@
          "random_stream": case_random_stream(),
          "passes": case_passes(),
          "edge_column": case_edge_column(),
 +        "blanking": case_blanking(),
++        "blanking_orders": case_blanking_orders(),
      }
      cases.update(case_throughput())
      cases.update({
@@ -223,7 +288,7 @@ diff -ruN a/model/kasolite_model.py b/model/kasolite_model.py
 diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -370,3 +370,65 @@
+@@ -370,3 +370,83 @@
      assert result.registers[model.DROP_COUNT] == 2
      assert result.registers[model.EVENTS] == model.EVENT_DROP | model.EVENT_SEGMENT
      assert result.segments[0].gaps == 3
@@ -289,3 +354,21 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +    for played in result.passes:
 +        assert all(lanes_of(word)[lane] == 0 for word in played.words
 +                   for lane in range(8) if (played.blank >> lane) & 1)
++
++
++def test_blanking_orders_case():
++    case, options = generate.case_blanking_orders()
++    result = model.run(case)
++    options["check"](result)
++    assert len(result.passes) == 192
++    assert len({played.blank for played in result.passes}) == 192
++    files = generate.case_files(case, result, options)
++    assert f"0440{result.passes[-1].blank:08x}" in files["final.hex"]
++    for played in result.passes:
++        assert all(lanes_of(word)[lane] == 0 for word in played.words
++                   for lane in range(8) if (played.blank >> lane) & 1)
++
++    # a pass turned round leaves its order without the complement pattern
++    result.passes[5].reverse = not result.passes[5].reverse
++    with pytest.raises(ValueError):
++        options["check"](result)
