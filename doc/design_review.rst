@@ -65,3 +65,42 @@ S4   second tap of column 511 repeated column   serious  blend of columns c and 
      511, so every segment boundary lost or              segment's column 511 kept as the edge column   at column 511 with offset 8
      doubled dose at a nonzero offset                    (specification, section 6.3)
 ==== ========================================== ======== ============================================== ==========================================
+
+3 Release 1.1 plan
+==================
+
+The plan of release 1.1, the blanking ECO on the routed database of
+release 1.0, was read in the same way. The table below gives its findings,
+the fix that the specification or the ECO stage now holds, and the test or
+run that covers each. The run records are in ``runs/``.
+
+==== ========================================== ======== ============================================== ==========================================
+Item Failing case                               Severity Fix                                            Covered by
+==== ========================================== ======== ============================================== ==========================================
+E1   a write of 1 to ``BEAM_BLANK`` (index 17)  serious  the ECO takes the cone of every changed        bench run axi, every bit of ``BEAM_BLANK``
+     left the configuration clock gate's old             endpoint, the clock gate's enable and the      written and read back; the cone comparison
+     enable decode, so the register never                output ports included, matched by instance     of run 019 names ``u_config_gate`` among
+     loaded                                              name                                           its 57 changed endpoints; sign-off
+                                                                                                        equivalence of the ECO's netlist (run 020)
+E2   a new flip-flop on a leaf clocks the       serious  repair of every failing endpoint on the        whole sign-off run 020, hold at both
+     leaf's other sinks later, and rip-up                scaled extraction after routing; new leaf      corners in both modes; clock-tree check on
+     moves neighbours, so unchanged paths lose           buffers only on branch nets; insertion and     the ECO's layout at three corners in both
+     hold                                                skew checked before routing; start cells       modes
+                                                         resized in place only
+E3   a mask copy at every stage took 72         minor    one copy latched at the strobe and one         floorplan check of the ECO's final layout,
+     flip-flops, 53.43% against a ceiling of             stage-9 copy in each lane, 28 flip-flops in    53.32% (run 020)
+     53.5%                                               all (specification, section 6.6)
+E4   a write in the cycle of a strobe had no    minor    the pass takes the register's value at the     bench run errors, a write of
+     single outcome, since ``BEAM_BLANK``                ``clk_core`` edge that latches its settings    ``BEAM_BLANK`` in both ``clk_axi`` phases
+     changes on every other ``clk_core`` edge            (interface document, section 3.1)              at six edges around a strobe, every word
+                                                                                                        compared with the model
+E5   cells added and nets rerouted cannot be    minor    goals bounded from the trial run 019 with      sign-off goals and frozen check of runs
+     counted from the patch, and added clock             their margins; the clock tree kept, with       020 and 021
+     sinks excepted from a tree not kept                 each added sink and buffer under ``except``
+E6   scan stitching before placement ignored    minor    new flip-flops stitched after placement,       scan shift through the eight chains of the
+     the clock-gate groups and could split a             within their clock gate's group and never      ECO's final netlist at their new lengths;
+     ``reset_sync`` pair                                 inside a ``reset_sync`` pair                   sign-off crossings check (run 020)
+E7   a gain byte of 0 already darkens a beam    minor    the reason for the register is stated          specification, section 6.6; no test is
+     in release 1.0                                      (one write at a pass boundary, calibrated      needed
+                                                         gains kept)
+==== ========================================== ======== ============================================== ==========================================
