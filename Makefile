@@ -309,13 +309,19 @@ bench:
 CI_CHECKS := synth place floorplan-check floorplan-check-bad equiv equiv-bad early \
              scan-shift scan-shift-bad four-state four-state-bad
 
-# Release 1.1 adds its patched copy's lock, design, bench, coverage and mutants.
-.PHONY: ci
+# The sign-off groups of both releases (release 1.1 on its patched copy) run beside the flow and
+# its checks, so that the job stays within its time. Each side runs its own steps one at a time.
+.PHONY: ci ci-signoff ci-flow
 ci: model-test vectors-check
+	$(MAKE) --no-print-directory -j2 ci-signoff ci-flow
+
+ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff
-	$(MAKE) eco-sources
+	$(MAKE) -j1 eco-sources
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff_eco
-	$(MAKE) $(CI_CHECKS)
+
+ci-flow:
+	$(MAKE) -j1 $(CI_CHECKS)
 
 # ==================================================================
 # Clock tree, routing and hand-off views
