@@ -768,3 +768,8 @@ $(ECO_LEAF_REPORTS) &: flow/eco_leaf_hold.tcl $(ECO_FLOW)/11_eco.odb $(FLOW)/11_
 
 .PHONY: eco-leaf-hold
 eco-leaf-hold: $(ECO_LEAF_REPORTS)
+
+# Excerpts of the release 1.1 sign-off and clock-tree reports for its run record.
+.PHONY: eco-report-excerpts
+eco-report-excerpts:
+	python3 flow/report_excerpts.py $(BUILD)/signoff/$(TOP)_eco $(ECO_FLOW)/clock_check $(ECO_FLOW)/reports/signoff_excerpts.rst

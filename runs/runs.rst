@@ -53,6 +53,10 @@ Run   Commit or state           Stage reached WNS (ns) TNS    Hold     Overflow 
                                 PASS
 018   5403db0, release 1.0      release       +0.521   0      +0.080   0 (2,584)    0     992,617 um2  53.19%
                                 PASS
+019   8f5862a, blanking ECO     ECO repair    +0.131   0      +0.078   -            0     996,434 um2  53.32%
+      on run 014 (release 1.1)  (flow)
+020   8f5862a and 24d218a,      sign-off      +0.522   0      +0.073   -            0     996,434 um2  53.32%
+      release 1.1               PASS
 ===== ========================= ============= ======== ====== ======== ============ ===== ============ ======
 
 Run 000 gives the estimate of synthesis and the cell area before the scan
@@ -64,4 +68,8 @@ sign-off's. Run 011 is recorded with run 010, and run 012e with run 012.
 Records 015 (clone record), 016 (hand-off views) and 017 (the kit's extra
 DRC rules) were made on the layout of run 014. Run 018 is the release run
 on that layout, from commits 120cda0 and 5403db0, and ``make signoff``
-from a clean checkout of each reproduced it.
+from a clean checkout of each reproduced it. Runs 019 and 020 are release 1.1, the
+blanking ECO on the routed database of run 014: run 019 gives the flow's
+timing of the ECO stages on the scaled extraction, and run 020 sign-off's.
+The ECO routes only the nets that it changed, so it has no global-route
+overflow of its own.
