@@ -369,3 +369,86 @@ The following were not checked for the hand-off:
   written
 - access to the pins by a chip router, the placement of section 10 and
   the chip's IR drop
+
+12 Release 1.1
+==============
+
+Release 1.1 adds the blanking register ``BEAM_BLANK`` at 0x044 (RW,
+reset 0), in which bit k blanks beam k from the next pass on
+(Kasolite-RAS specification, section 6.6, and interface document,
+section 2). A blanked beam presents 0 in every word of its pass, and
+``beam_valid``, the latency of 9 cycles and the other beams are as in
+release 1.0. An AXI reset alone clears the register, and the pass in
+progress keeps its mask. Software that never writes ``BEAM_BLANK`` sees
+release 1.0. The change was made as an ECO on the routed layout of
+release 1.0 (runs 019 and 020), so everything that this document gives
+for release 1.0 holds for release 1.1 except the items of this section.
+
+12.1 Views
+----------
+
+The views of release 1.1 are built by ``make views`` beside those of
+release 1.0, into ``build/eco/flow/views/`` with the GDS in
+``build/eco/flow/final/``, under the same file names. The die, the
+outline, the ports, the pins, their layers and places, the pin order
+(``kasolite_ras.pins.csv``, the same bytes) and the supply straps are
+unchanged, which sign-off's frozen check confirms. The abstract differs
+only in the antenna values of six pins whose nets were routed again
+(``axi_araddr[6]`` to ``axi_araddr[9]``, ``axi_rdata[5]`` and
+``trap_data[71]``). The chip's floorplan and routing can therefore take
+the new views in place of the old ones without change.
+
+12.2 Clocks and port timing
+---------------------------
+
+The clock trees of release 1.1 are given in the table below (run 020,
+clock-tree check on the final layout, both modes alike), in ns from the
+clock pin.
+
+======== ====== ====== ======= ======= ======= ======= =============
+Clock    Corner Sinks  Mean    First   Last    Skew    Macro pins
+======== ====== ====== ======= ======= ======= ======= =============
+clk_core slow   8,215  1.762   1.546   2.027   0.481   1.546-1.909
+clk_core typ    8,215  1.114   0.980   1.304   0.325   0.980-1.241
+clk_core fast   8,215  0.746   0.661   0.881   0.221   0.661-0.851
+clk_axi  slow   179    1.741   1.663   1.775   0.112
+clk_axi  typ    179    1.100   1.029   1.118   0.089
+clk_axi  fast   179    0.735   0.670   0.750   0.079
+======== ====== ====== ======= ======= ======= ======= =============
+
+The port timing of the release 1.1 models is given in the table below, in
+the terms of section 5.2. The read decode now has a seventeenth register,
+which adds 0.48 ns to the worst AXI4-Lite setup at the slow corner. The
+hold of the link fell by 62 ps and the latest test output came 91 ps
+later, on nets that the ECO routed again. The other figures moved by
+less than 35 ps.
+
+============== ====== ======= ======= ========== ==========
+Interface      Corner Setup   Hold    Output,    Output,
+                                      latest     earliest
+============== ====== ======= ======= ========== ==========
+trapezoid link slow   -0.445  1.161   2.773      2.363
+trapezoid link fast   -0.178  0.471   1.078      0.913
+scan-start     slow   -0.147  0.692
+scan-start     fast   -0.154  0.362
+beam output    slow                   3.277      2.062
+beam output    fast                   1.223      0.839
+AXI4-Lite      slow   4.044   1.159   3.753      2.209
+AXI4-Lite      fast   1.354   0.476   1.425      0.871
+test           slow   0.023   1.156   3.443      2.321
+test           fast   -0.072  0.466   1.387      0.920
+resets         slow   -0.910
+resets         fast   -0.376
+============== ====== ======= ======= ========== ==========
+
+Every interface still meets its budget of section 5.1. The AXI4-Lite
+inputs need 6.8 + 1.741 + 4.044 = 12.585 ns against 14.81 ns at the slow
+corner, and their hold of 1.159 ns lies below the mean arrival of
+1.741 ns less the hold uncertainty.
+
+12.3 Power
+----------
+
+The workload power of one copy is 49.79 mW (49.62 mW in release 1.0), and
+the static drop 0.072% on the worst rail (run 020). The drop on ``VDD``
+is 0.057%.

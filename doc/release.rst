@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------
 .. release.rst
-.. Kasolite-RAS release 1.0
+.. Kasolite-RAS releases 1.0 and 1.1
 .. ------------------------------------------------------------------
 
 ============================
-Kasolite-RAS release 1.0
+Kasolite-RAS releases
 ============================
 
 1 Release
@@ -70,3 +70,79 @@ models on ``dft_si``                 34 ps optimistic in hold with ``sg13g2_buf_
 shift-mode timing in simulation      the scan-shift simulation runs without delays;
                                      shift timing is sign-off's static timing
 ==================================== ==================================================
+
+4 Release 1.1
+=============
+
+4.1 Release
+-----------
+
+Release 1.1 adds per-beam blanking, the register ``BEAM_BLANK`` at 0x044
+(Kasolite-RAS specification, section 6.6). It was made as a functional
+ECO on the routed database of release 1.0, as the requirements' rules for
+a released design ask. The RTL, testbench, model and vectors of release
+1.0 stay as they are, and release 1.1 is their copy in the build with
+``eco/rtl.patch``, ``eco/model.patch``, ``eco/vectors.patch`` and
+``eco/bench.patch`` applied. The ECO stages are scripted
+(``flow/function_eco.tcl``, ``flow/function_repair.tcl``) and start from
+the release 1.0 database, whose DEF keeps the SHA-256 of run 014. They
+are recorded in ``runs/019_eco.rst``, and the sign-off of their layout in
+``runs/020_eco_signoff.rst``.
+
+4.2 Changes
+-----------
+
+The changes against release 1.0 are given in the table below (run 020).
+
+=============================== =========================================
+Change                          Release 1.1
+=============================== =========================================
+function                        ``BEAM_BLANK`` (RW, reset 0), latched at
+                                each pass start, applied at stage 9
+registers                       28 added (8,387)
+cells                           367 added, 138 removed, 17 resized in
+                                place, none moved
+nets routed again               948
+spare cells                     none in release 1.0; new cells from the
+                                library on the base layers
+die, outline, pins, pin order   unchanged
+utilization                     53.32% (53.19%)
+setup slack, slow               +0.522 ns (+0.521 ns)
+hold slack, slow / fast         +0.246 / +0.073 ns (+0.272 / +0.080 ns)
+workload power                  49.79 mW (49.62 mW)
+AXI4-Lite input setup, slow     4.044 ns (3.561 ns) in the model
+=============================== =========================================
+
+4.3 Views
+---------
+
+The views of release 1.1 are built by ``make views`` (and by ``make
+signoff``) into ``build/eco/flow/views/``, with the GDS in
+``build/eco/flow/final/``, under the names of release 1.0. They are
+listed in the table below with their sizes. The integration notes,
+section 12, give what changed for the chip.
+
+============================ ============== =========================================
+View                         Size (bytes)   Content
+============================ ============== =========================================
+``kasolite_ras.gds``         74,410,734     layout with the kit's cells and macros
+``kasolite_ras.lef``         141,683        abstract
+``kasolite_ras.v``           7,208,954      final netlist, without fill
+``kasolite_ras_slow.lib``    984,946        timing model, slow_1p08V_125C
+``kasolite_ras_fast.lib``    982,989        timing model, fast_1p32V_m40C
+``kasolite_ras.slow.spef``   85,703,336     parasitics, slow corner
+``kasolite_ras.fast.spef``   85,703,336     parasitics, fast corner
+``kasolite_ras.func.sdc``    137,883        constraints of mode ``func``
+``kasolite_ras.shift.sdc``   138,192        constraints of mode ``shift``
+``kasolite_ras.model.sdc``   109,325        ``func`` without driving cells
+``kasolite_ras.pins.csv``    23,234         pin order, 309 signal pins, the same
+                                            bytes as release 1.0
+============================ ============== =========================================
+
+4.4 Open items
+--------------
+
+No target is missed, and no list of open items is needed. The items of
+section 3 hold for release 1.1 too, with 467 of 27,223 compare points of
+the final netlist's equivalence on random cycles. The blanking cases that
+no bench run can see are listed in the testbench document, section 10.6.

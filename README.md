@@ -11,48 +11,73 @@ gains are hardened flat as the level `kasolite_ras`.
 
 ![kasolite_ras floorplan](doc/kasolite_ras.png)
 
-The sign-off command gives **SIGNOFF PASS** on the final routed layout
-(run 014, layout of commit fffb657, RTL frozen at e12f9c0), and the
-project's own checks pass on the same layout and its final netlist. Every
-target below is met, and `signoff/pending` is empty. Release 1.0 is
-commit 5403db0, whose release run gave SIGNOFF PASS (`doc/release.rst`,
-`runs/018_release.rst`).
+Release 1.1 adds per-beam blanking, the register `BEAM_BLANK`, as a
+functional ECO on the routed database of release 1.0. The locked RTL and
+testbench of release 1.0 stay as they are. Release 1.1 is their copy with
+the patches of `eco/` applied (`make eco-sources`), and the ECO stages
+change the release 1.0 database (`make eco-route`, run 019).
+
+The sign-off command gives **SIGNOFF PASS** on both final layouts: release
+1.0 (run 014, layout of commit fffb657, RTL frozen at e12f9c0; release
+commit 5403db0, run 018) and release 1.1 (run 020, whose layout every
+commit since 8f5862a rebuilds; release run 021). The project's own checks
+pass on both layouts and their final netlists. Every target below is met,
+and no list of open items is needed (neither `tb/pending` nor
+`signoff/pending` exists). The releases are described in
+`doc/release.rst`.
 
 ## Targets and results
 
-Figures come from the whole sign-off run 014 (`runs/014_final.rst`) and
-the own checks on the same layout, unless the row names another run.
-Timing is sign-off's, on the extracted layout with propagated clocks, 5%
-derates and 0.23 ns of setup uncertainty, in modes `func` and `shift`.
+Figures come from the whole sign-off runs 014 (`runs/014_final.rst`) and
+020 (`runs/020_eco_signoff.rst`) and the own checks on the same layouts,
+unless the row names another run. Timing is sign-off's, on the extracted
+layout with propagated clocks, 5% derates and 0.23 ns of setup
+uncertainty, in modes `func` and `shift`.
 
-| Target | Limit | Result | Source |
-|---|---|---|---|
-| Core clock | 7.52 ns at slow, 1.08 V, 125 C | setup slack +0.521 ns | sign-off slack |
-| Hold, slow and fast corners | 0 ns with 0.05 ns uncertainty | +0.272 ns slow, +0.080 ns fast | sign-off slack |
-| Clock insertion delay | at most 2.7 ns, both clocks | clk_core mean 1.761, latest 2.028 ns; clk_axi mean 1.719, latest 1.754 ns (slow) | `make clock-check` |
-| Clock skew | at most 0.6 ns | 0.483 ns over every sink, macros included (slow); sign-off 0.402 ns | `make clock-check`, sign-off clocks |
-| Port budgets | link 3.0, strobe 3.4, beam 3.8, AXI 6.8 ns | met; port registers within 0.108 ns of the mean arrival | sign-off sdc, clocks |
-| Render time of a segment | at most 2,048 cycles | 1,648 cycles (workload, 10 segments) | bench run workload |
-| Beam-word latency | at most 10 cycles, one value | 9 cycles in all 324 passes of the twelve runs, both directions | bench, `doc/verification.rst` section 3 |
-| Outline | 3:2, long side east-west, 53% | 2,152.80 x 1,436.40 um core, 53.19% routed; die 3,170,522 um2 (goal at most 3,250,000) | `make floorplan-check-final`, sign-off goals |
-| Pin edges | link, clocks, strobe west; beam east; AXI north | held | `make floorplan-check-final` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met, 0 router violations, DRC (with the kit's extra rules, run 017) and LVS clean | sign-off routing, drc, lvs |
-| Static IR drop | 3% per rail | 0.072% at 49.6 mW of workload power | sign-off ir |
-| Size | about 30,000 cells (estimate) | 41,688 cells synthesized at four coverage units; the planned size is corrected (specification, section 1.2) | sign-off size |
-| Scan | full scan, eight chains | 8,359 flops in 7 + 1 chains, every chain shifts in the final netlist | `make scan-shift CHECK_STAGE=final` |
-| Cloned registers | record with slack before and after | margin 0.60 ns derived; no register within it, none cloned | `runs/015_clone_record.rst` |
+| Target | Limit | Release 1.0 (run 014) | Release 1.1 (run 020) | Source |
+|---|---|---|---|---|
+| Core clock | 7.52 ns at slow, 1.08 V, 125 C | setup slack +0.521 ns | setup slack +0.522 ns | sign-off slack |
+| Hold, slow and fast corners | 0 ns with 0.05 ns uncertainty | +0.272 ns slow, +0.080 ns fast | +0.246 ns slow, +0.073 ns fast | sign-off slack |
+| Clock insertion delay | at most 2.7 ns, both clocks | clk_core mean 1.761, latest 2.028 ns; clk_axi mean 1.719, latest 1.754 ns (slow) | clk_core mean 1.762, latest 2.027 ns; clk_axi mean 1.741, latest 1.775 ns (slow) | `make clock-check` |
+| Clock skew | at most 0.6 ns | 0.483 ns over every sink, macros included (slow); sign-off 0.402 ns | 0.481 ns (slow); clk_axi 0.112 ns | `make clock-check`, sign-off clocks |
+| Port budgets | link 3.0, strobe 3.4, beam 3.8, AXI 6.8 ns | met; port registers within 0.108 ns of the mean arrival | met; within 0.110 ns; AXI input setup 4.044 ns (slow) | sign-off sdc, clocks; `doc/integration.rst` section 12 |
+| Render time of a segment | at most 2,048 cycles | 1,648 cycles (workload, 10 segments) | 1,648 cycles | bench run workload |
+| Beam-word latency | at most 10 cycles, one value | 9 cycles in all 324 passes of the twelve runs, both directions | 9 cycles in all 568 passes, masks set, every order of the four passes in both directions | bench, `doc/testbench.rst` section 10 |
+| Outline | 3:2, long side east-west, 53% | 2,152.80 x 1,436.40 um core, 53.19% routed; die 3,170,522 um2 (goal at most 3,250,000) | same outline, 53.32% routed | `make floorplan-check-final`, sign-off goals |
+| Pin edges | link, clocks, strobe west; beam east; AXI north | held | unchanged (frozen ports, pins, pin order) | `make floorplan-check-final`, sign-off frozen |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met, 0 router violations, DRC (with the kit's extra rules, run 017) and LVS clean | met, 0 router violations, DRC and LVS clean | sign-off routing, drc, lvs |
+| Static IR drop | 3% per rail | 0.072% at 49.6 mW of workload power | 0.072% at 49.8 mW | sign-off ir |
+| Size | about 30,000 cells (estimate) | 41,688 cells synthesized at four coverage units; the planned size is corrected (specification, section 1.2) | 41,740 cells | sign-off size |
+| Scan | full scan, eight chains | 8,359 flops in 7 + 1 chains, every chain shifts in the final netlist | 8,387 flops, chains of 1,170 to 1,185 and 179, every chain shifts | `make scan-shift CHECK_STAGE=final` |
+| Cloned registers | record with slack before and after | margin 0.60 ns derived; no register within it, none cloned | no clone stage in the ECO | `runs/015_clone_record.rst` |
+
+The ECO of release 1.1 has its own goals, bounded from its trial run with
+the margins given in `signoff/kasolite_ras_eco.toml`, and a frozen table
+that keeps ports, pins, pin order, outline, placement and clock tree of
+release 1.0. Its results are given in the table below (run 020).
+
+| Figure | Goal | Result |
+|---|---|---|
+| cells added | at most 460 | 367 (257 patch cells with 28 flops, 6 leaf buffers, 104 repair cells) |
+| cells removed | at most 152 | 138 dead gates |
+| cells moved | 0 | 0 |
+| cells resized in place | - | 17 |
+| nets routed again | at most 1,185 | 948 |
+| frozen ports, pins, pin order, outline, placement, clock tree | no change but the listed exceptions | 0 other changes |
 
 ## Repository
 
 | Folder | Content |
 |---|---|
 | `doc/` | specification, interface, floorplan, integration, verification, testbench, design review, release |
-| `rtl/` | SystemVerilog, one module per file, top `kasolite_ras` |
+| `rtl/` | SystemVerilog of release 1.0, one module per file, top `kasolite_ras` (locked) |
+| `eco/` | release 1.1 patches of the RTL, model, vectors and testbench, applied to a copy in the build |
+| `designs/` | design description of the release 1.1 copy for sign-off |
 | `model/` | reference model, vector generator and its self-test |
-| `tb/` | self-checking top-level testbench (twelve runs) and its SRAM model |
+| `tb/` | self-checking top-level testbench (twelve runs) and its SRAM model (release 1.0, locked) |
 | `tests/` | generated vectors (`tests/cases/`), planted faults (`tests/faults/`) and unit testbenches |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | layout stages from floorplan to the routed repair, views, pictures and records |
+| `flow/` | layout stages from floorplan to the routed repair, the release 1.1 ECO stages, views, pictures and records |
 | `checks/` | the project's own checks (floorplan, scan shift, four-state, clock tree, views) |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -63,25 +88,30 @@ derates and 0.23 ns of setup uncertainty, in modes `func` and `shift`.
 The project needs the machine's `signoff` command, which is its sign-off,
 the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD and KLayout for the checks, pictures and the
-GDS merge, the IHP SG13G2 kit in `$PDK_ROOT`, and Python 3 with pytest.
+GDS merge, the IHP SG13G2 kit in `$PDK_ROOT`, `patch`, and Python 3 with
+pytest and z3-solver (the ECO's cone comparison installs it when missing).
 
 The test command is:
 
     make ci
 
 It runs the model's self-test and the vector check, the sign-off groups
-lock, design, bench, coverage and mutants, synthesis and the flow through
-detailed placement, the floorplan check, the equivalence check of the
-placed netlist against the RTL, the early sign-off on the placed DEF, and
-the scan-shift and four-state simulations, each with its planted-fault
-counterpart.
+lock, design, bench, coverage and mutants of both releases (release 1.1
+on its patched copy), synthesis and the flow through detailed placement,
+the floorplan check, the equivalence check of the placed netlist against
+the RTL, the early sign-off on the placed DEF, and the scan-shift and
+four-state simulations, each with its planted-fault counterpart.
 
-`make signoff` rebuilds every stage to GDS, the routed repair, the
-hand-off views (`make views`: LEF, Liberty at the slow and fast corners,
-netlist, SPEF, SDC of both modes and pin order, in `build/flow/views/`),
-the pictures and the clone record, runs the whole sign-off, and then the
-project's own checks on the final layout and netlist, each beside the
-planted fault that it must refuse. Its failures are the next work.
+`make signoff` rebuilds every stage of release 1.0 to GDS, the routed
+repair, the hand-off views (`make views`: LEF, Liberty at the slow and
+fast corners, netlist, SPEF, SDC of both modes and pin order, in
+`build/flow/views/`), the pictures and the clone record. It then builds
+release 1.1 on that database: the patched copy, its synthesis, the ECO
+stages, the GDS, the views (in `build/eco/flow/views/`, also built by
+`make views`) and the ECO picture, and checks the committed frozen table
+against the ECO's record. It runs the whole sign-off of each release and
+the project's own checks on each final layout and netlist, each beside
+the planted fault that it must refuse. Its failures are the next work.
 
 ## Not run or not checked
 
@@ -89,8 +119,20 @@ planted fault that it must refuse. Its failures are the next work.
   is left to the chip's fill. The SRAM macros are black boxes to DRC and
   LVS.
 - The equivalence of the final netlist with the RTL rests for 467 of
-  27,139 compare points on 20,000 random cycles, as sign-off's rtl check
-  notes.
+  27,139 compare points (467 of 27,223 in release 1.1) on 20,000 random
+  cycles, as sign-off's rtl check notes.
+- The ECO's cone comparison proves the endpoints of the changed modules
+  and takes the others as equal on random values; sign-off's equivalence
+  of the release 1.1 netlist to its synthesis is the full proof.
+- The blanking bench plays every order of four different passes with
+  masks; orders that repeat a pass get masks only from the passes run's
+  random segments. A mask latched by an underrun, the core reset's clear
+  of the core's mask copies, a `BEAM_BLANK` write while `rst_axi_n` is
+  low and a read in the cycle of its own write are not seen by any run
+  (`doc/testbench.rst` section 10.6).
+- The new flip-flops left the `clk_core` chains 1,170 to 1,185 long, so a
+  scan load takes 15 shift cycles more than in release 1.0 and 12 more
+  than balanced chains of 1,173 would.
 - The views' models are written for mode `func` at the slow and fast
   corners; the test inputs' long port nets make the models 34 ps
   optimistic in hold on `dft_si` when driven by `sg13g2_buf_4` (run 006),
