@@ -73,21 +73,27 @@ extra_rules = false
 # Faults
 # ==================================================================
 # Each patch changes the patched copy of the RTL in the build, which
-# make eco-sources writes before the run.
+# make eco-sources writes before the run. Sign-off copies no built file of
+# over 1 MB into a fault's project, so each fault names the expected words
+# of case blanking_orders, without which the passes run fails unfaulted.
 [[fault]]
 patch = "tests/faults/blank_from_sequencer.patch"
+needs = ["build/eco/src/tests/cases/blanking_orders/expect.hex"]
 fails = "bench:run/test=passes"
 
 [[fault]]
 patch = "tests/faults/blank_lanes_swapped.patch"
+needs = ["build/eco/src/tests/cases/blanking_orders/expect.hex"]
 fails = "bench:run/test=passes"
 
 [[fault]]
 patch = "tests/faults/blank_from_register.patch"
+needs = ["build/eco/src/tests/cases/blanking_orders/expect.hex"]
 fails = "bench:run/test=reset_axi"
 
 [[fault]]
 patch = "tests/faults/blank_latched_at_ignored_strobe.patch"
+needs = ["build/eco/src/tests/cases/blanking_orders/expect.hex"]
 fails = "bench:run/test=errors"
 
 # ==================================================================
