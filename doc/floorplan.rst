@@ -506,3 +506,17 @@ named in ``eco(reroute_nets)``. In run 013 the stage found setup at
 -0.313 ns on a long net whose detailed route came out longer than its
 global route, added 30 cells and routed 74 nets again, and left setup at
 +0.121 ns and hold at +0.036 ns.
+
+15 Release 1.1
+==============
+
+Release 1.1 keeps the floorplan of release 1.0: the die, core, macro
+column, channels, pins, power grid and clock trees are those of run 014,
+and sign-off's frozen check holds them (run 020). The ECO placed its 257
+patch cells, 6 leaf buffers and 104 repair cells in the free sites of the
+rows, with every cell of release 1.0 locked, so no cell moved. The cell
+area grew by 3,817 um2 to 996,434 um2, and the utilization from 53.19% to
+53.32%, within half a point of the 53% target and as the plan's review
+expected (about 53.3%). The new flip-flops joined the chains of their own
+clock gates, which are now 1,170, 1,170, 1,170, 1,170, 1,173, 1,185 and
+1,170 flops long on ``clk_core`` and 179 on ``clk_axi`` (run 019).
