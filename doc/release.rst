@@ -89,6 +89,25 @@ the release 1.0 database, whose DEF keeps the SHA-256 of run 014. They
 are recorded in ``runs/019_eco.rst``, and the sign-off of their layout in
 ``runs/020_eco_signoff.rst``.
 
+Release 1.1 is commit 5c3dbf5. A first release run from commit 965eb0e
+failed the fault check, because sign-off's copies of the project lacked
+the expected words of the newest bench case (``runs/021_eco_release.rst``).
+With those named for each fault, the release run of the sign-off command
+from 5c3dbf5 gave:
+
+::
+
+    signoff run signoff/kasolite_ras_eco.toml --release
+    PASS  faults       4 of 4 items passed, 231 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kasolite_ras_eco: 32 passed; not applicable: rebuilt, levels
+
+No bar held the release. The release 1.0 sign-off still passes on its
+unchanged DEF, which ``make`` rebuilds with the SHA-256 of run 014.
+``make signoff`` from a clean checkout of 5c3dbf5 rebuilt both releases
+with the same DEFs, and both whole sign-off runs and every own check
+passed (run 021).
+
 4.2 Changes
 -----------
 

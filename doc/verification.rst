@@ -430,8 +430,9 @@ Fault                               Change                                      
                                     lanes gives the whole pass the new mask
 =================================== ================================================ ==========
 
-The partial sign-off run of section 4.6 leaves out the fault check, so
-these faults have no result in it.
+The partial sign-off run of section 4.6 leaves out the fault check. In
+the whole runs of release 1.1 (run 020, and the release run 021 with the
+final bench) every fault was caught by its named run (``faults``, 4 of 4).
 
 4.6 Sign-off figures
 --------------------

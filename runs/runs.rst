@@ -57,6 +57,8 @@ Run   Commit or state           Stage reached WNS (ns) TNS    Hold     Overflow 
       on run 014 (release 1.1)  (flow)
 020   8f5862a and 24d218a,      sign-off      +0.522   0      +0.073   -            0     996,434 um2  53.32%
       release 1.1               PASS
+021   5c3dbf5, release 1.1      release       +0.522   0      +0.073   -            0     996,434 um2  53.32%
+                                PASS
 ===== ========================= ============= ======== ====== ======== ============ ===== ============ ======
 
 Run 000 gives the estimate of synthesis and the cell area before the scan
@@ -70,6 +72,7 @@ DRC rules) were made on the layout of run 014. Run 018 is the release run
 on that layout, from commits 120cda0 and 5403db0, and ``make signoff``
 from a clean checkout of each reproduced it. Runs 019 and 020 are release 1.1, the
 blanking ECO on the routed database of run 014: run 019 gives the flow's
-timing of the ECO stages on the scaled extraction, and run 020 sign-off's.
+timing of the ECO stages on the scaled extraction, run 020 sign-off's,
+and run 021 is the release run of release 1.1.
 The ECO routes only the nets that it changed, so it has no global-route
 overflow of its own.
