@@ -388,13 +388,13 @@ $(eval $(call stamp,picture_routed,flow/layout_picture.py $(FINAL_GDS) $(PICTURE
 $(FINAL_PICTURE): $(STAMPS)/picture_final.sha
 	@mkdir -p $(LOGS)
 	timeout 600 klayout -zz -r flow/floorplan_picture.py -rd design_def=$(FINAL_DEF) -rd lefs="$(PICTURE_LEFS)" \
-	    -rd png=$@ -rd width=1600 > $(LOGS)/picture_final.log 2>&1 || { tail -20 $(LOGS)/picture_final.log; exit 1; }
+	    -rd png=$@ -rd width=1000 > $(LOGS)/picture_final.log 2>&1 || { tail -20 $(LOGS)/picture_final.log; exit 1; }
 	@grep -h '^floorplan picture:' $(LOGS)/picture_final.log
 
 $(ROUTED_PICTURE): $(STAMPS)/picture_routed.sha
 	@mkdir -p $(LOGS)
 	timeout 600 klayout -zz -r flow/layout_picture.py -rd gds=$(FINAL_GDS) -rd lyp=$(PICTURE_LYP) \
-	    -rd png=$@ -rd width=1600 > $(LOGS)/picture_routed.log 2>&1 || { tail -20 $(LOGS)/picture_routed.log; exit 1; }
+	    -rd png=$@ -rd width=1000 > $(LOGS)/picture_routed.log 2>&1 || { tail -20 $(LOGS)/picture_routed.log; exit 1; }
 
 .PHONY: cts route eco gds views picture-final picture-routed
 cts: $(FLOW)/8_cts.odb
