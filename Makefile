@@ -773,3 +773,64 @@ eco-leaf-hold: $(ECO_LEAF_REPORTS)
 .PHONY: eco-report-excerpts
 eco-report-excerpts:
 	python3 flow/report_excerpts.py $(BUILD)/signoff/$(TOP)_eco $(ECO_FLOW)/clock_check $(ECO_FLOW)/reports/signoff_excerpts.rst
+
+# ==================================================================
+# Release 1.2 spare cells
+# ==================================================================
+# The spare groups go onto the routed database of release 1.1, whose stages and outputs stay as they
+# are. The function is that of release 1.1, so the patched copy and its netlist serve again.
+SPARES_BUILD   := $(BUILD)/spares
+SPARES_FLOW    := $(SPARES_BUILD)/flow
+SPARES_LOGS    := $(SPARES_FLOW)/logs
+SPARES_FINAL   := $(SPARES_FLOW)/final
+SPARES_DEF     := $(SPARES_FINAL)/$(TOP).def
+SPARES_GDS     := $(SPARES_FINAL)/$(TOP).gds
+SPARES_LIST    := $(SPARES_FINAL)/$(TOP).spares.csv
+SPARES_VIEWS   := $(SPARES_FLOW)/views
+
+$(eval $(call stamp,spares,flow/spares.tcl flow/spare_settings.tcl $(AFTER_TREE) $(FLOW_COMMON) \
+    $(ECO_FLOW)/11_eco.odb $(ECO_FLOW)/reports/scan_stitch.rpt))
+
+$(SPARES_FLOW)/11_eco.odb $(SPARES_DEF) $(SPARES_FINAL)/$(TOP).v $(SPARES_LIST) &: $(STAMPS)/spares.sha
+	@mkdir -p $(SPARES_LOGS)
+	FLOW_BUILD=$(SPARES_FLOW) ECO_START=$(ECO_FLOW)/11_eco.odb ECO_CHAINS=$(ECO_FLOW)/reports/scan_stitch.rpt \
+	    $(call layout_command,flow/spares.tcl) > $(SPARES_LOGS)/spares.log 2>&1 || { tail -40 $(SPARES_LOGS)/spares.log; exit 1; }
+	@grep -h "^spares:" $(SPARES_LOGS)/spares.log || true
+
+$(eval $(call stamp,spares_gds,flow/gds_merge.py $(SPARES_DEF) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)))
+
+$(SPARES_GDS): $(STAMPS)/spares_gds.sha
+	@mkdir -p $(SPARES_FINAL)/klayout $(SPARES_LOGS)
+	cp $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.lyp $(PLATFORM)/sg13g2.map $(SPARES_FINAL)/klayout/
+	timeout 1800 klayout -zz -r flow/gds_merge.py -rd tech=$(SPARES_FINAL)/klayout/sg13g2.lyt -rd design_def=$(SPARES_DEF) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd gds="$(CELL_GDS) $(SRAM_GDS)" -rd top=$(TOP) \
+	    -rd out=$@ > $(SPARES_LOGS)/gds.log 2>&1 || { tail -20 $(SPARES_LOGS)/gds.log; exit 1; }
+	@grep -h '^gds:' $(SPARES_LOGS)/gds.log
+
+SPARES_VIEW_FILES    := $(addprefix $(SPARES_VIEWS)/$(TOP),.lef .v .func.sdc .shift.sdc .model.sdc .slow.spef .fast.spef .pins.csv)
+SPARES_TIMING_MODELS := $(SPARES_VIEWS)/$(TOP)_slow.lib $(SPARES_VIEWS)/$(TOP)_fast.lib
+
+$(eval $(call stamp,spares_finish,flow/finish.tcl flow/pin_order.tcl $(FLOW_COMMON) $(SPARES_FLOW)/11_eco.odb))
+$(eval $(call stamp,spares_timing_model,flow/timing_model.tcl $(FLOW_COMMON) $(SPARES_FLOW)/11_eco.odb $(SPARES_VIEW_FILES)))
+
+$(SPARES_VIEW_FILES) &: $(STAMPS)/spares_finish.sha
+	@mkdir -p $(SPARES_LOGS)
+	FLOW_BUILD=$(SPARES_FLOW) $(call layout_command,flow/finish.tcl) > $(SPARES_LOGS)/finish.log 2>&1 \
+	    || { tail -40 $(SPARES_LOGS)/finish.log; exit 1; }
+
+$(SPARES_VIEWS)/$(TOP)_%.lib: $(STAMPS)/spares_timing_model.sha
+	@mkdir -p $(SPARES_LOGS)
+	FLOW_BUILD=$(SPARES_FLOW) VIEW_CORNER=$* $(call layout_command,flow/timing_model.tcl) > $(SPARES_LOGS)/timing_model_$*.log 2>&1 \
+	    || { tail -20 $(SPARES_LOGS)/timing_model_$*.log; exit 1; }
+
+# The spare list is a hand-off view beside the others.
+$(SPARES_VIEWS)/$(TOP).spares.csv: $(SPARES_LIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: spares spares-gds spares-views
+spares: $(SPARES_DEF)
+spares-gds: $(SPARES_GDS)
+spares-views: $(SPARES_VIEW_FILES) $(SPARES_TIMING_MODELS) $(SPARES_VIEWS)/$(TOP).spares.csv
+
+views: spares-views spares-gds
