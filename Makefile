@@ -834,3 +834,18 @@ spares-gds: $(SPARES_GDS)
 spares-views: $(SPARES_VIEW_FILES) $(SPARES_TIMING_MODELS) $(SPARES_VIEWS)/$(TOP).spares.csv
 
 views: spares-views spares-gds
+
+# The record's picture marks the spare cells and the circle round each group's grid point.
+SPARES_PICTURE := $(SPARES_FINAL)/$(TOP).spares.png
+SPARES_RADIUS  := $(shell sed -n 's/^set spare(radius) *//p' flow/spare_settings.tcl)
+
+$(SPARES_PICTURE): flow/eco_picture.py $(SPARES_DEF)
+	@mkdir -p $(SPARES_LOGS)
+	timeout 600 klayout -zz -r flow/eco_picture.py -rd design_def=$(SPARES_DEF) -rd start_def=$(ECO_DEF) \
+	    -rd lefs="$(PICTURE_LEFS)" -rd records=$(SPARES_FLOW)/reports/spares.rpt \
+	    -rd groups=$(SPARES_FLOW)/reports/spare_groups.rpt -rd radius=$(SPARES_RADIUS) -rd png=$@ -rd width=1600 \
+	    > $(SPARES_LOGS)/spares_picture.log 2>&1 || { tail -20 $(SPARES_LOGS)/spares_picture.log; exit 1; }
+	@grep -h '^eco picture:' $(SPARES_LOGS)/spares_picture.log
+
+.PHONY: spares-picture
+spares-picture: $(SPARES_PICTURE)

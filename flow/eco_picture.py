@@ -3,7 +3,7 @@
 # PNG of the ECO's changed region, new cells marked
 # ------------------------------------------------------------------
 # Run as: klayout -zz -r flow/eco_picture.py -rd design_def=DEF -rd start_def=DEF -rd lefs="LEF ..."
-# -rd records="REPORT ..." -rd png=PNG -rd width=PIXELS
+# -rd records="REPORT ..." -rd png=PNG -rd width=PIXELS [-rd groups=SPARE_GROUP_RECORD -rd radius=UM]
 
 import os
 import re
@@ -27,7 +27,8 @@ for key in names:
     names[key] = globals()[key]
 lefs = names["lefs"].split()
 records = names["records"].split()
-for path in [names["design_def"], names["start_def"], *lefs, *records]:
+groups_record = globals().get("groups", "")
+for path in [names["design_def"], names["start_def"], *lefs, *records] + ([groups_record] if groups_record else []):
     if not os.path.isfile(path):
         fail(f"{path} cannot be read")
 if not names["width"].isdigit() or not 400 <= int(names["width"]) <= 4000:
@@ -105,7 +106,7 @@ start_die, start_cells = read_def(names["start_def"])
 # ==================================================================
 # The records list the cells that the ECO added (patch, clock buffers, ties) and removed, and those
 # that the repair added.
-added, repair, removed, clocks = set(), set(), set(), set()
+added, repair, removed, clocks, spares = set(), set(), set(), set(), set()
 for path in records:
     for line in open(path):
         words = line.split()
@@ -114,18 +115,37 @@ for path in records:
         name = words[1].replace("\\", "")
         if words[0] == "added" and "function_eco" in os.path.basename(path):
             (clocks if "clkbuf" in name else added).add(name)
+        elif words[0] == "added" and "spares" in os.path.basename(path):
+            spares.add(name)
         elif words[0] == "added":
             repair.add(name)
         elif words[0] == "removed":
             removed.add(name)
-marked = [name for name in added | repair | clocks if name in cells]
+marked = [name for name in added | repair | clocks | spares if name in cells]
 if not marked:
     fail("no added cell of the records is in the layout")
 
 region = pya.DBox()
 for name in marked:
     region += box_of(cells[name])
-region = region.enlarged(MARGIN_UM, MARGIN_UM) & die
+region = die if spares else region.enlarged(MARGIN_UM, MARGIN_UM) & die
+
+# Each spare group's grid point and the radius that holds its cells
+circles = []
+if groups_record:
+    for line in open(groups_record):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "group" and len(words) == 4:
+            circles.append((float(words[2]), float(words[3])))
+        else:
+            fail(f"{groups_record}: line not understood: {line.strip()}")
+    if not circles:
+        fail(f"{groups_record} gives no group")
+    radius = float(globals().get("radius", "0"))
+    if radius <= 0:
+        fail("-rd radius=UM is not given with the groups")
 
 # ==================================================================
 # Drawing
@@ -148,13 +168,17 @@ removed_shapes = layer(None, REMOVED)
 repair_shapes = layer(REPAIR)
 added_shapes = layer(ADDED)
 clock_shapes = layer(CLOCK)
+spare_shapes = layer(ADDED, 0x000000)
+circle_shapes = layer(None, CLOCK)
 frame_shapes = layer(None, 0x000000)
 
 for name, entry in cells.items():
     box = box_of(entry)
     if not box.overlaps(region):
         continue
-    if name in clocks:
+    if name in spares:
+        spare_shapes.insert(box)
+    elif name in clocks:
         clock_shapes.insert(box)
     elif name in added:
         added_shapes.insert(box)
@@ -167,6 +191,9 @@ for name, entry in cells.items():
 for name in removed:
     if name in start_cells and box_of(start_cells[name]).overlaps(region):
         removed_shapes.insert(box_of(start_cells[name]))
+for x, y in circles:
+    circle = pya.DPolygon.ellipse(pya.DBox(x - radius, y - radius, x + radius, y + radius), 64)
+    circle_shapes.insert(pya.DPath(list(circle.each_point_hull()) + [circle.point_hull(0)], 2.0))
 frame_shapes.insert(region)
 
 view = pya.LayoutView()
@@ -194,6 +221,10 @@ height = max(200, int(width * region.height() / region.width()))
 view.save_image_with_options(names["png"], width, height, 0, 1, 0, region, False)
 if not os.path.isfile(names["png"]) or os.path.getsize(names["png"]) == 0:
     fail("no picture was written")
-print(f"eco picture: {len(added)} patch cells (red), {len(clocks)} clock buffers (blue), {len(repair)} repair cells"
-      f" (orange), {len(removed)} removed cells (green outline) in {region.width():.0f} x {region.height():.0f} um"
-      f" at x {region.left:.0f} to {region.right:.0f}, y {region.bottom:.0f} to {region.top:.0f}")
+if spares:
+    print(f"eco picture: {len(spares)} spare cells (red) in {len(circles)} groups, each circle {radius:.0f} um round its"
+          f" grid point (blue), {len(repair)} repair cells (orange) in {region.width():.0f} x {region.height():.0f} um")
+else:
+    print(f"eco picture: {len(added)} patch cells (red), {len(clocks)} clock buffers (blue), {len(repair)} repair cells"
+          f" (orange), {len(removed)} removed cells (green outline) in {region.width():.0f} x {region.height():.0f} um"
+          f" at x {region.left:.0f} to {region.right:.0f}, y {region.bottom:.0f} to {region.top:.0f}")
