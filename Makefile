@@ -169,6 +169,39 @@ floorplan-check-final-bad:
 	@$(call bad_cases,$(FINAL_BAD_CASES),0.5)
 
 # ==================================================================
+# Spare check
+# ==================================================================
+SPARE_MIN_GROUPS := 16
+SPARE_BAD_CASES  := $(FLOW)/spares_bad
+
+# $(call spare_check,DEF,RECORD)
+spare_check = timeout 600 python3 checks/spare_check.py --def $(1) --record $(2) --cell-lef $(CELL_LEF) \
+	--sram-lef $(SRAM_LEF) --settings flow/settings.tcl --min-groups $(SPARE_MIN_GROUPS)
+
+# The spare check never starts the flow, so a missing layout or grid record fails it.
+.PHONY: spare-check spare-check-bad
+spare-check:
+	@test -r $(FLOW)/final/$(TOP).def || { echo "$@: FAIL, no final layout $(FLOW)/final/$(TOP).def (make spares)"; exit 1; }
+	@test -r $(FLOW)/reports/spare_groups.rpt || { echo "$@: FAIL, no grid record $(FLOW)/reports/spare_groups.rpt (make spares)"; exit 1; }
+	$(call spare_check,$(FLOW)/final/$(TOP).def,$(FLOW)/reports/spare_groups.rpt)
+
+# Each bad case must fail the check, with the miss that it was made for.
+spare-check-bad:
+	@test -r $(FLOW)/final/$(TOP).def || { echo "$@: FAIL, no final layout $(FLOW)/final/$(TOP).def (make spares)"; exit 1; }
+	@test -r $(FLOW)/reports/spare_groups.rpt || { echo "$@: FAIL, no grid record $(FLOW)/reports/spare_groups.rpt (make spares)"; exit 1; }
+	@rm -rf $(SPARE_BAD_CASES); mkdir -p $(SPARE_BAD_CASES)
+	python3 tests/cases/spares_bad/make_cases.py $(FLOW)/final/$(TOP).def $(FLOW)/reports/spare_groups.rpt \
+	    $(CELL_LEF) $(SRAM_LEF) flow/settings.tcl $(SPARE_BAD_CASES)
+	@for case in $(SPARE_BAD_CASES)/*.case; do \
+	    read def record expected < $$case; \
+	    if $(call spare_check,$$def,$$record) > $$case.log 2>&1; then \
+	        echo "$$case passed the check"; exit 1; \
+	    fi; \
+	    grep -q "$$expected" $$case.log || { echo "$$case failed for another reason"; tail -5 $$case.log; exit 1; }; \
+	    echo "$$case fails as it should: $$expected"; \
+	done
+
+# ==================================================================
 # Early sign-off
 # ==================================================================
 .PHONY: early
@@ -309,8 +342,10 @@ bench:
 CI_CHECKS := synth place floorplan-check floorplan-check-bad equiv equiv-bad early \
              scan-shift scan-shift-bad four-state four-state-bad
 
-# The sign-off groups of both releases (release 1.1 on its patched copy) run beside the flow and
-# its checks, so that the job stays within its time. Each side runs its own steps one at a time.
+# The sign-off groups of the three releases (1.1 and 1.2 on the patched copy) run beside the flow
+# and its checks, so that the job stays within its time. Release 1.2 shares the bench, coverage and
+# mutants of release 1.1, so only its lock and design groups run. Each side runs its own steps one
+# at a time.
 .PHONY: ci ci-signoff ci-flow
 ci: model-test vectors-check
 	$(MAKE) --no-print-directory -j2 ci-signoff ci-flow
@@ -319,6 +354,7 @@ ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff
 	$(MAKE) -j1 eco-sources
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff_eco
+	signoff run signoff/$(TOP)_spares.toml --only lock,design --out $(BUILD)/ci/signoff_spares
 
 ci-flow:
 	$(MAKE) -j1 $(CI_CHECKS)
@@ -560,9 +596,13 @@ NETLIST_CHECKS := scan-shift scan-shift-bad four-state four-state-netlist-bad
 # folder is the ECO's, so that they read its final layout, netlist and views.
 ECO_CHECKS = $(MAKE) -k --no-print-directory BUILD=$(BUILD)/eco DESIGN_JSON=designs/$(TOP)_eco.json
 
+# Release 1.2 follows in the same way from its own build folder, with the spare check added.
+SPARES_CHECKS = $(MAKE) -k --no-print-directory BUILD=$(BUILD)/spares DESIGN_JSON=designs/$(TOP)_eco.json
+
 .PHONY: signoff
 signoff: synth place cts route eco gds views picture-final picture-routed clone-record \
-         eco-sources eco-route eco-gds eco-views eco-picture eco-frozen-check
+         eco-sources eco-route eco-gds eco-views eco-picture eco-frozen-check \
+         spares spares-gds spares-views spares-picture
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/$(TOP).toml || touch $(SIGNOFF_FAILED)
 	$(MAKE) -k --no-print-directory $(LAYOUT_CHECKS) || touch $(SIGNOFF_FAILED)
@@ -570,6 +610,9 @@ signoff: synth place cts route eco gds views picture-final picture-routed clone-
 	signoff run signoff/$(TOP)_eco.toml || touch $(SIGNOFF_FAILED)
 	$(ECO_CHECKS) $(LAYOUT_CHECKS) || touch $(SIGNOFF_FAILED)
 	$(ECO_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)
+	signoff run signoff/$(TOP)_spares.toml || touch $(SIGNOFF_FAILED)
+	$(SPARES_CHECKS) $(LAYOUT_CHECKS) spare-check spare-check-bad || touch $(SIGNOFF_FAILED)
+	$(SPARES_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "$@: FAIL"; exit 1; fi
 
 # ==================================================================

@@ -337,9 +337,12 @@ proc clock_port {iterm} {
     return ""
 }
 
+# Spare flops sit on no chain, with their scan pins tied low, so they are counted apart.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [$inst findITerm SCD] ne "NULL"} { incr scan_flops }
+    if {[[$inst getMaster] isBlock] || [$inst findITerm SCD] eq "NULL"} continue
+    if {[string match spare_* [name_of $inst]]} { incr spare_flops } else { incr scan_flops }
 }
 
 # The next stage of each synchronizer flop whose Q feeds another stage's D
@@ -397,7 +400,7 @@ foreach clock $target(chains) {
     incr chained $length
     incr index
 }
-judge {$chained == $scan_flops} "$chained of $scan_flops scan flops in the chains"
+judge {$chained == $scan_flops} "$chained of $scan_flops scan flops in the chains, $spare_flops spare flops left out"
 
 # ==================================================================
 # Verdict
