@@ -104,3 +104,33 @@ E7   a gain byte of 0 already darkens a beam    minor    the reason for the regi
      in release 1.0                                      (one write at a pass boundary, calibrated      needed
                                                          gains kept)
 ==== ========================================== ======== ============================================== ==========================================
+
+4 Release 1.2 plan
+==================
+
+The plan of release 1.2, the spare-cell ECO on the routed database of
+release 1.1, was read against the built design. The group area (266.7
+um2, 32 tied inputs on four tie-low cells) and the count of 18 groups
+(4,801 um2, 53.47%) were recomputed and hold. The findings are given in
+the table below. They are numbered in the plan's review, so S1 to S3 here
+are not the items of section 2.
+
+==== ========================================== ======== ============================================== ==========================================
+Item Failing case                               Severity Fix                                            Covered by
+==== ========================================== ======== ============================================== ==========================================
+S1   the floorplan check counts every instance  serious  the chain count leaves out the ``spare_*``     floorplan check of the release 1.2 layout,
+     with an ``SCD`` pin as a scan flop, so              flip-flops, and the spare check counts them;   8,387 of 8,387 chained with 36 spare
+     the 36 unchained spare flip-flops read as           the spares stay scan flip-flops so that a      flip-flops left out; spare check; scan
+     8,387 chained of 8,423 and the check fails          metal-only ECO can chain one                   shift through the eight chains of the
+                                                                                                        release 1.2 netlist (run 022)
+S2   the release 1.1 ECO changed 776 nets and   serious  the stage reads the scaled extraction after    whole sign-off run 022 (hold at both
+     the router rerouted 948, so goals set at            routing, checks insertion and skew of both     corners in both modes, goals, frozen);
+     the 72 tie nets fail on one ripped-up               clocks and repairs failing endpoints with the  clock-tree check on the release 1.2
+     neighbour, and moved wires shift hold and           start cells kept in place; ``cells_added``     layout at three corners in both modes
+     skew where little is left                           and ``nets_rerouted`` bounded from the trial
+                                                         run with a written margin
+S3   a group needs about 71 um of free row and  minor    every cell of a group lies within 40 um of     spare check on the release 1.2 layout,
+     a spare flip-flop is 18.24 um wide, so a            its grid point, and the stage puts each spare  farthest cell 30.0 um; its planted group
+     20 um window holds a group only below               flip-flop into a row gap that takes it         outside the radius is refused
+     about 29% local density
+==== ========================================== ======== ============================================== ==========================================

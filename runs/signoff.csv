@@ -31,3 +31,19 @@ kasolite_ras_eco,setup_slack_ns,0.521815
 kasolite_ras_eco,synth_cells,41740
 kasolite_ras_eco,timed_endpoints,43212
 kasolite_ras_eco,wire_length_um,3.85045e+06
+kasolite_ras_spares,beam_latency_spread,0
+kasolite_ras_spares,bench_beam_latency,9
+kasolite_ras_spares,bench_render_cycles,1648
+kasolite_ras_spares,cell_area_um2,1.00123e+06
+kasolite_ras_spares,core_area_um2,3.09228e+06
+kasolite_ras_spares,die_area_um2,3.17052e+06
+kasolite_ras_spares,excepted_endpoints,12
+kasolite_ras_spares,exceptions,8
+kasolite_ras_spares,hold_slack_ns,0.072763
+kasolite_ras_spares,max_delays_ns,47.52
+kasolite_ras_spares,period_ns,7.52
+kasolite_ras_spares,power_mw,49.7898
+kasolite_ras_spares,setup_slack_ns,0.521649
+kasolite_ras_spares,synth_cells,41740
+kasolite_ras_spares,timed_endpoints,43212
+kasolite_ras_spares,wire_length_um,3.85339e+06
