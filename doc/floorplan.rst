@@ -520,3 +520,38 @@ area grew by 3,817 um2 to 996,434 um2, and the utilization from 53.19% to
 expected (about 53.3%). The new flip-flops joined the chains of their own
 clock gates, which are now 1,170, 1,170, 1,170, 1,170, 1,173, 1,185 and
 1,170 flops long on ``clk_core`` and 179 on ``clk_axi`` (run 019).
+
+16 Release 1.2
+==============
+
+Release 1.2 keeps the floorplan of release 1.1 and adds groups of spare
+cells in the free sites of its rows (Kasolite-RAS specification, section
+13). A group of 17 cells takes 266.7 um2 and 70.56 um of row. The room
+for spares is what the ceiling of 53.5% routed utilization leaves above
+the 53.32% of release 1.1, 0.18 point of the 3,092,300 um2 core or about
+5,570 um2. That holds 20 groups, so 18 are placed (4,801 um2), and the
+remaining 770 um2 is kept for any repair cells that the routing of the
+tie nets might need. The minimum is 16 groups.
+
+The grid points follow the placed cell area in bins of 10 um. The
+registers of the AXI block, the pass sequencer and the mapper lanes count
+five times their area, because late fixes most often touch them. The
+weighted bins are split in turn along the longer side until each part
+carries one group's share, and each part's weighted centre then moves to
+the nearest bin centre whose 40 um circle is clear of the macro halos, the
+macro channels (110 um from each macro's pin edge) and the placement
+blockages, and whose 60 um square holds three times the group's area in
+free sites and row gaps for both flip-flops. The groups lie west and east
+of the macro column, two above the channel of the gain macro and one
+below the first macro (run 022).
+
+The result is given in the table below.
+
+======================== ==================================
+Figure                   Release 1.2
+======================== ==================================
+groups                   18, 306 cells, 4,801 um2
+farthest cell            30.0 um from its grid point
+utilization              53.47% (53.32%)
+chains                   unchanged, spare flip-flops on none
+======================== ==================================

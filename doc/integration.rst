@@ -452,3 +452,68 @@ corner, and their hold of 1.159 ns lies below the mean arrival of
 The workload power of one copy is 49.79 mW (49.62 mW in release 1.0), and
 the static drop 0.072% on the worst rail (run 020). The drop on ``VDD``
 is 0.057%.
+
+13 Release 1.2
+==============
+
+Release 1.2 adds 18 groups of spare cells to the layout of release 1.1,
+so that a later fix of a few gates and flip-flops can be made in the
+metal layers alone (Kasolite-RAS specification, section 13, and
+floorplan document, section 16). The function, ports, pins, pin order,
+outline, placement, clock trees and timing are those of release 1.1, and
+sign-off's frozen check holds them (run 022). The views are built by
+``make views`` into ``build/spares/flow/views/`` with the GDS in
+``build/spares/flow/final/``. The abstract and the pin order are the same
+bytes as those of release 1.1, the timing of section 12.2 holds, and the
+workload power stays 49.79 mW.
+
+13.1 Spare list
+---------------
+
+The spare list ``kasolite_ras.spares.csv`` is a view of its own. It has one
+line for each spare cell, with the columns given in the table below, in um
+of the block's own coordinates.
+
+============== ==============================================================
+Column         Content
+============== ==============================================================
+group          group number, 00 to 17
+grid_x_um,     grid point of the group, which every cell of the group lies
+grid_y_um      within 40 um of
+instance       ``spare_<group>_<cell>``: inv0, inv1, nand0, nand1, nor0,
+               nor1, aoi, oai, mux, xor, buf, flop0, flop1, tie0 to tie3
+master         library cell
+x_um, y_um     lower-left corner of the placed cell
+orientation    placement orientation
+============== ==============================================================
+
+Every input of a spare gate or flip-flop is tied low by one of its group's
+four ``sg13g2_tielo`` cells, on the nets ``spare_<group>_low0`` to
+``spare_<group>_low3``, eight inputs to a tie cell. Every output is open.
+The spare flip-flops (``sg13g2_sdfrbp_1``) have their clock, reset, data
+and scan pins tied low and are on no chain, so the clock trees and the
+chains of release 1.1 are unchanged.
+
+13.2 A metal-only change
+------------------------
+
+A fix takes the cells of the nearest group and changes only the metal and
+via layers:
+
+1. The spare inputs that the fix uses are cut from their tie net and wired
+   to their new drivers. A tie cell whose loads are all taken stays in
+   place with an open output.
+2. The used outputs are wired to their loads, and the old drivers of those
+   loads are left open or kept as they are.
+3. A spare flip-flop's clock pin joins a leaf net of its clock that has
+   fewer than eight sinks, or the group's ``sg13g2_buf_2`` is first put on
+   a branch net as a new leaf buffer. Its reset joins the domain's
+   synchronized reset. The flip-flop is then joined to the chain of its
+   clock between two neighbours of its clock-gate group, and the chain's
+   new length is given to the scan-shift check.
+4. The changed nets are routed incrementally and the layout is signed off
+   again with a ``[frozen]`` table that keeps ``base_layers``, so that no
+   cell or fill moves.
+
+A fix that needs more than one group's cells, or a cell kind that the
+groups lack, needs new base layers.

@@ -165,3 +165,79 @@ No target is missed, and no list of open items is needed. The items of
 section 3 hold for release 1.1 too, with 467 of 27,223 compare points of
 the final netlist's equivalence on random cycles. The blanking cases that
 no bench run can see are listed in the testbench document, section 10.6.
+
+5 Release 1.2
+=============
+
+5.1 Release
+-----------
+
+Release 1.2 adds 18 groups of spare cells, so that a later fix of a few
+gates and flip-flops can be made in the metal layers alone (Kasolite-RAS
+specification, section 13). It was made as a placement-preserving ECO on
+the routed database of release 1.1, whose DEF keeps the SHA-256 of run
+020, by the scripted stage ``flow/spares.tcl``. The function, ports,
+pins, pin order, outline, placement, clock trees and chains of release
+1.1 are unchanged, so the block stays a drop-in replacement for the chip.
+The stage and its sign-off are recorded in ``runs/022_spares.rst``. The
+whole sign-off run gave:
+
+::
+
+    signoff run signoff/kasolite_ras_spares.toml --record
+    SIGNOFF PASS kasolite_ras_spares: 31 passed; not applicable: rebuilt, levels, record
+
+5.2 Changes
+-----------
+
+The changes against release 1.1 are given in the table below (run 022).
+
+=============================== =========================================
+Change                          Release 1.2
+=============================== =========================================
+function                        unchanged
+spare cells                     18 groups of 17 cells, 306 cells, 4,801
+                                um2, 36 of them scan flip-flops on no
+                                chain
+cells                           306 added, none removed, resized or moved
+nets routed again               193 (72 tie nets, 121 neighbours)
+die, outline, pins, pin order   unchanged, abstract the same bytes
+utilization                     53.47% (53.32%)
+setup slack, slow               +0.522 ns (+0.522 ns)
+hold slack, slow / fast         +0.246 / +0.073 ns (the same)
+clocks                          unchanged, clk_core skew 0.481 ns (slow)
+workload power                  49.79 mW (49.79 mW)
+=============================== =========================================
+
+5.3 Views
+---------
+
+The views of release 1.2 are built by ``make views`` (and by ``make
+signoff``) into ``build/spares/flow/views/``, with the GDS in
+``build/spares/flow/final/``, under the names of release 1.0. The
+abstract, the pin order and the SDC are the same bytes as those of
+release 1.1. The new view is the spare list, ``kasolite_ras.spares.csv``
+(20,770 bytes, one line for each spare cell), which the integration
+notes, section 13, describe with the steps of a metal-only change. The
+other views are listed in the table below with their sizes.
+
+============================ ============== =========================================
+View                         Size (bytes)   Content
+============================ ============== =========================================
+``kasolite_ras.gds``         74,573,928     layout with the kit's cells and macros
+``kasolite_ras.v``           7,234,424      final netlist with the spare cells,
+                                            without fill
+``kasolite_ras_slow.lib``    984,877        timing model, slow_1p08V_125C
+``kasolite_ras_fast.lib``    982,996        timing model, fast_1p32V_m40C
+``kasolite_ras.slow.spef``   85,973,116     parasitics, slow corner
+``kasolite_ras.fast.spef``   85,973,116     parasitics, fast corner
+============================ ============== =========================================
+
+5.4 Open items
+--------------
+
+No target is missed, and no list of open items is needed. The items of
+section 3 hold for release 1.2 too. The kit's extra DRC rules were run
+once on the release 1.2 GDS and found nothing (run 022). The spare cells'
+function is not simulated, because no bench can reach cells whose outputs
+are open, and the spare check holds their connections instead.

@@ -28,28 +28,29 @@ and no list of open items is needed (neither `tb/pending` nor
 
 ## Targets and results
 
-Figures come from the whole sign-off runs 014 (`runs/014_final.rst`) and
-020 (`runs/020_eco_signoff.rst`) and the own checks on the same layouts,
+Figures come from the whole sign-off runs 014 (`runs/014_final.rst`),
+020 (`runs/020_eco_signoff.rst`) and 022 (`runs/022_spares.rst`) and the
+own checks on the same layouts,
 unless the row names another run. Timing is sign-off's, on the extracted
 layout with propagated clocks, 5% derates and 0.23 ns of setup
 uncertainty, in modes `func` and `shift`.
 
-| Target | Limit | Release 1.0 (run 014, commit 5403db0) | Release 1.1 (run 020, commit 5c3dbf5) | Source |
-|---|---|---|---|---|
-| Core clock | 7.52 ns at slow, 1.08 V, 125 C | setup slack +0.521 ns | setup slack +0.522 ns | sign-off slack |
-| Hold, slow and fast corners | 0 ns with 0.05 ns uncertainty | +0.272 ns slow, +0.080 ns fast | +0.246 ns slow, +0.073 ns fast | sign-off slack |
-| Clock insertion delay | at most 2.7 ns, both clocks | clk_core mean 1.761, latest 2.028 ns; clk_axi mean 1.719, latest 1.754 ns (slow) | clk_core mean 1.762, latest 2.027 ns; clk_axi mean 1.741, latest 1.775 ns (slow) | `make clock-check` |
-| Clock skew | at most 0.6 ns | 0.483 ns over every sink, macros included (slow); sign-off 0.402 ns | 0.481 ns (slow); clk_axi 0.112 ns | `make clock-check`, sign-off clocks |
-| Port budgets | link 3.0, strobe 3.4, beam 3.8, AXI 6.8 ns | met; port registers within 0.108 ns of the mean arrival | met; within 0.110 ns; AXI input setup 4.044 ns (slow) | sign-off sdc, clocks; `doc/integration.rst` section 12 |
-| Render time of a segment | at most 2,048 cycles | 1,648 cycles (workload, 10 segments) | 1,648 cycles | bench run workload |
-| Beam-word latency | at most 10 cycles, one value | 9 cycles in all 324 passes of the twelve runs, both directions | 9 cycles in all 568 passes, masks set, every order of the four passes in both directions | bench, `doc/testbench.rst` section 10 |
-| Outline | 3:2, long side east-west, 53% | 2,152.80 x 1,436.40 um core, 53.19% routed; die 3,170,522 um2 (goal at most 3,250,000) | same outline, 53.32% routed | `make floorplan-check-final`, sign-off goals |
-| Pin edges | link, clocks, strobe west; beam east; AXI north | held | unchanged (frozen ports, pins, pin order) | `make floorplan-check-final`, sign-off frozen |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met, 0 router violations, DRC (with the kit's extra rules, run 017) and LVS clean | met, 0 router violations, DRC and LVS clean | sign-off routing, drc, lvs |
-| Static IR drop | 3% per rail | 0.072% at 49.6 mW of workload power | 0.072% at 49.8 mW | sign-off ir |
-| Size | about 30,000 cells (estimate) | 41,688 cells synthesized at four coverage units; the planned size is corrected (specification, section 1.2) | 41,740 cells | sign-off size |
-| Scan | full scan, eight chains | 8,359 flops in 7 + 1 chains, every chain shifts in the final netlist | 8,387 flops, chains of 1,170 to 1,185 and 179, every chain shifts | `make scan-shift CHECK_STAGE=final` |
-| Cloned registers | record with slack before and after | margin 0.60 ns derived; no register within it, none cloned | no clone stage in the ECO | `runs/015_clone_record.rst` |
+| Target | Limit | Release 1.0 (run 014, commit 5403db0) | Release 1.1 (run 020, commit 5c3dbf5) | Release 1.2 (run 022) | Source |
+|---|---|---|---|---|---|
+| Core clock | 7.52 ns at slow, 1.08 V, 125 C | setup slack +0.521 ns | setup slack +0.522 ns | +0.522 ns | sign-off slack |
+| Hold, slow and fast corners | 0 ns with 0.05 ns uncertainty | +0.272 ns slow, +0.080 ns fast | +0.246 ns slow, +0.073 ns fast | +0.246 ns slow, +0.073 ns fast | sign-off slack |
+| Clock insertion delay | at most 2.7 ns, both clocks | clk_core mean 1.761, latest 2.028 ns; clk_axi mean 1.719, latest 1.754 ns (slow) | clk_core mean 1.762, latest 2.027 ns; clk_axi mean 1.741, latest 1.775 ns (slow) | unchanged: clk_core mean 1.762, latest 2.027 ns; clk_axi mean 1.741, latest 1.775 ns (slow) | `make clock-check` |
+| Clock skew | at most 0.6 ns | 0.483 ns over every sink, macros included (slow); sign-off 0.402 ns | 0.481 ns (slow); clk_axi 0.112 ns | 0.481 ns (slow); clk_axi 0.112 ns | `make clock-check`, sign-off clocks |
+| Port budgets | link 3.0, strobe 3.4, beam 3.8, AXI 6.8 ns | met; port registers within 0.108 ns of the mean arrival | met; within 0.110 ns; AXI input setup 4.044 ns (slow) | met, as release 1.1; within 0.110 ns | sign-off sdc, clocks; `doc/integration.rst` section 12 |
+| Render time of a segment | at most 2,048 cycles | 1,648 cycles (workload, 10 segments) | 1,648 cycles | 1,648 cycles | bench run workload |
+| Beam-word latency | at most 10 cycles, one value | 9 cycles in all 324 passes of the twelve runs, both directions | 9 cycles in all 568 passes, masks set, every order of the four passes in both directions | 9 cycles, bench of release 1.1 | bench, `doc/testbench.rst` section 10 |
+| Outline | 3:2, long side east-west, 53% | 2,152.80 x 1,436.40 um core, 53.19% routed; die 3,170,522 um2 (goal at most 3,250,000) | same outline, 53.32% routed | same outline, 53.47% routed with 18 spare groups | `make floorplan-check-final`, sign-off goals |
+| Pin edges | link, clocks, strobe west; beam east; AXI north | held | unchanged (frozen ports, pins, pin order) | unchanged (frozen ports, pins, pin order) | `make floorplan-check-final`, sign-off frozen |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met, 0 router violations, DRC (with the kit's extra rules, run 017) and LVS clean | met, 0 router violations, DRC and LVS clean | met, 0 router violations, DRC (with the kit's extra rules) and LVS clean | sign-off routing, drc, lvs |
+| Static IR drop | 3% per rail | 0.072% at 49.6 mW of workload power | 0.072% at 49.8 mW | 0.072% at 49.8 mW | sign-off ir |
+| Size | about 30,000 cells (estimate) | 41,688 cells synthesized at four coverage units; the planned size is corrected (specification, section 1.2) | 41,740 cells | 41,740 cells, 306 spare cells added | sign-off size |
+| Scan | full scan, eight chains | 8,359 flops in 7 + 1 chains, every chain shifts in the final netlist | 8,387 flops, chains of 1,170 to 1,185 and 179, every chain shifts | 8,387 flops, chains unchanged; 36 spare flops on no chain | `make scan-shift CHECK_STAGE=final` |
+| Cloned registers | record with slack before and after | margin 0.60 ns derived; no register within it, none cloned | no clone stage in the ECO | no clone stage | `runs/015_clone_record.rst` |
 
 The ECO of release 1.1 has its own goals, bounded from its trial run with
 the margins given in `signoff/kasolite_ras_eco.toml`, and a frozen table
@@ -65,6 +66,21 @@ release 1.0. Its results are given in the table below (run 020).
 | nets routed again | at most 1,185 | 948 |
 | frozen ports, pins, pin order, outline, placement, clock tree | no change but the listed exceptions | 0 other changes |
 
+Release 1.2 adds 18 groups of spare cells on the routed database of
+release 1.1 (`doc/floorplan.rst` section 16, `doc/integration.rst`
+section 13). Its goals and frozen table are in
+`signoff/kasolite_ras_spares.toml`, and its results in the table below
+(run 022).
+
+| Figure | Goal | Result |
+|---|---|---|
+| cells added | at most 336 | 306 spare cells, no repair cell |
+| cells removed | 0 | 0 |
+| cells moved | 0 | 0 |
+| nets routed again | at most 241 | 193 (72 tie nets, 121 neighbours) |
+| frozen ports, netlist, pins, pin order, outline, placement, clock tree | no change but `spare_*` | 0 other changes |
+| spare groups | at least 16, every cell within 40 um of its grid point | 18, farthest cell 30.0 um (`make spare-check`) |
+
 ## Repository
 
 | Folder | Content |
@@ -72,13 +88,13 @@ release 1.0. Its results are given in the table below (run 020).
 | `doc/` | specification, interface, floorplan, integration, verification, testbench, design review, release |
 | `rtl/` | SystemVerilog of release 1.0, one module per file, top `kasolite_ras` (locked) |
 | `eco/` | release 1.1 patches of the RTL, model, vectors and testbench, applied to a copy in the build |
-| `designs/` | design description of the release 1.1 copy for sign-off |
+| `designs/` | design description of the release 1.1 copy for sign-off, also that of release 1.2 |
 | `model/` | reference model, vector generator and its self-test |
 | `tb/` | self-checking top-level testbench (twelve runs) and its SRAM model (release 1.0, locked) |
 | `tests/` | generated vectors (`tests/cases/`), planted faults (`tests/faults/`) and unit testbenches |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | layout stages from floorplan to the routed repair, the release 1.1 ECO stages, views, pictures and records |
-| `checks/` | the project's own checks (floorplan, scan shift, four-state, clock tree, views) |
+| `flow/` | layout stages from floorplan to the routed repair, the release 1.1 ECO stages, the release 1.2 spare stage, views, pictures and records |
+| `checks/` | the project's own checks (floorplan, scan shift, four-state, clock tree, views, spares) |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | tool commands, synthesis script and versions (see `tools/README.rst`) |
@@ -96,8 +112,9 @@ The test command is:
     make ci
 
 It runs the model's self-test and the vector check, the sign-off groups
-lock, design, bench, coverage and mutants of both releases (release 1.1
-on its patched copy), synthesis and the flow through detailed placement,
+lock, design, bench, coverage and mutants of releases 1.0 and 1.1 (release
+1.1 on its patched copy), the lock and design groups of release 1.2, whose
+bench, coverage and mutants are those of release 1.1, synthesis and the flow through detailed placement,
 the floorplan check, the equivalence check of the placed netlist against
 the RTL, the early sign-off on the placed DEF, and the scan-shift and
 four-state simulations, each with its planted-fault counterpart.
@@ -109,9 +126,13 @@ fast corners, netlist, SPEF, SDC of both modes and pin order, in
 release 1.1 on that database: the patched copy, its synthesis, the ECO
 stages, the GDS, the views (in `build/eco/flow/views/`, also built by
 `make views`) and the ECO picture, and checks the committed frozen table
-against the ECO's record. It runs the whole sign-off of each release and
-the project's own checks on each final layout and netlist, each beside
-the planted fault that it must refuse. Its failures are the next work.
+against the ECO's record. Release 1.2 follows on the release 1.1 database:
+the spare stage, its GDS, its views with the spare list (in
+`build/spares/flow/views/`, also built by `make views`) and its picture.
+It runs the whole sign-off of each of the three releases and the
+project's own checks on each final layout and netlist, the spare check on
+release 1.2, each beside the planted fault that it must refuse. Its
+failures are the next work.
 
 ## Not run or not checked
 
