@@ -469,8 +469,10 @@ therefore::
     obj_dir/tb +test=errors +period_ns=7.52
 
 The twelve runs keep their names and no run is added, because the design
-check of sign-off allows at most twelve. The two blanking cases of the
-model, ``blanking`` and ``blanking_orders``, are played by the passes run.
+check of sign-off allows at most twelve. The blanking cases of the model
+``blanking`` and ``blanking_orders`` are played by the passes run. The
+third, ``blanking_repeats``, is played by the errors run, to avoid
+lengthening the passes run, which is already the longest.
 
 10.1 Shadow and reference
 -------------------------
@@ -522,24 +524,28 @@ passes       cases ``blanking`` and ``blanking_orders`` (verification document,
              written during every pass for the next position, with strobes 512
              cycles apart
 link         a random mask in the settings of the bench segments
-errors       a random mask in the settings, ``BEAM_BLANK`` written against a
-             strobe (section 10.3), then a new mask, a strobe that underruns,
-             and a segment whose four passes must carry the new mask
+errors       case ``blanking_repeats`` (verification document, section 4.5),
+             a random mask in the settings, ``BEAM_BLANK`` written against a
+             strobe, strobes ignored and strobes that underrun with a new mask
+             in the register (section 10.3), and a segment whose four passes
+             must carry the mask of the underruns
 axi          ``BEAM_BLANK`` among the writable registers (all ones read as
              0xFF, random values, zero), each of the 32 data bits written alone
              and all but it, byte strobes 0xE and 0x0 that leave the register
-             and 0x1 that writes it, and a write during a core reset, read in
-             the reset and after it
-reset_core   mask 0x81 kept through a core reset in mid-pass, 0 written before
-             ``reset_traffic``, which expects reset values, and a write of 0x42
-             in the first cycle after a core reset of 8 cycles, beside the link
-             word and the strobe, read back and then carried by four passes
+             and 0x1 that writes it, a write during a core reset, read in the
+             reset and after it, and a read beside a write (section 10.4)
+reset_core   mask 0x81 kept through a core reset 150 cycles into a pass, the
+             first pass after that reset carrying 0x7E, written after it, 0
+             written before ``reset_traffic``, which expects reset values, and
+             a write of 0x42 in the first cycle after a core reset of 8 cycles,
+             beside the link word and the strobe, read back and then carried by
+             four passes
 reset_axi    a random mask on the pass that an AXI reset meets 150 cycles in
              (the pass keeps it, ``BEAM_BLANK`` reads 0 and the next passes are
              not blanked), a random mask written with ``PASS_CFGp`` before each
              of the 13 resets around a strobe (the pass carries both written
-             values or both reset values), and a write of 0x69 in the first
-             cycle after an AXI reset, read back and carried by one pass
+             values or both reset values), and writes during and after an AXI
+             reset (section 10.4), the second of 0x69 carried by one pass
 reset_both   in mid-traffic, the write in the first cycle after both resets is
              ``BEAM_BLANK`` (data 0xFFFFFF5A) in place of ``PASS_CFG0``, every
              configuration register is read, and four passes carry mask 0x5A
@@ -570,7 +576,17 @@ change + 1         no             new
 change + 2         yes            new
 ================== ============== ============
 
-The run then expects ``STROBE_ERRORS`` to have risen by 6.
+A seventh trial samples the strobe at change - 1 and drives a strobe in
+each of the 12 cycles after it. The sequencer's copy is read 8 cycles
+after the latch (specification, section 6.2), so every ignored strobe that
+could reach column 0 comes with the new mask in the register, and the
+pass must still carry the old mask in every word. The segment's last pass
+then plays with a new mask written 40 cycles after its strobe, and a
+strobe is driven in each of the 12 cycles from 512 cycles after that
+strobe. Every one of them underruns while the last columns of the pass
+are still in the pipeline, and the pass must carry its own mask to its
+last word. The run then expects ``STROBE_ERRORS`` to have risen by 18 and
+``UNDERRUNS`` by 12.
 
 10.4 Cases of the blanking function
 -----------------------------------
@@ -584,25 +600,41 @@ Case                                       Runs                Extent
 write and read-back of every bit           axi                 all 32 data bits, each alone and all
                                                                but it
 byte strobes                               axi                 0xE, 0x0 and 0x1
+read beside its own write                  axi                 reads 0, 1 and 2 ``clk_axi`` cycles after
+                                                               the write, one performed at the write's
+                                                               edge
 masks over all eight beams, every pass     passes              the 24 orders of four different passes,
 order, both directions                                         each with a direction pattern and its
                                                                complement, 192 different masks
                                                                (``blanking_orders``)
-back-to-back passes with different masks   passes              21 pairs in ``blanking``, 191 in
-                                                               ``blanking_orders``, and the random
+orders that repeat a pass                  errors, passes      0x00, 0x55, 0xAA, 0xFF, 0x44 and 0xEE,
+                                                               each pass with a mask of its own
+                                                               (``blanking_repeats``), and the random
+                                                               masks of the bench segments (passes)
+back-to-back passes with different masks   passes, errors      21 pairs in ``blanking``, 191 in
+                                                               ``blanking_orders``, 23 in
+                                                               ``blanking_repeats``, and the random
                                                                masks of the bench segments
 write against a strobe in both ``clk_axi`` errors              section 10.3
 phases
 ignored strobe with a new mask             errors, passes      1 to 4 cycles after the strobe that
-                                                               plays (errors), 300 cycles after it
+                                                               plays and in each of the 12 cycles after
+                                                               it (errors), 300 cycles after it
                                                                (blanking case)
-underrun with a new mask                   errors, passes      one in errors, four in the blanking case
+underrun with a new mask                   errors, passes      12 in the cycles from 512 after the
+                                                               strobe of a pass and one 512 cycles after
+                                                               the last pass of ``blanking_repeats``
+                                                               (errors), four in the blanking case
 AXI reset alone in mid-pass                reset_axi           150 cycles into a pass, and 13 positions
                                                                around a strobe
-core reset alone                           reset_core, axi     register kept through a reset in
-                                                               mid-pass and written during one
-write in the first cycle after a reset     reset_core,         core, AXI and both resets
-                                           reset_axi,
+write while ``rst_axi_n`` is low           reset_axi           offered from the first cycle of a reset
+                                                               of 4 ``clk_axi`` cycles, with a read in
+                                                               the first cycle after
+core reset alone                           reset_core, axi     register kept through a reset 150 cycles
+                                                               into a pass, the first pass after it,
+                                                               and a write during a reset
+write in the first cycle after a reset     reset_core,         core, AXI and both resets, and a read
+                                           reset_axi,          beside the write after the AXI reset
                                            reset_both
 beam-word latency of 9                     every run           every pass, each pass number in both
                                                                directions with a mask under every order
@@ -617,41 +649,115 @@ of the 24 orders of four different passes on two segments, once with a
 direction pattern and once with its complement, so every pass runs in
 both directions under every order. Its 192 passes carry 192 different
 masks, among them each beam blanked alone, each beam lit alone, none and
-all. Orders that play a pass more than once (0x00 among them) get masks
-only from the bench segments of the passes run.
+all. ``blanking_repeats`` plays six orders that repeat a pass, so a pass
+number starts again with a new mask, at the next position or two
+positions later.
+
+The axi run starts a write of ``BEAM_BLANK`` and a read of it 0, 1 or 2
+``clk_axi`` cycles later, and records the edges at which ``axi_bvalid``
+and ``axi_rvalid`` rise. The register changes at the edge of
+``axi_bvalid`` (interface document, section 3.1) and the read takes its
+value at the edge of ``axi_rvalid``, so the read must return the old value
+when ``axi_rvalid`` rises at or before the edge of ``axi_bvalid``, and the
+new value otherwise. The run fails unless one read is performed at the
+write's edge. The outcomes are given in the table below.
+
+=================== =============================== ==========
+Read starts         ``axi_rvalid`` against          Value read
+                    ``axi_bvalid``
+=================== =============================== ==========
+with the write      one ``clk_axi`` cycle earlier   old
+one cycle later     same edge                       old
+two cycles later    one ``clk_axi`` cycle later     new
+=================== =============================== ==========
+
+The reset_axi run offers a write of ``BEAM_BLANK`` from the first cycle of
+an AXI reset of 4 ``clk_axi`` cycles, after a write of its inverse, and
+checks that no ready output is high during the reset. A read of
+``BEAM_BLANK`` starts in the first cycle after the reset. Both wait for
+ready and complete with OKAY. As in the axi run, a read that starts with
+a write is performed a cycle ahead of it. It returns 0, so the reset
+cleared the register and the write was not performed ahead of its
+handshake. The same is
+then done with the write offered from the first cycle after the reset,
+and a read back and a pass must show the written value.
 
 10.5 Results
 ------------
 
-The runs of the partial sign-off run on the ECO configuration at this
+The runs of the partial sign-off run on the ECO configuration of this
 commit are given in the table below, with cycles of ``clk_core`` as
-sign-off counts them. Every run passed and printed
-``FIGURE beam_latency 9``, and all 568 passes had a latency of 9 cycles.
+sign-off counts them and the processor time of each run. Every run passed
+and printed ``FIGURE beam_latency 9``, and all 594 passes had a latency of
+9 cycles, among them the pass that the core reset of the reset_core run
+cut off.
 
-============ ======== ====== ============== ======== =========================
-Run          Cycles   Passes Render writes  Checks   Result
-============ ======== ====== ============== ======== =========================
-workload     27,256   40     5,412          21,587   pass, render_cycles 1,648
-geometry     9,460    8      632            4,786    pass
-random       32,982   40     4,318          22,213   pass
-passes       180,612  284    33,361         151,265  pass, blanking_orders
-                                                     104,864 cycles
-throughput   48,642   24     3,136          17,460   pass
-accumulator  23,190   24     1,753          13,735   pass
-link         36,288   40     3,949          23,095   pass
-errors       45,782   36     3,448          22,259   pass
-axi          22,924   25     150            4,691    pass
-reset_core   49,730   18     1,952          15,774   pass
-reset_axi    27,326   20     2,704          6,008    pass, 6 of the 13 passes
-                                                     around an AXI reset kept
-                                                     the written settings
-reset_both   19,892   9      1,624          7,111    pass
-============ ======== ====== ============== ======== =========================
+============ ======== ====== ============== ======== ======== =========================
+Run          Cycles   Passes Render writes  Checks   Time (s) Result
+============ ======== ====== ============== ======== ======== =========================
+workload     27,256   40     5,412          21,587   2.4      pass, render_cycles 1,648
+geometry     9,460    8      632            4,786    1.0      pass
+random       32,982   40     4,318          22,213   3.6      pass
+passes       180,612  284    33,361         151,265  17.9     pass, blanking_orders
+                                                              104,864 cycles
+throughput   48,642   24     3,136          17,460   4.5      pass
+accumulator  23,190   24     1,753          13,735   2.7      pass
+link         36,288   40     3,949          23,095   3.0      pass
+errors       64,802   60     6,572          35,661   6.2      pass, blanking_repeats
+                                                              18,856 cycles
+axi          22,978   25     150            4,705    1.8      pass
+reset_core   51,612   20     2,499          16,770   5.7      pass
+reset_axi    27,372   20     2,707          6,022    2.2      pass, 6 of the 13 passes
+                                                              around an AXI reset kept
+                                                              the written settings
+reset_both   19,892   9      1,624          7,111    2.0      pass
+============ ======== ====== ============== ======== ======== =========================
 
-The runs check 62,439 render writes of 162 segments. The 1,424 render
+The runs check 66,113 render writes of 169 segments. The 1,424 render
 writes of segments that a core reset removed before they played are not
-checked. The runs took 48 s of processor time together, 18 s of it in the
-passes run, against the 40 s that sign-off aims at.
+checked. The runs took 53 s of processor time together, against the 40 s
+that sign-off aims at, and 52 s at the commit before. The cases of this
+section added 19,020 cycles to the errors run, 1,882 to the reset_core
+run, 54 to the axi run and 46 to the reset_axi run, about 2 s in all, and
+left the passes run as it was. The time of an unchanged run differs by up
+to 2.3 s between two sign-off runs on a shared machine, so the cycles are
+the figure to compare.
+
+Each case of the table below was shown to fail on a scratch copy of the
+patched sources with one deliberate change, which was then removed. The
+first fault that the case reported is given for each. The bench of the
+commit before passed the changes marked "new" with the same RTL.
+
+=============== ============================================ ========== ===========================================
+Case            Change                                       Run        First fault of the case
+=============== ============================================ ========== ===========================================
+core reset      the bench expects the mask that the reset    reset_core beam word: pass 3 word 0 expected
+in mid-pass     cut off (0x81) for the first pass after it              03fff5e2afc0 got fc0000000014
+core reset      the bench expects a cleared mask (0) for     reset_core beam word: pass 3 word 0 expected
+in mid-pass     that pass                                               fffff5e2afd4 got fc0000000014
+write during    the ready and valid outputs take the clocked reset_axi  BEAM_BLANK write offered during the AXI
+AXI reset       AXI reset instead of the port reset                     reset: a ready output is high in the
+                                                                        reset
+read beside     a read of ``BEAM_BLANK`` returns the data of axi        BEAM_BLANK read at offset 1 from its
+its write       a write performed in its cycle (new)                    write, axi_rvalid 0 edges after
+                                                                        axi_bvalid: expected 0a got 000000f5
+ignored strobe  a strobe ignored 5 or more columns into a    errors     beam word: pass 54 word 0 expected
+                pass reloads the sequencer's copy (new)                 3bffc0fc0000 got 000fc0fc0000
+underrun        an underrun reloads the sequencer's copy and errors     beam word: pass 35 word 505 expected
+                marks a column 0, and the lanes take that               df1ff5fffec0 got 00000000003f
+                copy once the last column is read (new)
+repeated pass   after the first pass since a reset, the      errors     beam word: pass 13 word 0 expected
+                sequencer latches ``BEAM_BLANK`` only when              180000000000 got 004000000000
+                the pass number changes
+=============== ============================================ ========== ===========================================
+
+The change to the ready outputs is also reported by the checks in every
+cycle (section 4) at each AXI reset. With the change to the lanes alone
+and no reload by the underrun, the errors and passes runs pass, so the
+underrun is what the case catches. The bench of the commit before catches
+the change of the repeated pass only in the passes run, at pass 76 in
+``blanking_orders``, where a segment starts with the pass that ended the
+one before. Pass 13 of the errors run is the second pass of order 0x00.
 
 10.6 What is not checked
 ------------------------
@@ -659,16 +765,15 @@ passes run, against the 40 s that sign-off aims at.
 Some rules of the blanking function cannot be seen at the ports or are
 not exercised.
 
-- A mask latched by an underrun would be replaced by the next pass's own
-  latch, so the runs can only check that the passes after an underrun
-  carry the register's value.
-- A mask latched by an ignored strobe shows only when the strobe comes
-  before column 0 of the pass reaches stage 9. Only the errors run does
-  that, and the ignored strobes of the blanking case cannot show it.
+- A mask latched by an underrun, or by a strobe ignored after column 0
+  has taken the sequencer's copy, would change only copies that the next
+  pass loads again. The runs check every word that such a latch could
+  reach, which are the last columns of the pass before an underrun and
+  the whole pass of an ignored strobe (section 10.3).
 - The clear of the sequencer's copy, the lanes' stage-9 copies and the
   first-column markers by a core reset is not seen, because every pass
-  after the reset latches and loads its own.
-- No run writes ``BEAM_BLANK`` while ``rst_axi_n`` is low, or accepts a
-  write just before it falls (interface document, section 3.1).
-- No run reads ``BEAM_BLANK`` in the cycle of its own write. The axi run
-  makes that read for ``PASS_CFG3`` only.
+  after the reset latches and loads its own. The reset_core run checks
+  that the first pass after a reset in mid-pass carries the register's
+  mask in every word.
+- No run accepts a write of ``BEAM_BLANK`` just before ``rst_axi_n``
+  falls (interface document, section 3.1).

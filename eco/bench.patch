@@ -229,7 +229,15 @@ diff -ruN a/tb/kasolite_ras_tb.sv b/tb/kasolite_ras_tb.sv
      for (zone = 0; zone < ZONES; zone++) gain_shadow[zone] = old_row[zone];
      label_pass(play_position, 0, play_dir[0]);
      play_position++;
-@@ -2741,6 +2769,105 @@
+@@ -2578,6 +2606,7 @@
+     bit          completed;
+ 
+     run_case("strobes", 0, 1);
++    run_case("blanking_repeats", 0, 1);
+ 
+     start_clean();
+     gains_write_random();
+@@ -2741,6 +2770,124 @@
                      outcome[0], outcome[1], outcome[2], outcome[3], outcome[4], outcome[5], outcome[6],
                      outcome[7], outcome[8], outcome[9], outcome[10], outcome[11], outcome[12], outcome[13],
                      outcome[14], outcome[15], outcome[16], outcome[17], outcome[18], outcome[19]));
@@ -248,7 +256,9 @@ diff -ruN a/tb/kasolite_ras_tb.sv b/tb/kasolite_ras_tb.sv
 +  // edge gets the new mask for offset >= 0 and the old one before.
 +  localparam int WRITE_PERFORMED = 4;
 +
-+  task automatic blank_against_strobe(input int offset);
++  // With window > 0, a strobe is ignored in each of the window cycles
++  // after the one that plays instead.
++  task automatic blank_against_strobe(input int offset, input int window = 0);
 +    logic [7:0] old_blank;
 +    logic [7:0] new_blank;
 +    logic [1:0] response;
@@ -257,6 +267,7 @@ diff -ruN a/tb/kasolite_ras_tb.sv b/tb/kasolite_ras_tb.sv
 +    int         perform_edge;
 +    int         strobe_edge;
 +    int         ignored_edge;
++    int         ignored_last;
 +    int         bvalid_edge;
 +
 +    old_blank = shadow_blank;
@@ -267,15 +278,16 @@ diff -ruN a/tb/kasolite_ras_tb.sv b/tb/kasolite_ras_tb.sv
 +    request_edge = core_edge;
 +    perform_edge = request_edge + WRITE_PERFORMED;
 +    strobe_edge  = perform_edge + offset;
-+    ignored_edge = max_int(strobe_edge, perform_edge) + 1;
++    ignored_edge = (window > 0) ? strobe_edge + 1 : max_int(strobe_edge, perform_edge) + 1;
++    ignored_last = (window > 0) ? strobe_edge + window : ignored_edge;
 +    bvalid_edge  = -1;
 +    axi_write_start(REG_BEAM_BLANK, {24'd0, new_blank}, 4'hF, 0, 0, 0);
 +
-+    // the strobe that plays, then one that is ignored just after the
-+    // mask has changed
-+    while (core_edge < ignored_edge) begin
++    // the strobe that plays, then the ignored ones after the mask has
++    // changed
++    while (core_edge < ignored_last) begin
 +      scan_start = 1'b0;
-+      if (core_edge == strobe_edge - 1 || core_edge == ignored_edge - 1) begin
++      if (core_edge == strobe_edge - 1 || (core_edge >= ignored_edge - 1 && core_edge < ignored_last)) begin
 +        strobe_mark();
 +        scan_start = 1'b1;
 +      end
@@ -295,12 +307,15 @@ diff -ruN a/tb/kasolite_ras_tb.sv b/tb/kasolite_ras_tb.sv
 +
 +  // The write meets the strobe from three cycles before the edge at
 +  // which it is performed to two after, so both phases of clk_axi
-+  // are covered. An underrun with a new mask follows, and the next
-+  // segment plays with that mask.
++  // are covered. A window of ignored strobes and one of underruns
++  // follow, each with a new mask in BEAM_BLANK while column 0 or the
++  // last columns of a pass are still on their way to the lanes. The
++  // next segment then plays with the mask of the underruns.
 +  task automatic test_blank_against_strobes();
 +    logic [31:0] errors_before;
 +    logic [31:0] underruns_before;
-+    int          trials;
++    int          ignored;
++    int          last;
 +
 +    note("BEAM_BLANK written against strobes");
 +    start_clean();
@@ -313,19 +328,31 @@ diff -ruN a/tb/kasolite_ras_tb.sv b/tb/kasolite_ras_tb.sv
 +    reg_read(REG_STROBE_ERRORS, errors_before);
 +    reg_read(REG_UNDERRUNS, underruns_before);
 +
-+    trials = 0;
++    ignored = 0;
 +    for (int offset = -3; offset <= 2; offset++) begin
 +      blank_against_strobe(offset);
-+      trials++;
++      ignored++;
 +    end
-+    play_positions(PASSES - play_position, PASS_CYCLES);
-+    wait_expected_drained(2 * PASS_CYCLES);
-+    reg_expect(REG_STROBE_ERRORS, errors_before + trials, "STROBE_ERRORS after the strobes against BEAM_BLANK");
 +
-+    reg_write(REG_BEAM_BLANK, {24'd0, shadow_blank ^ random_mask()});
++    // the mask changes at the edge after the latch, and a strobe is
++    // ignored in each of the 12 cycles after the strobe that plays
++    blank_against_strobe(-1, 12);
++    ignored += 12;
++
++    // a new mask during the segment's last pass, then underruns in the
++    // 12 cycles from the first strobe that is not ignored
++    play_positions(PASSES - 1 - play_position, PASS_CYCLES);
++    expect_play();
++    core_align();
++    last = core_edge;
 +    strobe_now();
-+    core_steps(30);
-+    reg_expect(REG_UNDERRUNS, underruns_before + 1, "UNDERRUNS after a strobe with a new mask and no segment");
++    core_steps(40);
++    reg_write(REG_BEAM_BLANK, {24'd0, ~shadow_blank});
++    wait_until_edge(last + PASS_CYCLES);
++    for (int index = 0; index < 12; index++) strobe_now();
++    wait_expected_drained(2 * PASS_CYCLES);
++    reg_expect(REG_STROBE_ERRORS, errors_before + ignored, "STROBE_ERRORS after the strobes against BEAM_BLANK");
++    reg_expect(REG_UNDERRUNS, underruns_before + 12, "UNDERRUNS after strobes with a new mask and no segment");
 +    make_random_segment(2, 32, 4, 1'b1);
 +    send_built_words();
 +    wait_segments(3);
@@ -335,7 +362,7 @@ diff -ruN a/tb/kasolite_ras_tb.sv b/tb/kasolite_ras_tb.sv
    endtask
  
    // ==================================================================
-@@ -2761,9 +2888,10 @@
+@@ -2761,10 +2908,13 @@
      int          changes;
      int          render_first;
      int          render_second;
@@ -346,9 +373,12 @@ diff -ruN a/tb/kasolite_ras_tb.sv b/tb/kasolite_ras_tb.sv
      logic [11:0] unmapped [7];
 +    logic [31:0] single;
      logic [63:0] old_word;
++    bit          same_edge;
++    int          together;
  
      // reset values while the buffers clear
-@@ -2783,9 +2911,9 @@
+     reg_read(REG_STATUS, value);
+@@ -2783,9 +2933,9 @@
  
      // every writable register
      writable = '{REG_PASS_ORDER, REG_PASS_DIR, REG_PASS_CFG0, REG_PASS_CFG0 + 12'd4, REG_PASS_CFG0 + 12'd8,
@@ -361,7 +391,7 @@ diff -ruN a/tb/kasolite_ras_tb.sv b/tb/kasolite_ras_tb.sv
        reg_write(writable[index], 32'hFFFF_FFFF);
        reg_expect(writable[index], masks[index], $sformatf("register %h after writing ones", writable[index]));
        for (int trial = 0; trial < 3; trial++) begin
-@@ -2797,7 +2925,23 @@
+@@ -2797,7 +2947,23 @@
        reg_expect(writable[index], 32'h0, $sformatf("register %h after writing zero", writable[index]));
      end
  
@@ -385,7 +415,7 @@ diff -ruN a/tb/kasolite_ras_tb.sv b/tb/kasolite_ras_tb.sv
      reg_write(REG_PASS_CFG0 + 12'd4, 32'h0);
      reg_write_strobes(REG_PASS_CFG0 + 12'd4, 32'hFFFF_FF5A, 4'h0);
      reg_expect(REG_PASS_CFG0 + 12'd4, 32'h0, "PASS_CFG1 after a write with no strobe");
-@@ -2818,7 +2962,7 @@
+@@ -2818,7 +2984,7 @@
      reg_write(REG_SEGMENTS, random_next());
      reg_write(REG_RENDER_LAST, random_next());
      reg_write(REG_CTRL, 32'hFFFF_FFFE);
@@ -394,7 +424,22 @@ diff -ruN a/tb/kasolite_ras_tb.sv b/tb/kasolite_ras_tb.sv
      foreach (unmapped[index]) begin
        reg_expect(unmapped[index], 32'h0, "an unmapped address");
        reg_write(unmapped[index], random_next());
-@@ -2916,11 +3060,14 @@
+@@ -2874,6 +3040,14 @@
+           $sformatf("read against a write by read offset: %0d%0d%0d%0d%0d%0d", outcome[0], outcome[1],
+                     outcome[2], outcome[3], outcome[4], outcome[5]));
+ 
++    // BEAM_BLANK read beside its own write
++    together = 0;
++    for (int offset = 0; offset < 3; offset++) begin
++      blank_read_beside_write(offset, same_edge);
++      together += same_edge;
++    end
++    check(together > 0, "no read of BEAM_BLANK was performed in the cycle of its write");
++
+     // gain window, both halves of every word
+     gains_write_random();
+     gains_expect_all();
+@@ -2916,11 +3090,14 @@
      check(completed && response === RESP_SLVERR, $sformatf("gain write in the core reset: response %0d", response));
      reg_write(REG_PASS_CFG0, 32'h5C);
      reg_expect(REG_PASS_CFG0, 32'h5C, "PASS_CFG0 written in the core reset");
@@ -409,7 +454,70 @@ diff -ruN a/tb/kasolite_ras_tb.sv b/tb/kasolite_ras_tb.sv
  
      // render figures, and the clear by a write of RENDER_MAX
      build_words.push_back(segment_end_word(random_word128()));
-@@ -3364,10 +3511,13 @@
+@@ -3077,6 +3254,62 @@
+     expect_core_registers_clear("after the RENDER_MAX sweep");
+   endtask
+ 
++  // ------------------------------------------------------------------
++  // BEAM_BLANK read beside its write
++  // ------------------------------------------------------------------
++
++  // The read starts offset clk_axi cycles after the write. The register
++  // changes at the edge at which axi_bvalid rises, and the read takes it
++  // at the edge at which axi_rvalid rises, so a read performed at the
++  // write's edge or before returns the old value and a later one the new.
++  task automatic blank_read_beside_write(input int offset, output bit same_edge);
++    logic [7:0]  old_blank;
++    logic [7:0]  new_blank;
++    logic [31:0] data;
++    logic [1:0]  response;
++    logic [1:0]  read_response;
++    bit          completed;
++    bit          read_completed;
++    bit          read_started;
++    int          latency;
++    int          start;
++    int          bvalid_edge;
++    int          rvalid_edge;
++
++    old_blank = 8'(random_next());
++    new_blank = ~old_blank;
++    reg_write(REG_BEAM_BLANK, {24'd0, old_blank});
++    lock_write_channel();
++    lock_read_channel();
++    start        = core_edge;
++    bvalid_edge  = -1;
++    rvalid_edge  = -1;
++    read_started = 1'b0;
++    axi_write_start(REG_BEAM_BLANK, {24'd0, new_blank}, 4'hF, 0, 0, 0);
++    while (!read_started || raw_write_request || raw_read_request) begin
++      if (!read_started && core_edge >= start + 2 * offset) begin
++        axi_read_start(REG_BEAM_BLANK, 0);
++        read_started = 1'b1;
++      end
++      core_step();
++      if (bvalid_edge < 0 && axi_bvalid === 1'b1) bvalid_edge = core_edge;
++      if (rvalid_edge < 0 && axi_rvalid === 1'b1) rvalid_edge = core_edge;
++    end
++    axi_write_finish(response, completed);
++    axi_read_finish(data, read_response, latency, read_completed);
++    write_channel_busy = 1'b0;
++    read_channel_busy  = 1'b0;
++    shadow_write(REG_BEAM_BLANK, {24'd0, new_blank}, 4'hF);
++
++    same_edge = (rvalid_edge == bvalid_edge);
++    check(completed && read_completed && response === RESP_OKAY && read_response === RESP_OKAY,
++          "BEAM_BLANK read beside its write");
++    check(data === {24'd0, (rvalid_edge <= bvalid_edge) ? old_blank : new_blank},
++          $sformatf("BEAM_BLANK read at offset %0d from its write, axi_rvalid %0d edges after axi_bvalid: expected %h got %h",
++                    offset, rvalid_edge - bvalid_edge, (rvalid_edge <= bvalid_edge) ? old_blank : new_blank, data));
++    reg_expect(REG_BEAM_BLANK, {24'd0, new_blank}, "BEAM_BLANK after a read beside its write");
++  endtask
++
+   // Offers the driven AW and W beats for at most limit cycles, dropping
+   // each valid once its beat is taken.
+   task automatic offer_write_channels(input int limit, output bit taken);
+@@ -3364,16 +3597,21 @@
    // ==================================================================
  
    task automatic test_reset_core();
@@ -421,13 +529,32 @@ diff -ruN a/tb/kasolite_ras_tb.sv b/tb/kasolite_ras_tb.sv
      reg_write(REG_IRQ_ENABLE, 32'hF);
 +    reg_write(REG_BEAM_BLANK, 32'h81);
  
-     // core reset in mid-traffic: one segment playing, one rendering
+-    // core reset in mid-traffic: one segment playing, one rendering
++    // core reset in mid-traffic: a pass 150 cycles in, one segment
++    // rendering
      for (int segment = 0; segment < 3; segment++) make_random_segment(2, 32, 4, 1'b1);
-@@ -3390,23 +3540,33 @@
+     send_built_words();
+     wait_segments(1);
+     play_positions(2, PASS_CYCLES);
++    strobe_expecting_play();
+     core_steps(150);
+     core_align();
+     rst_core_n = 1'b0;
+@@ -3390,23 +3628,43 @@
      wait_all_empty();
      gains_expect_all();
  
 -    // a case of the model after the core reset alone
++    // The first pass after the reset must carry the register's mask in
++    // every word. 0x7E is the inverse of the mask that the reset cut
++    // off, so a kept copy differs in every lane and a cleared one in six.
++    reg_write(REG_BEAM_BLANK, 32'h7E);
++    make_random_segment(2, 32, 4, 1'b1);
++    send_built_words();
++    wait_segments(1);
++    play_positions(1, PASS_CYCLES);
++    wait_expected_drained(2 * PASS_CYCLES);
++
 +    // a case of the model after the core reset alone, which expects
 +    // the reset values of the configuration
 +    reg_write(REG_BEAM_BLANK, 32'h0);
@@ -460,7 +587,7 @@ diff -ruN a/tb/kasolite_ras_tb.sv b/tb/kasolite_ras_tb.sv
      core_steps(20);
      reg_expect(REG_UNDERRUNS, 32'd0, "UNDERRUNS after a strobe in the first cycle after the core reset, which is lost");
      wait_segments(1);
-@@ -3442,6 +3602,7 @@
+@@ -3442,6 +3700,7 @@
      logic [47:0] written [$];
      logic [47:0] cleared [$];
      logic [7:0]  cfg_written;
@@ -468,7 +595,7 @@ diff -ruN a/tb/kasolite_ras_tb.sv b/tb/kasolite_ras_tb.sv
      int          pass_written;
      int          pass_cleared;
      int          strobe_edge;
-@@ -3460,17 +3621,19 @@
+@@ -3460,17 +3719,19 @@
          model_begin_segment();
        end
        pass_written = int'(play_order[2 * play_position +: 2]);
@@ -492,29 +619,118 @@ diff -ruN a/tb/kasolite_ras_tb.sv b/tb/kasolite_ras_tb.sv
        end
  
        label_pass(play_position, pass_written, play_dir[pass_written]);
-@@ -3580,6 +3743,21 @@
+@@ -3528,6 +3789,96 @@
+                    matched_written, matched_cleared));
+   endtask
+ 
++  // An AXI reset of 4 clk_axi cycles, with a write of BEAM_BLANK offered
++  // from its first cycle on (held) or from the first cycle after it, and
++  // a read of BEAM_BLANK from that cycle. The slave takes nothing while
++  // rst_axi_n is low. A read performed before or with the write returns
++  // the reset value, and a later one the written value.
++  task automatic blank_write_across_axi_reset(input bit held, input logic [7:0] value);
++    logic [31:0] data;
++    logic [1:0]  response;
++    logic [1:0]  read_response;
++    bit          read_completed;
++    bit          aw_done;
++    bit          w_done;
++    bit          aw_fire;
++    bit          w_fire;
++    int          latency;
++    int          tick;
++    int          bvalid_edge;
++    int          rvalid_edge;
++    string       when;
++
++    when = held ? "offered during the AXI reset" : "offered in the first cycle after the AXI reset";
++    reg_write(REG_BEAM_BLANK, {24'd0, ~value});
++    lock_write_channel();
++    lock_read_channel();
++    rst_axi_n = 1'b0;
++    aw_done = 1'b0;
++    w_done  = 1'b0;
++    if (held) begin
++      axi_awvalid = 1'b1;
++      axi_awaddr  = REG_BEAM_BLANK;
++      axi_wvalid  = 1'b1;
++      axi_wdata   = {24'hFFFF_FF, value};
++      axi_wstrb   = 4'hF;
++    end
++    for (int cycle = 0; cycle < 4; cycle++) begin
++      axi_step();
++      check(axi_awready !== 1'b1 && axi_wready !== 1'b1 && axi_arready !== 1'b1,
++            {"BEAM_BLANK write ", when, ": a ready output is high in the reset"});
++    end
++
++    // the first cycle after the reset
++    rst_axi_n = 1'b1;
++    shadow_axi_reset();
++    axi_awvalid = 1'b1;
++    axi_awaddr  = REG_BEAM_BLANK;
++    axi_wvalid  = 1'b1;
++    axi_wdata   = {24'hFFFF_FF, value};
++    axi_wstrb   = 4'hF;
++    axi_bready  = 1'b1;
++    axi_read_start(REG_BEAM_BLANK, 0);
++    bvalid_edge = -1;
++    rvalid_edge = -1;
++    response    = 2'bxx;
++    tick        = 0;
++    while ((!aw_done || !w_done || bvalid_edge < 0 || raw_read_request) && tick < 20) begin
++      #0;
++      aw_fire = !aw_done && axi_awready === 1'b1;
++      w_fire  = !w_done && axi_wready === 1'b1;
++      axi_step();
++      tick++;
++      if (aw_fire) begin
++        aw_done     = 1'b1;
++        axi_awvalid = 1'b0;
++      end
++      if (w_fire) begin
++        w_done     = 1'b1;
++        axi_wvalid = 1'b0;
++      end
++      if (bvalid_edge < 0 && axi_bvalid === 1'b1) begin
++        bvalid_edge = core_edge;
++        response    = axi_bresp;
++      end
++      if (rvalid_edge < 0 && axi_rvalid === 1'b1) rvalid_edge = core_edge;
++    end
++    axi_step();
++    axi_bready = 1'b0;
++    axi_idle_write();
++    axi_read_finish(data, read_response, latency, read_completed);
++    write_channel_busy = 1'b0;
++    read_channel_busy  = 1'b0;
++
++    check(bvalid_edge >= 0 && response === RESP_OKAY, {"BEAM_BLANK write ", when, ": no OKAY response"});
++    check(read_completed && read_response === RESP_OKAY &&
++          data === ((rvalid_edge <= bvalid_edge) ? 32'd0 : {24'd0, value}),
++          $sformatf("BEAM_BLANK read in the first cycle after the AXI reset, write %s: axi_rvalid %0d edges after axi_bvalid, got %h",
++                    when, rvalid_edge - bvalid_edge, data));
++    shadow_write(REG_BEAM_BLANK, {24'd0, value}, 4'hF);
++    reg_expect(REG_BEAM_BLANK, {24'd0, value}, {"BEAM_BLANK after its write ", when});
++  endtask
++
+   task automatic test_reset_axi();
+     logic [1:0]  response;
+     logic [1:0]  read_response;
+@@ -3580,6 +3931,13 @@
      shadow_write(REG_PASS_CFG0 + 12'd4, 32'h6D, 4'hF);
      reg_expect(REG_PASS_CFG0 + 12'd4, 32'h6D, "PASS_CFG1 written in the first cycle after the AXI reset");
  
-+    // BEAM_BLANK in the first cycle after the AXI reset, then a pass
-+    axi_align();
-+    rst_axi_n = 1'b0;
-+    core_steps(8);
-+    rst_axi_n = 1'b1;
-+    shadow_axi_reset();
-+    lock_write_channel();
-+    axi_write_raw(REG_BEAM_BLANK, 32'h0000_0069, 4'hF, 0, 0, 0, response, completed);
-+    write_channel_busy = 1'b0;
-+    check(completed && response === RESP_OKAY, "BEAM_BLANK write in the first cycle after the AXI reset");
-+    shadow_write(REG_BEAM_BLANK, 32'h69, 4'hF);
-+    reg_expect(REG_BEAM_BLANK, 32'h69, "BEAM_BLANK written in the first cycle after the AXI reset");
++    // BEAM_BLANK written during an AXI reset and in the first cycle
++    // after one, each beside a read in that cycle, then a pass
++    blank_write_across_axi_reset(1'b1, 8'hA7);
++    blank_write_across_axi_reset(1'b0, 8'h69);
 +    play_positions(1, PASS_CYCLES);
 +    wait_expected_drained(2 * PASS_CYCLES);
 +
      // the reset in each cycle of gain accesses and around a strobe
      sweep_axi_reset_gain(1'b1);
      sweep_axi_reset_gain(1'b0);
-@@ -3631,7 +3809,8 @@
+@@ -3631,7 +3989,8 @@
  
    // Both resets for exactly 8 cycles of clk_core, 4 of clk_axi, with a
    // link word, a strobe, a write and a read in the first cycle after.
@@ -524,7 +740,7 @@ diff -ruN a/tb/kasolite_ras_tb.sv b/tb/kasolite_ras_tb.sv
      logic [1:0]  response;
      logic [1:0]  read_response;
      logic [31:0] data;
-@@ -3659,7 +3838,7 @@
+@@ -3659,7 +4018,7 @@
      link_start();
      lock_write_channel();
      lock_read_channel();
@@ -533,7 +749,7 @@ diff -ruN a/tb/kasolite_ras_tb.sv b/tb/kasolite_ras_tb.sv
      axi_read_start(REG_ID, 0);
      strobe_now();
      axi_write_finish(response, completed);
-@@ -3669,14 +3848,10 @@
+@@ -3669,14 +4028,10 @@
      check(completed && response === RESP_OKAY, {"write in the first cycle after both resets ", when});
      check(read_completed && read_response === RESP_OKAY && data === ID_VALUE,
            $sformatf("read in the first cycle after both resets %s: %h", when, data));
@@ -551,7 +767,7 @@ diff -ruN a/tb/kasolite_ras_tb.sv b/tb/kasolite_ras_tb.sv
      reg_expect(REG_UNDERRUNS, 32'd0, {"UNDERRUNS after a strobe in the first cycle after both resets, which is lost ", when});
      reg_expect(REG_STROBE_ERRORS, 32'd0, {"STROBE_ERRORS after both resets ", when});
      reg_expect(REG_DROP_COUNT, 32'd0, {"DROP_COUNT after both resets ", when});
-@@ -3690,7 +3865,7 @@
+@@ -3690,7 +4045,7 @@
      // random inputs with both resets high; nothing is judged yet
      inputs_idle();
      random_inputs(48);
@@ -560,7 +776,7 @@ diff -ruN a/tb/kasolite_ras_tb.sv b/tb/kasolite_ras_tb.sv
      gains_write_random();
      play_positions(4, PASS_CYCLES);
      wait_expected_drained(2 * PASS_CYCLES);
-@@ -3703,7 +3878,7 @@
+@@ -3703,7 +4058,7 @@
      wait_segments(1);
      play_positions(1, PASS_CYCLES);
      core_steps(100);
@@ -569,7 +785,7 @@ diff -ruN a/tb/kasolite_ras_tb.sv b/tb/kasolite_ras_tb.sv
      gains_expect_all();
      play_positions(4, PASS_CYCLES);
      wait_expected_drained(2 * PASS_CYCLES);
-@@ -3719,7 +3894,9 @@
+@@ -3719,7 +4074,9 @@
    initial begin : watchdog
      int limit;
      #1;

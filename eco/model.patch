@@ -14,7 +14,7 @@ diff -ruN a/model/generate.py b/model/generate.py
      RENDER_LAST, RENDER_MAX, ROWS, SEGMENT_WIDTH, SEGMENTS, STRIPE_HEIGHT, STROBE_ERRORS,
      UNDERRUNS, Case, Command, MidWrite, PassSettings, Strobe, column_word, encode,
      pass_config_address, render, render_work, run, segment_end, stack, trapezoid)
-@@ -380,6 +380,161 @@
+@@ -380,6 +380,207 @@
  
  
  # ------------------------------------------------------------------
@@ -172,11 +172,57 @@ diff -ruN a/model/generate.py b/model/generate.py
 +    check_masks(result)
 +
 +
++def case_blanking_repeats():
++    rng = random.Random(1313)
++    segments = [covered_segment(rng) for _ in range(6)]
++
++    # Each pass four times in a row, then two passes each played twice and apart. Every pass plays
++    # at every position and in both directions.
++    orders = [0x00, 0x55, 0xAA, 0xFF, 0x44, 0xEE]
++    directions = [0x0, 0x2, 0x0, 0x8, 0x1, 0x4]
++    masks = blanking_masks(rng)
++
++    config = [(PASS_ORDER, orders[0]), (PASS_DIR, directions[0]), (BEAM_BLANK, masks[0])]
++    config += pass_config(random_settings(rng))
++
++    # The mask written during the last pass meets an underrun 512 cycles after that pass's strobe,
++    # while its last columns are still on their way to the lanes.
++    midcfg = []
++    for strobe in range(4 * len(segments)):
++        segment, position = divmod(strobe, 4)
++        if position == 1 and segment + 1 < len(segments):
++            midcfg += [MidWrite(strobe, PASS_ORDER, orders[segment + 1]),
++                       MidWrite(strobe, PASS_DIR, directions[segment + 1])]
++        following = masks[strobe + 1] if strobe + 1 < len(masks) else masks[-1] ^ 0xFF
++        midcfg.append(MidWrite(strobe, BEAM_BLANK, following))
++
++    strobes = steady_plan(4 * len(segments)) + [Strobe(0, 512)]
++    case = Case(link_words(segments), config, random_gains(rng, 96, 200), strobes, midcfg)
++    return case, {"render_limit": "work", "check": check_blanking_repeats}
++
++
++def check_blanking_repeats(result):
++    kinds = "".join(outcome[0][0] for outcome in result.outcomes)
++    if kinds != "p" * (PASSES * len(result.segments)) + "u":
++        raise ValueError(f"unexpected strobe outcomes {kinds}")
++    plays = {(played.number, played.position) for played in result.passes}
++    directions = {(played.number, played.reverse) for played in result.passes}
++    if len(plays) != 16 or len(directions) != 8:
++        raise ValueError("a pass misses a position or a direction")
++    for segment in range(len(result.segments)):
++        numbers = [played.number for played in result.passes if played.segment == segment]
++        if len(set(numbers)) == PASSES:
++            raise ValueError(f"segment {segment} plays no pass twice")
++    if len({played.blank for played in result.passes}) != len(result.passes):
++        raise ValueError("two passes share a mask")
++    check_masks(result)
++
++
 +# ------------------------------------------------------------------
  # Throughput
  # ------------------------------------------------------------------
  def throughput_case(seed, commands):
-@@ -681,7 +836,7 @@
+@@ -681,7 +882,7 @@
      reads = []
      if addresses is None:
          addresses = [ID, PASS_ORDER, PASS_DIR] + [pass_config_address(n) for n in range(PASSES)]
@@ -185,12 +231,13 @@ diff -ruN a/model/generate.py b/model/generate.py
      for address in addresses:
          if address in result.registers:
              reads.append((address, 0, result.registers[address]))
-@@ -722,6 +877,8 @@
+@@ -722,6 +923,9 @@
          "random_stream": case_random_stream(),
          "passes": case_passes(),
          "edge_column": case_edge_column(),
 +        "blanking": case_blanking(),
 +        "blanking_orders": case_blanking_orders(),
++        "blanking_repeats": case_blanking_repeats(),
      }
      cases.update(case_throughput())
      cases.update({
@@ -288,7 +335,7 @@ diff -ruN a/model/kasolite_model.py b/model/kasolite_model.py
 diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -370,3 +370,83 @@
+@@ -370,3 +370,105 @@
      assert result.registers[model.DROP_COUNT] == 2
      assert result.registers[model.EVENTS] == model.EVENT_DROP | model.EVENT_SEGMENT
      assert result.segments[0].gaps == 3
@@ -370,5 +417,27 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +
 +    # a pass turned round leaves its order without the complement pattern
 +    result.passes[5].reverse = not result.passes[5].reverse
++    with pytest.raises(ValueError):
++        options["check"](result)
++
++
++def test_blanking_repeats_case():
++    case, options = generate.case_blanking_repeats()
++    result = model.run(case)
++    options["check"](result)
++    assert len(result.passes) == 24
++    assert len({played.blank for played in result.passes}) == 24
++    assert result.registers[model.UNDERRUNS] == 1
++
++    # the mask written during the last pass reaches the register, but none of that pass's words
++    last = result.passes[-1]
++    assert result.registers[model.BEAM_BLANK] == last.blank ^ 0xFF
++    assert last.words == model.play_pass(result.segments[last.segment].pixels, last.edge, last.number,
++                                         last.settings, last.reverse, case.gains, last.blank)
++    files = generate.case_files(case, result, options)
++    assert f"0440{last.blank ^ 0xFF:08x}" in files["final.hex"]
++
++    # two passes of one segment with one mask are refused
++    result.passes[1].blank = result.passes[0].blank
 +    with pytest.raises(ValueError):
 +        options["check"](result)
