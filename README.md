@@ -16,12 +16,18 @@ functional ECO on the routed database of release 1.0. The locked RTL and
 testbench of release 1.0 stay as they are. Release 1.1 is their copy with
 the patches of `eco/` applied (`make eco-sources`), and the ECO stages
 change the release 1.0 database (`make eco-route`, run 019).
+Release 1.2 adds 18 groups of spare cells to the routed database of
+release 1.1 (`make spares`, run 022), so that a later fix can be made in
+the metal layers alone. Its function, pins and outline are those of
+release 1.1.
 
-The sign-off command gives **SIGNOFF PASS** on both final layouts: release
-1.0 (run 014, layout of commit fffb657, RTL frozen at e12f9c0; release
-commit 5403db0, run 018) and release 1.1 (run 020, whose layout every
-commit since 8f5862a rebuilds; release commit 5c3dbf5, run 021). The project's own checks
-pass on both layouts and their final netlists. Every target below is met,
+The sign-off command gives **SIGNOFF PASS** on the three final layouts:
+release 1.0 (run 014, layout of commit fffb657, RTL frozen at e12f9c0;
+release commit 5403db0, run 018), release 1.1 (run 020, whose layout every
+commit since 8f5862a rebuilds; release commit 5c3dbf5, run 021) and
+release 1.2 (run 022, whose layout every commit since 76b9dfc rebuilds).
+The project's own checks pass on the three layouts and their final
+netlists. Every target below is met,
 and no list of open items is needed (neither `tb/pending` nor
 `signoff/pending` exists). The releases are described in
 `doc/release.rst`.
@@ -145,12 +151,19 @@ failures are the next work.
 - The ECO's cone comparison proves the endpoints of the changed modules
   and takes the others as equal on random values; sign-off's equivalence
   of the release 1.1 netlist to its synthesis is the full proof.
-- The blanking bench plays every order of four different passes with
-  masks; orders that repeat a pass get masks only from the passes run's
-  random segments. A mask latched by an underrun, the core reset's clear
-  of the core's mask copies, a `BEAM_BLANK` write while `rst_axi_n` is
-  low and a read in the cycle of its own write are not seen by any run
-  (`doc/testbench.rst` section 10.6).
+- The bench of releases 1.1 and 1.2 sees a core reset in mid-pass, a
+  `BEAM_BLANK` write during and just after the AXI reset, a read in the
+  cycle of its own write, ignored strobes and underruns with a new mask,
+  and orders that repeat a pass. Three rules stay out of its sight
+  (`doc/testbench.rst` section 10.6): a mask latched at an underrun or an
+  ignored strobe changes only copies that the next pass loads again, the
+  core reset's clear of the copies shows only as the next pass's own mask,
+  and no run has a write accepted just before `rst_axi_n` falls.
+- The bench's twelve runs take about 53 s of simulation, over sign-off's
+  aim of 40 s, so gate-level simulation and mutants run slower; no run
+  alone is near the aim.
+- The spare cells of release 1.2 are not simulated, because their outputs
+  are open; the spare check holds their ties, open outputs and places.
 - The new flip-flops left the `clk_core` chains 1,170 to 1,185 long, so a
   scan load takes 15 shift cycles more than in release 1.0 and 12 more
   than balanced chains of 1,173 would.
