@@ -187,6 +187,22 @@ whole sign-off run gave:
     signoff run signoff/kasolite_ras_spares.toml --record
     SIGNOFF PASS kasolite_ras_spares: 31 passed; not applicable: rebuilt, levels, record
 
+Release 1.2 is commit ca36f79. The release run of the sign-off command
+from that commit gave:
+
+::
+
+    signoff run signoff/kasolite_ras_spares.toml --release
+    PASS  faults       1 of 1 items passed, 300 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kasolite_ras_spares: 32 passed; not applicable: rebuilt, levels
+
+No bar held the release. ``make signoff`` from a clean checkout of ca36f79
+rebuilt the three releases with the DEFs of runs 014, 020 and 022, and the
+three whole sign-off runs and every own check passed, in 135 minutes (run
+023). The release 1.1 run there included the five blanking cases that the
+bench gained for release 1.2.
+
 5.2 Changes
 -----------
 

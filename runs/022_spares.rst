@@ -16,7 +16,9 @@ onto the routed database of release 1.1, whose DEF keeps its SHA-256
 every input tied low and every output open. The figures below come from
 the stage at commit 76b9dfc and the whole sign-off run with ``--record`` at
 commit 9d9221b, whose layout every later commit rebuilds (final DEF
-SHA-256 ``dbda8f6a...``, GDS ``59a7af00...``).
+SHA-256 ``dbda8f6a...``). The GDS of that build has the SHA-256
+``59a7af00...``. A rebuild differs from it only in the dates of the
+library and structure headers, record for record.
 
 1 Trials of the stage
 =====================

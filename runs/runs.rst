@@ -62,6 +62,8 @@ Run   Commit or state           Stage reached WNS (ns) TNS    Hold     Overflow 
 022   76b9dfc and 9d9221b,      sign-off      +0.522   0      +0.073   -            0     1,001,235    53.47%
       spare groups on run 020   PASS                                                      um2
       (release 1.2)
+023   ca36f79, release 1.2      release       +0.522   0      +0.073   -            0     1,001,235    53.47%
+                                PASS                                                      um2
 ===== ========================= ============= ======== ====== ======== ============ ===== ============ ======
 
 Run 000 gives the estimate of synthesis and the cell area before the scan
@@ -77,6 +79,7 @@ from a clean checkout of each reproduced it. Runs 019 and 020 are release 1.1, t
 blanking ECO on the routed database of run 014: run 019 gives the flow's
 timing of the ECO stages on the scaled extraction, run 020 sign-off's,
 and run 021 is the release run of release 1.1. Run 022 is release 1.2,
-the spare groups on the routed database of run 020, with its sign-off.
+the spare groups on the routed database of run 020, with its sign-off,
+and run 023 its release run.
 The ECO routes only the nets that it changed, so it has no global-route
 overflow of its own.
