@@ -138,12 +138,13 @@ PLACED_BAND := 2.0
 floorplan-check: $(FLOW)/$(TOP).placed.def
 	CHECK_BAND=$(PLACED_BAND) $(call floorplan_check,$<,flow/settings.tcl)
 
-# Each bad case must fail the check, with the miss that it was made for.
-# $(call bad_cases,FOLDER,BAND)
+# Each bad case must fail the check, with the miss that it was made for. A case file names the
+# check's two inputs and the expected miss, and CHECK is called on the inputs with SETTING before it.
+# $(call bad_cases,FOLDER,CHECK,SETTING)
 bad_cases = \
 	for case in $(1)/*.case; do \
-	    read def settings expected < $$case; \
-	    if CHECK_BAND=$(2) $(call floorplan_check,$$def,$$settings) > $$case.log 2>&1; then \
+	    read input second expected < $$case; \
+	    if $(3) $(call $(2),$$input,$$second) > $$case.log 2>&1; then \
 	        echo "$$case passed the check"; exit 1; \
 	    fi; \
 	    grep -q "$$expected" $$case.log || { echo "$$case failed for another reason"; tail -5 $$case.log; exit 1; }; \
@@ -154,7 +155,7 @@ BAD_CASES := $(FLOW)/floorplan_bad
 floorplan-check-bad: $(FLOW)/$(TOP).placed.def
 	@rm -rf $(BAD_CASES); mkdir -p $(BAD_CASES)
 	python3 tests/cases/floorplan_bad/make_cases.py $< flow/settings.tcl $(BAD_CASES)
-	@$(call bad_cases,$(BAD_CASES),$(PLACED_BAND))
+	@$(call bad_cases,$(BAD_CASES),floorplan_check,CHECK_BAND=$(PLACED_BAND))
 
 # The final check never starts the flow, so a missing routed layout fails it.
 floorplan-check-final:
@@ -166,7 +167,7 @@ floorplan-check-final-bad:
 	@test -r $(FLOW)/final/$(TOP).def || { echo "$@: FAIL, no final layout $(FLOW)/final/$(TOP).def (make route)"; exit 1; }
 	@rm -rf $(FINAL_BAD_CASES); mkdir -p $(FINAL_BAD_CASES)
 	python3 tests/cases/floorplan_bad/make_cases.py --final $(FLOW)/final/$(TOP).def flow/settings.tcl $(FINAL_BAD_CASES)
-	@$(call bad_cases,$(FINAL_BAD_CASES),0.5)
+	@$(call bad_cases,$(FINAL_BAD_CASES),floorplan_check,CHECK_BAND=0.5)
 
 # ==================================================================
 # Spare check
@@ -185,21 +186,13 @@ spare-check:
 	@test -r $(FLOW)/reports/spare_groups.rpt || { echo "$@: FAIL, no grid record $(FLOW)/reports/spare_groups.rpt (make spares)"; exit 1; }
 	$(call spare_check,$(FLOW)/final/$(TOP).def,$(FLOW)/reports/spare_groups.rpt)
 
-# Each bad case must fail the check, with the miss that it was made for.
 spare-check-bad:
 	@test -r $(FLOW)/final/$(TOP).def || { echo "$@: FAIL, no final layout $(FLOW)/final/$(TOP).def (make spares)"; exit 1; }
 	@test -r $(FLOW)/reports/spare_groups.rpt || { echo "$@: FAIL, no grid record $(FLOW)/reports/spare_groups.rpt (make spares)"; exit 1; }
 	@rm -rf $(SPARE_BAD_CASES); mkdir -p $(SPARE_BAD_CASES)
 	python3 tests/cases/spares_bad/make_cases.py $(FLOW)/final/$(TOP).def $(FLOW)/reports/spare_groups.rpt \
 	    $(CELL_LEF) $(SRAM_LEF) flow/settings.tcl $(SPARE_BAD_CASES)
-	@for case in $(SPARE_BAD_CASES)/*.case; do \
-	    read def record expected < $$case; \
-	    if $(call spare_check,$$def,$$record) > $$case.log 2>&1; then \
-	        echo "$$case passed the check"; exit 1; \
-	    fi; \
-	    grep -q "$$expected" $$case.log || { echo "$$case failed for another reason"; tail -5 $$case.log; exit 1; }; \
-	    echo "$$case fails as it should: $$expected"; \
-	done
+	@$(call bad_cases,$(SPARE_BAD_CASES),spare_check)
 
 # ==================================================================
 # Early sign-off
