@@ -1,0 +1,106 @@
+# ------------------------------------------------------------------
+# kasolite_ras_metal_eco.limits.toml
+# Sign-off limits of Kasolite-RAS release 1.3, the same as release 1.0
+# ------------------------------------------------------------------
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 60000
+related_clocks = [["clk_core", "clk_axi"]]
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func"]
+period_ns = 7.52
+uncertainty_ns = [0.05, 0.23]
+
+[[timing.clock]]
+name = ["clk_axi"]
+modes = ["func"]
+period_ns = 15.04
+uncertainty_ns = [0.05, 0.23]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.23]
+
+# ------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------
+# Named interfaces come first, because the first entry that matches a port binds.
+[[timing.port]]
+name = ["trap_*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_start"]
+modes = ["func"]
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["beam_*"]
+modes = ["func"]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func"]
+input_ns = [0.0, 6.8]
+output_ns = [0.0, 6.8]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+against = "mean"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+against = "mean"
+
+# ------------------------------------------------------------------
+# Throughput and beam-word latency
+# ------------------------------------------------------------------
+[[goal]]
+figure = "bench_render_cycles"
+max = 2048
+
+[[goal]]
+figure = "bench_beam_latency"
+max = 10
+
+[[goal]]
+figure = "beam_latency_spread"
+value = "bench_max_beam_latency - bench_min_beam_latency"
+max = 0
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+# Fixed at RTL freeze: the routed cell area of 1,022,932 um2 and the seven macros of 652,264 um2
+# at 53% utilization need 3.161 mm2 of core, or about 3.24 mm2 of die with its margins.
+[[goal]]
+figure = "die_area_um2"
+max = 3250000
