@@ -885,3 +885,45 @@ $(SPARES_PICTURE): flow/eco_picture.py $(SPARES_DEF)
 
 .PHONY: spares-picture
 spares-picture: $(SPARES_PICTURE)
+
+# ==================================================================
+# Release 1.3 sources and synthesis
+# ==================================================================
+# Release 1.3 changes the reset value of BEAM_BLANK in the metal of release 1.2. Its copy takes the
+# release 1.1 patches and then its own, and its synthesized netlist is only the reference for
+# equivalence: the layout keeps every cell of release 1.2.
+METAL_BUILD    := $(BUILD)/metal
+METAL_SRC      := $(METAL_BUILD)/src
+METAL_JSON     := designs/kasolite_ras_metal_eco.json
+METAL_PATCHES  := $(ECO_PATCHES) eco/metal_rtl.patch
+
+$(eval $(call stamp,metal_sources,$(METAL_PATCHES) $(ECO_ORIGINAL)))
+
+$(METAL_SRC)/.applied: $(STAMPS)/metal_sources.sha
+	@rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
+	@tar -cf - $(ECO_ORIGINAL) | tar -xf - -C $(METAL_SRC)
+	@for patch in $(METAL_PATCHES); do \
+	    patch -d $(METAL_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "metal-sources: FAIL, $$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+	@echo "metal-sources: $(words $(METAL_PATCHES)) patches applied in $(METAL_SRC)"
+
+METAL_FLOW     := $(METAL_BUILD)/flow
+METAL_LOGS     := $(METAL_FLOW)/logs
+METAL_NETLIST  := $(METAL_BUILD)/synth/$(TOP).v
+METAL_RTL      := $(call read_json,$(METAL_JSON),["files"])
+
+$(METAL_RTL): $(METAL_SRC)/.applied ;
+
+$(eval $(call stamp,metal_synth,$(METAL_JSON) $(METAL_RTL) $(SYNTH_INPUTS) $(CONSTRAINTS)))
+
+$(METAL_NETLIST): $(STAMPS)/metal_synth.sha
+	@mkdir -p $(METAL_LOGS) $(@D)
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(METAL_RTL)" SYNTH_INCLUDES="$(RTL_INCLUDE)" SYNTH_OUT=$(@D) \
+	SYNTH_SDC=constraints/func.sdc CELL_LIB=$(CELL_LIB) SRAM_LIB=$(SRAM_LIB) \
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
+	$(synth_command) > $(METAL_LOGS)/synth.log 2>&1 || { tail -40 $(METAL_LOGS)/synth.log; exit 1; }
+
+.PHONY: metal-sources metal-synth
+metal-sources: $(METAL_SRC)/.applied
+metal-synth: $(METAL_NETLIST)
