@@ -927,3 +927,80 @@ $(METAL_NETLIST): $(STAMPS)/metal_synth.sha
 .PHONY: metal-sources metal-synth
 metal-sources: $(METAL_SRC)/.applied
 metal-synth: $(METAL_NETLIST)
+
+# ==================================================================
+# Release 1.3 metal-only ECO
+# ==================================================================
+# The stage changes connections on the routed DEF of release 1.2 and routes the changed nets alone,
+# every other wire held. Their wiring is then spliced into the start DEF, and the result is timed
+# beside the start with the same extraction. Releases 1.0 to 1.2 stay as they are.
+METAL_FINAL    := $(METAL_FLOW)/final
+METAL_DEF      := $(METAL_FINAL)/$(TOP).def
+METAL_GDS      := $(METAL_FINAL)/$(TOP).gds
+METAL_VIEWS    := $(METAL_FLOW)/views
+METAL_CHANGED  := $(METAL_FLOW)/metal_eco/changed.def
+METAL_RECORDS  := $(METAL_FLOW)/reports/changed_nets.txt $(METAL_FLOW)/reports/metal_eco.rpt \
+                  $(METAL_FLOW)/reports/spares_used.csv $(METAL_FINAL)/$(TOP).spares.csv
+
+$(eval $(call stamp,metal_eco,flow/metal_eco.tcl flow/metal_settings.tcl $(FLOW_COMMON) $(SPARES_DEF) $(SPARES_LIST) \
+    $(SPARES_FLOW)/reports/spare_groups.rpt $(SPARES_FLOW)/reports/scan_stitch.rpt))
+
+$(METAL_CHANGED) $(METAL_RECORDS) &: $(STAMPS)/metal_eco.sha
+	@mkdir -p $(METAL_LOGS)
+	FLOW_BUILD=$(METAL_FLOW) ECO_START=$(SPARES_DEF) ECO_REPORTS=$(SPARES_FLOW)/reports ECO_SPARES=$(SPARES_LIST) \
+	    $(call layout_command,flow/metal_eco.tcl) > $(METAL_LOGS)/metal_eco.log 2>&1 || { tail -40 $(METAL_LOGS)/metal_eco.log; exit 1; }
+	@grep -h "^metal eco:" $(METAL_LOGS)/metal_eco.log
+
+$(eval $(call stamp,metal_splice,flow/metal_splice.py $(SPARES_DEF) $(METAL_CHANGED) $(METAL_FLOW)/reports/changed_nets.txt))
+
+$(METAL_DEF): $(STAMPS)/metal_splice.sha
+	python3 flow/metal_splice.py --start $(SPARES_DEF) --changed-def $(METAL_CHANGED) \
+	    --changed $(METAL_FLOW)/reports/changed_nets.txt --out $@
+
+$(eval $(call stamp,metal_final,flow/metal_final.tcl flow/metal_settings.tcl $(AFTER_TREE) $(FLOW_COMMON) $(SPARES_DEF) $(METAL_DEF)))
+
+$(METAL_FLOW)/11_eco.odb $(METAL_FINAL)/$(TOP).v &: $(STAMPS)/metal_final.sha
+	@mkdir -p $(METAL_LOGS)
+	FLOW_BUILD=$(METAL_FLOW) METAL_LABEL=start METAL_DEF=$(SPARES_DEF) $(call layout_command,flow/metal_final.tcl) \
+	    > $(METAL_LOGS)/metal_start.log 2>&1 || { tail -40 $(METAL_LOGS)/metal_start.log; exit 1; }
+	FLOW_BUILD=$(METAL_FLOW) METAL_LABEL=final METAL_DEF=$(METAL_DEF) $(call layout_command,flow/metal_final.tcl) \
+	    > $(METAL_LOGS)/metal_final.log 2>&1 || { tail -40 $(METAL_LOGS)/metal_final.log; exit 1; }
+	@grep -h "^metal final:" $(METAL_LOGS)/metal_start.log $(METAL_LOGS)/metal_final.log
+
+$(eval $(call stamp,metal_gds,flow/gds_merge.py $(METAL_DEF) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)))
+
+$(METAL_GDS): $(STAMPS)/metal_gds.sha
+	@mkdir -p $(METAL_FINAL)/klayout $(METAL_LOGS)
+	cp $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.lyp $(PLATFORM)/sg13g2.map $(METAL_FINAL)/klayout/
+	timeout 1800 klayout -zz -r flow/gds_merge.py -rd tech=$(METAL_FINAL)/klayout/sg13g2.lyt -rd design_def=$(METAL_DEF) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd gds="$(CELL_GDS) $(SRAM_GDS)" -rd top=$(TOP) \
+	    -rd out=$@ > $(METAL_LOGS)/gds.log 2>&1 || { tail -20 $(METAL_LOGS)/gds.log; exit 1; }
+	@grep -h '^gds:' $(METAL_LOGS)/gds.log
+
+METAL_VIEW_FILES    := $(addprefix $(METAL_VIEWS)/$(TOP),.lef .v .func.sdc .shift.sdc .model.sdc .slow.spef .fast.spef .pins.csv)
+METAL_TIMING_MODELS := $(METAL_VIEWS)/$(TOP)_slow.lib $(METAL_VIEWS)/$(TOP)_fast.lib
+
+$(eval $(call stamp,metal_finish,flow/finish.tcl flow/pin_order.tcl $(FLOW_COMMON) $(METAL_FLOW)/11_eco.odb))
+$(eval $(call stamp,metal_timing_model,flow/timing_model.tcl $(FLOW_COMMON) $(METAL_FLOW)/11_eco.odb $(METAL_VIEW_FILES)))
+
+$(METAL_VIEW_FILES) &: $(STAMPS)/metal_finish.sha
+	@mkdir -p $(METAL_LOGS)
+	FLOW_BUILD=$(METAL_FLOW) $(call layout_command,flow/finish.tcl) > $(METAL_LOGS)/finish.log 2>&1 \
+	    || { tail -40 $(METAL_LOGS)/finish.log; exit 1; }
+
+$(METAL_VIEWS)/$(TOP)_%.lib: $(STAMPS)/metal_timing_model.sha
+	@mkdir -p $(METAL_LOGS)
+	FLOW_BUILD=$(METAL_FLOW) VIEW_CORNER=$* $(call layout_command,flow/timing_model.tcl) > $(METAL_LOGS)/timing_model_$*.log 2>&1 \
+	    || { tail -20 $(METAL_LOGS)/timing_model_$*.log; exit 1; }
+
+# The spare list view marks the spares that release 1.3 took into use.
+$(METAL_VIEWS)/$(TOP).spares.csv: $(METAL_FINAL)/$(TOP).spares.csv
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: metal-eco metal-gds metal-views
+metal-eco: $(METAL_DEF) $(METAL_FLOW)/11_eco.odb
+metal-gds: $(METAL_GDS)
+metal-views: $(METAL_VIEW_FILES) $(METAL_TIMING_MODELS) $(METAL_VIEWS)/$(TOP).spares.csv
+
+views: metal-views metal-gds

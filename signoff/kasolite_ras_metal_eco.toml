@@ -70,3 +70,58 @@ reason = "every register is 32 bits wide and the interface ignores address bits 
 # ==================================================================
 [decks]
 extra_rules = false
+
+# ==================================================================
+# Frozen
+# ==================================================================
+# Every cell, fill included, keeps its master and place, so the base layers of release 1.2 serve.
+# The changed nets were routed again whole, and their old wires ran up to Metal5, so only the layers
+# above Metal5 stay untouched.
+[frozen]
+start  = "build/spares/flow/final/kasolite_ras.def"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
+layers = ["TopMetal1", "TopVia1"]
+reason = "release 1.3 changes connections and wires in Metal1 to Metal5 alone, on the base layers of release 1.2"
+
+# ==================================================================
+# Faults
+# ==================================================================
+# One bit's feedback is moved to the output that took its read and copy loads, so that any write of
+# another configuration register inverts it.
+[[fault]]
+name  = "feedback_on_other_output"
+build = "python3 tests/faults/feedback_on_other_output.py build/metal/flow/final/kasolite_ras.def build/metal/flow/reports/metal_eco.rpt"
+needs = ["build/metal/flow/final/kasolite_ras.def", "build/metal/flow/reports/metal_eco.rpt"]
+fails = "equiv"
+
+# A fill cell is swapped with the one-site fill beside it, which no metal change may do.
+[[fault]]
+name  = "fill_cell_moved"
+build = "python3 tests/faults/move_fill_cell.py build/metal/flow/final/kasolite_ras.def"
+needs = ["build/metal/flow/final/kasolite_ras.def", "build/spares/flow/final/kasolite_ras.def"]
+fails = "frozen:base_layers"
+
+# ==================================================================
+# ECO goals
+# ==================================================================
+# No cell changes. The changed nets are the 32 of the stage's record (run 025): for each of the
+# eight bits, the write data pin's old and new nets and both outputs of the register's flip-flop.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 32
