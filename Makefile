@@ -1004,3 +1004,17 @@ metal-gds: $(METAL_GDS)
 metal-views: $(METAL_VIEW_FILES) $(METAL_TIMING_MODELS) $(METAL_VIEWS)/$(TOP).spares.csv
 
 views: metal-views metal-gds
+
+# The record's picture shows the changed nets by layer over the cells, with their old wires in grey.
+METAL_PICTURE := $(METAL_FINAL)/$(TOP).metal_eco.png
+
+$(METAL_PICTURE): flow/metal_picture.py $(METAL_DEF) $(METAL_RECORDS)
+	@mkdir -p $(METAL_LOGS)
+	timeout 600 klayout -zz -r flow/metal_picture.py -rd design_def=$(METAL_DEF) -rd start_def=$(SPARES_DEF) \
+	    -rd lefs="$(PICTURE_LEFS)" -rd record=$(METAL_FLOW)/reports/metal_eco.rpt \
+	    -rd nets=$(METAL_FLOW)/reports/changed_nets.txt -rd used=$(METAL_FLOW)/reports/spares_used.csv \
+	    -rd png=$@ -rd width=1400 > $(METAL_LOGS)/metal_picture.log 2>&1 || { tail -20 $(METAL_LOGS)/metal_picture.log; exit 1; }
+	@grep -h '^metal picture:' $(METAL_LOGS)/metal_picture.log
+
+.PHONY: metal-picture
+metal-picture: $(METAL_PICTURE)

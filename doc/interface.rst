@@ -116,7 +116,8 @@ Offset Name                Access Reset      Fields
 0x038  SEGMENTS            RO     0          segments that reached FULL, wraps at 65,536
 0x03C  RENDER_LAST         RO     0          render cycles of the last segment
 0x040  RENDER_MAX          RO/W   0          largest render cycles; any write clears it
-0x044  BEAM_BLANK          RW     0          bits 7:0, bit k = 1 blanks beam k (release 1.1)
+0x044  BEAM_BLANK          RW     0, 0xFF    bits 7:0, bit k = 1 blanks beam k (release 1.1); resets
+                                             to 0xFF in release 1.3
 0x800  GAIN                RW     -          gain window, 0x800 + 8w + 4h, see section 2.2
 ====== =================== ====== ========== ==================================================
 
@@ -154,6 +155,12 @@ core is in reset (specification, section 9.2).
 and ``beam_valid`` and the other lanes are unchanged. A read returns the
 register, not the mask of the pass in play. The field lies in byte 0, so a
 write with ``axi_wstrb[0]`` low leaves the register as it is.
+
+The reset value is 0 in releases 1.1 and 1.2 and 0xFF in release 1.3. In
+release 1.3 every beam is therefore blanked after an AXI reset, and
+software must write ``BEAM_BLANK`` after every AXI reset before it
+exposes. This is the one change of behaviour of release 1.3 at the ports
+and registers.
 
 3 Requests that meet
 ====================
@@ -222,7 +229,8 @@ strobe ignored or underrun                                  no mask changes
 write while rst_axi_n is low                                not accepted, because the ready outputs are low (section
                                                             1.3), so the write waits and completes after the release
 write accepted before rst_axi_n falls                       can still be performed until the clocked AXI reset is
-                                                            asserted, which then returns BEAM_BLANK to 0, and a pass
+                                                            asserted, which then returns BEAM_BLANK to its reset
+                                                            value (0, or 0xFF in release 1.3), and a pass
                                                             that starts in between can latch the written value
 write in the first cycle after rst_axi_n rises              waits for ready, then completes normally
 write while only rst_core_n is low                          completes with OKAY, because the register lives on

@@ -31,8 +31,11 @@ from a report, a review or a failing test, named in its commit.
 Release 1.0 is this RTL. Release 1.1 adds per-beam blanking (section 6.6)
 as an ECO on the release 1.0 layout. Its RTL change is the patch
 ``eco/rtl.patch``, which the build applies to a copy of the sources, so
-``rtl/`` keeps release 1.0. Text that holds for one release only names
-that release.
+``rtl/`` keeps release 1.0. Release 1.2 adds spare cells and keeps the
+function of release 1.1. Release 1.3 resets ``BEAM_BLANK`` to 0xFF, as a
+change in the metal layers of release 1.2, and its RTL change is the patch
+``eco/metal_rtl.patch`` on top of release 1.1's. Text that holds for one
+release only names that release.
 
 The data flows from west to east. The render units (link input, edge
 walker, coverage units, accumulator) sit in the west region, the seven
@@ -541,6 +544,23 @@ strobe that is ignored or underruns latches no mask, so it changes
 nothing. The pass that a write of ``BEAM_BLANK`` reaches is given in the
 interface document, section 3.1.
 
+In releases 1.1 and 1.2, ``BEAM_BLANK`` resets to 0, so every beam is live
+as soon as ``rst_axi_n`` is released. No reset clears the gain memory, so
+a strobe that comes before software has written the gains exposes the
+mask blank with the gains that the memory powered up with. Release 1.3
+resets ``BEAM_BLANK`` to 0xFF. A pass that latches the reset value
+presents 0 on every lane for every word, with ``beam_valid`` and the
+latency of 9 cycles unchanged, so the modulator driver stays aligned to
+the strobe. Software must write ``BEAM_BLANK`` after every AXI reset before
+it exposes. Software that never writes it gets dark beams. Writes, reads,
+the latch at each pass start and the behaviour under a core reset are
+those of release 1.1.
+
+The register's flip-flops of release 1.3 hold the complement of the
+visible bits and reset low, as in release 1.2, and the visible value is
+their inverse. The netlist and the RTL of release 1.3 so correspond
+register for register.
+
 7 Throughput
 ============
 
@@ -629,8 +649,10 @@ rst_axi_n   4 cycles of clk_axi     the AXI slave and every configuration regist
                                     finishes with the settings it latched
 =========== ======================= =================================================
 
-In release 1.1, an AXI reset alone returns ``BEAM_BLANK`` to 0, and a pass
-in progress finishes with the mask that it latched. A core reset ends the
+In releases 1.1 and 1.2, an AXI reset alone returns ``BEAM_BLANK`` to 0,
+and in release 1.3 to 0xFF. A pass in progress finishes with the mask that
+it latched, and the next pass gets the reset value unless software has
+written the register. A core reset ends the
 pass and clears the core's copies of the mask, which are the sequencer's
 latched copy and the lanes' stage-9 copies, together with the first-column
 markers. ``BEAM_BLANK`` keeps its value through a core reset, as every
