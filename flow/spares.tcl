@@ -463,46 +463,85 @@ if {[llength $faults]} { fail "spares: clocks over their limits: [join $faults {
 # and moving, the new cells are legalized with the others locked, and the nets whose pins changed
 # are routed again.
 set repair_cells {}
+set repaired 0
 if {$setup_routed < $spare(setup_margin) || $hold_routed < $spare(hold_margin)} {
+    set repaired 1
     proc net_pins {} {
         set signatures {}
         foreach net [[block] getNets] {
             if {[$net isSpecial]} continue
-            dict set signatures [$net getName] [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+            set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+            foreach bterm [$net getBTerms] { lappend pins [list port [$bterm getName]] }
+            dict set signatures [$net getName] [lsort $pins]
         }
         return $signatures
     }
+    proc cell_state {inst} { return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] }
+
     set before [net_pins]
-    set present {}
-    foreach inst [[block] getInsts] { dict set present [$inst getName] 1 }
     remove_fillers
+    set present {}
+    foreach inst [[block] getInsts] { dict set present [$inst getName] [cell_state $inst] }
     global_route -start_incremental
-    foreach inst [[block] getInsts] { $inst setDoNotTouch 1 }
-    repair_timing -setup -hold -setup_margin $spare(setup_margin) -hold_margin $spare(hold_margin) -skip_buffer_removal
-    foreach inst [[block] getInsts] { $inst setDoNotTouch 0 }
+
+    # Cells that carried dont-touch before keep it afterwards.
+    set held {}
+    foreach inst [[block] getInsts] {
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+
+    # Options of the repair beyond OpenROAD's come from the tool layer, when it gives a hook.
+    set spare(repair_options) {}
+    if {[info exists ::env(LAYOUT_HOOKS)]} {
+        source $::env(LAYOUT_HOOKS)
+    }
+    repair_timing -setup -hold -setup_margin $spare(setup_margin) -hold_margin $spare(hold_margin) \
+        -max_utilization $spare(max_utilization) -skip_buffer_removal {*}$spare(repair_options)
+    foreach inst $held { $inst setDoNotTouch 0 }
+
     set locked {}
     foreach inst [[block] getInsts] {
         if {[dict exists $present [$inst getName]]} {
             if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend locked $inst }
         } else {
-            lappend repair_cells [$inst getName]
+            lappend repair_cells $inst
         }
     }
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
     global_connect
+
+    # Start cells unchanged
+    set changed {}
+    dict for {name state} $present {
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL" || [cell_state $inst] ne $state} { lappend changed [plain $name] }
+    }
+    if {[llength $changed]} {
+        fail "spares: repair moved, resized or removed [llength $changed] cells, such as [lrange $changed 0 4]"
+    }
+    set unplaced [lmap inst $repair_cells {expr {[$inst isPlaced] ? [continue] : [plain [$inst getName]]}}]
+    if {[llength $unplaced]} { fail "spares: [llength $unplaced] repair cells unplaced, such as [lrange $unplaced 0 4]" }
+
     set after [net_pins]
+    set rerouted 0
     foreach net [[block] getNets] {
         if {[$net isSpecial]} continue
         set name [$net getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr rerouted
     }
     global_route -end_incremental
     filler_placement $route(fill_cells)
     global_connect
+    check_placement -verbose -report_file_name [stage_report spares_repair.placement.rpt]
     set violations [route_in_detail [stage_report spares_repair.drc.rpt]]
-    puts "spares: repair added [llength $repair_cells] cells, $violations violations left by the router"
+    puts [format "spares: repair added %d cells, %d nets to route again, %d violations left by the router" \
+        [llength $repair_cells] $rerouted $violations]
 } else {
     puts [format "spares: no repair, setup %.3f ns and hold %.3f ns on the extraction" $setup_routed $hold_routed]
 }
@@ -548,7 +587,7 @@ close $file
 
 set file [open [stage_report spares.rpt] w]
 foreach entry $spare_cells { puts $file "added    [[lindex $entry 1] getName] [[[lindex $entry 1] getMaster] getName]" }
-foreach name $repair_cells { puts $file "repair   [plain $name]" }
+foreach inst $repair_cells { puts $file "repair   [plain [$inst getName]] [[$inst getMaster] getName]" }
 close $file
 
 # ==================================================================
@@ -582,6 +621,9 @@ set antenna_nets [check_antennas -report_file [stage_report spares.antenna.rpt]]
 read_extraction final
 report_stage_timing spares
 report_clock_tree spares
+if {$repaired && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0)} {
+    fail [format "spares: setup %.3f ns and hold %.3f ns still fail after repair" [sta::worst_slack -max] [sta::worst_slack -min]]
+}
 report_routed_figures spares $violations $antenna_nets [list spare_groups $spare(groups) repair_cells [llength $repair_cells]]
 set final_areas [design_areas]
 set final_utilization [expr {100.0 * ([dict get $final_areas cell_area] + [dict get $final_areas macro_area]) /
