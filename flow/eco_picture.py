@@ -105,7 +105,7 @@ start_die, start_cells = read_def(names["start_def"])
 # Changed cells
 # ==================================================================
 # The records list the cells that the ECO added (patch, clock buffers, ties) and removed, and those
-# that the repair added.
+# that the repair added. The spare record names its repair cells on lines of their own.
 added, repair, removed, clocks, spares = set(), set(), set(), set(), set()
 for path in records:
     for line in open(path):
@@ -117,7 +117,7 @@ for path in records:
             (clocks if "clkbuf" in name else added).add(name)
         elif words[0] == "added" and "spares" in os.path.basename(path):
             spares.add(name)
-        elif words[0] == "added":
+        elif words[0] in ("added", "repair"):
             repair.add(name)
         elif words[0] == "removed":
             removed.add(name)
