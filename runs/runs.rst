@@ -64,6 +64,8 @@ Run   Commit or state           Stage reached WNS (ns) TNS    Hold     Overflow 
       (release 1.2)
 023   ca36f79, release 1.2      release       +0.522   0      +0.073   -            0     1,001,235    53.47%
                                 PASS                                                      um2
+024   0c993a0, forced hold      spare repair  +0.131   0      +0.090   -            0     1,001,300    53.47%
+      repair on run 022 (copy)  (flow)                                                    um2
 ===== ========================= ============= ======== ====== ======== ============ ===== ============ ======
 
 Run 000 gives the estimate of synthesis and the cell area before the scan
@@ -80,6 +82,8 @@ blanking ECO on the routed database of run 014: run 019 gives the flow's
 timing of the ECO stages on the scaled extraction, run 020 sign-off's,
 and run 021 is the release run of release 1.1. Run 022 is release 1.2,
 the spare groups on the routed database of run 020, with its sign-off,
-and run 023 its release run.
+and run 023 its release run. Run 024 forced the repair branch of the
+spare stage on a copy with a hold margin of 0.09 ns, and gives the flow's
+timing on the scaled extraction of a layout that is no release.
 The ECO routes only the nets that it changed, so it has no global-route
 overflow of its own.

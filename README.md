@@ -165,8 +165,10 @@ failures are the next work.
   alone is near the aim.
 - The spare cells of release 1.2 are not simulated, because their outputs
   are open; the spare check holds their ties, open outputs and places.
-- The repair branch of the spare stage has never run, because no endpoint
-  failed after the tie nets were routed (run 022).
+- The repair branch of the spare stage has run only on a copy with a raised
+  hold margin (run 024), because no endpoint failed after the tie nets were
+  routed (run 022). A release that needed it would fail sign-off's frozen
+  check, whose exception covers only the spare cells.
 - The new flip-flops left the `clk_core` chains 1,170 to 1,185 long, so a
   scan load takes 15 shift cycles more than in release 1.0 and 12 more
   than balanced chains of 1,173 would.
