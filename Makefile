@@ -335,19 +335,25 @@ bench:
 CI_CHECKS := synth place floorplan-check floorplan-check-bad equiv equiv-bad early \
              scan-shift scan-shift-bad four-state four-state-bad
 
-# The sign-off groups of the three releases (1.1 and 1.2 on the patched copy) run beside the flow
-# and its checks, so that the job stays within its time. Release 1.2 shares the bench, coverage and
-# mutants of release 1.1, so only its lock and design groups run. Each side runs its own steps one
-# at a time.
-.PHONY: ci ci-signoff ci-flow
+# The sign-off groups of the releases run beside the flow and its checks, each release's on its own,
+# so that the job stays within its time. Release 1.2 shares the bench, coverage and mutants of
+# release 1.1, so only its lock and design groups run, after those of release 1.1. Release 1.3 has
+# its own bench, coverage and mutants.
+.PHONY: ci ci-signoff ci-signoff-eco ci-signoff-metal ci-flow
 ci: model-test vectors-check
-	$(MAKE) --no-print-directory -j2 ci-signoff ci-flow
+	$(MAKE) --no-print-directory -j4 ci-signoff ci-signoff-eco ci-signoff-metal ci-flow
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff
+
+ci-signoff-eco:
 	$(MAKE) -j1 eco-sources
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff_eco
 	signoff run signoff/$(TOP)_spares.toml --only lock,design --out $(BUILD)/ci/signoff_spares
+
+ci-signoff-metal:
+	$(MAKE) -j1 metal-sources
+	signoff run signoff/$(TOP)_metal_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff_metal_eco
 
 ci-flow:
 	$(MAKE) -j1 $(CI_CHECKS)

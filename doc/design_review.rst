@@ -134,3 +134,44 @@ S3   a group needs about 71 um of free row and  minor    every cell of a group l
      20 um window holds a group only below               flip-flop into a row gap that takes it         outside the radius is refused
      about 29% local density
 ==== ========================================== ======== ============================================== ==========================================
+
+5 Release 1.3 plan
+==================
+
+The plan of release 1.3, which resets ``BEAM_BLANK`` to 0xFF by a change
+in the metal layers of release 1.2, was read against the built design.
+Several points were found sound: ``sg13g2_sdfrbp_1`` has ``Q_N``, the scan
+link stays on its output, the core's copies load at every pass start, the
+``Q_N`` path to the copies is timed at ``clk_core``, and the inverting
+spares and the spare flip-flops hang on different tie nets. The findings
+are given in the table below, numbered as in the plan's review.
+
+==== ========================================== ======== ============================================== ==========================================
+Item Failing case                               Severity Fix                                            Covered by
+==== ========================================== ======== ============================================== ==========================================
+M1   the register's flip-flops are enable       serious  two complete forms for each bit: without a     bench cases of release 1.3 (seven other
+     flip-flops behind the configuration bank's          spare, the next-state gate's write data pin    registers written before and after
+     gate, which opens for seven other                   moves to the data flip-flop's other output;    BEAM_BLANK, each read back), run on the
+     registers; with an inverter in front of D           with a spare, every functional load changes    RTL and the final netlist; equiv of the
+     and the feedback left on its old output,            output, the feedback included, and a spare     final netlist against the resynthesised
+     a write of PASS_ORDER after reset turns             inverter goes in front of D; the ECO record    copy; planted fault
+     the mask from 0xFF to 0x00                          gives the form of each bit                     ``feedback_on_other_output``, caught by
+                                                                                                        equiv (run 025)
+M2   a group holds six inverting cells, so      minor    spares come from the nearest groups, and the   every bit took the form without a spare
+     eight inverting spares take two groups,             integration notes allow a fix to draw from     (run 025); the spare check reads the
+     which the notes of release 1.2 ruled out            several groups and name each group used        used-spare record and refuses a used
+                                                                                                        spare missing from it and a recorded
+                                                                                                        spare still tied
+M3   the router rerouted 121 neighbours in      minor    only the changed nets are routed, every other  sign-off goal ``nets_rerouted`` at the 32
+     release 1.2 and 172 in release 1.1, and             wire held as a special wire in a scratch       changed nets, frozen ``clock_tree``;
+     moved clock trunks, where fast hold has             session and the new wiring spliced into the    clock-tree check and sign-off hold and
+     0.073 ns and ``clk_core`` skew 0.481 of             start DEF; no repair runs                      skew against release 1.2 (run 025)
+     0.6 ns, with no repair allowed
+M4   a bench set of its own adds to CI time,    minor    CI runs each release's sign-off groups in      measured time of ``make ci`` in the
+     where release 1.1's groups took about               parallel with the flow                         verification document, section 5
+     477 s
+M5   the frozen base-layer check compares the   minor    the integration notes list the changed masks   layer-by-layer XOR of the release 1.3 GDS
+     DEF's cells, and says nothing of the                and where the changed nets lie; only the       against release 1.2's, empty below Metal1
+     chip's metal fill over the block or of              chip's Metal1 to Metal5 fill over the block    (mask check, with its planted shifted
+     the masks that change                               is redrawn                                     cell)
+==== ========================================== ======== ============================================== ==========================================
