@@ -598,10 +598,13 @@ ECO_CHECKS = $(MAKE) -k --no-print-directory BUILD=$(BUILD)/eco DESIGN_JSON=desi
 # Release 1.2 follows in the same way from its own build folder, with the spare check added.
 SPARES_CHECKS = $(MAKE) -k --no-print-directory BUILD=$(BUILD)/spares DESIGN_JSON=designs/$(TOP)_eco.json
 
+# Release 1.3 follows from its own build folder too.
+METAL_CHECKS = $(MAKE) -k --no-print-directory BUILD=$(BUILD)/metal DESIGN_JSON=designs/$(TOP)_metal_eco.json
+
 .PHONY: signoff
 signoff: synth place cts route eco gds views picture-final picture-routed clone-record \
          eco-sources eco-route eco-gds eco-views eco-picture eco-frozen-check \
-         spares spares-gds spares-views spares-picture
+         spares spares-gds spares-views spares-picture metal-eco metal-gds metal-views metal-picture
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/$(TOP).toml || touch $(SIGNOFF_FAILED)
 	$(MAKE) -k --no-print-directory $(LAYOUT_CHECKS) || touch $(SIGNOFF_FAILED)
@@ -612,6 +615,9 @@ signoff: synth place cts route eco gds views picture-final picture-routed clone-
 	signoff run signoff/$(TOP)_spares.toml || touch $(SIGNOFF_FAILED)
 	$(SPARES_CHECKS) $(LAYOUT_CHECKS) spare-check spare-check-bad || touch $(SIGNOFF_FAILED)
 	$(SPARES_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)
+	signoff run signoff/$(TOP)_metal_eco.toml || touch $(SIGNOFF_FAILED)
+	$(METAL_CHECKS) $(LAYOUT_CHECKS) || touch $(SIGNOFF_FAILED)
+	$(METAL_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "$@: FAIL"; exit 1; fi
 
 # ==================================================================

@@ -515,5 +515,68 @@ via layers:
    again with a ``[frozen]`` table that keeps ``base_layers``, so that no
    cell or fill moves.
 
-A fix that needs more than one group's cells, or a cell kind that the
-groups lack, needs new base layers.
+A fix may draw cells from more than one group, and the notes of its
+release name each group that it used. A fix that needs a cell kind that
+the groups lack, or more cells of a kind than the groups still hold, needs
+new base layers.
+
+14 Release 1.3
+==============
+
+Release 1.3 resets ``BEAM_BLANK`` to 0xFF, so that every beam stays
+blanked after an AXI reset until software clears the bits of the beams
+that it will use (specification, section 6.6, and interface document,
+section 2.3). The change is made in the metal and via layers of release
+1.2 alone. Every cell, fill included, keeps its master and place, and the
+ports, pins, pin order, outline, clock trees and chains are those of
+release 1.2, which sign-off's frozen check holds (run 025). The views are
+built by ``make views`` into ``build/metal/flow/views/`` with the GDS in
+``build/metal/flow/final/``.
+
+14.1 Software
+-------------
+
+Software must write ``BEAM_BLANK`` after every AXI reset before it
+exposes. This is the one change of behaviour. Software written for
+release 1.0, 1.1 or 1.2 that never writes the register gets dark beams,
+not exposure. Writes, reads, the latch of the mask at each pass start and
+a core reset behave as in release 1.1.
+
+14.2 Changed nets and masks
+---------------------------
+
+Each bit of ``BEAM_BLANK`` took the form without a spare cell. The input
+of the bit's next-state gate that took the write data moved to the other
+output of the write data flip-flop, and the read multiplexer and the
+core's copy register moved to the other output of the bit's flip-flop. The
+32 changed nets lie in the AXI register area, within x 1,016 to 1,483 um
+and y 1,264 to 1,424 um of the block. They were routed again whole on
+Metal1 to Metal3, with every other wire held as it was. Their old wires
+also ran on Metal4 and Metal5, so removing them changes those layers too.
+The masks that change are given in the table below, from the
+layer-by-layer comparison of the release 1.3 GDS with the release 1.2 GDS
+(run 025).
+
+=================== =========================================================
+Masks               Release 1.3
+=================== =========================================================
+Metal1 to Metal5    changed: new wires on Metal1 to Metal3, old wires
+                    removed on Metal1 to Metal5
+Via1 to Via4        changed: new Via1 and Via2, old vias removed on Via1
+                    to Via4
+TopVia1, TopMetal1  unchanged, with the power grid
+Cont and below      unchanged (Activ, GatPoly, Cont, implants and wells)
+=================== =========================================================
+
+The block holds no metal fill of its own (section 9). At the chip, only
+the Metal1 to Metal5 fill over the block is drawn again, around the new
+wires. The Activ and GatPoly fill over the block stay as on the masks
+already made, because a full refill would redraw them and change base
+masks.
+
+14.3 Spares
+-----------
+
+No spare cell was used. All 18 groups and their 306 cells stay as in
+release 1.2, tied and with open outputs, and the spare list marks each as
+unused in its column ``used``.
