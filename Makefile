@@ -1030,3 +1030,8 @@ $(METAL_PICTURE): flow/metal_picture.py $(METAL_DEF) $(METAL_RECORDS)
 
 .PHONY: metal-picture
 metal-picture: $(METAL_PICTURE)
+
+# Excerpts of the release 1.3 sign-off and clock-tree reports for its run record.
+.PHONY: metal-report-excerpts
+metal-report-excerpts:
+	python3 flow/report_excerpts.py $(BUILD)/signoff/$(TOP)_metal_eco $(METAL_FLOW)/clock_check $(METAL_FLOW)/reports/signoff_excerpts.rst
