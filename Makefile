@@ -194,6 +194,36 @@ spare-check-bad:
 	    $(CELL_LEF) $(SRAM_LEF) flow/settings.tcl $(SPARE_BAD_CASES)
 	@$(call bad_cases,$(SPARE_BAD_CASES),spare_check)
 
+# Release 1.3 takes spares into use in metal. The metal stage lists each connected pin of each used
+# spare in its record and copies the grid record of release 1.2 beside it. Run with BUILD=build/metal.
+SPARE_USED         := $(FLOW)/reports/spares_used.csv
+SPARE_USED_CASES   := $(FLOW)/spares_used_bad
+
+# $(call spare_check_used,DEF,USED)
+spare_check_used = $(call spare_check,$(1),$(FLOW)/reports/spare_groups.rpt) --used $(2)
+
+spare_inputs = \
+	for input in $(FLOW)/final/$(TOP).def $(FLOW)/reports/spare_groups.rpt $(SPARE_USED); do \
+	    test -r $$input || { echo "$(1): FAIL, $$input cannot be read"; exit 1; }; \
+	done
+
+.PHONY: spare-check-used spare-check-used-bad
+spare-check-used:
+	@$(call spare_inputs,$@)
+	$(call spare_check_used,$(FLOW)/final/$(TOP).def,$(SPARE_USED))
+
+# Beside the bad cases, an inverter that the generator puts into use and records must pass.
+spare-check-used-bad:
+	@$(call spare_inputs,$@)
+	@rm -rf $(SPARE_USED_CASES); mkdir -p $(SPARE_USED_CASES)
+	python3 tests/cases/spares_bad/make_cases.py --used $(SPARE_USED) $(FLOW)/final/$(TOP).def \
+	    $(FLOW)/reports/spare_groups.rpt $(CELL_LEF) $(SRAM_LEF) flow/settings.tcl $(SPARE_USED_CASES)
+	@$(call bad_cases,$(SPARE_USED_CASES),spare_check_used)
+	@$(call spare_check_used,$(SPARE_USED_CASES)/used_good.def,$(SPARE_USED_CASES)/used_good.csv) \
+	    > $(SPARE_USED_CASES)/used_good.log 2>&1 || { echo "$@: FAIL, the recorded inverter fails the check"; \
+	    tail -5 $(SPARE_USED_CASES)/used_good.log; exit 1; }
+	@echo "$(SPARE_USED_CASES)/used_good passes as it should"
+
 # ==================================================================
 # Early sign-off
 # ==================================================================

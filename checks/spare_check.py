@@ -43,6 +43,8 @@ MACROS      = 7
 # Offenders named in one miss line
 LISTED      = 4
 
+USED_HEADER = "instance,group,master,bit,pin,net"
+
 SPARE_NAME = re.compile(r"spare_(\d\d)_([a-z]+\d?)$")
 TIE_NET    = re.compile(r"spare_(\d\d)_low[0-3]$")
 NUMBER     = re.compile(r"-?\d+(\.\d+)?$")
@@ -163,6 +165,7 @@ class Layout:
         self.components = {}
         self.nets = {}
         self.blockages = []
+        self.ports = {}
         self.sections = set()
 
 
@@ -229,10 +232,17 @@ def take_blockage(layout, words, number):
     layout.blockages.extend(boxes)
 
 
-TAKERS = {"COMPONENTS": take_component, "NETS": take_net, "BLOCKAGES": take_blockage}
+def take_port(layout, words, number):
+    if "DIRECTION" not in words[:-1]:
+        raise Fault(f"DEF line {number}: port {words[1]} has no DIRECTION")
+    layout.ports[words[1]] = words[words.index("DIRECTION") + 1]
 
 
-def read_def(path):
+TAKERS = {"COMPONENTS": take_component, "NETS": take_net, "BLOCKAGES": take_blockage, "PINS": take_port}
+
+
+def read_def(path, ports=False):
+    sections = SECTIONS + ("PINS",) if ports else SECTIONS
     path = Path(path)
     if not path.is_file():
         raise Fault(f"DEF cannot be read: {path}")
@@ -250,7 +260,7 @@ def read_def(path):
                     fields = line.split()
                     if not fields:
                         continue
-                    if fields[0] in SECTIONS:
+                    if fields[0] in sections:
                         section = fields[0]
                         declared[section] = int(fields[1])
                     elif fields[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
@@ -292,7 +302,7 @@ def read_def(path):
 
     if section:
         raise Fault(f"DEF ends inside its {section} section")
-    for name in SECTIONS:
+    for name in sections:
         if name not in layout.sections:
             raise Fault(f"DEF has no {name} section")
         if counted[name] != declared[name]:
@@ -398,6 +408,25 @@ def read_record(path):
     return groups, faults
 
 
+def read_used(path):
+    """Rows of the used-spare record, as (instance, group, master, bit, pin, net), and the lines not understood."""
+    lines = read_text(path, "used record").splitlines()
+    faults = []
+    if not lines or lines[0].strip() != USED_HEADER:
+        faults.append(f"line 1 is not the header {USED_HEADER}")
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = line.strip().split(",")
+        if (len(fields) != 6 or not all(fields) or not SPARE_NAME.match(fields[0])
+                or not re.fullmatch(r"\d\d", fields[1]) or not fields[3].isdigit()):
+            faults.append(f"line {number} '{line.strip()[:40]}'")
+            continue
+        rows.append(tuple(fields))
+    return rows, faults
+
+
 # ==================================================================
 # Report
 # ==================================================================
@@ -420,6 +449,93 @@ class Report:
 # ==================================================================
 # Checks
 # ==================================================================
+def check_used(used, layout, spares, masters, connection, tie_group, report):
+    """Spares that the ECO record lists, by name with their listed pins and nets."""
+    rows, faults = used
+    listed = {}
+    bits = {}
+    identity = []
+    for instance, group, master, bit, pin, net in rows:
+        if instance not in spares:
+            identity.append(f"{instance} is not a spare cell of the DEF")
+            continue
+        spare_group, _, component = spares[instance]
+        pins = listed.setdefault(instance, {})
+        if group != spare_group:
+            identity.append(f"{instance} is not of group {group}")
+        if component.master != master:
+            identity.append(f"{instance} is {component.master}, not {master}")
+        signals = masters[component.master].inputs() + masters[component.master].outputs() \
+            if component.master in masters else [pin]
+        if component.master == TIE_MASTER:
+            identity.append(f"{instance} is a tie cell")
+        elif pin not in signals:
+            identity.append(f"{instance} has no signal pin {pin}")
+        if pin in pins:
+            identity.append(f"{instance} {pin} listed twice")
+        if bits.setdefault(instance, bit) != bit:
+            identity.append(f"{instance} listed for bits {bits[instance]} and {bit}")
+        pins[pin] = net
+    report.judge(True, f"used record: {len(listed)} spares, {len(rows)} pins, every line understood", faults)
+    report.judge(True, "used spares: each a logic spare of its listed group and master", identity)
+
+    # Pins against the DEF
+    misplaced = []
+    tied = []
+    incomplete = []
+    for instance, pins in sorted(listed.items()):
+        master = masters.get(spares[instance][2].master)
+        for pin, net in sorted(pins.items()):
+            if connection.get((instance, pin)) != net:
+                misplaced.append(f"{instance} {pin} on {connection.get((instance, pin), 'no net')}, not {net}")
+        if master is None or master.name == TIE_MASTER:
+            continue
+        for pin in master.inputs():
+            net = connection.get((instance, pin))
+            if net is None:
+                incomplete.append(f"{instance} {pin} open")
+            elif net in tie_group or TIE_NET.match(net):
+                tied.append(f"{instance} {pin} on {net}")
+        for pin in master.inputs() + master.outputs():
+            if (instance, pin) in connection and pin not in pins:
+                incomplete.append(f"{instance} {pin} on {connection[(instance, pin)]} not listed")
+    report.judge(True, "used pins: each on its listed net", misplaced)
+    report.judge(True, "used spares: no input on a tie net", tied)
+    report.judge(True, "used spares: every input connected and every connected pin listed", incomplete)
+
+    # Drivers and loads of the listed nets
+    def roles(instance, pin):
+        if instance == "PIN":
+            if pin not in layout.ports:
+                raise Fault(f"a net names port {pin}, which the DEF's PINS lacks")
+            direction = layout.ports[pin]
+            return direction in ("INPUT", "INOUT"), direction in ("OUTPUT", "INOUT")
+        master = masters.get(layout.components[instance].master) if instance in layout.components else None
+        if master is None or pin not in master.pins:
+            raise Fault(f"a net names {instance} {pin}, which no master holds")
+        direction = master.pins[pin].direction
+        return direction in ("OUTPUT", "INOUT"), direction in ("INPUT", "INOUT")
+
+    unconnected = []
+    for instance, pins in sorted(listed.items()):
+        master = masters.get(spares[instance][2].master)
+        for pin, net in sorted(pins.items()):
+            if net not in layout.nets or master is None or pin not in master.pins:
+                continue
+            others = [roles(*other) for other in layout.nets[net] if other[0] != instance]
+            drivers = sum(drives for drives, _ in others)
+            loads = sum(loaded for _, loaded in others)
+            if pin in master.outputs():
+                if not loads:
+                    unconnected.append(f"{net} has no load besides {instance}")
+                if drivers:
+                    unconnected.append(f"{net} has {drivers} drivers besides {instance}")
+            elif not drivers:
+                unconnected.append(f"{net} has no driver besides {instance}")
+    report.judge(True, "used nets: each with a driver and a load besides the spare", unconnected)
+    return listed
+
+
 def check(arguments, report):
     halo_um, channel_um = read_settings(arguments.settings)
     cell_masters, sites = read_lef(arguments.cell_lef, "cell LEF")
@@ -431,7 +547,8 @@ def check(arguments, report):
             raise Fault(f"cell LEF has no {name}")
     masters = {**cell_masters, **sram_masters}
     record, record_faults = read_record(arguments.record)
-    layout = read_def(arguments.layout)
+    used = read_used(arguments.used) if arguments.used else None
+    layout = read_def(arguments.layout, ports=used is not None)
     scale = layout.scale
     core = core_box(layout, sites)
     report.judge(True, f"settings: halo {halo_um:g} um, channel depth {channel_um:g} um")
@@ -546,8 +663,14 @@ def check(arguments, report):
             elif is_tie(instance) or pin not in masters[spares[instance][2].master].inputs():
                 foreign.append(f"{net} reaches {instance} {pin}, not an input")
 
+    # Used spares of the ECO record
+    listed = {}
+    if used is not None:
+        listed = check_used(used, layout, spares, masters, connection, tie_group, report)
+
     # Inputs and outputs of the logic cells
-    logic = [name for name in sorted(spares) if spares[name][2].master in masters and not is_tie(name)]
+    logic = [name for name in sorted(spares)
+             if spares[name][2].master in masters and not is_tie(name) and name not in listed]
     open_inputs = []
     stray_inputs = []
     driven_outputs = []
@@ -579,6 +702,19 @@ def check(arguments, report):
     report.judge(True, f"tie fanout: at most {TIE_FANOUT} (largest {largest})", over)
     report.judge(True, "tie nets: only inputs of their own group as loads", foreign)
     report.judge(True, f"outputs: every spare output open ({output_count} on the logic cells)", driven_outputs)
+
+    # A spare in use that the ECO record leaves out
+    if used is not None:
+        missing = []
+        for name in logic:
+            master = masters[spares[name][2].master]
+            pins = [f"{pin} on {connection[(name, pin)]}" for pin in master.inputs()
+                    if (name, pin) in connection and connection[(name, pin)] not in tie_group]
+            pins += [f"{pin} on {connection[(name, pin)]}" for pin in master.outputs()
+                     if (name, pin) in connection and len(layout.nets[connection[(name, pin)]]) > 1]
+            if pins:
+                missing.append(f"{name} ({', '.join(pins)})")
+        report.judge(True, "used spares: none missing from the record", missing)
 
     # Spare flops
     flops = [name for name in logic if spares[name][2].master == FLOP_MASTER]
@@ -627,6 +763,8 @@ def check(arguments, report):
     print(f"spare groups     {len(members)}")
     print(f"spare cells      {len(spares)}")
     print(f"spare flops      {len(flops)}")
+    if used is not None:
+        print(f"used spares      {len(listed)}")
     print(f"spare area       {area:.1f} um2")
     print(f"farthest cell    {farthest[0] / scale:.1f} um ({farthest[1]}), limit {RADIUS_UM:g} um")
 
@@ -639,6 +777,7 @@ def main():
     parser.add_argument("--sram-lef", required=True)
     parser.add_argument("--settings", required=True, help="flow settings with floorplan(halo) and floorplan(channel)")
     parser.add_argument("--min-groups", type=int, required=True)
+    parser.add_argument("--used", help="used-spare record of a metal-only ECO")
     arguments = parser.parse_args()
 
     report = Report()

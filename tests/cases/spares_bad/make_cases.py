@@ -2,8 +2,10 @@
 # make_cases.py
 # Bad spare-cell layouts that the spare check must refuse
 # ------------------------------------------------------------------
-# Usage: python3 make_cases.py DEF RECORD CELL_LEF SRAM_LEF SETTINGS FOLDER. Each case is a DEF, a grid
-# record and the start of the line that the check must print for it, written to FOLDER/NAME.case.
+# Usage: python3 make_cases.py [--used USED] DEF RECORD CELL_LEF SRAM_LEF SETTINGS FOLDER. Each case is a
+# DEF, a grid record and the start of the line that the check must print for it, written to
+# FOLDER/NAME.case. With --used, the cases take a used-spare record in place of the grid record, and a
+# spare inverter put into use in the DEF is written beside them as used_good.def and used_good.csv.
 
 import pathlib
 import re
@@ -98,6 +100,84 @@ def join_nets(head, statements, tail):
     return head + ";".join(statements) + tail
 
 
+def add_net(statements, net, pins):
+    joined = " ".join(f"( {instance} {pin} )" for instance, pin in pins)
+    statements.insert(len(statements) - 1, f"\n    - {net} {joined} + USE SIGNAL ")
+
+
+# ==================================================================
+# Used spares
+# ==================================================================
+def write_used_cases(text, layout, layout_path, masters, groups, used_path, folder):
+    """An idle spare inverter put in front of one load of a design net, and the records around it."""
+    try:
+        rows, faults = spare_check.read_used(used_path)
+    except spare_check.Fault as fault:
+        sys.exit(f"make_cases: {fault}")
+    if faults:
+        sys.exit(f"make_cases: the used record {used_path} has lines that are not understood")
+    taken = {row[0] for row in rows}
+    connection = {pin: net for net, pins in layout.nets.items() for pin in pins}
+
+    def direction(instance, pin):
+        return masters[layout.components[instance].master].pins[pin].direction
+
+    # The first inverter whose input is still tied and whose output is open
+    spare = next((f"spare_{group}_{label}" for group in groups for label in ("inv0", "inv1")
+                  if f"spare_{group}_{label}" not in taken
+                  and spare_check.TIE_NET.match(connection.get((f"spare_{group}_{label}", "A"), ""))
+                  and (f"spare_{group}_{label}", "Y") not in connection), None)
+    if spare is None:
+        sys.exit("make_cases: no spare inverter is left tied and open")
+    group = spare.split("_")[1]
+    tie = connection[(spare, "A")]
+
+    # A design net of standard cells with one driver and two loads or more
+    def plain(net, pins):
+        if len(pins) < 3 or any(instance == "PIN" or instance.startswith("spare_") or
+                                layout.components[instance].master not in masters or
+                                layout.components[instance].master == spare_check.MACRO for instance, _ in pins):
+            return False
+        directions = [direction(*pin) for pin in pins]
+        return directions.count("OUTPUT") == 1 and directions.count("INPUT") == len(pins) - 1
+
+    net = next((net for net, pins in layout.nets.items() if plain(net, pins)), None)
+    if net is None:
+        sys.exit("make_cases: no design net with one driver and two loads")
+    load = next(pin for pin in layout.nets[net] if direction(*pin) == "INPUT")
+    output = f"{spare}_y"
+
+    head, statements, tail, index = split_nets(text)
+    remove_pin(statements, index, tie, spare, "A")
+    add_pin(statements, index, net, spare, "A")
+    remove_pin(statements, index, net, *load)
+    add_net(statements, output, [(spare, "Y"), load])
+    (folder / "used_good.def").write_text(recount(join_nets(head, statements, tail), "NETS", 1))
+
+    lines = used_path.read_text().splitlines()
+    recorded = "\n".join(lines) + "\n"
+    master = layout.components[spare].master
+    added = recorded + f"{spare},{group},{master},0,A,{net}\n{spare},{group},{master},0,Y,{output}\n"
+    (folder / "used_good.csv").write_text(added)
+    (folder / "used_same.csv").write_text(recorded)
+    odd = folder / "used_odd.csv"
+    odd.write_text(added + f"{spare},{group},{master},0,A\n")
+    absent = folder / "used_missing.csv"
+    absent.unlink(missing_ok=True)
+    used_layout = folder / "used_good.def"
+    spares = len(taken) + 1
+    pins = len(rows) + 2
+
+    # Inverter in use but not recorded, recorded but left tied, a short line and no record at all
+    write_case(folder, "used_unrecorded", used_layout, folder / "used_same.csv",
+               "MISS  used spares: none missing from the record")
+    write_case(folder, "recorded_tied", layout_path, folder / "used_good.csv",
+               "MISS  used spares: no input on a tie net")
+    write_case(folder, "used_odd_line", used_layout, odd,
+               f"MISS  used record: {spares} spares, {pins} pins, every line understood")
+    write_case(folder, "used_missing", used_layout, absent, "MISS  used record cannot be read")
+
+
 # ==================================================================
 # Geometry
 # ==================================================================
@@ -111,9 +191,14 @@ def clear_of(box, areas):
 
 
 def main():
-    if len(sys.argv) != 7:
-        sys.exit("usage: make_cases.py DEF RECORD CELL_LEF SRAM_LEF SETTINGS FOLDER")
-    arguments = [pathlib.Path(argument) for argument in sys.argv[1:]]
+    arguments = sys.argv[1:]
+    used_path = None
+    if arguments[:1] == ["--used"] and len(arguments) > 1:
+        used_path = pathlib.Path(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) != 6:
+        sys.exit("usage: make_cases.py [--used USED] DEF RECORD CELL_LEF SRAM_LEF SETTINGS FOLDER")
+    arguments = [pathlib.Path(argument) for argument in arguments]
     layout_path, record_path, cell_lef, sram_lef, settings, folder = arguments
     folder.mkdir(parents=True, exist_ok=True)
     try:
@@ -155,6 +240,10 @@ def main():
         path = folder / f"{name}.def"
         path.write_text(changed)
         write_case(folder, name, path, record_path, expected)
+
+    if used_path:
+        write_used_cases(text, layout, layout_path, masters, groups, used_path, folder)
+        return
 
     # A group moved sideways, clear of every keep-out, by the least that takes a cell out of its circle
     members = {group: [name for name in layout.components if name.startswith(f"spare_{group}_")] for group in groups}
