@@ -225,6 +225,40 @@ spare-check-used-bad:
 	@echo "$(SPARE_USED_CASES)/used_good passes as it should"
 
 # ==================================================================
+# Mask check
+# ==================================================================
+# Release 1.3 may change only the metal and via masks of release 1.2. MASK_GDS and MASK_REFERENCE
+# point the check at other layouts.
+MASK_GDS       ?= $(BUILD)/metal/flow/final/$(TOP).gds
+MASK_REFERENCE ?= $(BUILD)/spares/flow/final/$(TOP).gds
+MASK_REPORT    ?= $(BUILD)/metal/flow/reports/mask_xor.rpt
+MASK_BAD_CASES := $(BUILD)/metal/flow/mask_bad
+MASK_LYP       := $(PLATFORM)/sg13g2.lyp
+
+# $(call mask_xor,GDS,REFERENCE[,REPORT]), the report beside GDS by default
+mask_xor = timeout 1800 klayout -zz -r checks/mask_xor.py -rd after=$(1) -rd before=$(2) -rd lyp=$(MASK_LYP) \
+	-rd top=$(TOP) -rd threads=4 -rd report=$(or $(3),$(1).xor.rpt)
+
+# The mask check never starts the flow, so a missing layout fails it.
+mask_inputs = \
+	for input in $(MASK_GDS) $(MASK_REFERENCE); do \
+	    test -r $$input || { echo "$(1): FAIL, $$input cannot be read"; exit 1; }; \
+	done
+
+.PHONY: mask-check mask-check-bad
+mask-check:
+	@$(call mask_inputs,$@)
+	$(call mask_xor,$(MASK_GDS),$(MASK_REFERENCE),$(MASK_REPORT))
+
+# The bad copy has one standard cell moved by one site, which changes its base layers.
+mask-check-bad:
+	@$(call mask_inputs,$@)
+	@rm -rf $(MASK_BAD_CASES); mkdir -p $(MASK_BAD_CASES)
+	timeout 600 klayout -zz -r tests/cases/mask_bad/make_cases.py -rd gds=$(MASK_GDS) -rd reference=$(MASK_REFERENCE) \
+	    -rd top=$(TOP) -rd cell_lef=$(CELL_LEF) -rd folder=$(MASK_BAD_CASES)
+	@$(call bad_cases,$(MASK_BAD_CASES),mask_xor)
+
+# ==================================================================
 # Early sign-off
 # ==================================================================
 .PHONY: early
