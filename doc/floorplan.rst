@@ -555,3 +555,13 @@ farthest cell            30.0 um from its grid point
 utilization              53.47% (53.32%)
 chains                   unchanged, spare flip-flops on none
 ======================== ==================================
+
+A metal-only change that takes spares into use is held by two checks.
+The mask check (``make mask-check``) compares its GDS with that of
+release 1.2 layer by layer, and it fails where any layer differs other
+than the drawing, pin, text and label layers of Metal1 to Metal5,
+TopMetal1, TopMetal2 and their vias. The spare check reads the change's
+record of used spares (``spares_used.csv``). Each listed pin must be on
+its listed net, no input of a used spare may stay on a tie net, and each
+of its nets must have a driver and a load besides the spare. Every spare
+that the record leaves out must still be tied and open.
