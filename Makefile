@@ -680,8 +680,9 @@ signoff: synth place cts route eco gds views picture-final picture-routed clone-
 	$(SPARES_CHECKS) $(LAYOUT_CHECKS) spare-check spare-check-bad || touch $(SIGNOFF_FAILED)
 	$(SPARES_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)
 	signoff run signoff/$(TOP)_metal_eco.toml || touch $(SIGNOFF_FAILED)
-	$(METAL_CHECKS) $(LAYOUT_CHECKS) || touch $(SIGNOFF_FAILED)
+	$(METAL_CHECKS) $(LAYOUT_CHECKS) spare-check-used spare-check-used-bad || touch $(SIGNOFF_FAILED)
 	$(METAL_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) -k --no-print-directory mask-check mask-check-bad || touch $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "$@: FAIL"; exit 1; fi
 
 # ==================================================================
