@@ -972,7 +972,7 @@ spares-picture: $(SPARES_PICTURE)
 METAL_BUILD    := $(BUILD)/metal
 METAL_SRC      := $(METAL_BUILD)/src
 METAL_JSON     := designs/kasolite_ras_metal_eco.json
-METAL_PATCHES  := $(ECO_PATCHES) eco/metal_rtl.patch
+METAL_PATCHES  := $(ECO_PATCHES) eco/metal_rtl.patch eco/metal_model.patch eco/metal_vectors.patch eco/metal_bench.patch
 
 $(eval $(call stamp,metal_sources,$(METAL_PATCHES) $(ECO_ORIGINAL)))
 
