@@ -777,3 +777,216 @@ not exercised.
   mask in every word.
 - No run accepts a write of ``BEAM_BLANK`` just before ``rst_axi_n``
   falls (interface document, section 3.1).
+
+11 Release 1.3 bench
+====================
+
+In release 1.3 ``BEAM_BLANK`` resets to 0xFF, so every beam is dark after
+an AXI reset until software clears its bits. The bench of release 1.3 is
+that of release 1.1 with ``eco/metal_bench.patch`` applied after it.
+``make metal-sources`` applies the patches of release 1.1 and then those
+of release 1.3 (RTL, model, vectors and bench, in that order) to the copy
+in ``build/metal/src``. The patched bench reads its cases from
+``build/metal/src/tests/cases``, and a local run is::
+
+    make metal-sources
+    verilator --binary --timing -Wno-fatal --top kasolite_ras_tb -f build/metal/src/tb/bench_local.f -o tb
+    obj_dir/tb +test=reset_axi +period_ns=7.52
+
+The twelve runs keep their names, and the new cases are placed in the
+reset_axi and reset_core runs.
+
+11.1 Changes to the existing runs
+---------------------------------
+
+The existing runs write ``BEAM_BLANK`` after each AXI reset before they
+expect lit beams, as software must, so their beam words stay those of
+release 1.1. The changes are listed in the table below.
+
+=============== =====================================================================
+Part            Change
+=============== =====================================================================
+Register map    ``BEAM_BLANK_RESET`` (0xFF) in the package
+Register server the shadow of ``BEAM_BLANK`` is set to 0xFF by every AXI reset, and
+                every read of the reset values expects 0xFF
+Case runner     reads ``build/metal/src/tests/cases``, whose ``config.hex`` clears
+                ``BEAM_BLANK`` in every case that sets no mask of its own
+                (verification document, section 5), ``reset_traffic`` included
+passes          0 written after the reset, before the bench segments
+reset_axi       0 written after the AXI reset in mid-pass, before the next three
+                passes. A read beside a write in the first cycle after an AXI reset
+                returns 0xFF when it is performed with or before the write. In the
+                13 resets around a strobe, a pass that takes the reset settings is
+                dark
+reset_both      0 written after the resets from a random start, before the first
+                segment
+=============== =====================================================================
+
+In the sweep of AXI resets around a strobe, a pass that takes the reset
+settings now presents 0 in every word, so the sweep no longer sees the
+reset value of ``PASS_CFG`` in such a pass. It still requires both reset
+values or both written values in every word. With the extra write in
+``config.hex`` the link gaps of the random run fall on other cycles, so
+that run takes 204 cycles more with the same seed.
+
+11.2 New cases
+--------------
+
+The cases of release 1.3 are listed in the table below. Each pass is
+compared word by word with the bench's own expected words, and the checks
+in every cycle (section 4) measure ``beam_valid`` and the latency of
+every pass. The reset_axi cases run at the end of the run in the order
+c, a, b, e, d, on two new segments, with no write of ``BEAM_BLANK`` after
+either AXI reset until the case names one.
+
+==== ================== ========== ===========================================================
+Case Name               Run        Checks
+==== ================== ========== ===========================================================
+a    no write after an  reset_axi  every register at its reset value, ``BEAM_BLANK`` 0xFF,
+     AXI reset                     after a reset of 4 ``clk_axi`` cycles, and the next pass,
+                                   in which every lane is 0 in all 512 words, with a latency
+                                   of 9
+b    the seven other    reset_axi  writes of ``PASS_ORDER``, ``PASS_DIR``, ``PASS_CFG0`` to
+     gated writes                  ``PASS_CFG3`` and ``IRQ_ENABLE``, each followed by a read of
+                                   ``BEAM_BLANK`` (0xFF), and a dark pass. Then 0x5A is
+                                   written, the seven writes are repeated with a read after
+                                   each (0x5A), and a pass carries 0x5A
+c    AXI reset alone in reset_axi  a reset 150 cycles into a pass with a random mask of one
+     mid-pass                      to seven beams. The pass keeps that mask to its last word,
+                                   and the next pass (case a) is dark
+d    partial clear      reset_axi  0xF0 written after the second AXI reset, read back, and a
+                                   pass with beams 0 to 3 lit and 4 to 7 dark
+e    write without      reset_axi  after the second AXI reset, a write of 0xFFFFFF00 with
+     byte 0                        ``axi_wstrb`` 0xE and a write of 0 with 0x0, each followed
+                                   by a read of 0xFF, and a dark pass
+f    core reset alone   reset_core a core reset of 8 cycles after the sweeps, with no write
+                                   after it. ``BEAM_BLANK`` reads the mask written before the
+                                   sweeps (0x42), and the first pass after the reset carries
+                                   it in every word, although the core's copies reset to 0
+==== ================== ========== ===========================================================
+
+Case b reads ``BEAM_BLANK`` after each single write, because an even
+number of inverting writes would restore the register. The dark passes
+of cases b and e also follow an AXI reset with no clear, so three passes
+are dark in all. Case f uses the last segment of the reset_core run, whose
+mask and words are those of release 1.1, and adds only the reset and the
+read before it.
+
+11.3 Deliberate changes
+-----------------------
+
+Each change below is kept as a patch of the patched copy in
+``tests/faults``. It was applied to a scratch copy, and the twelve runs
+were made on it. To attribute each fault to a case, the reset_axi and
+reset_core runs were also made with only the new cases, on a scratch
+copy of the bench that also printed every fault. The table gives the
+cases that reported faults and the first fault of the first one.
+
+==================================== ==================================================== ======== ====================================================
+Patch                                Change                                               Cases    First fault
+==================================== ==================================================== ======== ====================================================
+``blank_feedback_inverted``          the flip-flops take their own inverse as feedback,   b        BEAM_BLANK after a write of 008 since the AXI
+                                     so every write of the seven other gated registers             reset: expected 000000ff got 00000000
+                                     inverts the mask
+``blank_bit_reset_low``              bit 5 keeps the polarity of release 1.1, so it       a, b, e  BEAM_BLANK after an AXI reset with no write:
+                                     resets to 0 and beam 5 is lit until a write                   expected 000000ff got 000000df
+``blank_core_uninverted``            the core takes the flip-flops, which hold the        a to f   beam word: pass 0 word 0 expected d7103fff49dc got
+                                     complement                                                    000a00000000 (case c)
+``blank_read_uninverted``            a read returns the flip-flops                        a, b, d, BEAM_BLANK after an AXI reset with no write:
+                                                                                          e, f     expected 000000ff got 00000000
+``blank_inverters_crossed``          beams 3 and 4 take each other's bit                  d        beam word: pass 5 word 0 expected 0000009ff640 got
+                                                                                                   00002503f640
+``blank_strobe_feedback_inverted``   the gate opens for a write without byte 0, which     e        BEAM_BLANK after a write without byte 0 since the
+                                     reloads the inverted output                                   AXI reset: expected 000000ff got 00000000
+``blank_reset_by_core``              the register returns to 0xFF while the core is in    f        BEAM_BLANK after a core reset with no write:
+                                     reset                                                         expected 00000024 got 000000ff
+``blank_copy_kept_after_core_reset`` the lanes' stage-9 copies load only from the second  c, f     beam word: pass 0 word 1 expected 1f203ffc04c0 got
+                                     pass after a core reset                                       1f2a3fff44c0 (case f)
+``blank_reset_reaches_pass``         the lanes follow ``BEAM_BLANK`` in every word        b, c, e  beam word: pass 0 word 147 expected 03f03ffd0000
+                                                                                                   got 000000000000 (case c)
+==================================== ==================================================== ======== ====================================================
+
+Case c reports ``blank_copy_kept_after_core_reset`` only in the run with
+the new cases alone, where its pass is the first after the core reset of
+``start_clean``. Every change also fails at least one of the existing
+runs, as the table below gives for the whole bench.
+
+==================================== ===========================================================
+Patch                                Runs that fail
+==================================== ===========================================================
+``blank_feedback_inverted``          random, passes, errors, reset_axi, reset_both
+``blank_bit_reset_low``              axi, reset_axi, reset_both, each at a read of the reset
+                                     value
+``blank_core_uninverted``            all but axi
+``blank_read_uninverted``            all twelve, at the read of ``BEAM_BLANK`` in ``final.hex``
+                                     or of the reset value
+``blank_inverters_crossed``          random, passes, errors, reset_axi
+``blank_strobe_feedback_inverted``   axi (byte strobes of release 1.1), reset_axi (case e)
+``blank_reset_by_core``              errors, axi, reset_core
+``blank_copy_kept_after_core_reset`` random, passes, link, errors, reset_core, reset_axi,
+                                     reset_both
+``blank_reset_reaches_pass``         random, passes, errors, reset_axi
+==================================== ===========================================================
+
+The bench of releases 1.1 and 1.2 cannot run on the release 1.3 copy,
+because the reset value fails 11 of its 12 runs. Five of the changes have
+a form in the release 1.1 copy: the inverting feedback, the crossed bits,
+the reload without byte 0, the reset by the core reset (to 0) and the
+kept copies, and ``blank_reset_reaches_pass`` is the release 1.1 fault
+``blank_from_register``. The bench of release 1.1 fails on each of the
+five, in the same runs as above but for reset_axi with the reload
+without byte 0, which only case e sees, so none of the changes passed
+it. The other three changes exist only with the inverted flip-flops.
+
+11.4 Results
+------------
+
+The runs of the partial sign-off run on the release 1.3 configuration
+(``--only design,bench``, results in ``build/signoff_bench13``) are given
+in the table below, beside those of the release 1.1 bench on the release
+1.1 copy (``--only design,bench`` on ``signoff/kasolite_ras_eco.toml``)
+on the same machine. Every run passed and printed ``FIGURE beam_latency
+9``, and all 600 passes had a latency of 9 cycles.
+
+============ ================ ================ =========== ========== ==========
+Run          Cycles, 1.1      Cycles, 1.3      Passes, 1.3 Time 1.1   Time 1.3
+                                                           (s)        (s)
+============ ================ ================ =========== ========== ==========
+workload     27,257           27,263           40          3.2        2.6
+geometry     9,461            9,467            8           0.9        0.8
+random       32,983           33,187           40          3.7        3.7
+passes       180,613          180,623          284         17.4       18.9
+throughput   48,643           48,679           24          3.3        3.4
+accumulator  23,191           23,203           24          2.6        2.6
+link         36,289           36,317           40          3.0        2.9
+errors       64,803           64,897           60          6.3        5.9
+axi          22,979           22,979           25          2.4        2.5
+reset_core   51,613           51,737           20          3.4        3.6
+reset_axi    27,373           31,821           26          3.0        3.6
+reset_both   19,893           19,955           9           1.8        2.2
+All          545,098          550,128          600         51.0       52.8
+============ ================ ================ =========== ========== ==========
+
+The cases of this section add 4,448 cycles and six passes to the reset_axi
+run and 124 cycles to the reset_core run. The other runs grow by 0 to
+204 cycles, through the writes that clear the mask and the timing that
+they shift.
+The 5,030 cycles are 0.9 % of the bench, about 0.5 s. Two sign-off runs
+of the release 1.1 bench took 51.0 and 54.6 s, and three of the release
+1.3 bench took 50.5, 52.8 and 39.4 s, so the load of the shared machine
+moves the total far more than the new cases do (section 10.5). Only the
+last run, on a quiet machine, came within the aim of 40 s.
+
+11.5 What is not checked
+------------------------
+
+- The deliberate change of case b inverts all eight bits together. A
+  single bit whose feedback stayed on its old output is caught the same
+  way, because every read compares all eight bits, but it was not run.
+- Cases a to e play passes of the bench's random segments, whose lanes
+  are dark in some columns, so a wrongly lit lane is seen only where its
+  pixels are not 0.
+- A write accepted just before ``rst_axi_n`` falls is still not
+  exercised (section 10.6).
+- The deliberate changes are not listed in the sign-off configuration of
+  release 1.3, so its fault check does not repeat them.

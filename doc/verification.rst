@@ -531,3 +531,67 @@ and the 24 of ``blanking_repeats``, which play every pass in both
 directions with a mask under every order of four different passes and
 under six orders that repeat a pass, and one pass with all eight beams
 blanked in each case.
+
+
+5 Release 1.3
+=============
+
+Release 1.3 resets ``BEAM_BLANK`` to 0xFF. It changes the model and the
+self-test by ``eco/metal_model.patch`` and the test vectors by
+``eco/metal_vectors.patch``, which ``make metal-sources`` applies after
+the patches of release 1.1 to the copy in ``build/metal/src``.
+
+5.1 Model and vectors
+---------------------
+
+The reset value of ``BEAM_BLANK`` in ``CONFIG_RESET`` is 0xFF, so a pass
+that no write has reached since the reset presents 0 in every word. The
+generator puts a write of 0 to ``BEAM_BLANK`` first in the configuration
+of every case that sets no mask of its own, as software must after an
+AXI reset. The expected beam words of every case therefore stay those of
+release 1.1. ``eco/metal_vectors.patch`` is generated. It is the
+``diff -ruN`` of ``tests/cases/`` before and after ``python3
+model/generate.py`` runs with ``eco/metal_model.patch`` applied, and it
+adds the line ``04400000000`` to ``config.hex`` of the 15 cases that set
+no mask and a ``config.hex`` with that line alone to ``reset_traffic``.
+
+The self-test gains two tests. A case with no write plays two dark
+passes, then a write of 0xF0 lights beams 0 to 3 alone. The generator's
+write is added to ``reset_traffic`` and left out of a case that writes a
+mask. The reset value read by the test of the register width is 0xFF. In
+``build/metal/src``, the 43 tests pass in 23 s, and ``python3
+model/generate.py --check`` finds the vectors up to date.
+
+5.2 Sign-off figures
+--------------------
+
+The figures below come from the partial sign-off run on the release 1.3
+configuration of this commit::
+
+    signoff run signoff/kasolite_ras_metal_eco.toml --only design,bench,coverage,mutants --out build/signoff_bench13_full
+
+Its verdict is PARTIAL, and its results are in
+``build/signoff_bench13_full/``. The groups are given in the table below,
+with the time of each.
+
+========= ====== ===================================================================
+Group     Time   Result
+========= ====== ===================================================================
+design    2 s    14 of 14 items pass, with 12 bench runs against a limit of 12
+bench     239 s  16 of 16 items pass. ``render_cycles`` is 1,648 and the beam-word
+                 latency is 9 in every pass
+coverage  228 s  lines 99.758 % (1,235 of 1,238), branches 99.557 % (449 of 451)
+mutants   411 s  30 of 30 caught over all modules, 20 of 20 in control logic
+========= ====== ===================================================================
+
+The groups ran four jobs at a time beside other work on the machine, so
+their times are longer than those of release 1.1 (section 4.7). A run of
+the design and bench groups alone (``build/signoff_bench13``) took 100 s,
+with 53 s of processor time in the runs. The lines and branches not
+covered are the default arms of section 4.7, the one of ``axi_regs.sv``
+now at line 324. The draw of mutants is that of release 1.1, with one
+mutant set aside and 12 more set aside by rule and redrawn. Mutants 4,
+14, 20 and 102 reached the watchdog, which counts as caught. No mutant of
+the draw changes the flip-flops of ``BEAM_BLANK``, whose faults are
+covered by the deliberate changes of the testbench document, section
+11.3.
