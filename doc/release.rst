@@ -257,3 +257,76 @@ section 3 hold for release 1.2 too. The kit's extra DRC rules were run
 once on the release 1.2 GDS and found nothing (run 022). The spare cells'
 function is not simulated, because no bench can reach cells whose outputs
 are open, and the spare check holds their connections instead.
+
+6 Release 1.3
+=============
+
+6.1 Release
+-----------
+
+Release 1.3 resets ``BEAM_BLANK`` to 0xFF, so that every beam stays
+blanked after an AXI reset until software clears its bits (Kasolite-RAS
+specification, section 6.6). It was made in the metal and via layers of
+the release 1.2 DEF alone, whose SHA-256 stays that of run 022, by the
+scripted stages ``flow/metal_eco.tcl``, ``flow/metal_splice.py`` and
+``flow/metal_final.tcl``. No cell was added, moved, sized or removed, and
+the ports, pins, pin order, outline, placement, clock trees and chains of
+release 1.2 are unchanged. Software must write ``BEAM_BLANK`` after every
+AXI reset before it exposes (integration notes, section 14.1). The stage
+and its sign-off are recorded in ``runs/025_metal_eco.rst``. The whole
+sign-off run gave:
+
+::
+
+    signoff run signoff/kasolite_ras_metal_eco.toml --record
+    SIGNOFF PASS kasolite_ras_metal_eco: 31 passed; not applicable: rebuilt, levels, record
+
+6.2 Changes
+-----------
+
+The changes against release 1.2 are given in the table below (run 025).
+
+=============================== =========================================
+Change                          Release 1.3
+=============================== =========================================
+function                        ``BEAM_BLANK`` resets to 0xFF
+cells                           none added, removed, resized or moved
+nets routed again               32, the changed nets alone, new wires on
+                                Metal1 to Metal3
+masks                           Metal1 to Metal5 and Via1 to Via4 change,
+                                no base layer
+spares                          none used, 18 groups of 306 cells left
+die, outline, pins, pin order   unchanged
+utilization                     53.47% (53.47%)
+setup slack, slow               +0.522 ns (+0.522 ns)
+hold slack, slow / fast         +0.243 / +0.073 ns (+0.246 / +0.073 ns)
+clocks                          clk_core skew 0.481 ns (slow), unchanged
+workload power                  49.78 mW (49.79 mW)
+=============================== =========================================
+
+6.3 Views
+---------
+
+The views of release 1.3 are built by ``make views`` (and by ``make
+signoff``) into ``build/metal/flow/views/``, with the GDS in
+``build/metal/flow/final/``, under the names of release 1.0. The pin
+order is the same bytes as that of release 1.2. The abstract holds the
+same pins, with the supply pins written first, because the stage's
+database is read from the DEF. The SDC takes the input delays of the AXI
+ports against ``u_axi_regs.beam_blank_q[6]``, a register on the same
+``clk_axi`` leaf net as the ``beam_blank_q[7]`` of release 1.2. The spare
+list ``kasolite_ras.spares.csv`` gains the column ``used``, which marks
+no spare as used. The views check passed on every view (run 025).
+
+6.4 Open items
+--------------
+
+No target is missed, and no list of open items is needed. The items of
+section 3 hold for release 1.3 too. The stage builds only the form
+without a spare, which every bit allowed. The changed nets were routed
+again whole, so the removal of their old wires changed Metal4, Metal5,
+Via3 and Via4 as well, where a rip-up that kept the unchanged branches
+would have left them as they were. The kit's extra DRC rules were run
+once on the release 1.3 GDS and found nothing (run 025). Density rules
+were not run.
+

@@ -66,6 +66,9 @@ Run   Commit or state           Stage reached WNS (ns) TNS    Hold     Overflow 
                                 PASS                                                      um2
 024   0c993a0, forced hold      spare repair  +0.131   0      +0.090   -            0     1,001,300    53.47%
       repair on run 022 (copy)  (flow)                                                    um2
+025   b06d4bc and 6329e57,      sign-off      +0.522   0      +0.073   -            0     1,001,235    53.47%
+      metal change on run 022   PASS                                                      um2
+      (release 1.3)
 ===== ========================= ============= ======== ====== ======== ============ ===== ============ ======
 
 Run 000 gives the estimate of synthesis and the cell area before the scan
@@ -84,6 +87,8 @@ and run 021 is the release run of release 1.1. Run 022 is release 1.2,
 the spare groups on the routed database of run 020, with its sign-off,
 and run 023 its release run. Run 024 forced the repair branch of the
 spare stage on a copy with a hold margin of 0.09 ns, and gives the flow's
-timing on the scaled extraction of a layout that is no release.
+timing on the scaled extraction of a layout that is no release. Run 025
+is release 1.3, the metal-only change on the routed DEF of run 022, with
+its sign-off.
 The ECO routes only the nets that it changed, so it has no global-route
 overflow of its own.

@@ -31,6 +31,22 @@ kasolite_ras_eco,setup_slack_ns,0.521815
 kasolite_ras_eco,synth_cells,41740
 kasolite_ras_eco,timed_endpoints,43212
 kasolite_ras_eco,wire_length_um,3.85045e+06
+kasolite_ras_metal_eco,beam_latency_spread,0
+kasolite_ras_metal_eco,bench_beam_latency,9
+kasolite_ras_metal_eco,bench_render_cycles,1648
+kasolite_ras_metal_eco,cell_area_um2,1.00123e+06
+kasolite_ras_metal_eco,core_area_um2,3.09228e+06
+kasolite_ras_metal_eco,die_area_um2,3.17052e+06
+kasolite_ras_metal_eco,excepted_endpoints,12
+kasolite_ras_metal_eco,exceptions,8
+kasolite_ras_metal_eco,hold_slack_ns,0.072974
+kasolite_ras_metal_eco,max_delays_ns,47.52
+kasolite_ras_metal_eco,period_ns,7.52
+kasolite_ras_metal_eco,power_mw,49.7817
+kasolite_ras_metal_eco,setup_slack_ns,0.521649
+kasolite_ras_metal_eco,synth_cells,41783
+kasolite_ras_metal_eco,timed_endpoints,43212
+kasolite_ras_metal_eco,wire_length_um,3.85397e+06
 kasolite_ras_spares,beam_latency_spread,0
 kasolite_ras_spares,bench_beam_latency,9
 kasolite_ras_spares,bench_render_cycles,1648

@@ -94,6 +94,14 @@ build = "python3 tests/faults/feedback_on_other_output.py build/metal/flow/final
 needs = ["build/metal/flow/final/kasolite_ras.def", "build/metal/flow/reports/metal_eco.rpt"]
 fails = "equiv"
 
+# The same fault in the patched RTL: every write of another configuration register inverts the mask.
+# The bench's copy of the project lacks files of over 1 MB, so the fault names the expected words of
+# case blanking_orders, without which the passes run fails unfaulted.
+[[fault]]
+patch = "tests/faults/blank_feedback_inverted.patch"
+needs = ["build/metal/src/tests/cases/blanking_orders/expect.hex"]
+fails = "bench:run/test=reset_axi"
+
 # A fill cell is swapped with the one-site fill beside it, which no metal change may do.
 [[fault]]
 name  = "fill_cell_moved"

@@ -20,14 +20,20 @@ Release 1.2 adds 18 groups of spare cells to the routed database of
 release 1.1 (`make spares`, run 022), so that a later fix can be made in
 the metal layers alone. Its function, pins and outline are those of
 release 1.1.
+Release 1.3 resets `BEAM_BLANK` to 0xFF, so that every beam stays dark
+after an AXI reset until software clears its bits, by a change in the
+metal and via layers of release 1.2 alone (`make metal-eco`, run 025).
+Software must write `BEAM_BLANK` after every AXI reset before it exposes.
 
 The sign-off command gives **SIGNOFF PASS** on the three final layouts:
 release 1.0 (run 014, layout of commit fffb657, RTL frozen at e12f9c0;
 release commit 5403db0, run 018), release 1.1 (run 020, whose layout every
 commit since 8f5862a rebuilds; release commit 5c3dbf5, run 021) and
 release 1.2 (run 022, whose layout every commit since 76b9dfc rebuilds;
-release commit ca36f79, run 023).
-The project's own checks pass on the three layouts and their final
+release commit ca36f79, run 023) and release 1.3 (run 025, whose layout
+every commit since b06d4bc rebuilds; release commit given in
+`doc/release.rst` section 6).
+The project's own checks pass on the four layouts and their final
 netlists. Every target below is met,
 and no list of open items is needed (neither `tb/pending` nor
 `signoff/pending` exists). The releases are described in
@@ -36,28 +42,28 @@ and no list of open items is needed (neither `tb/pending` nor
 ## Targets and results
 
 Figures come from the whole sign-off runs 014 (`runs/014_final.rst`),
-020 (`runs/020_eco_signoff.rst`) and 022 (`runs/022_spares.rst`) and the
-own checks on the same layouts,
+020 (`runs/020_eco_signoff.rst`), 022 (`runs/022_spares.rst`) and 025
+(`runs/025_metal_eco.rst`) and the own checks on the same layouts,
 unless the row names another run. Timing is sign-off's, on the extracted
 layout with propagated clocks, 5% derates and 0.23 ns of setup
 uncertainty, in modes `func` and `shift`.
 
-| Target | Limit | Release 1.0 (run 014, commit 5403db0) | Release 1.1 (run 020, commit 5c3dbf5) | Release 1.2 (run 022, commit ca36f79) | Source |
-|---|---|---|---|---|---|
-| Core clock | 7.52 ns at slow, 1.08 V, 125 C | setup slack +0.521 ns | setup slack +0.522 ns | +0.522 ns | sign-off slack |
-| Hold, slow and fast corners | 0 ns with 0.05 ns uncertainty | +0.272 ns slow, +0.080 ns fast | +0.246 ns slow, +0.073 ns fast | +0.246 ns slow, +0.073 ns fast | sign-off slack |
-| Clock insertion delay | at most 2.7 ns, both clocks | clk_core mean 1.761, latest 2.028 ns; clk_axi mean 1.719, latest 1.754 ns (slow) | clk_core mean 1.762, latest 2.027 ns; clk_axi mean 1.741, latest 1.775 ns (slow) | unchanged: clk_core mean 1.762, latest 2.027 ns; clk_axi mean 1.741, latest 1.775 ns (slow) | `make clock-check` |
-| Clock skew | at most 0.6 ns | 0.483 ns over every sink, macros included (slow); sign-off 0.402 ns | 0.481 ns (slow); clk_axi 0.112 ns | 0.481 ns (slow); clk_axi 0.112 ns | `make clock-check`, sign-off clocks |
-| Port budgets | link 3.0, strobe 3.4, beam 3.8, AXI 6.8 ns | met; port registers within 0.108 ns of the mean arrival | met; within 0.110 ns; AXI input setup 4.044 ns (slow) | met, as release 1.1; within 0.110 ns | sign-off sdc, clocks; `doc/integration.rst` section 12 |
-| Render time of a segment | at most 2,048 cycles | 1,648 cycles (workload, 10 segments) | 1,648 cycles | 1,648 cycles | bench run workload |
-| Beam-word latency | at most 10 cycles, one value | 9 cycles in all 324 passes of the twelve runs, both directions | 9 cycles in all 568 passes, masks set, every order of the four passes in both directions | 9 cycles, bench of release 1.1 | bench, `doc/testbench.rst` section 10 |
-| Outline | 3:2, long side east-west, 53% | 2,152.80 x 1,436.40 um core, 53.19% routed; die 3,170,522 um2 (goal at most 3,250,000) | same outline, 53.32% routed | same outline, 53.47% routed with 18 spare groups | `make floorplan-check-final`, sign-off goals |
-| Pin edges | link, clocks, strobe west; beam east; AXI north | held | unchanged (frozen ports, pins, pin order) | unchanged (frozen ports, pins, pin order) | `make floorplan-check-final`, sign-off frozen |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met, 0 router violations, DRC (with the kit's extra rules, run 017) and LVS clean | met, 0 router violations, DRC and LVS clean | met, 0 router violations, DRC (with the kit's extra rules) and LVS clean | sign-off routing, drc, lvs |
-| Static IR drop | 3% per rail | 0.072% at 49.6 mW of workload power | 0.072% at 49.8 mW | 0.072% at 49.8 mW | sign-off ir |
-| Size | about 30,000 cells (estimate) | 41,688 cells synthesized at four coverage units; the planned size is corrected (specification, section 1.2) | 41,740 cells | 41,740 cells, 306 spare cells added | sign-off size |
-| Scan | full scan, eight chains | 8,359 flops in 7 + 1 chains, every chain shifts in the final netlist | 8,387 flops, chains of 1,170 to 1,185 and 179, every chain shifts | 8,387 flops, chains unchanged; 36 spare flops on no chain | `make scan-shift CHECK_STAGE=final` |
-| Cloned registers | record with slack before and after | margin 0.60 ns derived; no register within it, none cloned | no clone stage in the ECO | no clone stage | `runs/015_clone_record.rst` |
+| Target | Limit | Release 1.0 (run 014, commit 5403db0) | Release 1.1 (run 020, commit 5c3dbf5) | Release 1.2 (run 022, commit ca36f79) | Release 1.3 (run 025) | Source |
+|---|---|---|---|---|---|---|
+| Core clock | 7.52 ns at slow, 1.08 V, 125 C | setup slack +0.521 ns | setup slack +0.522 ns | +0.522 ns | +0.522 ns | sign-off slack |
+| Hold, slow and fast corners | 0 ns with 0.05 ns uncertainty | +0.272 ns slow, +0.080 ns fast | +0.246 ns slow, +0.073 ns fast | +0.246 ns slow, +0.073 ns fast | +0.243 ns slow, +0.073 ns fast | sign-off slack |
+| Clock insertion delay | at most 2.7 ns, both clocks | clk_core mean 1.761, latest 2.028 ns; clk_axi mean 1.719, latest 1.754 ns (slow) | clk_core mean 1.762, latest 2.027 ns; clk_axi mean 1.741, latest 1.775 ns (slow) | unchanged: clk_core mean 1.762, latest 2.027 ns; clk_axi mean 1.741, latest 1.775 ns (slow) | unchanged: clk_core mean 1.762, latest 2.027 ns; clk_axi mean 1.741, latest 1.774 ns (slow) | `make clock-check` |
+| Clock skew | at most 0.6 ns | 0.483 ns over every sink, macros included (slow); sign-off 0.402 ns | 0.481 ns (slow); clk_axi 0.112 ns | 0.481 ns (slow); clk_axi 0.112 ns | 0.481 ns (slow); clk_axi 0.112 ns | `make clock-check`, sign-off clocks |
+| Port budgets | link 3.0, strobe 3.4, beam 3.8, AXI 6.8 ns | met; port registers within 0.108 ns of the mean arrival | met; within 0.110 ns; AXI input setup 4.044 ns (slow) | met, as release 1.1; within 0.110 ns | met, as release 1.2; within 0.110 ns | sign-off sdc, clocks; `doc/integration.rst` section 12 |
+| Render time of a segment | at most 2,048 cycles | 1,648 cycles (workload, 10 segments) | 1,648 cycles | 1,648 cycles | 1,648 cycles | bench run workload |
+| Beam-word latency | at most 10 cycles, one value | 9 cycles in all 324 passes of the twelve runs, both directions | 9 cycles in all 568 passes, masks set, every order of the four passes in both directions | 9 cycles, bench of release 1.1 | 9 cycles in all 600 passes, also with every beam blanked from reset | bench, `doc/testbench.rst` section 10 |
+| Outline | 3:2, long side east-west, 53% | 2,152.80 x 1,436.40 um core, 53.19% routed; die 3,170,522 um2 (goal at most 3,250,000) | same outline, 53.32% routed | same outline, 53.47% routed with 18 spare groups | same outline, 53.47% routed | `make floorplan-check-final`, sign-off goals |
+| Pin edges | link, clocks, strobe west; beam east; AXI north | held | unchanged (frozen ports, pins, pin order) | unchanged (frozen ports, pins, pin order) | unchanged (frozen ports, pins, pin order) | `make floorplan-check-final`, sign-off frozen |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met, 0 router violations, DRC (with the kit's extra rules, run 017) and LVS clean | met, 0 router violations, DRC and LVS clean | met, 0 router violations, DRC (with the kit's extra rules) and LVS clean | met, new wires on Metal1 to Metal3 only, 0 router violations, DRC (with the kit's extra rules) and LVS clean | sign-off routing, drc, lvs |
+| Static IR drop | 3% per rail | 0.072% at 49.6 mW of workload power | 0.072% at 49.8 mW | 0.072% at 49.8 mW | 0.072% at 49.8 mW | sign-off ir |
+| Size | about 30,000 cells (estimate) | 41,688 cells synthesized at four coverage units; the planned size is corrected (specification, section 1.2) | 41,740 cells | 41,740 cells, 306 spare cells added | 41,783 cells synthesized; no cell added | sign-off size |
+| Scan | full scan, eight chains | 8,359 flops in 7 + 1 chains, every chain shifts in the final netlist | 8,387 flops, chains of 1,170 to 1,185 and 179, every chain shifts | 8,387 flops, chains unchanged; 36 spare flops on no chain | 8,387 flops, chains unchanged | `make scan-shift CHECK_STAGE=final` |
+| Cloned registers | record with slack before and after | margin 0.60 ns derived; no register within it, none cloned | no clone stage in the ECO | no clone stage | no clone stage | `runs/015_clone_record.rst` |
 
 The ECO of release 1.1 has its own goals, bounded from its trial run with
 the margins given in `signoff/kasolite_ras_eco.toml`, and a frozen table
@@ -88,20 +94,34 @@ section 13). Its goals and frozen table are in
 | frozen ports, netlist, pins, pin order, outline, placement, clock tree | no change but `spare_*` | 0 other changes |
 | spare groups | at least 16, every cell within 40 um of its grid point | 18, farthest cell 30.0 um (`make spare-check`) |
 
+Release 1.3 changes only the metal and via layers of release 1.2
+(`doc/integration.rst` section 14). Its goals and frozen table are in
+`signoff/kasolite_ras_metal_eco.toml`, and its results in the table below
+(run 025).
+
+| Figure | Goal | Result |
+|---|---|---|
+| cells added, removed, moved, resized | 0 each | 0 each |
+| nets routed again | at most 32, the changed nets | 32 (8 new), on Metal1 to Metal3 |
+| frozen ports, pins, pin order, outline, base layers, placement, clock tree | no change, no exception | 0 changes |
+| frozen layers TopMetal1, TopVia1 | no change | 0 changes |
+| masks changed (XOR against release 1.2) | none below Metal1 | Metal1 to Metal5 and Via1 to Via4; no base layer (`make mask-check`) |
+| spares used | from the nearest groups where a bit needs one | none: every bit took the form without a spare |
+
 ## Repository
 
 | Folder | Content |
 |---|---|
 | `doc/` | specification, interface, floorplan, integration, verification, testbench, design review, release |
 | `rtl/` | SystemVerilog of release 1.0, one module per file, top `kasolite_ras` (locked) |
-| `eco/` | release 1.1 patches of the RTL, model, vectors and testbench, applied to a copy in the build |
-| `designs/` | design description of the release 1.1 copy for sign-off, also that of release 1.2 |
+| `eco/` | release 1.1 and release 1.3 patches of the RTL, model, vectors and testbench, applied to copies in the build |
+| `designs/` | design descriptions of the release 1.1 copy (also release 1.2's) and the release 1.3 copy for sign-off |
 | `model/` | reference model, vector generator and its self-test |
 | `tb/` | self-checking top-level testbench (twelve runs) and its SRAM model (release 1.0, locked) |
 | `tests/` | generated vectors (`tests/cases/`), planted faults (`tests/faults/`) and unit testbenches |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | layout stages from floorplan to the routed repair, the release 1.1 ECO stages, the release 1.2 spare stage, views, pictures and records |
-| `checks/` | the project's own checks (floorplan, scan shift, four-state, clock tree, views, spares) |
+| `flow/` | layout stages from floorplan to the routed repair, the release 1.1 ECO stages, the release 1.2 spare stage, the release 1.3 metal stage, views, pictures and records |
+| `checks/` | the project's own checks (floorplan, scan shift, four-state, clock tree, views, spares, mask XOR) |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | tool commands, synthesis script and versions (see `tools/README.rst`) |
@@ -119,9 +139,10 @@ The test command is:
     make ci
 
 It runs the model's self-test and the vector check, the sign-off groups
-lock, design, bench, coverage and mutants of releases 1.0 and 1.1 (release
-1.1 on its patched copy), the lock and design groups of release 1.2, whose
-bench, coverage and mutants are those of release 1.1, synthesis and the flow through detailed placement,
+lock, design, bench, coverage and mutants of releases 1.0, 1.1 and 1.3
+(1.1 and 1.3 on their patched copies), the lock and design groups of
+release 1.2, whose bench, coverage and mutants are those of release 1.1,
+each release's groups beside the others, and synthesis and the flow through detailed placement,
 the floorplan check, the equivalence check of the placed netlist against
 the RTL, the early sign-off on the placed DEF, and the scan-shift and
 four-state simulations, each with its planted-fault counterpart.
@@ -136,10 +157,14 @@ stages, the GDS, the views (in `build/eco/flow/views/`, also built by
 against the ECO's record. Release 1.2 follows on the release 1.1 database:
 the spare stage, its GDS, its views with the spare list (in
 `build/spares/flow/views/`, also built by `make views`) and its picture.
-It runs the whole sign-off of each of the three releases and the
-project's own checks on each final layout and netlist, the spare check on
-release 1.2, each beside the planted fault that it must refuse. Its
-failures are the next work.
+Release 1.3 follows on the release 1.2 DEF: the patched copy and its
+synthesis, the metal stage, its GDS, its views with the spare list that
+marks used spares (in `build/metal/flow/views/`, also built by `make
+views`) and its picture. It runs the whole sign-off of each of the four
+releases and the project's own checks on each final layout and netlist,
+the spare check on releases 1.2 and 1.3 and the mask XOR of release 1.3
+against release 1.2, each beside the planted fault that it must refuse.
+Its failures are the next work.
 
 ## Not run or not checked
 
@@ -152,7 +177,7 @@ failures are the next work.
 - The ECO's cone comparison proves the endpoints of the changed modules
   and takes the others as equal on random values; sign-off's equivalence
   of the release 1.1 netlist to its synthesis is the full proof.
-- The bench of releases 1.1 and 1.2 sees a core reset in mid-pass, a
+- The bench of releases 1.1 to 1.3 sees a core reset in mid-pass, a
   `BEAM_BLANK` write during and just after the AXI reset, a read in the
   cycle of its own write, ignored strobes and underruns with a new mask,
   and orders that repeat a pass. Three rules stay out of its sight
@@ -160,8 +185,8 @@ failures are the next work.
   ignored strobe changes only copies that the next pass loads again, the
   core reset's clear of the copies shows only as the next pass's own mask,
   and no run has a write accepted just before `rst_axi_n` falls.
-- The bench's twelve runs take about 53 s of simulation, over sign-off's
-  aim of 40 s, so gate-level simulation and mutants run slower; no run
+- The bench's twelve runs take about 53 s of simulation (release 1.3: 39
+  to 53 s as the machine's load varied), over sign-off's aim of 40 s, so gate-level simulation and mutants run slower; no run
   alone is near the aim.
 - The spare cells of release 1.2 are not simulated, because their outputs
   are open; the spare check holds their ties, open outputs and places.
@@ -169,6 +194,13 @@ failures are the next work.
   hold margin (run 024), because no endpoint failed after the tie nets were
   routed (run 022). A release that needed it would fail sign-off's frozen
   check, whose exception covers only the spare cells.
+- The release 1.3 stage builds only the form without a spare, which every
+  bit allowed; the form with a spare, and the cutting of used spare inputs
+  from their tie nets, has not run.
+- Release 1.3 routed its 32 changed nets again whole. Their old wires ran
+  up to Metal5, so Metal4, Metal5, Via3 and Via4 changed by removal alone;
+  a rip-up that kept the unchanged branches would have left those four
+  masks as they were.
 - The new flip-flops left the `clk_core` chains 1,170 to 1,185 long, so a
   scan load takes 15 shift cycles more than in release 1.0 and 12 more
   than balanced chains of 1,173 would.
