@@ -595,3 +595,23 @@ mutant set aside and 12 more set aside by rule and redrawn. Mutants 4,
 the draw changes the flip-flops of ``BEAM_BLANK``, whose faults are
 covered by the deliberate changes of the testbench document, section
 11.3.
+
+5.3 Continuous integration time
+-------------------------------
+
+``make ci`` runs the sign-off groups of the four releases beside the flow
+and its checks, four jobs at a time: release 1.0's, release 1.1's with
+release 1.2's lock and design groups after them, release 1.3's, and the
+flow. The aim is 20 minutes. The measured times are given in the table
+below, each from ``.ci/run`` on a clean clone with an empty ``HOME``.
+
+========= =============== ===================================================
+Commit    Time            Conditions
+========= =============== ===================================================
+a14df36   6 min 35 s      three releases, their groups one after another
+c1ee738   9 min 37 s      four releases in parallel, beside a whole sign-off
+                          run of release 1.3 on the same machine
+========= =============== ===================================================
+
+The second time is an upper bound, because the whole sign-off run shared
+the machine's 15 cores for the length of the job.
