@@ -611,7 +611,9 @@ Commit    Time            Conditions
 a14df36   6 min 35 s      three releases, their groups one after another
 c1ee738   9 min 37 s      four releases in parallel, beside a whole sign-off
                           run of release 1.3 on the same machine
+5926aeb   9 min 39 s      four releases in parallel, beside ``make signoff``
+                          from a clean checkout on the same machine
 ========= =============== ===================================================
 
-The second time is an upper bound, because the whole sign-off run shared
-the machine's 15 cores for the length of the job.
+The last two times are upper bounds, because a sign-off run shared the
+machine's 15 cores for the length of the job.

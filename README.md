@@ -31,8 +31,7 @@ release commit 5403db0, run 018), release 1.1 (run 020, whose layout every
 commit since 8f5862a rebuilds; release commit 5c3dbf5, run 021) and
 release 1.2 (run 022, whose layout every commit since 76b9dfc rebuilds;
 release commit ca36f79, run 023) and release 1.3 (run 025, whose layout
-every commit since b06d4bc rebuilds; release commit given in
-`doc/release.rst` section 6).
+every commit since b06d4bc rebuilds; release commit 1f5364e, run 026).
 The project's own checks pass on the four layouts and their final
 netlists. Every target below is met,
 and no list of open items is needed (neither `tb/pending` nor
@@ -48,7 +47,7 @@ unless the row names another run. Timing is sign-off's, on the extracted
 layout with propagated clocks, 5% derates and 0.23 ns of setup
 uncertainty, in modes `func` and `shift`.
 
-| Target | Limit | Release 1.0 (run 014, commit 5403db0) | Release 1.1 (run 020, commit 5c3dbf5) | Release 1.2 (run 022, commit ca36f79) | Release 1.3 (run 025) | Source |
+| Target | Limit | Release 1.0 (run 014, commit 5403db0) | Release 1.1 (run 020, commit 5c3dbf5) | Release 1.2 (run 022, commit ca36f79) | Release 1.3 (run 025, commit 1f5364e) | Source |
 |---|---|---|---|---|---|---|
 | Core clock | 7.52 ns at slow, 1.08 V, 125 C | setup slack +0.521 ns | setup slack +0.522 ns | +0.522 ns | +0.522 ns | sign-off slack |
 | Hold, slow and fast corners | 0 ns with 0.05 ns uncertainty | +0.272 ns slow, +0.080 ns fast | +0.246 ns slow, +0.073 ns fast | +0.246 ns slow, +0.073 ns fast | +0.243 ns slow, +0.073 ns fast | sign-off slack |
