@@ -668,7 +668,8 @@ METAL_CHECKS = $(MAKE) -k --no-print-directory BUILD=$(BUILD)/metal DESIGN_JSON=
 .PHONY: signoff
 signoff: synth place cts route eco gds views picture-final picture-routed clone-record \
          eco-sources eco-route eco-gds eco-views eco-picture eco-frozen-check \
-         spares spares-gds spares-views spares-picture metal-eco metal-gds metal-views metal-picture
+         spares spares-gds spares-views spares-picture metal-sources metal-synth metal-eco metal-gds \
+         metal-views metal-picture
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/$(TOP).toml || touch $(SIGNOFF_FAILED)
 	$(MAKE) -k --no-print-directory $(LAYOUT_CHECKS) || touch $(SIGNOFF_FAILED)
