@@ -281,6 +281,24 @@ sign-off run gave:
     signoff run signoff/kasolite_ras_metal_eco.toml --record
     SIGNOFF PASS kasolite_ras_metal_eco: 31 passed; not applicable: rebuilt, levels, record
 
+Release 1.3 is commit 1f5364e. The release run of the sign-off command
+from that commit gave:
+
+::
+
+    signoff run signoff/kasolite_ras_metal_eco.toml --release
+    PASS  faults       3 of 3 items passed, 227 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kasolite_ras_metal_eco: 32 passed; not applicable: rebuilt, levels
+
+No bar held the release. ``make signoff`` from a clean checkout of
+1f5364e rebuilt the four releases with their DEFs unchanged and passed
+the sign-off of releases 1.0 to 1.2 and every own check in 170 minutes,
+but failed the sign-off of release 1.3, because it did not build the
+release 1.3 copy and its synthesis. Commit 07ea96c adds them to the
+target, and the release 1.3 sign-off of that clean build then passed
+(run 026).
+
 6.2 Changes
 -----------
 

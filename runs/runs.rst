@@ -69,6 +69,8 @@ Run   Commit or state           Stage reached WNS (ns) TNS    Hold     Overflow 
 025   b06d4bc and 6329e57,      sign-off      +0.522   0      +0.073   -            0     1,001,235    53.47%
       metal change on run 022   PASS                                                      um2
       (release 1.3)
+026   1f5364e, release 1.3      release       +0.522   0      +0.073   -            0     1,001,235    53.47%
+                                PASS                                                      um2
 ===== ========================= ============= ======== ====== ======== ============ ===== ============ ======
 
 Run 000 gives the estimate of synthesis and the cell area before the scan
@@ -89,6 +91,6 @@ and run 023 its release run. Run 024 forced the repair branch of the
 spare stage on a copy with a hold margin of 0.09 ns, and gives the flow's
 timing on the scaled extraction of a layout that is no release. Run 025
 is release 1.3, the metal-only change on the routed DEF of run 022, with
-its sign-off.
+its sign-off, and run 026 its release run and clean-checkout rebuild.
 The ECO routes only the nets that it changed, so it has no global-route
 overflow of its own.
