@@ -193,6 +193,11 @@ Its failures are the next work.
   hold margin (run 024), because no endpoint failed after the tie nets were
   routed (run 022). A release that needed it would fail sign-off's frozen
   check, whose exception covers only the spare cells.
+- `make signoff` from a clean checkout of release 1.3's commit 1f5364e
+  failed release 1.3's sign-off because it did not build the release 1.3
+  copy; commit 07ea96c builds it, and release 1.3's sign-off of that clean
+  build then passed (run 026). No whole clean-checkout run of 07ea96c or
+  later has been made.
 - The release 1.3 stage builds only the form without a spare, which every
   bit allowed; the form with a spare, and the cutting of used spare inputs
   from their tie nets, has not run.
