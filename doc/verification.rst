@@ -613,7 +613,9 @@ c1ee738   9 min 37 s      four releases in parallel, beside a whole sign-off
                           run of release 1.3 on the same machine
 5926aeb   9 min 39 s      four releases in parallel, beside ``make signoff``
                           from a clean checkout on the same machine
+00465e3   7 min 27 s      four releases in parallel, no other run on the
+                          machine
 ========= =============== ===================================================
 
-The last two times are upper bounds, because a sign-off run shared the
-machine's 15 cores for the length of the job.
+The times of c1ee738 and 5926aeb are upper bounds, because a sign-off
+run shared the machine's 15 cores for the length of the job.
