@@ -55,7 +55,7 @@ uncertainty, in modes `func` and `shift`.
 | Clock skew | at most 0.6 ns | 0.483 ns over every sink, macros included (slow); sign-off 0.402 ns | 0.481 ns (slow); clk_axi 0.112 ns | 0.481 ns (slow); clk_axi 0.112 ns | 0.481 ns (slow); clk_axi 0.112 ns | `make clock-check`, sign-off clocks |
 | Port budgets | link 3.0, strobe 3.4, beam 3.8, AXI 6.8 ns | met; port registers within 0.108 ns of the mean arrival | met; within 0.110 ns; AXI input setup 4.044 ns (slow) | met, as release 1.1; within 0.110 ns | met, as release 1.2; within 0.110 ns | sign-off sdc, clocks; `doc/integration.rst` section 12 |
 | Render time of a segment | at most 2,048 cycles | 1,648 cycles (workload, 10 segments) | 1,648 cycles | 1,648 cycles | 1,648 cycles | bench run workload |
-| Beam-word latency | at most 10 cycles, one value | 9 cycles in all 324 passes of the twelve runs, both directions | 9 cycles in all 568 passes, masks set, every order of the four passes in both directions | 9 cycles, bench of release 1.1 | 9 cycles in all 600 passes, also with every beam blanked from reset | bench, `doc/testbench.rst` section 10 |
+| Beam-word latency | at most 10 cycles, one value | 9 cycles in all 324 passes of the twelve runs, both directions | 9 cycles in all 568 passes, masks set, every order of the four passes in both directions | 9 cycles, bench of release 1.1 | 9 cycles in all 600 passes, also with every beam blanked from reset | bench, `doc/testbench.rst` sections 10 and 11 |
 | Outline | 3:2, long side east-west, 53% | 2,152.80 x 1,436.40 um core, 53.19% routed; die 3,170,522 um2 (goal at most 3,250,000) | same outline, 53.32% routed | same outline, 53.47% routed with 18 spare groups | same outline, 53.47% routed | `make floorplan-check-final`, sign-off goals |
 | Pin edges | link, clocks, strobe west; beam east; AXI north | held | unchanged (frozen ports, pins, pin order) | unchanged (frozen ports, pins, pin order) | unchanged (frozen ports, pins, pin order) | `make floorplan-check-final`, sign-off frozen |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met, 0 router violations, DRC (with the kit's extra rules, run 017) and LVS clean | met, 0 router violations, DRC and LVS clean | met, 0 router violations, DRC (with the kit's extra rules) and LVS clean | met, new wires on Metal1 to Metal3 only, 0 router violations, DRC (with the kit's extra rules) and LVS clean | sign-off routing, drc, lvs |
@@ -198,6 +198,10 @@ Its failures are the next work.
   copy; commit 07ea96c builds it, and release 1.3's sign-off of that clean
   build then passed (run 026). No whole clean-checkout run of 07ea96c or
   later has been made.
+- In release 1.3 the reset_axi sweep of AXI resets around a strobe sees a
+  dark pass where release 1.1's saw the reset value of `PASS_CFG`, since
+  the reset mask blanks it (`doc/testbench.rst` section 11); passes after
+  a mid-pass AXI reset and a clear of `BEAM_BLANK` still carry that value.
 - The release 1.3 stage builds only the form without a spare, which every
   bit allowed; the form with a spare, and the cutting of used spare inputs
   from their tie nets, has not run.
