@@ -61,7 +61,7 @@ equiv_reference = \
 # $(call equiv_stages,NAME,FOLDER)
 equiv_stages = \
 	EQUIV_STAGES=$(2)/in/stages EQUIV_THREADS=$(EQUIV_THREADS) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDE)" \
-	SYNTH_OUT=$(2)/synth SYNTH_SDC=constraints/func.sdc CELL_LIB=$(CELL_LIB) SRAM_LIB=$(SRAM_LIB) \
+	SYNTH_OUT=$(2)/synth SYNTH_SDC=$(FUNC_SDC) CELL_LIB=$(CELL_LIB) SRAM_LIB=$(SRAM_LIB) \
 	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
 	timeout 300 $(SYNTH_TOOL) $(EQUIV_STAGES) > $(2)/stages.log 2>&1 \
 	    || { tail -5 $(2)/stages.log; echo "$(1): FAIL, no synthesis stages"; exit 1; }; \
