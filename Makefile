@@ -31,8 +31,24 @@ SRAM_LEF    := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 TECH_LEF    := $(PLATFORM)/lef/sg13g2_tech.lef
 CELL_LEF    := $(PLATFORM)/lef/sg13g2_stdcell.lef
 
-CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/ports.sdc
-FLOW_COMMON := flow/settings.tcl flow/common.tcl $(CONSTRAINTS) tools/tools.mk tools/layout_hooks.tcl
+# The 145 MHz grade (release 2.0) runs the stages of release 1.0 from its own build folder, with its
+# own functional constraints and the settings of flow/settings_145.tcl on top of flow/settings.tcl
+# (GRADE=145, set by the grade's targets below). Releases 1.0 to 1.3 leave GRADE empty.
+GRADE       ?=
+ifeq ($(GRADE),)
+FUNC_SDC    := constraints/func.sdc
+GRADE_SETTINGS :=
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+else ifeq ($(GRADE),145)
+FUNC_SDC    := constraints/func_145.sdc
+GRADE_SETTINGS := flow/settings_145.tcl
+SIGNOFF_CONFIG := signoff/$(TOP)_145.toml
+export FLOW_GRADE_SETTINGS := $(GRADE_SETTINGS)
+else
+$(error GRADE is '$(GRADE)', not empty or 145)
+endif
+CONSTRAINTS := $(FUNC_SDC) constraints/shift.sdc constraints/ports.sdc
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(CONSTRAINTS) tools/tools.mk tools/layout_hooks.tcl $(GRADE_SETTINGS)
 
 # ==================================================================
 # Content stamps
@@ -59,7 +75,7 @@ $(eval $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) $(SYNTH_INPUTS) $(CONSTRAI
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(LOGS) $(@D)
 	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDE)" SYNTH_OUT=$(@D) \
-	SYNTH_SDC=constraints/func.sdc CELL_LIB=$(CELL_LIB) SRAM_LIB=$(SRAM_LIB) \
+	SYNTH_SDC=$(FUNC_SDC) CELL_LIB=$(CELL_LIB) SRAM_LIB=$(SRAM_LIB) \
 	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
 	$(synth_command) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(LOGS)/synth.log || true
@@ -263,7 +279,7 @@ mask-check-bad:
 # ==================================================================
 .PHONY: early
 early: $(FLOW)/$(TOP).placed.def
-	signoff run signoff/$(TOP).toml --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $<
 
 # ==================================================================
 # Scan shift and four-state simulation
@@ -1101,3 +1117,40 @@ metal-picture: $(METAL_PICTURE)
 .PHONY: metal-report-excerpts
 metal-report-excerpts:
 	python3 flow/report_excerpts.py $(BUILD)/signoff/$(TOP)_metal_eco $(METAL_FLOW)/clock_check $(METAL_FLOW)/reports/signoff_excerpts.rst
+
+# ==================================================================
+# Release 2.0, the 145 MHz grade: sources
+# ==================================================================
+# The grade is built again from RTL. Its copy takes the patches of release 1.3 and then the grade's
+# own timing changes in grade/rtl/, in the order of their names. The locked RTL, the released patches
+# and the release 1.0 to 1.3 builds stay as they are.
+G145_BUILD     := $(BUILD)/g145
+G145_SRC       := $(G145_BUILD)/src
+G145_JSON      := designs/$(TOP)_145.json
+G145_RTL_PATCHES := $(sort $(wildcard grade/rtl/*.patch))
+G145_PATCHES   := $(METAL_PATCHES) $(G145_RTL_PATCHES)
+
+$(eval $(call stamp,g145_sources,$(G145_PATCHES) $(ECO_ORIGINAL)))
+
+$(G145_SRC)/.applied: $(STAMPS)/g145_sources.sha
+	@rm -rf $(G145_SRC) && mkdir -p $(G145_SRC)
+	@tar -cf - $(ECO_ORIGINAL) | tar -xf - -C $(G145_SRC)
+	@for patch in $(G145_PATCHES); do \
+	    patch -d $(G145_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "g145-sources: FAIL, $$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+	@echo "g145-sources: $(words $(G145_PATCHES)) patches applied in $(G145_SRC)"
+
+.PHONY: g145-sources
+g145-sources: $(G145_SRC)/.applied
+
+# ==================================================================
+# Release 2.0, the 145 MHz grade: flow and checks
+# ==================================================================
+# Every target of release 1.0 runs for the grade as g145-TARGET, in a make of its own whose build
+# folder is the grade's: make g145-synth, g145-place, g145-route, g145-views, g145-early, g145-equiv,
+# g145-floorplan-check and so on.
+G145_MAKE = $(MAKE) --no-print-directory BUILD=$(G145_BUILD) DESIGN_JSON=$(G145_JSON) GRADE=145
+
+g145-%: $(G145_SRC)/.applied
+	$(G145_MAKE) $*

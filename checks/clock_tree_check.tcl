@@ -19,7 +19,6 @@ set target(insertion)        2.7
 set target(skew)             0.6
 set target(clocks)           {clk_core clk_axi}
 set target(corners)          {slow typ fast}
-set target(modes)            {func constraints/func.sdc shift constraints/shift.sdc}
 foreach {name key} {CLOCK_MAX_INSERTION insertion CLOCK_MAX_SKEW skew} {
     if {[info exists env($name)]} {
         if {![string is double -strict $env($name)] || $env($name) > $target($key)} {
@@ -35,10 +34,12 @@ foreach {name key} {CLOCK_MAX_INSERTION insertion CLOCK_MAX_SKEW skew} {
 foreach name {CLOCK_DEF CLOCK_MODE CLOCK_SPEF} {
     if {![info exists env($name)]} { stop "$name is not set" }
 }
+if {[catch {source flow/settings.tcl} message]} { stop "settings: $message" }
+# The constraints of each mode come from the settings, which give the grade's its own.
+set target(modes) $design(mode_sdc)
 if {![file readable $env(CLOCK_DEF)]} { stop "CLOCK_DEF names $env(CLOCK_DEF), which cannot be read" }
 if {![dict exists $target(modes) $env(CLOCK_MODE)]} { stop "CLOCK_MODE is $env(CLOCK_MODE), not one of [dict keys $target(modes)]" }
 set sdc [dict get $target(modes) $env(CLOCK_MODE)]
-if {[catch {source flow/settings.tcl} message]} { stop "settings: $message" }
 foreach file [list $kit(tech_lef) $kit(cell_lef) $kit(sram_lef) $route(rc_rules) $sdc] {
     if {![file readable $file]} { stop "$file cannot be read" }
 }

@@ -132,7 +132,7 @@ foreach mode {func shift} {
     foreach corner $cts(corners) {
         define_scene ${mode}_$corner -mode $mode -liberty [list $kit(cells,$corner) $kit(sram,$corner)] -spef $corner
     }
-    read_sdc -mode $mode constraints/$mode.sdc
+    read_sdc -mode $mode [dict get $design(mode_sdc) $mode]
     write_sdc -mode $mode $views/$design(top).$mode.sdc
 }
 

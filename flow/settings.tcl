@@ -40,6 +40,8 @@ set kit(dont_use)       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlhq_1 sg13g2_dlhr_
 # ==================================================================
 set design(top)         kasolite_ras
 set design(sdc)         constraints/func.sdc
+# The constraints of each mode, as sign-off reads them
+set design(mode_sdc)    {func constraints/func.sdc shift constraints/shift.sdc}
 # Runs repeat exactly at a fixed thread count. FLOW_THREADS may lower it for a trial beside others.
 set design(threads)     [expr {[info exists env(FLOW_THREADS)] ? $env(FLOW_THREADS) : 8}]
 set design(corners)     {slow}
@@ -247,3 +249,12 @@ set eco(cap_margin)             10
 # Nets whose wires are made again here. The router left a Metal1 notch between its own patches at the
 # Q pin of this flop (sign-off's routing check, run 013), which its own check does not report.
 set eco(reroute_nets)           {u_accumulator.g_macro[0].port_din_q[5]}
+
+# ==================================================================
+# Grade
+# ==================================================================
+# The 145 MHz grade (release 2.0) runs the same stages with the settings of its own file on top of
+# these, where FLOW_GRADE_SETTINGS names it. Releases 1.0 to 1.3 leave it unset.
+if {[info exists env(FLOW_GRADE_SETTINGS)] && $env(FLOW_GRADE_SETTINGS) ne ""} {
+    source $env(FLOW_GRADE_SETTINGS)
+}
