@@ -26,6 +26,11 @@ RTL_INCLUDE := $(call read_json,$(DESIGN_JSON),["inc"])
 KIT         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
 CELL_LIB    := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The grade is synthesized and laid out against the platform's copy of the cell library, which
+# sign-off reads, in place of the kit's later revision with about 2% more delay (runs/027_whatif.rst).
+ifeq ($(GRADE),145)
+CELL_LIB    := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+endif
 SRAM_LIB    := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 SRAM_LEF    := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 TECH_LEF    := $(PLATFORM)/lef/sg13g2_tech.lef
