@@ -75,7 +75,7 @@ FORCE:
 # ==================================================================
 NETLIST := $(FLOW)/synth/$(TOP).v
 
-$(eval $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) $(SYNTH_INPUTS) $(CONSTRAINTS)))
+$(eval $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) $(SYNTH_INPUTS) $(CONSTRAINTS) $(CELL_LIB)))
 
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(LOGS) $(@D)
@@ -1159,3 +1159,32 @@ G145_MAKE = $(MAKE) --no-print-directory BUILD=$(G145_BUILD) DESIGN_JSON=$(G145_
 
 g145-%: $(G145_SRC)/.applied
 	$(G145_MAKE) $*
+
+# ==================================================================
+# Release 2.0, the 145 MHz grade: what-if timing of release 1.3
+# ==================================================================
+# The release 1.3 layout is extracted and timed by sign-off's slack group under the grade's
+# constraints, and then timed again on sign-off's own database and extraction, one corner a session,
+# for the classes of its endpoints and the parts of each macro read path (runs/027_whatif.rst).
+WHATIF        := $(BUILD)/g145_whatif
+WHATIF_SPEFS  := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+.PHONY: whatif
+whatif:
+	@test -r $(METAL_DEF) || { echo "$@: FAIL, no release 1.3 layout $(METAL_DEF) (make metal-eco)"; exit 1; }
+	@mkdir -p $(WHATIF)
+	signoff run signoff/$(TOP)_145_whatif.toml --only slack --out $(WHATIF)/signoff > $(WHATIF)/signoff.log 2>&1; \
+	    grep -q '^SIGNOFF ' $(WHATIF)/signoff.log || { tail -5 $(WHATIF)/signoff.log; echo "$@: FAIL, no verdict"; exit 1; }
+	@grep -h '^FAIL\|^PASS\|fail setup' $(WHATIF)/signoff.log || true
+	@rm -rf $(WHATIF)/func && \
+	for pair in $(WHATIF_SPEFS); do \
+	    corner=$${pair%%:*}; spef=$(WHATIF)/signoff/parasitics/$${pair#*:}.spef; \
+	    FLOW_THREADS=4 WHATIF_DB=$(WHATIF)/signoff/layout/final.odb WHATIF_SPEF=$$spef WHATIF_CORNER=$$corner \
+	    WHATIF_SDC=constraints/func_145.sdc WHATIF_OUT=$(WHATIF)/func WHATIF_SLACK_MAX=0.62 \
+	    timeout 1200 openroad -no_init -exit flow/whatif.tcl > $(WHATIF)/whatif_$$corner.log 2>&1 & \
+	done; wait; \
+	for pair in $(WHATIF_SPEFS); do \
+	    corner=$${pair%%:*}; grep -q "^whatif: $$corner done" $(WHATIF)/whatif_$$corner.log \
+	        || { tail -5 $(WHATIF)/whatif_$$corner.log; echo "$@: FAIL at $$corner"; exit 1; }; \
+	done
+	python3 flow/whatif_report.py $(WHATIF)/func --title "Release 1.3 at 6.90 ns" --out $(WHATIF)/whatif.rst
