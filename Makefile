@@ -103,7 +103,18 @@ $(eval $(call stamp,floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST)))
 $(eval $(call stamp,scan_swap,flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW)/1_floorplan.odb))
 $(eval $(call stamp,pdn,flow/pdn.tcl $(FLOW_COMMON) $(FLOW)/2_scan_swap.odb))
 $(eval $(call stamp,global_place,flow/global_place.tcl $(FLOW_COMMON) $(FLOW)/3_pdn.odb))
-$(eval $(call stamp,clone,flow/clone.tcl $(FLOW_COMMON) $(FLOW)/4_global_place.odb))
+# The grade places its read capture registers at their macro pins between global placement and the
+# clone stage.
+ifeq ($(GRADE),)
+CLONE_INPUT := $(FLOW)/4_global_place.odb
+else
+CLONE_INPUT := $(FLOW)/4_capture.odb
+$(eval $(call stamp,capture,flow/capture.tcl $(FLOW_COMMON) $(FLOW)/4_global_place.odb))
+
+$(FLOW)/4_capture.odb: $(STAMPS)/capture.sha
+	$(call layout_stage,capture)
+endif
+$(eval $(call stamp,clone,flow/clone.tcl $(FLOW_COMMON) $(CLONE_INPUT)))
 $(eval $(call stamp,scan_stitch,flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW)/5_clone.odb))
 $(eval $(call stamp,detail_place,flow/detail_place.tcl $(FLOW_COMMON) $(FLOW)/6_scan_stitch.odb))
 

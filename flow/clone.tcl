@@ -6,7 +6,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-open_stage $design(build)/4_global_place.odb
+open_stage $design(build)/$place(clone_input).odb
 set_dont_use $kit(dont_use)
 set_routing_layers -signal $place(min_layer)-$place(max_layer)
 estimate_parasitics -placement

@@ -155,6 +155,8 @@ set place(max_layer)            Metal5
 set place(layer_adjustment)     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set place(setup_margin)         0.0
 set place(wns_target)           -0.38
+# The clone stage starts from this stage's database.
+set place(clone_input)          4_global_place
 
 # ==================================================================
 # Cloning

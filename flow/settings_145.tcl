@@ -25,3 +25,19 @@ set design(mode_sdc)    {func constraints/func_145.sdc shift constraints/shift.s
 # ==================================================================
 # Placed timing at the slow corner must come within 5% of the period before routing.
 set place(wns_target)   -0.345
+
+# ==================================================================
+# Capture registers
+# ==================================================================
+# After global placement each macro's read data register stands beside its pin, in the first two rows
+# outside the halo, with the drive of the read pair budget (specification, section 11.2).
+set capture(pins)           {A_DOUT*}
+set capture(data_pin)       D
+set capture(masters)        {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
+set capture(master)         sg13g2_sdfrbp_2
+set capture(rows)           2
+set capture(max_distance)   40.0
+set place(clone_input)      4_capture
+# Repair would give the capture registers back the smaller drive, whose clock-to-output rises steeply
+# with the wire on Q, so the single-drive scan flip-flop is kept from repair.
+lappend kit(dont_use)       sg13g2_sdfrbp_1
