@@ -94,6 +94,32 @@ proc choose_net {x y target} {
     return $best
 }
 
+# Every candidate {net arrival tap_box}, nearest the target arrival first.
+proc candidate_nets {x y target} {
+    global cts
+    set reach [dbu $cts(macro_reach)]
+    set found {}
+    foreach net [[block] getNets] {
+        if {![string match "clknet_*_$cts(core_clock)" [$net getName]]} continue
+        if {[string match "$cts(macro_net_prefix)*" [$net getName]]} continue
+        set driven [driver_arrival $net slow]
+        if {![llength $driven]} continue
+        set tap ""
+        set tap_distance $reach
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+            if {$distance <= $tap_distance} {
+                set tap $iterm
+                set tap_distance $distance
+            }
+        }
+        if {$tap eq ""} continue
+        lappend found [list [expr {abs([lindex $driven 1] - $target)}] $net [lindex $driven 1] [[$tap getInst] getBBox]]
+    }
+    return [lmap entry [lsort -real -index 0 $found] {lrange $entry 1 end}]
+}
+
 proc hang_buffer {buffer input net arrival tap_box} {
     if {[$input getNet] ne "NULL"} { $input disconnect }
     $input connect $net
@@ -102,24 +128,82 @@ proc hang_buffer {buffer input net arrival tap_box} {
     estimate_parasitics -placement
 }
 
+proc signal_terms {inst} {
+    set input [lindex [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+    set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    return [list $input $output]
+}
+
+# The lead counts from the mean of every register, or from that of the macro's own capture registers,
+# the loads of its read data pins.
 set register_times [lmap entry [clock_arrivals $cts(core_clock) slow] {lindex $entry 1}]
 set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
-set target [expr {$register_mean - $cts(macro_lead)}]
+proc lead_target {macro} {
+    global cts register_mean
+    if {$cts(macro_reference) eq "registers"} { return [expr {$register_mean - $cts(macro_lead)}] }
+    set times {}
+    foreach iterm [[[block] findInst $macro] getITerms] {
+        if {![string match $cts(capture_pins) [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load getInst] eq [$iterm getInst] || ![$load isInputSignal]} continue
+            set flop [$load getInst]
+            set clock [$flop findITerm $cts(capture_clock_pin)]
+            if {$clock eq "NULL"} { fail "cts: [$flop getName] on [$macro]/[[$iterm getMTerm] getName] has no clock pin" }
+            lappend times [pin_arrival $clock slow]
+        }
+    }
+    if {![llength $times]} { fail "cts: $macro has no capture register" }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $cts(macro_lead)}]
+}
+
 set master [[ord::get_db] findMaster $cts(macro_buffer)]
 foreach pin $macro_pins {
     set macro [[$pin getInst] getName]
+    set target [lead_target $macro]
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set buffer [odb::dbInst_create [block] $master $cts(macro_buffer_prefix)[string map {. _} $macro]]
     set wire [odb::dbNet_create [block] $cts(macro_net_prefix)[string map {. _} $macro]_$cts(core_clock)]
-    set input [lindex [lmap term [$buffer getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
-    set output [lindex [lmap term [$buffer getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    lassign [signal_terms $buffer] input output
     $output connect $wire
-    $pin connect $wire
+
+    # A second buffer beside the pin takes the long wire onto its input, so that the macro sees a
+    # sharp edge (specification, section 11.2).
+    if {$cts(macro_pin_buffer) ne ""} {
+        set near [odb::dbInst_create [block] [[ord::get_db] findMaster $cts(macro_pin_buffer)] \
+            $cts(macro_buffer_prefix)pin_[string map {. _} $macro]]
+        set near_wire [odb::dbNet_create [block] $cts(macro_net_prefix)pin_[string map {. _} $macro]_$cts(core_clock)]
+        lassign [signal_terms $near] near_input near_output
+        $near_input connect $wire
+        $near_output connect $near_wire
+        set macro_box [[$pin getInst] getBBox]
+        set halo [dbu $floorplan(halo)]
+        set near_y [expr {abs([$box yMin] - [$macro_box yMin]) < abs([$box yMax] - [$macro_box yMax]) ?
+                          [$macro_box yMin] - $halo - [[$near getMaster] getHeight] : [$macro_box yMax] + $halo}]
+        $near setLocation [expr {$x - [[$near getMaster] getWidth] / 2}] $near_y
+        $near setPlacementStatus PLACED
+        $near setDoNotTouch 1
+        $pin connect $near_wire
+    } else {
+        $pin connect $wire
+    }
     set delay $cts(macro_buffer_delay)
     set best {}
     set best_error 1e9
+    # With two buffers the delay follows the tap's distance, so the nearest candidates in arrival are
+    # each hung and measured, and the passes below start from the best of them.
+    if {$cts(macro_trials) > 0} {
+        foreach chosen [lrange [candidate_nets $x $y [expr {$target - $delay}]] 0 [expr {$cts(macro_trials) - 1}]] {
+            hang_buffer $buffer $input {*}$chosen
+            set arrival [pin_arrival $pin slow]
+            if {abs($arrival - $target) < $best_error} {
+                set best $chosen
+                set best_error [expr {abs($arrival - $target)}]
+                set delay [expr {$arrival - [lindex $chosen 1]}]
+            }
+        }
+    }
     for {set pass 0} {$pass < $cts(macro_passes)} {incr pass} {
         set chosen [choose_net $x $y [expr {$target - $delay}]]
         if {![llength $chosen]} { fail "cts: no $cts(core_clock) net within $cts(macro_reach) um of $macro" }
@@ -134,8 +218,9 @@ foreach pin $macro_pins {
     hang_buffer $buffer $input {*}$best
     set net [lindex $best 0]
     $buffer setDoNotTouch 1
-    puts [format "cts: %s/%s on %s through %s, arrival %.3f ns against %.3f ns" $macro $cts(macro_clock_pin) \
-        [$net getName] [$buffer getName] [pin_arrival $pin slow] $target]
+    puts [format "cts: %s/%s on %s through %s, arrival %.3f ns against %.3f ns (%s less %.2f ns)" $macro \
+        $cts(macro_clock_pin) [$net getName] [$buffer getName] [pin_arrival $pin slow] $target \
+        $cts(macro_reference) $cts(macro_lead)]
 }
 
 # ==================================================================

@@ -196,10 +196,18 @@ set cts(max_slew)               0.15
 # broke the 0.6 ns of skew (run 005). The net is sought among tree nets with a pin within the reach.
 set cts(macro_clock_pin)        A_CLK
 set cts(macro_lead)             0.15
+# The lead counts from the mean of every register (registers) or of the macro's capture registers
+# (capture). A buffer beside the pin may follow the one on the tree.
+set cts(macro_reference)        registers
+set cts(macro_pin_buffer)       {}
+set cts(capture_pins)           {A_DOUT*}
+set cts(capture_clock_pin)      CLK
 set cts(macro_reach)            400.0
 set cts(macro_buffer)           sg13g2_buf_8
 set cts(macro_buffer_delay)     0.12
 set cts(macro_passes)           4
+# Candidate nets hung and measured one by one before the passes, none in release 1.0
+set cts(macro_trials)           0
 set cts(macro_net_prefix)       clknet_macro_
 set cts(macro_buffer_prefix)    clkbuf_macro_
 # clk_axi has few sinks and a short tree, so delay cells at its root bring its mean arrival to that

@@ -41,3 +41,19 @@ set place(clone_input)      4_capture
 # Repair would give the capture registers back the smaller drive, whose clock-to-output rises steeply
 # with the wire on Q, so the single-drive scan flip-flop is kept from repair.
 lappend kit(dont_use)       sg13g2_sdfrbp_1
+
+# ==================================================================
+# Clock tree
+# ==================================================================
+# Each macro clock leads the macro's own capture registers, not the mean of every register, and a
+# buffer beside A_CLK gives the read a sharp clock edge (specification, section 11.2). In run 027 the
+# macro clock came 0.03 ns after its capture registers on the derated views, with a 350 ps edge.
+set cts(macro_reference)        capture
+set cts(macro_lead)             0.10
+set cts(macro_pin_buffer)       sg13g2_buf_4
+# The two buffers add delay, so the tap must be found on an earlier net, and the reach is wider. The
+# delay follows the tap's distance, so candidates are measured one by one.
+set cts(macro_reach)            800.0
+set cts(macro_trials)           32
+# Two buffers and the wire between them, as first guessed for the candidates
+set cts(macro_buffer_delay)     0.30
