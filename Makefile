@@ -463,7 +463,20 @@ FINAL_DEF     := $(FINAL)/$(TOP).def
 FINAL_GDS     := $(FINAL)/$(TOP).gds
 AFTER_TREE    := flow/after_tree.tcl
 
-$(eval $(call stamp,cts,flow/cts.tcl $(AFTER_TREE) $(FLOW_COMMON) $(FLOW)/7_detail_place.odb))
+# The grade places its spare groups after detailed placement, ahead of the tree.
+ifeq ($(GRADE),)
+CTS_INPUT     := $(FLOW)/7_detail_place.odb
+else
+CTS_INPUT     := $(FLOW)/7_spares.odb
+SPARE_STAGE   := flow/spares_placed.tcl flow/spare_grid.tcl flow/spare_place.tcl flow/spare_records.tcl \
+                 flow/spare_settings.tcl
+$(eval $(call stamp,spares_placed,$(SPARE_STAGE) $(AFTER_TREE) $(FLOW_COMMON) $(FLOW)/7_detail_place.odb))
+
+$(FLOW)/7_spares.odb $(FLOW)/final/$(TOP).spares.csv $(FLOW)/reports/spare_groups.rpt &: $(STAMPS)/spares_placed.sha
+	$(call layout_stage,spares_placed)
+	@grep -h "^spares" $(LOGS)/spares_placed.log | tail -3
+endif
+$(eval $(call stamp,cts,flow/cts.tcl $(AFTER_TREE) $(FLOW_COMMON) $(CTS_INPUT)))
 $(eval $(call stamp,route,flow/route.tcl $(AFTER_TREE) $(FLOW_COMMON) $(FLOW)/8_cts.odb))
 $(eval $(call stamp,eco,flow/eco.tcl $(AFTER_TREE) $(FLOW_COMMON) $(FLOW)/10_route.odb))
 
@@ -934,7 +947,7 @@ SPARES_GDS     := $(SPARES_FINAL)/$(TOP).gds
 SPARES_LIST    := $(SPARES_FINAL)/$(TOP).spares.csv
 SPARES_VIEWS   := $(SPARES_FLOW)/views
 
-$(eval $(call stamp,spares,flow/spares.tcl flow/spare_settings.tcl $(AFTER_TREE) $(FLOW_COMMON) \
+$(eval $(call stamp,spares,flow/spares.tcl flow/spare_grid.tcl flow/spare_place.tcl flow/spare_records.tcl flow/spare_settings.tcl $(AFTER_TREE) $(FLOW_COMMON) \
     $(ECO_FLOW)/11_eco.odb $(ECO_FLOW)/reports/scan_stitch.rpt))
 
 $(SPARES_FLOW)/11_eco.odb $(SPARES_DEF) $(SPARES_FINAL)/$(TOP).v $(SPARES_LIST) &: $(STAMPS)/spares.sha

@@ -84,6 +84,7 @@ proc report_clock_tree {stage} {
 # pin, the router's timer lists such ports as unconstrained endpoints, which the sign-off timer does
 # not. They are named in the report and pass.
 proc check_constraints_on_tree {stage} {
+    global design
     with_output_to_variable report { check_setup -verbose }
     set file [open [stage_report $stage.check_setup.rpt] w]
     puts $file $report
@@ -97,8 +98,17 @@ proc check_constraints_on_tree {stage} {
             set section $line
             continue
         }
+        if {[regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]} {
+            set section $line
+            continue
+        }
         if {$section ne "" && [regexp {^\s+(\S+)$} $line -> name] && [is_idle_input $name]} {
             lappend idle $name
+            continue
+        }
+        # Spare flip-flops have their clock pins tied, where a stage of the layout placed them.
+        if {$section ne "" && [regexp {^\s+(\S+)$} $line -> name] &&
+            [llength [lmap pattern $design(tied_clock_pins) {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
             continue
         }
         if {$section ne ""} { lappend kept $section }

@@ -8,7 +8,7 @@ source flow/common.tcl
 source flow/after_tree.tcl
 
 set design(corners) $cts(corners)
-open_stage $design(build)/7_detail_place.odb
+open_stage $design(build)/$cts(input).odb
 set_dont_use $kit(dont_use)
 set_routing_layers -signal $place(min_layer)-$place(max_layer)
 estimate_parasitics -placement

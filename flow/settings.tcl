@@ -40,6 +40,8 @@ set kit(dont_use)       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlhq_1 sg13g2_dlhr_
 # ==================================================================
 set design(top)         kasolite_ras
 set design(sdc)         constraints/func.sdc
+# Clock pins that may stand unclocked after the tree, the spare flip-flops' where they are placed
+set design(tied_clock_pins) {}
 # The constraints of each mode, as sign-off reads them
 set design(mode_sdc)    {func constraints/func.sdc shift constraints/shift.sdc}
 # Runs repeat exactly at a fixed thread count. FLOW_THREADS may lower it for a trial beside others.
@@ -185,6 +187,8 @@ set clone(broadcast_groups) {
 # ==================================================================
 # From the tree on, timing and repair see the slow and the fast corner.
 set cts(corners)                {slow fast}
+# The tree starts from this stage's database.
+set cts(input)                  7_detail_place
 set cts(leaf_sinks)             8
 set cts(max_skew)               0.30
 # Leaves aim at this slew at the slow corner. At the libraries' own 92 ps the tree came out three

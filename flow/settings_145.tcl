@@ -51,9 +51,15 @@ lappend kit(dont_use)       sg13g2_sdfrbp_1
 set cts(macro_reference)        capture
 set cts(macro_lead)             0.10
 set cts(macro_pin_buffer)       sg13g2_buf_4
-# The two buffers add delay, so the tap must be found on an earlier net, and the reach is wider. The
-# delay follows the tap's distance, so candidates are measured one by one.
-set cts(macro_reach)            800.0
+# The delay of the two buffers follows the tap's distance, so candidates are measured one by one.
 set cts(macro_trials)           32
 # Two buffers and the wire between them, as first guessed for the candidates
 set cts(macro_buffer_delay)     0.30
+
+# ==================================================================
+# Spare groups
+# ==================================================================
+# The spare groups of release 1.2's rules are placed after detailed placement, and the tree starts
+# from there. Their flip-flops keep their clock pins tied.
+set cts(input)                  7_spares
+set design(tied_clock_pins)     {spare_*/CLK}
