@@ -793,3 +793,125 @@ status_render_max    16     sequencer ``RENDER_MAX``
 The core keeps the events and counters. An event is set by its pulse and
 cleared by ``cfg_event_clear``, and a set in the same cycle wins.
 Counters saturate at 65,535.
+
+11 The 145 MHz grade
+====================
+
+Release 2.0 is a faster grade of the block. Its function, registers, ports
+and cycle behaviour are those of release 1.3, and it is built again from
+RTL with the timing changes of section 11.4. This section gives what
+differs: the clocks and port budgets, the read of each macro as a pair of
+stages, the cell-area budget that decides the outline, and the pipeline.
+
+11.1 Clocks and port budgets
+----------------------------
+
+``clk_core`` runs at 6.90 ns (144.9 MHz) at ``slow_1p08V_125C``, and
+``clk_axi`` stays divided by two and synchronous, at 13.80 ns. Each port
+budget keeps the fraction of the period that it takes in release 1.x,
+rounded up to 10 ps, because the decoder and the modulator driver of the
+faster chip close their halves of each link at the same clock. The budgets
+are given in the table below, with what each path class loses against
+release 1.x. The shift mode keeps 40 ns and 10 ns at every port, and the
+uncertainty stays 0.23 ns for setup and 0.05 ns for hold.
+
+=========================== =========== ============ =============
+Budget                      Release 1.x Grade        Loss
+=========================== =========== ============ =============
+``clk_core`` period         7.52 ns     6.90 ns      0.62 ns
+``clk_axi`` period          15.04 ns    13.80 ns     1.24 ns
+Crossings, single cycle     7.52 ns     6.90 ns      0.62 ns
+Trapezoid link, both ways   3.00 ns     2.76 ns      0.38 ns
+``scan_start``              3.40 ns     3.12 ns      0.34 ns
+Beam outputs                3.80 ns     3.49 ns      0.31 ns
+AXI4-Lite, on ``clk_axi``   6.80 ns     6.24 ns      0.68 ns
+Other ports (``irq``, test) 3.00 ns     2.76 ns      0.38 ns
+=========================== =========== ============ =============
+
+The loss of a port path is that of the period less what the outside takes
+more of it. The beam-word latency stays exactly 9 cycles, the render time
+of a segment at most 2,048 cycles, and the tree limits of 2.7 ns insertion
+and 0.6 ns skew are unchanged.
+
+11.2 Read pair budget
+---------------------
+
+``A_DOUT`` of each macro goes straight into a capture register, and the
+latency is fixed, so no RTL change can shorten the read stage. The read is
+budgeted as a pair: the read into the capture register, and the capture
+register to its next register. The capture register stands beside its
+``A_DOUT`` pin, and the wire to the logic that reads it hangs on its
+``Q``. The first stage then needs a macro clock that is not late against
+its capture registers, with a sharp edge at ``A_CLK``, and the second an
+RTL that lets the capture register drive one register near its loads.
+The table below gives the first stage at the slow corner from the
+Liberty, with 5% derates, where the macro clock leads its capture
+registers by L (nominal). The read is taken at a clock edge of 120 ps
+from a buffer beside ``A_CLK`` and 5 fF of load, and the setup at a data
+edge of 70 ps.
+
+========================================== ================ ==============
+Part                                       Value            Release 1.3
+                                                            (run 027)
+========================================== ================ ==============
+Read, ``A_CLK`` to ``A_DOUT`` (derated)    5.467 ns         5.531 ns
+Wire to the capture register (31 um most)  0.005 ns         0.692 ns
+Setup of ``sg13g2_sdfrbp_2``               0.331 ns         0.510 ns
+Setup uncertainty                          0.230 ns         0.230 ns
+Derates on the unshared clock branches     0.090 ns         0.032 ns net
+(0.9 ns each side)                                          of a 0.11 ns
+                                                            lead
+Macro clock lead                           -L               (see above)
+Total                                      6.123 ns - L     6.996 ns
+Slack at 6.90 ns                           0.777 ns + L     -0.096 ns
+========================================== ================ ==============
+
+The macro clock leads its capture registers by L = 0.10 ns in the flow
+(floorplan document, section 17), so the first stage keeps 0.88 ns for
+placement spread and wire. The lead costs the macro's input paths as much:
+``A_MEN`` and ``A_WEN`` need 0.31 to 0.85 ns of setup and keep at least
+1.066 ns of slack at 6.90 ns in release 1.3 (run 027), and the setup of
+``A_ADDR``, ``A_DIN`` and ``A_BM`` is negative. Their hold of 1.0 to 1.2
+ns eases by L.
+
+In the second stage the capture register drives up to 700 um of wire to
+the region that it serves, about 145 fF. The clock-to-output of
+``sg13g2_sdfrbp_2`` is then 0.766 ns derated, where ``sg13g2_sdfrbp_1``
+would take 1.02 ns, and the wire's own delay is about 0.03 ns. With the
+setup at a 0.4 ns edge (0.45 ns) and the uncertainty, a capture register
+that feeds one register keeps 5.4 ns at 6.90 ns before clock skew, and
+every capture register's output stage must keep at least 0.35 ns before
+any skew is spent. The RTL of the grade therefore lets each capture
+register feed registers alone (section 11.4).
+
+11.3 Cell-area budget and outline
+---------------------------------
+
+The grade keeps the outline, pins and pin order of release 1.3 where its
+area fits them at the utilization target, so that it drops into the chip
+floorplan of release 1.x. The target is 53% within half a point. The core
+of release 1.3 is 2,152.80 by 1,436.40 um (3,092,282 um2), of which the
+seven macros take 652,264 um2, so at the 53.5% ceiling the cells may take
+1,002,107 um2, spare groups, clock trees, hold and routed repair included.
+Release 1.3 uses 1,001,230 um2. The table below gives the budget of the
+trial placement, which has no tree, hold buffers, routed repair or spare
+groups yet. The tree, hold and repair are estimated from release 1.0,
+whose cells grew from 949,347 um2 placed to 992,617 um2 routed (4.56% of
+the placed area),
+and each spare group of section 13 takes 266.4 um2.
+
+======================================== =============== ===============
+Part                                     18 spare groups 16 spare groups
+======================================== =============== ===============
+Cells at 53.5% of the release 1.3 core   1,002,107 um2   1,002,107 um2
+Spare groups                             4,796 um2       4,263 um2
+Tree, hold and routed repair (4.56%)     43,495 um2      43,518 um2
+Placed cells, at most                    953,816 um2     954,326 um2
+======================================== =============== ===============
+
+Where the trial placement of the grade, with the RTL changes in, exceeds
+this, the outline is derived again at 53% from the grade's area, 3:2 with
+the long side east-west, with the pins on the same edges, in the same
+order and at the same relative positions, and the die within 3,250,000
+um2. The decision and its figures are in the run record of the outline
+decision, and the integration notes give the footprint.

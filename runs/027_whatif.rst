@@ -12,7 +12,7 @@ was timed under the grade's functional constraints
 (``constraints/func_145.sdc``: ``clk_core`` 6.90 ns, ``clk_axi``
 13.80 ns, the port budgets of the Kasolite-RAS specification, section
 11.1) before any change to the RTL or the flow. ``make whatif`` at commit
-29e2035 runs sign-off's slack group on the layout
+bf7bf06 runs sign-off's slack group on the layout
 (``signoff/kasolite_ras_145_whatif.toml``), which extracts it as sign-off
 does, and then times sign-off's own database and extraction again, one
 corner a session, with the 5% derates and the 0.23 ns of setup
