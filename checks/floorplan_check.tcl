@@ -170,6 +170,42 @@ foreach inst [$block getInsts] {
 judge {![llength $crowded]} "no cell inside a macro's halo ([llength $crowded] found[expr {[llength $crowded] ? ", such as [lindex $crowded 0]" : ""}])"
 
 # ==================================================================
+# Capture registers
+# ==================================================================
+# Where the settings place the read capture registers at their pins (the 145 MHz grade), each read
+# data pin of each macro drives one register of the capture drive within the settings' distance.
+if {[info exists capture(pins)]} {
+    set far {}
+    set weak {}
+    set counted 0
+    foreach macro $macros {
+        foreach iterm [$macro getITerms] {
+            if {![string match $capture(pins) [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            set loads [expr {$net eq "NULL" ? {} : [lmap load [$net getITerms] {
+                expr {[$load getInst] ne $macro && [$load isInputSignal] ? $load : [continue]}
+            }]}]
+            set pin_name "[name_of $macro]/[[$iterm getMTerm] getName]"
+            if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne $capture(data_pin)} {
+                lappend far "$pin_name drives [llength $loads] pins, not one register"
+                continue
+            }
+            set flop [[lindex $loads 0] getInst]
+            set pin_box [$iterm getBBox]
+            set flop_box [$flop getBBox]
+            set distance [um [expr {abs(([$flop_box xMin] + [$flop_box xMax]) / 2 - ([$pin_box xMin] + [$pin_box xMax]) / 2)
+                                    + abs(([$flop_box yMin] + [$flop_box yMax]) / 2 - ([$pin_box yMin] + [$pin_box yMax]) / 2)}]]
+            if {$distance > $capture(max_distance)} { lappend far [format "%s: %s at %.1f um" $pin_name [name_of $flop] $distance] }
+            if {[[$flop getMaster] getName] ne $capture(master)} { lappend weak "[name_of $flop] is [[$flop getMaster] getName]" }
+            incr counted
+        }
+    }
+    judge {$counted > 0 && ![llength $far]} "$counted capture registers within $capture(max_distance) um of their pins\
+        ([llength $far] not[expr {[llength $far] ? ", such as [lindex $far 0]" : ""}])"
+    judge {![llength $weak]} "capture registers are $capture(master) ([llength $weak] not[expr {[llength $weak] ? ", such as [lindex $weak 0]" : ""}])"
+}
+
+# ==================================================================
 # Pins
 # ==================================================================
 set die [$block getDieArea]

@@ -175,3 +175,38 @@ M5   the frozen base-layer check compares the   minor    the integration notes l
      chip's metal fill over the block or of              chip's Metal1 to Metal5 fill over the block    (mask check, with its planted shifted
      the masks that change                               is redrawn                                     cell)
 ==== ========================================== ======== ============================================== ==========================================
+
+6 Release 2.0 plan
+==================
+
+The plan of release 2.0, the 145 MHz grade built again from RTL, was read
+with the kit's Liberty views. Several points were found sound: the port
+budgets of 2.76, 3.12, 3.49 and 6.24 ns keep the release 1.x fractions,
+``clk_axi`` at 13.80 ns stays twice the core period with the crossings
+timed single-cycle, the stage table fits 6.90 ns apart from the read
+stage, and the latency and render budgets are counted in cycles. The
+findings are given in the table below, numbered as in the plan's review.
+
+==== ========================================== ======== ============================================== ==========================================
+Item Failing case                               Severity Fix                                            Covered by
+==== ========================================== ======== ============================================== ==========================================
+G1   the read stage has 0.524 - 0.62 = -0.096   serious  the read is budgeted as a pair of stages from  read pair budget (specification, section
+     ns at 6.90 ns; a capture register at its            the Liberty and the measured tree, with the    11.2); what-if record with the read path
+     pin saves about 0.11 ns of read delay but           macro clock's offset and its cost on the       broken into clock arrivals, read, wire and
+     hangs 57 fF on its ``Q`` (+0.23 ns on the           input paths, the capture register's drive and  setup (run 027); sign-off setup at the
+     accumulator's sum and the pass reader's             the wire; the RTL leaves at least 0.35 ns in   slow corner on the grade's layout
+     select), and about 0.84 ns of run 025's             the capture registers' output stages
+     7.00 ns path is not in the Liberty
+G2   the release 1.3 core holds about 900 um2   serious  the 53% target stands; the specification       floorplan check on the grade's routed
+     under the 53.5% ceiling, so one added               gives the cell-area budget on the release 1.3  layout; outline decision record; sign-off
+     stage of the column word (4,960 um2) or             outline, and the trial synthesis and           goal on die area
+     1% of upsizing fails the floorplan check            placement decide the outline, derived again
+                                                         at 53% where the area does not fit
+G3   a ``clk_axi`` path at +1.0 ns passes a     minor    the specification gives each clock and port    what-if record, clock and port groups
+     0.62 ns screen and fails by 0.24 ns,                class its own loss, and the what-if keeps      apart (run 027)
+     since paths inside ``clk_axi`` lose 1.24            ``clk_axi`` and each port group as classes
+     ns                                                  of their own
+G4   the pins span the 784 um edge, so moving   minor    macros may move only for the distance between  floorplan record of the grade
+     a macro does not shorten the paths inside           a pair and the region that it serves
+     a channel
+==== ========================================== ======== ============================================== ==========================================

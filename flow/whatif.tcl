@@ -8,7 +8,7 @@
 # WHATIF_SDC      constraints to time against
 # WHATIF_OUT      folder for the endpoint tables and the read-path breakdown
 # Every setup and hold endpoint below WHATIF_SLACK_MAX (ns) is written with its start, end, clocks and
-# place, for the classes of flow/whatif_classes.py. The session reads sign-off's own database and
+# place, for the classes of flow/whatif_report.py. The session reads sign-off's own database and
 # extraction in OpenROAD, the timer that sign-off runs, so that its slacks are sign-off's.
 
 source flow/settings.tcl

@@ -51,6 +51,22 @@ def lift_wire(text):
     return text[:start] + lifted + text[end:]
 
 
+def move_capture_register(text, report):
+    """Moves the first capture register of the capture record 200 um along its row."""
+    lines = [line.split("\t") for line in report.read_text().splitlines()[1:]]
+    if not lines:
+        sys.exit(f"make_cases: {report} lists no capture register")
+    name = lines[0][2]
+    pattern = re.compile(r"(- " + re.escape(name.replace("[", "\\[").replace("]", "\\]")) + r" \S+ .*?\+ (?:PLACED|FIXED) \( )(\d+) (\d+)( \))")
+    moved, count = pattern.subn(lambda match: f"{match[1]}{int(match[2]) + 200000} {match[3]}{match[4]}", text, count=1)
+    if count != 1:
+        pattern = re.compile(r"(- " + re.escape(name) + r" \S+ .*?\+ (?:PLACED|FIXED) \( )(\d+) (\d+)( \))")
+        moved, count = pattern.subn(lambda match: f"{match[1]}{int(match[2]) + 200000} {match[3]}{match[4]}", text, count=1)
+    if count != 1:
+        sys.exit(f"make_cases: no placed capture register {name} in the DEF")
+    return moved
+
+
 def main():
     arguments = sys.argv[1:]
     final = arguments[:1] == ["--final"]
@@ -61,6 +77,13 @@ def main():
     placed, settings, folder = (pathlib.Path(argument) for argument in arguments)
     folder.mkdir(parents=True, exist_ok=True)
     layout = placed.read_text()
+
+    # The grade's capture record lies beside the layout's build folder.
+    capture_report = placed.parent.parent / "reports" / "capture.rpt"
+    if final and capture_report.is_file():
+        moved = folder / "capture_moved.def"
+        moved.write_text(move_capture_register(layout, capture_report))
+        write_case(folder, "capture_moved", moved, settings, "MISS  448 capture registers within")
 
     if final:
         wide = folder / "wide_buffers.def"
