@@ -54,18 +54,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=geometry",
-      "+test=random +seed=1",
-      "+test=passes",
-      "+test=throughput",
-      "+test=accumulator",
-      "+test=link",
-      "+test=errors",
-      "+test=axi",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=reset_both"
+      "+test=workload +cases=build/g145/src/tests/cases",
+      "+test=geometry +cases=build/g145/src/tests/cases",
+      "+test=random +seed=1 +cases=build/g145/src/tests/cases",
+      "+test=passes +cases=build/g145/src/tests/cases",
+      "+test=throughput +cases=build/g145/src/tests/cases",
+      "+test=accumulator +cases=build/g145/src/tests/cases",
+      "+test=link +cases=build/g145/src/tests/cases",
+      "+test=errors +cases=build/g145/src/tests/cases",
+      "+test=axi +cases=build/g145/src/tests/cases",
+      "+test=reset_core +cases=build/g145/src/tests/cases",
+      "+test=reset_axi +cases=build/g145/src/tests/cases",
+      "+test=reset_both +cases=build/g145/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -881,8 +881,10 @@ would take 1.02 ns, and the wire's own delay is about 0.03 ns. With the
 setup at a 0.4 ns edge (0.45 ns) and the uncertainty, a capture register
 that feeds one register keeps 5.4 ns at 6.90 ns before clock skew, and
 every capture register's output stage must keep at least 0.35 ns before
-any skew is spent. The RTL of the grade therefore lets each capture
-register feed registers alone (section 11.4).
+any skew is spent. In the RTL of the grade each capture register reaches
+a register through the buffer and word selects alone, never through an
+addition (section 11.4), and its output stage kept 2.9 ns in trial
+placement.
 
 11.3 Cell-area budget and outline
 ---------------------------------
@@ -915,3 +917,137 @@ the long side east-west, with the pins on the same edges, in the same
 order and at the same relative positions, and the die within 3,250,000
 um2. The decision and its figures are in the run record of the outline
 decision, and the integration notes give the footprint.
+
+11.4 Pipeline of the grade
+--------------------------
+
+The 145 MHz grade runs ``clk_core`` at 6.90 ns with the function, ports
+and cycle behaviour of release 1.3. Two units change their internal
+pipelines so that no stage carries a long select and an addition at
+once, and so that the DOUT capture registers, which stand at their macro
+pins, drive only a select and a register. The reads and writes at every
+macro pin, the beam words and their latency of 9 cycles, the AXI
+responses and ``trap_ready`` are those of release 1.3 in every cycle.
+
+The changed stages are listed in the table below. Cycle t is the cycle
+in which a render read is presented at the macro pins, and the play-out
+edges are those of section 6.2.
+
+=============== ============ ============================== ==============================
+Unit            Stage        Release 1.3                    145 MHz grade
+=============== ============ ============================== ==============================
+Accumulator     t + 2        sum formed, write decided      old word registered, write
+                capture                                     decided
+Accumulator     t + 3 sum    (none)                         sum formed, write data, store
+                                                            entry 0
+Accumulator     gather       chain of selected adds         one sum of masked codes
+Pass reader     edge 4       buffer select, tap swap, edge  buffer select
+                             column
+Pass reader     edge 5       transport to the east region   tap swap, edge column,
+                                                            transport
+=============== ============ ============================== ==============================
+
+11.4.1 Accumulator
+~~~~~~~~~~~~~~~~~~
+
+The write of each column update is still decided in the capture stage,
+in cycle t + 2, by the rules of section 4.1, so its enable, address and
+byte mask reach the macro pins in cycle t + 3 as in release 1.3. In the
+same cycle the capture stage loads the old word of the update into
+``old_word_q``. The old word is the newest of the following:
+
+1. the sum formed in cycle t + 2 for the same column (near match),
+2. the newest sum of the same column in the forwarding store,
+3. the render buffer's capture register of the column's macro.
+
+Both matches are made one cycle ahead, in cycle t + 1, against the sum
+stage and against the store as it stands after its next shift, and they
+are registered.
+
+The sum is formed in the sum stage, cycle t + 3, from ``old_word_q`` and
+the gathered bytes, and it is the cycle of the write that falls due. A
+write performed directly takes the sum onto the write data pins
+(``acc_even_din``, ``acc_odd_din``) in that cycle, so the write data is
+valid only in the cycle of a write and is not held in a register. A
+write that enters the write buffer takes its sum into the buffer's word
+in cycle t + 3, and the buffer is performed at the earliest in cycle
+t + 4. The sum also enters store entry 0.
+
+Each row of the gather adds the codes of the coverage units that hit it
+as one sum of masked terms. The result and the byte mask are those of
+section 3.6.
+
+11.4.2 Forwarding store
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A sum formed in cycle s belongs to an update read in cycle s - 3, and
+its write falls due in cycle s. By section 4.1 the write is performed in
+a cycle w <= s + 4. A read presented in cycle r sees every write
+performed before r, and the macro cannot read in cycle w, so a read that
+misses the write is presented in a cycle r <= w - 1 and forms its own sum
+in cycle r + 3 <= w + 2 <= s + 6. Each sum can therefore be needed up to
+six cycles after it was formed, as in release 1.3.
+
+The old word of an update whose sum is formed in cycle s' is fixed in
+cycle s' - 1. The sum of cycle s' - 1 is taken as it is formed, and the
+sums of cycles s' - 2 to s' - 6 come from the store, which then holds
+them in entries 0 to 4. The store therefore holds the sums of the last
+5 cycles (``FORWARD_DEPTH`` = 5) with their columns, against 6 in
+release 1.3. Every sum contains all earlier sums of its column, so the
+newest match is complete, and a near match takes precedence over the
+store.
+
+11.4.3 Pass reader
+~~~~~~~~~~~~~~~~~~
+
+The stages of section 6.2 change at edges 4 and 5 as given in the table
+below. The other edges are unchanged, and the first beam word of a pass
+is presented 9 cycles after the strobe.
+
+==== ==================================================================
+Edge Register stage
+==== ==================================================================
+4    buffer select into the even and odd word registers, tap selects
+5    tap swap, edge column, transport to the east region
+==== ==================================================================
+
+The buffer select is decoded one-hot as the pass settings load into
+stage 3. The kept last column and the edge column of section 6.3 load
+and are read in stage 5. A write of 1 to ``CTRL.STRIPE_START`` reaches
+them one cycle later than in release 1.3, together with the columns, so
+that it clears them between the same two columns.
+
+11.4.4 Figures
+~~~~~~~~~~~~~~
+
+The figures of the release 1.3 testbench on the grade's RTL are given in
+the table below. The render figure is the largest ``RENDER_MAX`` of the
+workload and is unchanged, because the schedule at the macro pins is
+that of release 1.3.
+
+============================ =========== ===============
+Figure                       Release 1.3 145 MHz grade
+============================ =========== ===============
+Render figure, cycles        1,648       1,648
+Render limit, cycles         2,048       2,048
+Beam-word latency, cycles    9           9
+Forwarding store entries     6           5
+Registers after synthesis    8,387       8,337
+============================ =========== ===============
+
+The registers that the grade adds and removes are listed in the table
+below.
+
+=============== ========================================== ===========================
+Unit            Added                                      Removed
+=============== ========================================== ===========================
+Accumulator     ``sum_valid_q``, ``sum_column_q``,         ``port_din_q`` (2 x 64),
+                ``sum_bytes_q``, ``old_word_q``,           store entry 5 (74)
+                ``forward_near_q``, ``buffer_load_q``,
+                ``port_buffer_q``
+Pass reader     ``even_4_q``, ``odd_4_q``,                 ``cur_4_q``, ``prev_4_q``,
+                ``buffer_select_3_q`` (one-hot),           ``buffer_3_q``
+                ``cur_select_4_q``, ``prev_select_4_q``,
+                ``segment_start_4_q``, ``last_4_q``,
+                ``stripe_start_4_q``
+=============== ========================================== ===========================
