@@ -540,12 +540,14 @@ $(ROUTED_PICTURE): $(STAMPS)/picture_routed.sha
 	timeout 600 klayout -zz -r flow/layout_picture.py -rd gds=$(FINAL_GDS) -rd lyp=$(PICTURE_LYP) \
 	    -rd png=$@ -rd width=1000 > $(LOGS)/picture_routed.log 2>&1 || { tail -20 $(LOGS)/picture_routed.log; exit 1; }
 
-.PHONY: cts route eco gds views picture-final picture-routed
+.PHONY: cts route eco gds views layout-views picture-final picture-routed
 cts: $(FLOW)/8_cts.odb
 route: $(FLOW)/10_route.odb
 eco: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 views: $(VIEW_FILES) $(TIMING_MODELS)
+# The views of this build folder's own layout alone, which the grade builds as g145-layout-views
+layout-views: $(VIEW_FILES) $(TIMING_MODELS)
 picture-final: $(FINAL_PICTURE)
 picture-routed: $(ROUTED_PICTURE)
 
@@ -560,6 +562,11 @@ VIEWS_CORNERS   := slow fast
 VIEWS_LIBS_slow := $(CELL_LIB) $(SRAM_LIB)
 VIEWS_LIBS_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                    $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+# The grade's views are written from the platform's copy of the cell library, as its flow reads it.
+ifeq ($(GRADE),145)
+VIEWS_LIBS_fast := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+endif
 VIEWS_LAYERS    := Metal1 Metal2 Metal3 Metal4 Metal5
 VIEWS_STRAPS    := TopMetal1
 VIEWS_WRAPPER   := $(VIEWS_CHECK)/$(TOP)_views.v

@@ -63,3 +63,9 @@ set cts(macro_buffer_delay)     0.30
 # from there. Their flip-flops keep their clock pins tied.
 set cts(input)                  7_spares
 set design(tied_clock_pins)     {spare_*/CLK}
+
+# ==================================================================
+# Repair on the routed database
+# ==================================================================
+# The net that release 1.0 routes again is gone from the grade's accumulator.
+set eco(reroute_nets)           {}
