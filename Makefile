@@ -435,9 +435,13 @@ CI_CHECKS := synth place floorplan-check floorplan-check-bad equiv equiv-bad ear
 # so that the job stays within its time. Release 1.2 shares the bench, coverage and mutants of
 # release 1.1, so only its lock and design groups run, after those of release 1.1. Release 1.3 has
 # its own bench, coverage and mutants.
-.PHONY: ci ci-signoff ci-signoff-eco ci-signoff-metal ci-flow
+# The 145 MHz grade adds its lock, design and bench groups, and its own flow through placement with
+# the floorplan check, the equivalence check of its placed netlist and the early sign-off.
+G145_CI_CHECKS := g145-synth g145-place g145-floorplan-check g145-floorplan-check-bad g145-equiv g145-early
+
+.PHONY: ci ci-signoff ci-signoff-eco ci-signoff-metal ci-flow ci-signoff-g145 ci-flow-g145
 ci: model-test vectors-check
-	$(MAKE) --no-print-directory -j4 ci-signoff ci-signoff-eco ci-signoff-metal ci-flow
+	$(MAKE) --no-print-directory -j6 ci-signoff ci-signoff-eco ci-signoff-metal ci-flow ci-signoff-g145 ci-flow-g145
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff
@@ -453,6 +457,13 @@ ci-signoff-metal:
 
 ci-flow:
 	$(MAKE) -j1 $(CI_CHECKS)
+
+ci-signoff-g145:
+	$(MAKE) -j1 g145-sources
+	signoff run signoff/$(TOP)_145.toml --only lock,design,bench --out $(BUILD)/ci/signoff_g145
+
+ci-flow-g145:
+	$(MAKE) -j1 $(G145_CI_CHECKS)
 
 # ==================================================================
 # Clock tree, routing and hand-off views

@@ -149,6 +149,15 @@ foreach macro [macro_instances] {
         }
     }
 }
+# Later legalization would push some of them out of their rows beside the pins, so they stay fixed.
+foreach macro [macro_instances] {
+    foreach pin [$macro getITerms] {
+        if {![string match $capture(pins) [[$pin getMTerm] getName]]} continue
+        foreach iterm [[$pin getNet] getITerms] {
+            if {[$iterm getInst] ne $macro} { [$iterm getInst] setPlacementStatus FIRM }
+        }
+    }
+}
 if {$farthest > $capture(max_distance)} {
     fail [format "capture: a capture register stands %.1f um from its pin, over %.1f um" $farthest $capture(max_distance)]
 }

@@ -69,3 +69,8 @@ set design(tied_clock_pins)     {spare_*/CLK}
 # ==================================================================
 # The net that release 1.0 routes again is gone from the grade's accumulator.
 set eco(reroute_nets)           {}
+# Sign-off read fast hold 0.099 ns worse than this stage on the first grade layout (run 029): its
+# extraction gives the long clock nets of clk_core more resistance, so a register on a late branch
+# that captures from clk_axi came out at -0.020 ns where this stage read +0.079 ns. The hold margin
+# of the routed repair covers that difference.
+set eco(hold_margin)            0.12
