@@ -9,7 +9,7 @@ Run 028: trial placement of the grade, outline decision
 
 The grade's RTL (the release 1.3 copy with the patches of ``grade/rtl/``,
 commits 428fdc6 to afef3b7) was synthesized at 6.90 ns and placed on the
-release 1.3 outline by ``make g145-place`` at commit 88243ef, with the
+release 1.3 outline by ``make g145-place`` at commit 9f8e9cf, with the
 capture stage, scan flip-flops, clock gates, 5% derates and 0.23 ns of
 setup uncertainty. Its placed cell area is held to the budget of the
 Kasolite-RAS specification, section 11.3. The release 1.3 RTL went

@@ -78,3 +78,21 @@ extra_rules = false
 start  = "build/metal/flow/final/kasolite_ras.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade keeps the footprint and pins of release 1.3 so that it drops into the same chip floorplan"
+
+# ==================================================================
+# Faults
+# ==================================================================
+# The early forwarding select leaves out the sum of two cycles back, so an update takes a stale word.
+# The bench's copy of the project lacks files of over 1 MB, so the fault names the expected words of
+# case blanking_orders, without which the passes run fails unfaulted.
+[[fault]]
+patch = "tests/faults/g145_forward_distance_two.patch"
+needs = ["build/g145/src/tests/cases/blanking_orders/expect.hex"]
+fails = "bench:run/test=accumulator"
+
+# One pin moved by a track, which the drop-in into the release 1.x floorplan does not allow.
+[[fault]]
+name  = "pin_moved"
+build = "python3 tests/faults/move_pin.py build/g145/flow/final/kasolite_ras.def trap_valid"
+needs = ["build/g145/flow/final/kasolite_ras.def", "build/metal/flow/final/kasolite_ras.def"]
+fails = "frozen:pins"
