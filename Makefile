@@ -533,6 +533,9 @@ $(VIEWS)/$(TOP)_%.lib: $(STAMPS)/timing_model.sha
 # The README's picture is the floorplan, drawn from the routed DEF. The routed picture of the GDS
 # is written into the build for the run record.
 FINAL_PICTURE  := doc/$(TOP).png
+ifeq ($(GRADE),145)
+FINAL_PICTURE  := doc/$(TOP)_145.png
+endif
 ROUTED_PICTURE := $(FINAL)/$(TOP).routed.png
 PICTURE_LEFS   := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 PICTURE_LYP    := $(PLATFORM)/sg13g2.lyp
@@ -728,11 +731,16 @@ SPARES_CHECKS = $(MAKE) -k --no-print-directory BUILD=$(BUILD)/spares DESIGN_JSO
 # Release 1.3 follows from its own build folder too.
 METAL_CHECKS = $(MAKE) -k --no-print-directory BUILD=$(BUILD)/metal DESIGN_JSON=designs/$(TOP)_metal_eco.json
 
+# The 145 MHz grade is built and signed off last, and its own checks run from its build folder with
+# its settings, the spare check included.
+G145_CHECKS = $(MAKE) -k --no-print-directory BUILD=$(BUILD)/g145 DESIGN_JSON=designs/$(TOP)_145.json GRADE=145
+
 .PHONY: signoff
 signoff: synth place cts route eco gds views picture-final picture-routed clone-record \
          eco-sources eco-route eco-gds eco-views eco-picture eco-frozen-check \
          spares spares-gds spares-views spares-picture metal-sources metal-synth metal-eco metal-gds \
-         metal-views metal-picture
+         metal-views metal-picture g145-sources g145-gds g145-layout-views g145-picture-final \
+         g145-picture-routed g145-clone-record
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/$(TOP).toml || touch $(SIGNOFF_FAILED)
 	$(MAKE) -k --no-print-directory $(LAYOUT_CHECKS) || touch $(SIGNOFF_FAILED)
@@ -747,6 +755,9 @@ signoff: synth place cts route eco gds views picture-final picture-routed clone-
 	$(METAL_CHECKS) $(LAYOUT_CHECKS) spare-check-used spare-check-used-bad || touch $(SIGNOFF_FAILED)
 	$(METAL_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) -k --no-print-directory mask-check mask-check-bad || touch $(SIGNOFF_FAILED)
+	signoff run signoff/$(TOP)_145.toml || touch $(SIGNOFF_FAILED)
+	$(G145_CHECKS) $(LAYOUT_CHECKS) spare-check spare-check-bad || touch $(SIGNOFF_FAILED)
+	$(G145_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "$@: FAIL"; exit 1; fi
 
 # ==================================================================

@@ -113,7 +113,7 @@ def read_library(path, cells):
 # ==================================================================
 # Cell functions
 # ==================================================================
-TOKEN = re.compile(r"\s*(?:(\w+)|([!*+^()]))")
+TOKEN = re.compile(r"\s*(?:(\w+)|([!*+^()']))")
 OPERATORS = {"!": "~", "*": "&", "+": "|", "^": "^", "(": "(", ")": ")"}
 compiled = {}
 
@@ -132,6 +132,20 @@ def function(expression):
             fail(f"the function '{expression}' cannot be read")
         position = token.end()
         name, operator = token[1], token[2]
+        # A quote after an operand or a group inverts it, as some libraries write the functions.
+        if operator == "'":
+            if previous == "name":
+                parts[-1] = f"(~{parts[-1]})"
+            elif previous == ")":
+                depth = 0
+                for index in range(len(parts) - 1, -1, -1):
+                    depth += {")": 1, "(": -1}.get(parts[index], 0)
+                    if depth == 0:
+                        break
+                parts[index:] = ["(~"] + parts[index:] + [")"]
+            else:
+                fail(f"the function '{expression}' cannot be read")
+            continue
         # A space between two operands is an AND.
         if (name or operator in "!(") and previous in ("name", ")"):
             parts.append("&")
