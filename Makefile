@@ -595,6 +595,19 @@ views_read    = $(call views_session,read_$(1)_$(2),$(VIEWS_LIBS_$(2)),$(VIEWS)/
 views_pins    = $(views_check) pins --top $(TOP) --lef $(1) --pins $(VIEWS)/$(TOP).pins.csv --def $(FINAL_DEF) \
                 --strap-layer $(VIEWS_STRAPS) --layers $(VIEWS_LAYERS)
 
+# On the release 1.3 outline the grade's abstract must equal release 1.3's in size and pins.
+ifeq ($(GRADE),145)
+VIEWS_REFERENCE := build/metal/flow/views/$(TOP).lef
+endif
+views_footprint = test -r $(VIEWS_REFERENCE) || { echo "no release 1.3 abstract $(VIEWS_REFERENCE) (make metal-views)"; exit 1; }; \
+                  $(views_check) footprint --top $(TOP) --lef $(1) --reference $(VIEWS_REFERENCE)
+
+footprint_bad = if ( $(call views_footprint,$(VIEWS_BAD)/$(TOP).lef) ) > $(VIEWS_BAD)/footprint.rpt 2>&1; then \
+	    echo "$@: FAIL, the moved pin passed the footprint check"; exit 1; fi; \
+	grep -q "^MISS  trap_valid: shapes" $(VIEWS_BAD)/footprint.rpt \
+	    || { echo "$@: FAIL, the footprint check failed for another reason"; tail -3 $(VIEWS_BAD)/footprint.rpt; exit 1; }; \
+	echo "$@: the moved pin fails the footprint check as it should"
+
 need_views = \
 	command -v sta > /dev/null || { echo "$@: FAIL, sta is not installed"; exit 1; }; \
 	for file in $(VIEW_FILES) $(TIMING_MODELS) $(FINAL_DEF); do \
@@ -617,6 +630,7 @@ views-check:
 	    $(VIEWS_CHECK)/flat_$(corner).csv $(VIEWS_CHECK)/model_$(corner).csv) | tee $(VIEWS_CHECK)/timing.rpt || failed=1; \
 	$(views_check) sdc $(VIEWS_CHECK)/*.log || failed=1; \
 	$(call views_pins,$(VIEWS)/$(TOP).lef) | tee $(VIEWS_CHECK)/pins.rpt || failed=1; \
+	$(if $(VIEWS_REFERENCE),$(call views_footprint,$(VIEWS)/$(TOP).lef) | tee $(VIEWS_CHECK)/footprint.rpt || failed=1;) \
 	if [ $$failed -ne 0 ]; then echo "$@: FAIL, see $(VIEWS_CHECK)"; exit 1; fi; \
 	echo "$@: PASS"
 
@@ -633,6 +647,7 @@ views-check-bad:
 	    || { echo "$@: FAIL, the moved pin failed for another reason"; tail -5 $(VIEWS_BAD)/pins.rpt; exit 1; }; \
 	grep -h "^MISS\|FAIL" $(VIEWS_BAD)/pins.rpt; \
 	echo "$@: the moved pin fails as it should"
+	@$(if $(VIEWS_REFERENCE),$(footprint_bad),true)
 	@$(call views_flat,slow,$(VIEWS_BAD)) & $(call views_model,slow,$(VIEWS_BAD),$(VIEWS)/$(TOP)_fast.lib) & wait
 	@if $(views_check) timing --corner slow $(VIEWS_BAD)/flat_slow.csv $(VIEWS_BAD)/model_slow.csv \
 	        > $(VIEWS_BAD)/timing.rpt 2>&1; then \

@@ -507,6 +507,30 @@ def pins(args):
 # ==================================================================
 # Command line
 # ==================================================================
+def footprint(args):
+    """The abstract has the size and the pins, with their directions and shapes, of a reference."""
+    scale, size, pins, _ = read_lef(args.lef, args.top)
+    _, reference_size, reference_pins, _ = read_lef(args.reference, args.top)
+    misses = []
+    if size != reference_size:
+        misses.append(f"size {size[0] / scale} by {size[1] / scale} um against "
+                      f"{reference_size[0] / scale} by {reference_size[1] / scale} um")
+    for name in sorted(set(pins) | set(reference_pins)):
+        if name not in pins or name not in reference_pins:
+            misses.append(f"{name}: only in {'the reference' if name in reference_pins else 'the abstract'}")
+            continue
+        pin, other = pins[name], reference_pins[name]
+        if (pin["direction"], pin["use"]) != (other["direction"], other["use"]):
+            misses.append(f"{name}: {pin['direction']} {pin['use']} against {other['direction']} {other['use']}")
+        if sorted(pin["shapes"]) != sorted(other["shapes"]):
+            misses.append(f"{name}: shapes {sorted(pin['shapes'])[:2]} against {sorted(other['shapes'])[:2]}")
+    for miss in misses:
+        print(f"MISS  {miss}")
+    if misses:
+        raise Fault(f"{len(misses)} differences between the abstract and {args.reference}")
+    print(f"PASS  footprint {size[0] / scale} by {size[1] / scale} um and {len(pins)} pins equal to {args.reference}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds the hand-off views to the routed layout.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -530,6 +554,11 @@ def main():
     command.add_argument("--strap-layer", required=True)
     command.add_argument("--layers", nargs="+", required=True)
     command.set_defaults(run=pins)
+    command = commands.add_parser("footprint")
+    command.add_argument("--top", required=True)
+    command.add_argument("--lef", required=True)
+    command.add_argument("--reference", required=True)
+    command.set_defaults(run=footprint)
     args = parser.parse_args()
     try:
         args.run(args)
