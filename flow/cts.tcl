@@ -86,6 +86,7 @@ proc choose_net {x y target} {
             }
         }
         if {$tap eq ""} continue
+        if {$cts(max_fanout) > 0 && [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] >= $cts(max_fanout)} continue
         if {abs($arrival - $target) < $best_error} {
             set best [list $net $arrival [[$tap getInst] getBBox]]
             set best_error [expr {abs($arrival - $target)}]
@@ -115,6 +116,7 @@ proc candidate_nets {x y target} {
             }
         }
         if {$tap eq ""} continue
+        if {$cts(max_fanout) > 0 && [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] >= $cts(max_fanout)} continue
         lappend found [list [expr {abs([lindex $driven 1] - $target)}] $net [lindex $driven 1] [[$tap getInst] getBBox]]
     }
     return [lmap entry [lsort -real -index 0 $found] {lrange $entry 1 end}]

@@ -212,6 +212,8 @@ set cts(macro_buffer_delay)     0.12
 set cts(macro_passes)           4
 # Candidate nets hung and measured one by one before the passes, none in release 1.0
 set cts(macro_trials)           0
+# A tap net may take the macro's buffer only below this many loads, none checked in release 1.0
+set cts(max_fanout)             0
 set cts(macro_net_prefix)       clknet_macro_
 set cts(macro_buffer_prefix)    clkbuf_macro_
 # clk_axi has few sinks and a short tree, so delay cells at its root bring its mean arrival to that

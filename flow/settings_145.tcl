@@ -53,6 +53,9 @@ set cts(macro_lead)             0.10
 set cts(macro_pin_buffer)       sg13g2_buf_4
 # The delay of the two buffers follows the tap's distance, so candidates are measured one by one.
 set cts(macro_trials)           32
+# The kit's fanout limit of 8 binds the clock too. Run 030 hung two macros on full leaf nets, which
+# then drove 9 and 10 loads, so a tap net takes the buffer only below 8.
+set cts(max_fanout)             8
 # Two buffers and the wire between them, as first guessed for the candidates
 set cts(macro_buffer_delay)     0.30
 
