@@ -1256,3 +1256,13 @@ whatif:
 	        || { tail -5 $(WHATIF)/whatif_$$corner.log; echo "$@: FAIL at $$corner"; exit 1; }; \
 	done
 	python3 flow/whatif_report.py $(WHATIF)/func --title "Release 1.3 at 6.90 ns" --out $(WHATIF)/whatif.rst
+
+# ==================================================================
+# Useful skew
+# ==================================================================
+# Each macro clock's lead on its capture registers and on every register, by corner, on the final
+# database (reports/useful_skew.rpt).
+.PHONY: useful-skew
+useful-skew:
+	@test -r $(FLOW)/11_eco.odb || { echo "$@: FAIL, no final database $(FLOW)/11_eco.odb"; exit 1; }
+	$(call layout_stage,useful_skew)

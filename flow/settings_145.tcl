@@ -49,10 +49,13 @@ lappend kit(dont_use)       sg13g2_sdfrbp_1
 # buffer beside A_CLK gives the read a sharp clock edge (specification, section 11.2). In run 027 the
 # macro clock came 0.03 ns after its capture registers on the derated views, with a 350 ps edge.
 set cts(macro_reference)        capture
-set cts(macro_lead)             0.10
+# The estimate at this stage overstates the two buffers and their wire: once routed, the macro clocks
+# of run 031's layout came 0.15 to 0.20 ns earlier than estimated, against 0.08 ns for the registers'
+# mean. The tree therefore aims at no lead, which routing turns into the lead of the read pair budget.
+set cts(macro_lead)             0.0
 set cts(macro_pin_buffer)       sg13g2_buf_4
 # The delay of the two buffers follows the tap's distance, so candidates are measured one by one.
-set cts(macro_trials)           32
+set cts(macro_trials)           64
 # The kit's fanout limit of 8 binds the clock too. Run 030 hung two macros on full leaf nets, which
 # then drove 9 and 10 loads, so a tap net takes the buffer only below 8.
 set cts(max_fanout)             8

@@ -88,7 +88,7 @@ reason = "the grade keeps the footprint and pins of release 1.3 so that it drops
 [[fault]]
 patch = "tests/faults/g145_forward_distance_two.patch"
 needs = ["build/g145/src/tests/cases/blanking_orders/expect.hex"]
-fails = "bench:run/test=accumulator"
+fails = "bench:run/test=accumulator,cases=cases"
 
 # One pin moved by a track, which the drop-in into the release 1.x floorplan does not allow.
 [[fault]]
