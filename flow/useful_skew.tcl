@@ -42,10 +42,10 @@ foreach scene $cts(corners) {
             }
         }
         if {![llength $times]} { fail "useful skew: $name has no capture register" }
-        set capture [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set capture_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         set clock [arrival "$name/$cts(macro_clock_pin)" $scene]
-        set line [format "%-8s %-24s %8d %8.3f %8.3f %8.3f %9.3f" $scene $name [llength $times] $clock $capture \
-            [expr {$capture - $clock}] [expr {$all_mean - $clock}]]
+        set line [format "%-8s %-24s %8d %8.3f %8.3f %8.3f %9.3f" $scene $name [llength $times] $clock $capture_mean \
+            [expr {$capture_mean - $clock}] [expr {$all_mean - $clock}]]
         puts $file $line
         puts "useful_skew: $line"
     }
