@@ -565,3 +565,75 @@ record of used spares (``spares_used.csv``). Each listed pin must be on
 its listed net, no input of a used spare may stay on a tie net, and each
 of its nets must have a driver and a load besides the spare. Every spare
 that the record leaves out must still be tied and open.
+
+17 The 145 MHz grade
+====================
+
+The grade keeps the floorplan of release 1.3: the die, core, macro
+column, channels, halos, pins, pin order, layers and power grid are those
+of release 1.0, and sign-off's frozen check holds the ports, pins, pin
+order and outline against the release 1.3 DEF. Its trial placement fits
+the cell-area budget of the Kasolite-RAS specification, section 11.3
+(run 028). The stages are those of release 1.0, run at 6.90 ns with the
+settings of ``flow/settings_145.tcl``, which are derived below.
+
+17.1 Capture registers
+----------------------
+
+After global placement, a stage of its own finds each macro's read data
+register by query, as the one register that the ``A_DOUT`` pin reaches
+through buffers or pairs of inverters. It takes the chain out, gives the
+register the two-drive scan flip-flop ``sg13g2_sdfrbp_2`` and places it
+in the first two rows outside the halo on the macro's pin edge, under its
+pin. Adjacent pins take alternate rows, because the flip-flop (19.2 um) is
+wider than the pin pitch (11.24 um). The 448 registers are then fixed, so
+that no later legalization moves them, and repair may not give them back
+the single drive. On the final layout each stands within 40 um of its
+pin, which the floorplan check holds.
+
+17.2 Clock trees
+----------------
+
+Each macro clock is hung on the register tree through a buffer at the
+tap and a second buffer beside ``A_CLK``, which gives the read a clock
+edge of about 0.1 ns in place of the 0.35 ns of release 1.3. The tap is
+chosen among the ungated nets of ``clk_core`` within 400 um that drive
+fewer than 8 loads, the kit's fanout limit, by hanging the buffers on up
+to 64 candidates and measuring the arrival. The target is the mean
+arrival of the macro's own capture registers. The tree's estimate
+overstates the delay of the two buffers and their wire, and once routed
+the macro clocks came 0.15 to 0.20 ns earlier than estimated against
+0.08 ns for the registers' mean (run 031), so the tree aims at no lead
+and routing gives the lead of the read pair budget. The leads on the
+final layout are given in the run record of the final run.
+
+17.3 Spare groups
+-----------------
+
+The 18 spare groups of section 16 are placed after detailed placement,
+before the tree, by the same grid rules (``flow/spares_placed.tcl``).
+Their flip-flops keep their clock pins tied and stay off the chains.
+
+17.4 Settings derived for the period
+------------------------------------
+
+The table below gives the settings that differ from release 1.0.
+
+============================= =========== ============== ==========================================
+Setting                       Release 1.0 Grade          Reason
+============================= =========== ============== ==========================================
+cell library of the flow      kit (0.1.4) platform       the view that sign-off reads (run 027)
+                                          (0.1.3)
+placed WNS aim                -0.38 ns    -0.345 ns      5% of the period
+capture register drive        (none)      sdfrbp_2       section 17.1
+macro clock reference, lead   registers,  capture        section 17.2
+                              0.15 ns     registers, 0
+clone margin                  0.60 ns     0.60 ns        run 033: 1.35 ns from the grade's record
+                                                         made placement worse
+hold margin, routed repair    0.02 ns     0.12 ns        sign-off's fast hold 0.099 ns under the
+                                                         flow's (run 029)
+============================= =========== ============== ==========================================
+
+Moving a macro was not needed. The capture registers stand at their pins
+and the capture stage's paths meet timing with the column of release
+1.3, so the pairs keep their places.

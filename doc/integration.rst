@@ -580,3 +580,74 @@ masks.
 No spare cell was used. All 18 groups and their 306 cells stay as in
 release 1.2, tied and with open outputs, and the spare list marks each as
 unused in its column ``used``.
+
+15 Release 2.0, the 145 MHz grade
+=================================
+
+Release 2.0 is a faster grade of the block for a chip that exposes about
+9% faster. Its function, registers, ports and cycle behaviour are those
+of release 1.3, so software and the beam alignment of section 7 are
+unchanged, ``BEAM_BLANK`` included. It is built again from RTL, and its
+views are built by ``make g145-layout-views`` into
+``build/g145/flow/views/``, with the GDS in ``build/g145/flow/final/``,
+under the names of release 1.0.
+
+15.1 Footprint and pins
+-----------------------
+
+The grade keeps the outline, pins, pin order, layers and power straps of
+release 1.3, so it drops into the chip floorplan of release 1.x without
+moving the four copies or their channels. The die is 2,172.96 by
+1,459.08 um, and the abstract has the size and the 311 pins of release
+1.3's, shape for shape (views check). Sign-off's frozen check holds the
+ports, pins, pin order and outline against the release 1.3 DEF.
+
+15.2 Clocks
+-----------
+
+``clk_core`` runs at 6.90 ns and ``clk_axi`` at 13.80 ns, still
+``clk_core`` divided by two with rising edges aligned at the pins. The
+chip's clock generator and the neighbours that close the link, strobe and
+beam halves must run at the same periods. The as-built trees are given in
+the table below, in ns from the clock pin, for both modes (clock tree
+check on the final layout, run 032). The macro clocks lead their own
+capture registers by up to 0.20 ns at the slow corner.
+
+======== ====== ====== ======= ======= ======= ======= =============
+Clock    Corner Sinks  Mean    First   Last    Skew    Macro pins
+======== ====== ====== ======= ======= ======= ======= =============
+clk_core slow   8,166  1.848   1.705   2.154   0.449   1.747-2.083
+clk_core typ    8,166  1.198   1.110   1.413   0.303   1.156-1.381
+clk_core fast   8,166  0.825   0.763   0.984   0.221   0.794-0.975
+clk_axi  slow   179    1.906   1.853   1.924   0.072
+clk_axi  typ    179    1.215   1.175   1.230   0.055
+clk_axi  fast   179    0.820   0.792   0.832   0.040
+======== ====== ====== ======= ======= ======= ======= =============
+
+The mean arrivals lie about 0.09 ns later than release 1.3's at the slow
+corner. The port registers of the neighbours must follow the block's mean
+arrival, as in section 4.
+
+15.3 Port budgets
+-----------------
+
+Each port budget keeps the fraction of the period that it takes in
+release 1.x, rounded up to 10 ps. The budgets are given in the table
+below, in ns after the mean clock arrival, with minimum delays of 0, the
+same drivers, loads and uncertainty as section 5.1, and mode ``shift``
+unchanged.
+
+============================== ========= ======= ========
+Interface                      Clock     Input   Output
+============================== ========= ======= ========
+trapezoid link                 clk_core  2.76    2.76
+scan-start strobe              clk_core  3.12
+beam output                    clk_core          3.49
+AXI4-Lite                      clk_axi   6.24    6.24
+irq                            clk_axi           2.76
+test, chains 0 to 6            clk_core  2.76    2.76
+test, chain 7                  clk_axi   2.76    2.76
+============================== ========= ======= ========
+
+The resets keep a bound of one core period (6.90 ns) from the pin, clock
+latency ignored, and have no hold check.

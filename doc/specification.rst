@@ -866,9 +866,9 @@ Total                                      6.123 ns - L     6.996 ns
 Slack at 6.90 ns                           0.777 ns + L     -0.096 ns
 ========================================== ================ ==============
 
-The macro clock leads its capture registers by L = 0.10 ns in the flow
-(floorplan document, section 17), so the first stage keeps 0.88 ns for
-placement spread and wire. The lead costs the macro's input paths as much:
+On the final layout the macro clocks lead their capture registers by
+-0.01 to 0.20 ns at the slow corner (floorplan document, section 17), so
+the first stage keeps at least 0.77 ns for placement spread and wire. The lead costs the macro's input paths as much:
 ``A_MEN`` and ``A_WEN`` need 0.31 to 0.85 ns of setup and keep at least
 1.066 ns of slack at 6.90 ns in release 1.3 (run 027), and the setup of
 ``A_ADDR``, ``A_DIN`` and ``A_BM`` is negative. Their hold of 1.0 to 1.2

@@ -80,3 +80,14 @@ set eco(reroute_nets)           {}
 # that captures from clk_axi came out at -0.020 ns where this stage read +0.079 ns. The hold margin
 # of the routed repair covers that difference.
 set eco(hold_margin)            0.12
+
+# ==================================================================
+# Cloning
+# ==================================================================
+# Of the registers with 16 or more loads within 3 ns of failing on the grade's final layout, the worst
+# lost 1.342 ns between the clone stage and the routed layout (u_accumulator.forward_select_q[4],
+# +2.395 to +1.053 ns, clone record of run 032), which would make the margin 1.35 ns. With that
+# margin the stage cloned 10 registers, and placement came out 12,147 um2 larger, 0.379 ns slower and
+# with 527 gcell edges over the tracks against 117 (run 033). Every such register meets timing on
+# the final layout by 0.729 ns or more, so the margin of release 1.0 stands.
+set clone(slack_margin)         0.60
