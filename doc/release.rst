@@ -348,3 +348,76 @@ would have left them as they were. The kit's extra DRC rules were run
 once on the release 1.3 GDS and found nothing (run 025). Density rules
 were not run.
 
+
+7 Release 2.0, the 145 MHz grade
+================================
+
+7.1 Release
+-----------
+
+Release 2.0 is a faster grade of the block: ``clk_core`` at 6.90 ns and
+``clk_axi`` at 13.80 ns, with the function, ports, outline, pins and pin
+order of release 1.3 (Kasolite-RAS specification, section 11). It was
+built again from RTL: the release 1.3 copy with the timing patches of
+``grade/rtl/``, synthesized at 6.90 ns and laid out by the stages of
+release 1.0 with the capture stage, the macro clocks led against their
+capture registers and the spare groups in the placement (floorplan
+document, section 17). Releases 1.0 to 1.3 rebuild with their DEFs
+unchanged (``0261a147...``, ``37bd90b9...``, ``dbda8f6a...``,
+``41754ddd...``). The whole sign-off run on the layout of commit 1dabd67
+gave:
+
+::
+
+    signoff run signoff/kasolite_ras_145.toml --record
+    PASS  faults       2 of 2 items passed, 224 s
+    SIGNOFF PASS kasolite_ras_145: 31 passed; not applicable: rebuilt, levels, record
+
+The grade's final DEF has the SHA-256 ``c9968565...``. The run is
+recorded in ``runs/032_grade_signoff.rst``, with the runs before it in
+``runs/027_whatif.rst`` to ``runs/030_second_signoff.rst``.
+
+7.2 Changes
+-----------
+
+The changes against release 1.3 are given in the table below (run 032,
+release 1.3 in brackets).
+
+=============================== =========================================
+Change                          Release 2.0
+=============================== =========================================
+clocks                          6.90 / 13.80 ns (7.52 / 15.04 ns)
+port budgets                    scaled by period (specification, 11.1)
+RTL                             accumulator sum in the write cycle from a
+                                registered old word, forwarding store of 5
+                                entries (6), pass reader select in stage 4
+                                and tap swap in stage 5, one-sum gather
+cells synthesized, registers    41,825, 8,337 (41,783, 8,387)
+cell area, utilization          996,283 um2, 53.31% (1,001,235, 53.47%)
+setup slack, slow               +0.251 ns at 6.90 ns (+0.522 at 7.52 ns)
+hold slack, slow / fast         +0.395 / +0.115 ns (+0.243 / +0.073 ns)
+clocks                          clk_core skew 0.449 ns (0.481 ns)
+workload power                  53.16 mW (49.78 mW)
+die, outline, pins, pin order   unchanged
+spares                          18 groups of 306 cells, placed before the
+                                tree
+=============================== =========================================
+
+7.3 Views
+---------
+
+The views of the grade are built by ``make g145-layout-views`` (and by
+``make signoff``) into ``build/g145/flow/views/``, with the GDS in
+``build/g145/flow/final/``, under the names of release 1.0: the abstract,
+the Liberty models at the slow and fast corners, the final netlist, the
+SPEF of both corners, the SDC of both modes, written from the grade's
+constraints, and the pin order. The abstract equals release 1.3's in size
+and pins, and the views check held the models to the flat layout at both
+corners (run 032). The spare list is ``build/g145/flow/final/kasolite_ras.spares.csv``.
+
+7.4 Open items
+--------------
+
+No target is missed, and no list of open items is needed. The items of
+section 3 hold for the grade too. The README lists what was not run for
+the grade.

@@ -71,6 +71,20 @@ Run   Commit or state           Stage reached WNS (ns) TNS    Hold     Overflow 
       (release 1.3)
 026   1f5364e, release 1.3      release       +0.522   0      +0.073   -            0     1,001,235    53.47%
                                 PASS                                                      um2
+027   release 1.3 at 6.90 ns    what-if       -0.098   -0.356 +0.073   -            -     1,001,235    53.47%
+      (what-if)                 timing                                                    um2
+028   9f8e9cf, grade trial      detailed      +0.894   0      -        0 (2,117)    -     944,998 um2  51.65%
+                                placement
+029   36ba11a, first grade      sign-off      +0.319   0      -0.020   -            0     983,477 um2  52.90%
+      layout                    FAIL
+030   bc77961, hold margin      sign-off      +0.252   0      +0.113   -            0     997,532 um2  53.35%
+                                FAIL
+031   tap fanout limit          routed        +0.417   0      +0.135   -            0     994,908 um2  53.27%
+                                repair (flow)
+032   1dabd67, grade final      sign-off      +0.251   0      +0.115   -            0     996,283 um2  53.31%
+                                PASS
+033   clone margin 1.35 ns      detailed      +0.515   0      -        0 (3,350)    -     957,145 um2  52.05%
+      (trial)                   placement
 ===== ========================= ============= ======== ====== ======== ============ ===== ============ ======
 
 Run 000 gives the estimate of synthesis and the cell area before the scan
@@ -94,3 +108,10 @@ is release 1.3, the metal-only change on the routed DEF of run 022, with
 its sign-off, and run 026 its release run and clean-checkout rebuild.
 The ECO routes only the nets that it changed, so it has no global-route
 overflow of its own.
+Runs 027 to 033 are the 145 MHz grade (release 2.0). Run 027 times the
+release 1.3 layout at the grade's clocks on sign-off's extraction. Runs
+028 and 033 give the flow's placed timing with ideal clocks, run 031 the
+flow's timing of the routed repair, and runs 029, 030 and 032 sign-off's.
+The overflow of runs 028 and 033 counts the gcell edges over the tracks
+at placement, with those over the adjusted capacity in brackets.
+

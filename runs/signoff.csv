@@ -15,6 +15,22 @@ kasolite_ras,setup_slack_ns,0.520691
 kasolite_ras,synth_cells,41688
 kasolite_ras,timed_endpoints,43072
 kasolite_ras,wire_length_um,3.80637e+06
+kasolite_ras_145,beam_latency_spread,0
+kasolite_ras_145,bench_beam_latency,9
+kasolite_ras_145,bench_render_cycles,1648
+kasolite_ras_145,cell_area_um2,996283
+kasolite_ras_145,core_area_um2,3.09228e+06
+kasolite_ras_145,die_area_um2,3.17052e+06
+kasolite_ras_145,excepted_endpoints,12
+kasolite_ras_145,exceptions,8
+kasolite_ras_145,hold_slack_ns,0.115311
+kasolite_ras_145,max_delays_ns,46.9
+kasolite_ras_145,period_ns,6.9
+kasolite_ras_145,power_mw,53.1596
+kasolite_ras_145,setup_slack_ns,0.250727
+kasolite_ras_145,synth_cells,41825
+kasolite_ras_145,timed_endpoints,42973
+kasolite_ras_145,wire_length_um,3.74094e+06
 kasolite_ras_eco,beam_latency_spread,0
 kasolite_ras_eco,bench_beam_latency,9
 kasolite_ras_eco,bench_render_cycles,1648

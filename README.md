@@ -24,6 +24,13 @@ Release 1.3 resets `BEAM_BLANK` to 0xFF, so that every beam stays dark
 after an AXI reset until software clears its bits, by a change in the
 metal and via layers of release 1.2 alone (`make metal-eco`, run 025).
 Software must write `BEAM_BLANK` after every AXI reset before it exposes.
+Release 2.0 is the 145 MHz grade: `clk_core` at 6.90 ns and `clk_axi` at
+13.80 ns with the function, ports, outline and pins of release 1.3, built
+again from RTL (`make g145-gds g145-layout-views`, run 032). Its RTL is the
+release 1.3 copy with the timing patches of `grade/rtl/`, which `make
+g145-sources` applies in `build/g145/src/`.
+
+![kasolite_ras 145 MHz grade floorplan](doc/kasolite_ras_145.png)
 
 The sign-off command gives **SIGNOFF PASS** on the three final layouts:
 release 1.0 (run 014, layout of commit fffb657, RTL frozen at e12f9c0;
@@ -31,8 +38,11 @@ release commit 5403db0, run 018), release 1.1 (run 020, whose layout every
 commit since 8f5862a rebuilds; release commit 5c3dbf5, run 021) and
 release 1.2 (run 022, whose layout every commit since 76b9dfc rebuilds;
 release commit ca36f79, run 023) and release 1.3 (run 025, whose layout
-every commit since b06d4bc rebuilds; release commit 1f5364e, run 026).
-The project's own checks pass on the four layouts and their final
+every commit since b06d4bc rebuilds; release commit 1f5364e, run 026),
+and on the 145 MHz grade, release 2.0 (run 032, layout of commit
+1dabd67; its release commit and release run are given in
+`doc/release.rst`, section 7).
+The project's own checks pass on the five layouts and their final
 netlists. Every target below is met,
 and no list of open items is needed (neither `tb/pending` nor
 `signoff/pending` exists). The releases are described in
@@ -107,6 +117,28 @@ Release 1.3 changes only the metal and via layers of release 1.2
 | masks changed (XOR against release 1.2) | none below Metal1 | Metal1 to Metal5 and Via1 to Via4; no base layer (`make mask-check`) |
 | spares used | from the nearest groups where a bit needs one | none: every bit took the form without a spare |
 
+The 145 MHz grade has targets of its own, which `signoff/kasolite_ras_145.limits.toml`
+holds. Its results are given in the table below, from the whole sign-off
+run 032 (`runs/032_grade_signoff.rst`) and the own checks on the same
+layout, layout of commit 1dabd67 (final DEF SHA-256 `c9968565...`).
+
+| Target | Limit | Release 2.0 (run 032) | Source |
+|---|---|---|---|
+| Core clock | 6.90 ns at slow, 1.08 V, 125 C | setup slack +0.251 ns; typ +2.500, fast +2.770 ns; shift +23.730 ns | sign-off slack |
+| AXI clock | 13.80 ns, divided by two | met, clk_axi paths +7.9 ns or more in the what-if; crossings timed single-cycle at 6.90 ns | sign-off slack |
+| Hold | 0 ns with 0.05 ns uncertainty | +0.395 ns slow, +0.231 ns typ, +0.115 ns fast | sign-off slack |
+| Clock insertion delay | at most 2.7 ns | clk_core mean 1.848, latest 2.154 ns; clk_axi mean 1.906, latest 1.924 ns (slow) | `make g145-clock-check` |
+| Clock skew | at most 0.6 ns | 0.449 ns over every sink, macros included (slow); sign-off 0.449 ns | `make g145-clock-check`, sign-off clocks |
+| Port budgets | link 2.76, strobe 3.12, beam 3.49, AXI 6.24, others 2.76 ns | met; port registers within 0.117 ns of the mean arrival | sign-off sdc, clocks |
+| Render time of a segment | at most 2,048 cycles | 1,648 cycles | bench run workload |
+| Beam-word latency | exactly 9 cycles, spread 0 | 9 cycles in every pass, spread 0 | bench, sign-off goals |
+| Outline | release 1.3's where the area fits; 53% within half a point; die at most 3,250,000 um2 | release 1.3's outline and pins; 53.31% routed; die 3,170,522 um2 | `make g145-floorplan-check-final`, sign-off goals and frozen |
+| Pins, pin order, layers | identical to release 1.3 | 0 changes (frozen); abstract equal to release 1.3's | sign-off frozen, `make g145-views-check` |
+| Static IR drop | 3% per rail | 0.083% at 53.16 mW of workload power | sign-off ir |
+| Size | about 30,000 cells (estimate) | 41,825 cells synthesized | sign-off size |
+| Spare groups | at least 16 | 18 groups, 306 cells, farthest 30.0 um | `make g145-spare-check` |
+| Scan | eight chains | 8,337 flops, every chain shifts in the final netlist | `make g145-scan-shift CHECK_STAGE=final` |
+
 ## Repository
 
 | Folder | Content |
@@ -114,7 +146,8 @@ Release 1.3 changes only the metal and via layers of release 1.2
 | `doc/` | specification, interface, floorplan, integration, verification, testbench, design review, release |
 | `rtl/` | SystemVerilog of release 1.0, one module per file, top `kasolite_ras` (locked) |
 | `eco/` | release 1.1 and release 1.3 patches of the RTL, model, vectors and testbench, applied to copies in the build |
-| `designs/` | design descriptions of the release 1.1 copy (also release 1.2's) and the release 1.3 copy for sign-off |
+| `grade/` | timing patches of the 145 MHz grade's RTL (release 2.0), applied after those of release 1.3 to a copy in the build |
+| `designs/` | design descriptions of the release 1.1 copy (also release 1.2's), the release 1.3 copy and the 145 MHz grade for sign-off |
 | `model/` | reference model, vector generator and its self-test |
 | `tb/` | self-checking top-level testbench (twelve runs) and its SRAM model (release 1.0, locked) |
 | `tests/` | generated vectors (`tests/cases/`), planted faults (`tests/faults/`) and unit testbenches |
@@ -144,7 +177,11 @@ release 1.2, whose bench, coverage and mutants are those of release 1.1,
 each release's groups beside the others, and synthesis and the flow through detailed placement,
 the floorplan check, the equivalence check of the placed netlist against
 the RTL, the early sign-off on the placed DEF, and the scan-shift and
-four-state simulations, each with its planted-fault counterpart.
+four-state simulations, each with its planted-fault counterpart. For the
+145 MHz grade it runs the lock, design and bench groups on its patched
+copy, and its own synthesis and flow through detailed placement with the
+floorplan check, the equivalence check of its placed netlist and its early
+sign-off.
 
 `make signoff` rebuilds every stage of release 1.0 to GDS, the routed
 repair, the hand-off views (`make views`: LEF, Liberty at the slow and
@@ -163,9 +200,34 @@ views`) and its picture. It runs the whole sign-off of each of the four
 releases and the project's own checks on each final layout and netlist,
 the spare check on releases 1.2 and 1.3 and the mask XOR of release 1.3
 against release 1.2, each beside the planted fault that it must refuse.
+Last it builds the 145 MHz grade from its patched copy to GDS and views
+(`g145-*` targets, in `build/g145/`), runs its whole sign-off and its own
+checks, the spare check and the footprint against release 1.3 included.
 Its failures are the next work.
 
 ## Not run or not checked
+
+For the 145 MHz grade (release 2.0):
+
+- No `make signoff` of the five designs from a clean checkout has
+  finished at the time of writing; `doc/release.rst` section 7 gives the
+  state of that run.
+- The routed repair of the grade keeps a fixed hold margin of 0.12 ns to
+  cover the difference between its extraction and sign-off's on fast hold
+  (0.099 ns in run 029). That added about 970 delay cells (14,000 um2). A
+  repair on sign-off's own extraction would be more targeted; it has not
+  been built.
+- The clone margin derived again from the grade's record (1.35 ns) made
+  placement worse in a trial (run 033), so the grade keeps 0.60 ns; the
+  registers that it would have cloned meet timing by 0.729 ns or more.
+- The bench's twelve runs took 50 s of simulation on the grade's copy,
+  over sign-off's aim of 40 s.
+- The grade's capture-register hazard is held by the floorplan check
+  (each register within 40 um of its pin, with a moved register as its bad
+  case), not by a sign-off fault: moving a routed register in the DEF
+  opens its wires, which sign-off would report as a routing fault.
+
+For releases 1.0 to 1.3:
 
 - The density rules were not run; the block holds no fill, and density
   is left to the chip's fill. The SRAM macros are black boxes to DRC and
