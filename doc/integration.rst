@@ -651,3 +651,41 @@ test, chain 7                  clk_axi   2.76    2.76
 
 The resets keep a bound of one core period (6.90 ns) from the pin, clock
 latency ignored, and have no hold check.
+
+15.4 Power
+----------
+
+The supply pins are the TopMetal1 straps of section 8, unchanged. The
+power of one copy on the bench's workload at 6.90 ns and its static drop
+are given in the table below (run 032, sign-off at the typical corner,
+mode ``func``, release 1.3 at 7.52 ns in brackets).
+
+============================ ====================== =================
+Figure                       Release 2.0            (release 1.3)
+============================ ====================== =================
+power                        53.16 mW               (49.78 mW)
+internal                     42.86 mW
+switching                    10.29 mW
+leakage                      0.014 mW
+clock network                8.24 mW
+macros                       16.04 mW
+static IR drop, worst rail   0.083% (1.0 mV)        (0.072%)
+============================ ====================== =================
+
+The four copies draw about 213 mW at the faster clock, 13 mW more than
+release 1.x's.
+
+15.5 What the chip changes
+--------------------------
+
+- The chip's clock generator gives ``clk_core`` at 6.90 ns and
+  ``clk_axi`` at 13.80 ns, divided by two with rising edges aligned at the
+  block's pins.
+- The decoder, the strobe source and the modulator driver close their
+  halves of each link within the budgets of section 15.3, from the block's
+  mean clock arrival of section 15.2.
+- The chip's timing reads the grade's Liberty models, and its layout the
+  grade's GDS and abstract, which fits the place of each release 1.x copy
+  unchanged.
+- Software, the register map, the beam-word latency of 9 cycles and the
+  render budget of 2,048 cycles are unchanged.

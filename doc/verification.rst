@@ -619,3 +619,47 @@ c1ee738   9 min 37 s      four releases in parallel, beside a whole sign-off
 
 The times of c1ee738 and 5926aeb are upper bounds, because a sign-off
 run shared the machine's 15 cores for the length of the job.
+
+6 Release 2.0, the 145 MHz grade
+================================
+
+The grade's RTL changes the accumulator and the pass reader
+(specification, section 11.4). The locked testbench, model and vectors of
+release 1.3 run on it unchanged. The grade's design description points
+each run at the grade's own copy of the vectors
+(``+cases=build/g145/src/tests/cases``), which are those of release 1.3.
+
+6.1 Sign-off figures
+--------------------
+
+The figures below come from the whole sign-off run 032 on the grade's
+layout. The groups are given in the table below.
+
+========= =================================================================
+Group     Result
+========= =================================================================
+bench     16 of 16 items pass; ``render_cycles`` is 1,648 and the beam-word
+          latency is 9 in every pass, spread 0; the runs took 50 s
+coverage  lines 99.761%, branches 99.554%; the branches not covered are
+          the default arms of ``axi_regs`` and ``pass_sequencer``
+mutants   30 of 30 caught over all modules, 20 of 20 in control logic
+gatesim   24 of 24 on the synthesized and the final netlist, from three
+          random starts and all ones
+faults    2 of 2 caught
+========= =================================================================
+
+No mutant survived, so the grade needs no added run. The planted faults
+are given in the table below.
+
+================================ ============================================ =====================
+Fault                            Change                                       Caught by
+================================ ============================================ =====================
+``g145_forward_distance_two``    the early forwarding select leaves out the   bench, 10 of the 12
+                                 sum formed two cycles before, so an update   runs, among them
+                                 reads a stale word                           ``accumulator``
+``pin_moved``                    ``trap_valid`` moved one track along the     frozen (pins)
+                                 west edge in the final DEF
+================================ ============================================ =====================
+
+A capture register moved away from its pin is refused by the floorplan
+check of the final layout, whose bad case moves one by 200 um.
