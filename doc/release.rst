@@ -373,7 +373,18 @@ gave:
     PASS  faults       2 of 2 items passed, 224 s
     SIGNOFF PASS kasolite_ras_145: 31 passed; not applicable: rebuilt, levels, record
 
-The grade's final DEF has the SHA-256 ``c9968565...``. The run is
+Release 2.0 is commit f74a8b1. The release run of the sign-off command
+from that commit gave:
+
+::
+
+    signoff run signoff/kasolite_ras_145.toml --release
+    PASS  faults       2 of 2 items passed, 260 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kasolite_ras_145: 32 passed; not applicable: rebuilt, levels
+
+No bar held the release (run 034). The grade's final DEF has the SHA-256
+``c9968565...``. The run is
 recorded in ``runs/032_grade_signoff.rst``, with the runs before it in
 ``runs/027_whatif.rst`` to ``runs/030_second_signoff.rst``.
 

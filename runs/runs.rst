@@ -85,6 +85,8 @@ Run   Commit or state           Stage reached WNS (ns) TNS    Hold     Overflow 
                                 PASS
 033   clone margin 1.35 ns      detailed      +0.515   0      -        0 (3,350)    -     957,145 um2  52.05%
       (trial)                   placement
+034   f74a8b1, release 2.0      release       +0.251   0      +0.115   -            0     996,283 um2  53.31%
+                                PASS
 ===== ========================= ============= ======== ====== ======== ============ ===== ============ ======
 
 Run 000 gives the estimate of synthesis and the cell area before the scan
@@ -112,6 +114,7 @@ Runs 027 to 033 are the 145 MHz grade (release 2.0). Run 027 times the
 release 1.3 layout at the grade's clocks on sign-off's extraction. Runs
 028 and 033 give the flow's placed timing with ideal clocks, run 031 the
 flow's timing of the routed repair, and runs 029, 030 and 032 sign-off's.
+Run 034 is the release run of release 2.0 from commit f74a8b1.
 The overflow of runs 028 and 033 counts the gcell edges over the tracks
 at placement, with those over the adjusted capacity in brackets.
 

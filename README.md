@@ -40,8 +40,8 @@ release 1.2 (run 022, whose layout every commit since 76b9dfc rebuilds;
 release commit ca36f79, run 023) and release 1.3 (run 025, whose layout
 every commit since b06d4bc rebuilds; release commit 1f5364e, run 026),
 and on the 145 MHz grade, release 2.0 (run 032, layout of commit
-1dabd67; its release commit and release run are given in
-`doc/release.rst`, section 7).
+1dabd67; release commit f74a8b1, release run 034 SIGNOFF PASS with 32
+passed).
 The project's own checks pass on the five layouts and their final
 netlists. Every target below is met,
 and no list of open items is needed (neither `tb/pending` nor
@@ -222,6 +222,10 @@ For the 145 MHz grade (release 2.0):
   registers that it would have cloned meet timing by 0.729 ns or more.
 - The bench's twelve runs took 50 s of simulation on the grade's copy,
   over sign-off's aim of 40 s.
+- The equivalence of the grade's final netlist with its RTL rests for
+  1,106 of 27,082 compare points on 20,000 random cycles, as sign-off's
+  rtl check notes (release 1.x: 467); the final netlist is proved equal
+  to its synthesis in full.
 - The grade's capture-register hazard is held by the floorplan check
   (each register within 40 um of its pin, with a moved register as its bad
   case), not by a sign-off fault: moving a routed register in the DEF
