@@ -440,7 +440,10 @@ CI_CHECKS := synth place floorplan-check floorplan-check-bad equiv equiv-bad ear
 G145_CI_CHECKS := g145-synth g145-place g145-floorplan-check g145-floorplan-check-bad g145-equiv g145-early
 
 .PHONY: ci ci-signoff ci-signoff-eco ci-signoff-metal ci-flow ci-signoff-g145 ci-flow-g145
+# The grade's copy is made before the jobs start, because its sign-off groups and its flow both read
+# it, and two makes that refresh one stamp at once would race.
 ci: model-test vectors-check
+	$(MAKE) --no-print-directory g145-sources
 	$(MAKE) --no-print-directory -j6 ci-signoff ci-signoff-eco ci-signoff-metal ci-flow ci-signoff-g145 ci-flow-g145
 
 ci-signoff:
@@ -459,7 +462,6 @@ ci-flow:
 	$(MAKE) -j1 $(CI_CHECKS)
 
 ci-signoff-g145:
-	$(MAKE) -j1 g145-sources
 	signoff run signoff/$(TOP)_145.toml --only lock,design,bench --out $(BUILD)/ci/signoff_g145
 
 ci-flow-g145:
