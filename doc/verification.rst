@@ -615,10 +615,19 @@ c1ee738   9 min 37 s      four releases in parallel, beside a whole sign-off
                           from a clean checkout on the same machine
 00465e3   7 min 27 s      four releases in parallel, no other run on the
                           machine
+0b03e59   10 min 11 s     four releases and the 145 MHz grade (its lock,
+                          design and bench groups and its flow through
+                          placement with the floorplan, equivalence and
+                          early checks) in parallel, beside ``make
+                          signoff`` from a clean checkout and the kit's
+                          extra DRC rules on the same machine
 ========= =============== ===================================================
 
-The times of c1ee738 and 5926aeb are upper bounds, because a sign-off
-run shared the machine's 15 cores for the length of the job.
+The times of c1ee738, 5926aeb and 0b03e59 are upper bounds, because
+other runs shared the machine's 15 cores for the length of the job. The
+first clean-clone run of the grade's CI (commit 8cdc731) failed, because
+its sign-off groups and its flow made the grade's copy at once and raced
+on one stamp. The copy is now made before the jobs start.
 
 6 Release 2.0, the 145 MHz grade
 ================================
