@@ -82,11 +82,25 @@ its macro clocks came up to 0.34 ns before the registers' mean. Run 033
 (flow only, to placement) tried the clone margin derived again from the
 grade's clone record and was dropped (floorplan document, section 17.4).
 
-4 Not run
+4 Clone record
+==============
+
+The clone record of the final layout at 6.90 ns is in
+``runs/032_clone_record.rst`` (``make g145-clone-record``). The clone
+stage found one register of 16 or more loads within 0.60 ns of failing
+and cloned it. Of the registers of 16 or more loads within 3 ns of
+failing on the final layout, the worst lost 1.342 ns between the clone
+stage and the routed layout (``u_accumulator.forward_select_q[4]``, +2.395
+to +1.053 ns), and none fails: the least routed slack of the record is
++0.729 ns (``u_trap_input.decode_first_width_q[5]``). The margin that
+this loss would give, 1.35 ns, was tried in run 033 and dropped.
+
+5 Not run
 =========
 
-The kit's extra DRC rules ran once on this GDS (``build/extra_drc_145``)
-and are reported in the release document. Density rules were not run.
+The kit's extra DRC rules were run once on a copy of this GDS
+(``build/extra_drc_145``); the release document gives the result.
+Density rules were not run.
 The flow's own extraction, which the routed repair reads, sits 0.1 ns
 optimistic on fast hold at the clock root of this tree, and the margin
 that covers it is a fixed figure, not a repair on sign-off's extraction.
