@@ -429,6 +429,16 @@ corners (run 032). The spare list is ``build/g145/flow/final/kasolite_ras.spares
 7.4 Open items
 --------------
 
+The kit's extra DRC rules, which the sign-off runs leave out, were run
+once on a copy of the grade's GDS (same SHA-256, ``073ca3b4...``) from a
+copy of the configuration with ``extra_rules = true``:
+
+::
+
+    PASS  drc          3 of 3 items passed, 4308 s
+        note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+        note: density was not checked
+
 No target is missed, and no list of open items is needed. The items of
 section 3 hold for the grade too. The README lists what was not run for
 the grade.

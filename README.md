@@ -137,6 +137,7 @@ layout, layout of commit 1dabd67 (final DEF SHA-256 `c9968565...`).
 | Static IR drop | 3% per rail | 0.083% at 53.16 mW of workload power | sign-off ir |
 | Size | about 30,000 cells (estimate) | 41,825 cells synthesized | sign-off size |
 | Spare groups | at least 16 | 18 groups, 306 cells, farthest 30.0 um | `make g145-spare-check` |
+| Layers, DRC, LVS | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met, 0 router violations; DRC with the kit's extra rules (4,308 s) and LVS clean | sign-off routing, drc, lvs |
 | Scan | eight chains | 8,337 flops, every chain shifts in the final netlist | `make g145-scan-shift CHECK_STAGE=final` |
 
 ## Repository
