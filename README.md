@@ -210,9 +210,11 @@ Its failures are the next work.
 
 For the 145 MHz grade (release 2.0):
 
-- No `make signoff` of the five designs from a clean checkout has
-  finished at the time of writing; `doc/release.rst` section 7 gives the
-  state of that run.
+- `make signoff` of the five designs from a clean checkout of f74a8b1
+  rebuilt all five DEFs with unchanged SHA-256 (release 1.0 `0261a147...`
+  to the grade's `c9968565...`) and passed the sign-off and own checks of
+  releases 1.0 and 1.1; the rest of that run was still going when this
+  was written, so its whole result and time are not recorded here.
 - The routed repair of the grade keeps a fixed hold margin of 0.12 ns to
   cover the difference between its extraction and sign-off's on fast hold
   (0.099 ns in run 029). That added about 970 delay cells (14,000 um2). A
