@@ -384,7 +384,9 @@ from that commit gave:
     SIGNOFF PASS kasolite_ras_145: 32 passed; not applicable: rebuilt, levels
 
 No bar held the release (run 034). The grade's final DEF has the SHA-256
-``c9968565...``. The run is
+``c9968565...``. ``make signoff`` from a clean checkout of f74a8b1 rebuilt
+the DEFs of releases 1.0 to 1.3 and of the grade unchanged and gave
+SIGNOFF PASS for all five, with every own check passing, in 203 minutes. The run is
 recorded in ``runs/032_grade_signoff.rst``, with the runs before it in
 ``runs/027_whatif.rst`` to ``runs/030_second_signoff.rst``.
 

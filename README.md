@@ -212,9 +212,10 @@ For the 145 MHz grade (release 2.0):
 
 - `make signoff` of the five designs from a clean checkout of f74a8b1
   rebuilt all five DEFs with unchanged SHA-256 (release 1.0 `0261a147...`
-  to the grade's `c9968565...`) and passed the sign-off and own checks of
-  releases 1.0 and 1.1; the rest of that run was still going when this
-  was written, so its whole result and time are not recorded here.
+  to the grade's `c9968565...`) and passed in 203 minutes: SIGNOFF PASS
+  for each of the five, and every own check and bad case. It ran outside
+  the sign-off's lock folder, so lock was not applicable there; the
+  release run 034 compared the lock.
 - The routed repair of the grade keeps a fixed hold margin of 0.12 ns to
   cover the difference between its extraction and sign-off's on fast hold
   (0.099 ns in run 029). That added about 970 delay cells (14,000 um2). A
