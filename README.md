@@ -224,6 +224,12 @@ For the 145 MHz grade (release 2.0):
 - The clone margin derived again from the grade's record (1.35 ns) made
   placement worse in a trial (run 033), so the grade keeps 0.60 ns; the
   registers that it would have cloned meet timing by 0.729 ns or more.
+- The clock stage aims each macro clock at no lead because its estimate
+  overstates the two macro clock buffers and their wire by 0.15 to 0.20 ns
+  against routing (run 031); the lead so comes from a measured bias, not
+  from a calibrated estimate. `flow/useful_skew.tcl` finds the capture
+  registers and their arrivals again, as `flow/cts.tcl` does, instead of
+  sharing one procedure with it.
 - The bench's twelve runs took 50 s of simulation on the grade's copy,
   over sign-off's aim of 40 s.
 - The equivalence of the grade's final netlist with its RTL rests for
