@@ -1,0 +1,128 @@
+# ------------------------------------------------------------------
+# kasolite_ras_145_pdk.limits.toml
+# Sign-off limits of the 145 MHz grade on the PDK library
+# ------------------------------------------------------------------
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 60000
+related_clocks = [["clk_core", "clk_axi"]]
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func"]
+period_ns = 6.90
+uncertainty_ns = [0.05, 0.23]
+
+[[timing.clock]]
+name = ["clk_axi"]
+modes = ["func"]
+period_ns = 13.80
+uncertainty_ns = [0.05, 0.23]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.23]
+
+# ------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------
+# Each budget keeps the fraction of the period that it takes at 7.52 ns, rounded up to 10 ps.
+# Named interfaces come first, because the first entry that matches a port binds.
+[[timing.port]]
+name = ["trap_*"]
+modes = ["func"]
+input_ns = [0.0, 2.76]
+output_ns = [0.0, 2.76]
+
+[[timing.port]]
+name = ["scan_start"]
+modes = ["func"]
+input_ns = [0.0, 3.12]
+
+[[timing.port]]
+name = ["beam_*"]
+modes = ["func"]
+output_ns = [0.0, 3.49]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func"]
+input_ns = [0.0, 6.24]
+output_ns = [0.0, 6.24]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 2.76]
+output_ns = [0.0, 2.76]
+driver = "sg13g2_buf_4"
+load_ff = 15
+against = "mean"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+against = "mean"
+
+# ------------------------------------------------------------------
+# Throughput and beam-word latency
+# ------------------------------------------------------------------
+[[goal]]
+figure = "bench_render_cycles"
+max = 2048
+
+# The grade keeps the latency of release 1.x, because the modulator driver aligns to it.
+[[goal]]
+figure = "bench_beam_latency"
+min = 9
+max = 9
+
+[[goal]]
+figure = "beam_latency_spread"
+value = "bench_max_beam_latency - bench_min_beam_latency"
+max = 0
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+# The grade keeps the outline of release 1.3, within the bound fixed at RTL freeze of release 1.0.
+[[goal]]
+figure = "die_area_um2"
+max = 3250000
+
+# ------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------
+# Cells are timed with the installed PDK's own Liberty (revision 0.1.4), the newest
+# characterization of the library, at each of the kit's three corners.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
