@@ -23,7 +23,15 @@ proc open_stage {database} {
     read_kit_views $design(corners)
     read_db $database
     read_constraints
-    source $kit(rc)
+    read_rc
+}
+
+proc read_rc {} {
+    global kit
+    uplevel #0 [list source $kit(rc)]
+    foreach {layer resistance} $kit(via_resistance) {
+        set_layer_rc -via $layer -resistance $resistance
+    }
 }
 
 proc save_stage {name {def 0}} {

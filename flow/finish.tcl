@@ -17,7 +17,7 @@ foreach corner $cts(corners) {
 }
 read_db $design(build)/11_eco.odb
 set ::clock_tree_built 1
-source $kit(rc)
+read_rc
 
 # ==================================================================
 # Netlist

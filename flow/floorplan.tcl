@@ -18,7 +18,7 @@ read_kit_views $design(corners)
 read_verilog $design(netlist)
 link_design $design(top)
 read_constraints
-source $kit(rc)
+read_rc
 check_constraints floorplan
 
 # ==================================================================

@@ -23,7 +23,7 @@ read_lef $kit(cell_lef)
 read_lef $kit(sram_lef)
 read_def $layout
 read_constraints
-source $kit(rc)
+read_rc
 set_dont_use $kit(dont_use)
 
 # ==================================================================
