@@ -49,8 +49,15 @@ FUNC_SDC    := constraints/func_145.sdc
 GRADE_SETTINGS := flow/settings_145.tcl
 SIGNOFF_CONFIG := signoff/$(TOP)_145.toml
 export FLOW_GRADE_SETTINGS := $(GRADE_SETTINGS)
+# The grade on the PDK's own cell library (GRADE=145pdk) reads flow/settings_145_pdk.tcl, which
+# takes the grade's settings and changes the library, the cut resistances and the margins.
+else ifeq ($(GRADE),145pdk)
+FUNC_SDC    := constraints/func_145.sdc
+GRADE_SETTINGS := flow/settings_145_pdk.tcl flow/settings_145.tcl
+SIGNOFF_CONFIG := signoff/$(TOP)_145_pdk.toml
+export FLOW_GRADE_SETTINGS := flow/settings_145_pdk.tcl
 else
-$(error GRADE is '$(GRADE)', not empty or 145)
+$(error GRADE is '$(GRADE)', not empty, 145 or 145pdk)
 endif
 CONSTRAINTS := $(FUNC_SDC) constraints/shift.sdc constraints/ports.sdc
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(CONSTRAINTS) tools/tools.mk tools/layout_hooks.tcl $(GRADE_SETTINGS)
@@ -537,6 +544,8 @@ $(VIEWS)/$(TOP)_%.lib: $(STAMPS)/timing_model.sha
 FINAL_PICTURE  := doc/$(TOP).png
 ifeq ($(GRADE),145)
 FINAL_PICTURE  := doc/$(TOP)_145.png
+else ifeq ($(GRADE),145pdk)
+FINAL_PICTURE  := $(FINAL)/$(TOP).png
 endif
 ROUTED_PICTURE := $(FINAL)/$(TOP).routed.png
 PICTURE_LEFS   := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
@@ -598,7 +607,7 @@ views_pins    = $(views_check) pins --top $(TOP) --lef $(1) --pins $(VIEWS)/$(TO
                 --strap-layer $(VIEWS_STRAPS) --layers $(VIEWS_LAYERS)
 
 # On the release 1.3 outline the grade's abstract must equal release 1.3's in size and pins.
-ifeq ($(GRADE),145)
+ifneq ($(filter 145 145pdk,$(GRADE)),)
 VIEWS_REFERENCE := build/metal/flow/views/$(TOP).lef
 endif
 views_footprint = test -r $(VIEWS_REFERENCE) || { echo "no release 1.3 abstract $(VIEWS_REFERENCE) (make metal-views)"; exit 1; }; \
@@ -1268,3 +1277,96 @@ whatif:
 useful-skew:
 	@test -r $(FLOW)/11_eco.odb || { echo "$@: FAIL, no final database $(FLOW)/11_eco.odb"; exit 1; }
 	$(call layout_stage,useful_skew)
+
+# ==================================================================
+# Release 2.1: the grade on the PDK's cell library
+# ==================================================================
+# Each released layout is timed by sign-off's timing group with the PDK's own Liberty (revision
+# 0.1.4) at every corner, beside its sign-off at the platform's copy (revision 0.1.3), which
+# `make signoff` leaves in build/signoff (runs/035_pdk_timing.rst).
+PDK_TIMING    := $(BUILD)/pdk_timing
+PDK_RELEASES  := 1.0:$(TOP) 1.1:$(TOP)_eco 1.2:$(TOP)_spares 1.3:$(TOP)_metal_eco 2.0:$(TOP)_145
+PDK_CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+.PHONY: pdk-timing
+pdk-timing:
+	@mkdir -p $(PDK_TIMING)
+	@for pair in $(PDK_RELEASES); do \
+	    config=$${pair#*:}; \
+	    test -r $(BUILD)/signoff/$$config/report.json || { echo "$@: FAIL, no sign-off of $$config (make signoff)"; exit 1; }; \
+	    signoff run signoff/$(TOP)_at_pdk.toml -D config=$$config --only timing --out $(PDK_TIMING)/$$config \
+	        > $(PDK_TIMING)/$$config.log 2>&1 & \
+	done; wait
+	@for pair in $(PDK_RELEASES); do \
+	    config=$${pair#*:}; grep -h '^SIGNOFF ' $(PDK_TIMING)/$$config.log \
+	        || { tail -5 $(PDK_TIMING)/$$config.log; echo "$@: FAIL, no verdict for $$config"; exit 1; }; \
+	done
+	python3 flow/pdk_timing_report.py $(foreach pair,$(PDK_RELEASES),\
+	    "Release $(firstword $(subst :, ,$(pair))):$(BUILD)/signoff/$(lastword $(subst :, ,$(pair))):$(PDK_TIMING)/$(lastword $(subst :, ,$(pair)))") \
+	    --out $(PDK_TIMING)/pdk_timing.rst
+	python3 flow/liberty_compare.py --older $(PLATFORM)/lib --newer $(KIT)/sg13g2_stdcell/lib --corners $(PDK_CORNERS) \
+	    --out $(PDK_TIMING)/liberty_compare.rst
+
+# Release 2.1 is release 2.0's routed layout signed off again at revision 0.1.4. Its build folder
+# holds a copy of that layout, from which the hand-off views are written again at 0.1.4 with the
+# LEF's cut resistance, and the own checks read it there. The copy is never remade from its stages,
+# so the sub-make takes the copied database as old.
+PDK_BUILD     := $(BUILD)/pdk
+PDK_FLOW      := $(PDK_BUILD)/flow
+G145_FLOW     := $(G145_BUILD)/flow
+PDK_COPIED    := 11_eco.odb final/$(TOP).def final/$(TOP).gds final/$(TOP).v final/$(TOP).spares.csv \
+                 reports/spare_groups.rpt reports/scan_stitch.rpt
+PDK_MAKE       = $(MAKE) --no-print-directory BUILD=$(PDK_BUILD) DESIGN_JSON=$(G145_JSON) GRADE=145pdk \
+                 -o $(PDK_FLOW)/11_eco.odb
+PDK_CHECKS     = $(PDK_MAKE) -k
+
+$(eval $(call stamp,pdk_copy,$(addprefix $(G145_FLOW)/,$(PDK_COPIED))))
+
+$(addprefix $(PDK_FLOW)/,$(PDK_COPIED)) &: $(STAMPS)/pdk_copy.sha
+	@for file in $(PDK_COPIED); do \
+	    mkdir -p $(PDK_FLOW)/$$(dirname $$file) && cp $(G145_FLOW)/$$file $(PDK_FLOW)/$$file || exit 1; \
+	done
+	@echo "pdk-copy: release 2.0's layout copied into $(PDK_FLOW)"
+
+.PHONY: pdk-copy pdk-layout pdk-views
+pdk-copy: $(addprefix $(PDK_FLOW)/,$(PDK_COPIED))
+
+pdk-layout: $(G145_SRC)/.applied
+	$(G145_MAKE) eco gds
+	$(MAKE) --no-print-directory pdk-copy
+
+pdk-views: pdk-layout
+	$(PDK_MAKE) layout-views
+
+# The grade's flow again from RTL with synthesis and layout at revision 0.1.4, in a folder of its
+# own. It measures the flow against sign-off and is the next build from RTL (runs/036_correlation.rst).
+G145PDK_BUILD := $(BUILD)/g145_pdk
+G145PDK_MAKE   = $(MAKE) --no-print-directory BUILD=$(G145PDK_BUILD) DESIGN_JSON=$(G145_JSON) GRADE=145pdk
+
+g145pdk-%: $(G145_SRC)/.applied
+	$(G145PDK_MAKE) $*
+
+# The planted fault of release 2.1 on both revisions: in a copy of the project with the patch applied,
+# release 2.0's configuration (revision 0.1.3) must pass its slack group and release 2.1's (0.1.4)
+# must fail it. The copy's build folder is a link to this one, which holds both layouts.
+FAULT_REVISIONS := $(BUILD)/fault_revisions
+FAULT_PATCH     := tests/faults/uncertainty_between_revisions.patch
+
+.PHONY: fault-revisions
+fault-revisions:
+	@for file in $(G145_FLOW)/final/$(TOP).def $(PDK_FLOW)/final/$(TOP).def; do \
+	    test -r $$file || { echo "$@: FAIL, no layout $$file (make pdk-layout)"; exit 1; }; \
+	done
+	@rm -rf $(FAULT_REVISIONS) && mkdir -p $(FAULT_REVISIONS)/project
+	@git ls-files -z | xargs -0 tar -cf - | tar -xf - -C $(FAULT_REVISIONS)/project
+	@ln -s $(abspath $(BUILD)) $(FAULT_REVISIONS)/project/build
+	@patch -d $(FAULT_REVISIONS)/project -p1 -s < $(FAULT_PATCH) || { echo "$@: FAIL, the patch does not apply"; exit 1; }
+	@cd $(FAULT_REVISIONS)/project && \
+	    { signoff run signoff/$(TOP)_145.toml --only slack --out $(abspath $(FAULT_REVISIONS))/r013 \
+	        > $(abspath $(FAULT_REVISIONS))/r013.log 2>&1 & \
+	      signoff run signoff/$(TOP)_145_pdk.toml --only slack --out $(abspath $(FAULT_REVISIONS))/r014 \
+	        > $(abspath $(FAULT_REVISIONS))/r014.log 2>&1 & wait; }
+	@grep -h '^PASS  slack\|^FAIL  slack\|^SIGNOFF' $(FAULT_REVISIONS)/r013.log $(FAULT_REVISIONS)/r014.log
+	@grep -q '^PASS  slack' $(FAULT_REVISIONS)/r013.log || { echo "$@: FAIL, revision 0.1.3 does not pass with the fault"; exit 1; }
+	@grep -q '^FAIL  slack' $(FAULT_REVISIONS)/r014.log || { echo "$@: FAIL, revision 0.1.4 does not fail with the fault"; exit 1; }
+	@echo "$@: the fault passes at revision 0.1.3 and fails at revision 0.1.4"

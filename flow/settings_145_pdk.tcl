@@ -1,0 +1,20 @@
+# ------------------------------------------------------------------
+# settings_145_pdk.tcl
+# The 145 MHz grade on the PDK's cell library
+# ------------------------------------------------------------------
+# Lengths in um, times in ns. Only what differs from the grade's settings stands here.
+
+source flow/settings_145.tcl
+
+# ==================================================================
+# Kit
+# ==================================================================
+# Sign-off of release 2.1 reads the PDK's own cell Liberty (revision 0.1.4), so the flow reads it too.
+# The SRAM views stay the PDK's, whose A_DOUT capacitance limit is stated in the library's unit.
+foreach corner {slow typ fast} {
+    set kit(cells,$corner) $kit(root)/sg13g2_stdcell/lib/[file tail $kit(cells,$corner)]
+}
+
+# The platform's RC script gives each cut a tenth of the resistance that the technology LEF gives,
+# which sign-off reads. The LEF's values are set over it (kohm).
+set kit(via_resistance) {Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020 TopVia1 0.004 TopVia2 0.0022}
