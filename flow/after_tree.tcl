@@ -43,6 +43,33 @@ proc clock_arrivals {clock scene} {
     return $found
 }
 
+# Arrival of the rising clk_core edge at one pin, midway between the early and the late arrival
+proc clock_pin_arrival {iterm scene} {
+    global cts
+    set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $name]]
+    if {![regexp "\\($cts(core_clock) \\^\\) r (\\S+):(\\S+)" $text -> early late]} { fail "no arrival at $name" }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Clock pins of a macro's capture registers, the loads of its read data pins
+proc capture_clock_pins {macro} {
+    global cts
+    set pins {}
+    foreach iterm [$macro getITerms] {
+        if {![string match $cts(capture_pins) [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load getInst] eq $macro || ![$load isInputSignal]} continue
+            set flop [$load getInst]
+            set clock [$flop findITerm $cts(capture_clock_pin)]
+            if {$clock eq "NULL"} { fail "[$flop getName] on [$macro getName]/[[$iterm getMTerm] getName] has no clock pin" }
+            lappend pins $clock
+        }
+    }
+    if {![llength $pins]} { fail "[$macro getName] has no capture register" }
+    return $pins
+}
+
 proc macro_clock_pins {} {
     global cts
     return [lmap inst [macro_instances] {string map {\\ {}} "[$inst getName]/$cts(macro_clock_pin)"}]

@@ -56,14 +56,6 @@ proc driver_arrival {net scene} {
 # to the macro loads the buffer and not the tree net. The net is chosen in a few passes, first with
 # an assumed delay of the buffer and its wire, then each time with the delay that the last choice
 # measured, and the choice that came nearest the target is kept.
-proc pin_arrival {pin scene} {
-    global cts
-    set name [string map {\\ {}} "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
-    with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $name]]
-    if {![regexp "\\($cts(core_clock) \\^\\) r (\\S+):(\\S+)" $text -> early late]} { fail "cts: no arrival at $name" }
-    return [expr {($early + $late) / 2.0}]
-}
-
 proc choose_net {x y target} {
     global cts
     set reach [dbu $cts(macro_reach)]
@@ -143,18 +135,7 @@ set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $registe
 proc lead_target {macro} {
     global cts register_mean
     if {$cts(macro_reference) eq "registers"} { return [expr {$register_mean - $cts(macro_lead)}] }
-    set times {}
-    foreach iterm [[[block] findInst $macro] getITerms] {
-        if {![string match $cts(capture_pins) [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load getInst] eq [$iterm getInst] || ![$load isInputSignal]} continue
-            set flop [$load getInst]
-            set clock [$flop findITerm $cts(capture_clock_pin)]
-            if {$clock eq "NULL"} { fail "cts: [$flop getName] on [$macro]/[[$iterm getMTerm] getName] has no clock pin" }
-            lappend times [pin_arrival $clock slow]
-        }
-    }
-    if {![llength $times]} { fail "cts: $macro has no capture register" }
+    set times [lmap pin [capture_clock_pins [[block] findInst $macro]] {clock_pin_arrival $pin slow}]
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $cts(macro_lead)}]
 }
 
@@ -198,7 +179,7 @@ foreach pin $macro_pins {
     if {$cts(macro_trials) > 0} {
         foreach chosen [lrange [candidate_nets $x $y [expr {$target - $delay}]] 0 [expr {$cts(macro_trials) - 1}]] {
             hang_buffer $buffer $input {*}$chosen
-            set arrival [pin_arrival $pin slow]
+            set arrival [clock_pin_arrival $pin slow]
             if {abs($arrival - $target) < $best_error} {
                 set best $chosen
                 set best_error [expr {abs($arrival - $target)}]
@@ -210,7 +191,7 @@ foreach pin $macro_pins {
         set chosen [choose_net $x $y [expr {$target - $delay}]]
         if {![llength $chosen]} { fail "cts: no $cts(core_clock) net within $cts(macro_reach) um of $macro" }
         hang_buffer $buffer $input {*}$chosen
-        set arrival [pin_arrival $pin slow]
+        set arrival [clock_pin_arrival $pin slow]
         set delay [expr {$arrival - [lindex $chosen 1]}]
         if {abs($arrival - $target) < $best_error} {
             set best $chosen
@@ -221,7 +202,7 @@ foreach pin $macro_pins {
     set net [lindex $best 0]
     $buffer setDoNotTouch 1
     puts [format "cts: %s/%s on %s through %s, arrival %.3f ns against %.3f ns (%s less %.2f ns)" $macro \
-        $cts(macro_clock_pin) [$net getName] [$buffer getName] [pin_arrival $pin slow] $target \
+        $cts(macro_clock_pin) [$net getName] [$buffer getName] [clock_pin_arrival $pin slow] $target \
         $cts(macro_reference) $cts(macro_lead)]
 }
 

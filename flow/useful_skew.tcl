@@ -19,13 +19,6 @@ dict for {corner spef} [write_scaled_spef $design(build)/useful_skew/parasitics]
 # ==================================================================
 # Each macro's clock arrival against the mean of its capture registers, the loads of its read data
 # pins, and against the mean of every register, at each corner.
-proc arrival {pin scene} {
-    global cts
-    with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $pin]]
-    if {![regexp "\\($cts(core_clock) \\^\\) r (\\S+):(\\S+)" $text -> early late]} { fail "useful skew: no arrival at $pin" }
-    return [expr {($early + $late) / 2.0}]
-}
-
 set file [open [stage_report useful_skew.rpt] w]
 puts $file [format "%-8s %-24s %8s %8s %8s %8s %9s" corner group registers macro capture offset all_regs]
 foreach scene $cts(corners) {
@@ -33,17 +26,9 @@ foreach scene $cts(corners) {
     set all_mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
     foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [macro_instances]] {
         set name [string map {\\ {}} [$macro getName]]
-        set times {}
-        foreach iterm [$macro getITerms] {
-            if {![string match $cts(capture_pins) [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-            foreach load [[$iterm getNet] getITerms] {
-                if {[$load getInst] eq $macro || ![$load isInputSignal]} continue
-                lappend times [arrival "[string map {\\ {}} [[$load getInst] getName]]/$cts(capture_clock_pin)" $scene]
-            }
-        }
-        if {![llength $times]} { fail "useful skew: $name has no capture register" }
+        set times [lmap pin [capture_clock_pins $macro] {clock_pin_arrival $pin $scene}]
         set capture_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        set clock [arrival "$name/$cts(macro_clock_pin)" $scene]
+        set clock [clock_pin_arrival [$macro findITerm $cts(macro_clock_pin)] $scene]
         set line [format "%-8s %-24s %8d %8.3f %8.3f %8.3f %9.3f" $scene $name [llength $times] $clock $capture_mean \
             [expr {$capture_mean - $clock}] [expr {$all_mean - $clock}]]
         puts $file $line
