@@ -1370,3 +1370,31 @@ fault-revisions:
 	@grep -q '^PASS  slack' $(FAULT_REVISIONS)/r013.log || { echo "$@: FAIL, revision 0.1.3 does not pass with the fault"; exit 1; }
 	@grep -q '^FAIL  slack' $(FAULT_REVISIONS)/r014.log || { echo "$@: FAIL, revision 0.1.4 does not fail with the fault"; exit 1; }
 	@echo "$@: the fault passes at revision 0.1.3 and fails at revision 0.1.4"
+
+# ==================================================================
+# Flow against sign-off
+# ==================================================================
+# The flow's own extraction and timing of its routed database, endpoint by endpoint, against a
+# sign-off timing run of the same layout. CORRELATION_VIA_RESISTANCE sets other cut resistances for
+# one measurement, as {layer kohm} pairs, and CORRELATION_NAME names the folder.
+CORRELATION_NAME    ?= correlation
+CORRELATION         := $(FLOW)/$(CORRELATION_NAME)
+CORRELATION_SIGNOFF ?= $(BUILD)/signoff_timing
+
+.PHONY: correlation correlation-signoff
+# Sign-off's timing group on this build's layout, with release 2.1's limits and corners
+correlation-signoff:
+	@test -r $(FINAL_DEF) || { echo "$@: FAIL, no final layout $(FINAL_DEF)"; exit 1; }
+	signoff run signoff/$(TOP)_145_pdk.toml -D layout=$(FLOW) -D synthesis=$(FLOW) --only timing \
+	    --out $(CORRELATION_SIGNOFF) > $(BUILD)/signoff_timing.log 2>&1; \
+	    grep -h '^SIGNOFF \|^FAIL' $(BUILD)/signoff_timing.log || { tail -5 $(BUILD)/signoff_timing.log; exit 1; }
+
+correlation:
+	@test -r $(FLOW)/11_eco.odb || { echo "$@: FAIL, no routed database $(FLOW)/11_eco.odb"; exit 1; }
+	@test -r $(CORRELATION_SIGNOFF)/report.json || { echo "$@: FAIL, no sign-off timing in $(CORRELATION_SIGNOFF)"; exit 1; }
+	@mkdir -p $(LOGS)
+	FLOW_BUILD=$(FLOW) FLOW_THREADS=4 CORRELATION_DB=$(FLOW)/11_eco.odb CORRELATION_OUT=$(CORRELATION) \
+	    CORRELATION_VIA_RESISTANCE="$(CORRELATION_VIA_RESISTANCE)" $(call layout_command,flow/correlation.tcl) \
+	    > $(LOGS)/$(CORRELATION_NAME).log 2>&1 || { tail -20 $(LOGS)/$(CORRELATION_NAME).log; exit 1; }
+	python3 flow/correlation_report.py $(CORRELATION) $(CORRELATION_SIGNOFF) --title "$(CORRELATION_NAME)" \
+	    --out $(CORRELATION)/report.rst
