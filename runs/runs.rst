@@ -87,6 +87,10 @@ Run   Commit or state           Stage reached WNS (ns) TNS    Hold     Overflow 
       (trial)                   placement
 034   f74a8b1, release 2.0      release       +0.251   0      +0.115   -            0     996,283 um2  53.31%
                                 PASS
+035   2a3c934, releases 1.0     timing at     +0.327   0      +0.063   -            -     -            -
+      to 1.3 at 0.1.4           0.1.4
+035   2a3c934, release 2.0      timing at     +0.031   0      +0.083   -            -     996,283 um2  53.31%
+      at 0.1.4                  0.1.4
 ===== ========================= ============= ======== ====== ======== ============ ===== ============ ======
 
 Run 000 gives the estimate of synthesis and the cell area before the scan
@@ -115,6 +119,10 @@ release 1.3 layout at the grade's clocks on sign-off's extraction. Runs
 028 and 033 give the flow's placed timing with ideal clocks, run 031 the
 flow's timing of the routed repair, and runs 029, 030 and 032 sign-off's.
 Run 034 is the release run of release 2.0 from commit f74a8b1.
+Runs 035 on are release 2.1, the grade signed off at the PDK's own cell
+library (revision 0.1.4). Run 035 times the five released layouts with
+sign-off's timing group at that revision, and its first row gives the
+worst of releases 1.0 to 1.3.
 The overflow of runs 028 and 033 counts the gcell edges over the tracks
 at placement, with those over the adjusted capacity in brackets.
 
