@@ -445,13 +445,19 @@ CI_CHECKS := synth place floorplan-check floorplan-check-bad equiv equiv-bad ear
 # The 145 MHz grade adds its lock, design and bench groups, and its own flow through placement with
 # the floorplan check, the equivalence check of its placed netlist and the early sign-off.
 G145_CI_CHECKS := g145-synth g145-place g145-floorplan-check g145-floorplan-check-bad g145-equiv g145-early
+# Release 2.1 adds its lock and design groups, and the grade's flow on the PDK's cell library through
+# placement with the same checks.
+G145PDK_CI_CHECKS := g145pdk-synth g145pdk-place g145pdk-floorplan-check g145pdk-floorplan-check-bad \
+                     g145pdk-equiv g145pdk-early
 
-.PHONY: ci ci-signoff ci-signoff-eco ci-signoff-metal ci-flow ci-signoff-g145 ci-flow-g145
+.PHONY: ci ci-signoff ci-signoff-eco ci-signoff-metal ci-flow ci-signoff-g145 ci-flow-g145 ci-signoff-g145pdk \
+        ci-flow-g145pdk
 # The grade's copy is made before the jobs start, because its sign-off groups and its flow both read
 # it, and two makes that refresh one stamp at once would race.
 ci: model-test vectors-check
 	$(MAKE) --no-print-directory g145-sources
-	$(MAKE) --no-print-directory -j6 ci-signoff ci-signoff-eco ci-signoff-metal ci-flow ci-signoff-g145 ci-flow-g145
+	$(MAKE) --no-print-directory -j8 ci-signoff ci-signoff-eco ci-signoff-metal ci-flow ci-signoff-g145 ci-flow-g145 \
+	    ci-signoff-g145pdk ci-flow-g145pdk
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff
@@ -473,6 +479,12 @@ ci-signoff-g145:
 
 ci-flow-g145:
 	$(MAKE) -j1 $(G145_CI_CHECKS)
+
+ci-signoff-g145pdk:
+	signoff run signoff/$(TOP)_145_pdk.toml --only lock,design --out $(BUILD)/ci/signoff_g145pdk
+
+ci-flow-g145pdk:
+	$(MAKE) -j1 $(G145PDK_CI_CHECKS)
 
 # ==================================================================
 # Clock tree, routing and hand-off views
@@ -766,7 +778,7 @@ signoff: synth place cts route eco gds views picture-final picture-routed clone-
          eco-sources eco-route eco-gds eco-views eco-picture eco-frozen-check \
          spares spares-gds spares-views spares-picture metal-sources metal-synth metal-eco metal-gds \
          metal-views metal-picture g145-sources g145-gds g145-layout-views g145-picture-final \
-         g145-picture-routed g145-clone-record
+         g145-picture-routed g145-clone-record pdk-views
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/$(TOP).toml || touch $(SIGNOFF_FAILED)
 	$(MAKE) -k --no-print-directory $(LAYOUT_CHECKS) || touch $(SIGNOFF_FAILED)
@@ -784,6 +796,10 @@ signoff: synth place cts route eco gds views picture-final picture-routed clone-
 	signoff run signoff/$(TOP)_145.toml || touch $(SIGNOFF_FAILED)
 	$(G145_CHECKS) $(LAYOUT_CHECKS) spare-check spare-check-bad || touch $(SIGNOFF_FAILED)
 	$(G145_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)
+	signoff run signoff/$(TOP)_145_pdk.toml || touch $(SIGNOFF_FAILED)
+	$(PDK_CHECKS) $(LAYOUT_CHECKS) spare-check spare-check-bad || touch $(SIGNOFF_FAILED)
+	$(PDK_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory fault-revisions || touch $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "$@: FAIL"; exit 1; fi
 
 # ==================================================================
@@ -1398,3 +1414,18 @@ correlation:
 	    > $(LOGS)/$(CORRELATION_NAME).log 2>&1 || { tail -20 $(LOGS)/$(CORRELATION_NAME).log; exit 1; }
 	python3 flow/correlation_report.py $(CORRELATION) $(CORRELATION_SIGNOFF) --title "$(CORRELATION_NAME)" \
 	    --out $(CORRELATION)/report.rst
+
+# The placement estimate of each macro clock and of its capture registers against the routed
+# extraction with the platform's cuts and with the technology LEF's, which flow/settings_145_pdk.tcl
+# also sets (runs/036_correlation.rst).
+LEF_CUTS       := Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020 TopVia1 0.004 TopVia2 0.0022
+CLOCK_ESTIMATE := $(FLOW)/clock_estimate
+
+.PHONY: clock-estimate
+clock-estimate:
+	@test -r $(FLOW)/11_eco.odb || { echo "$@: FAIL, no routed database $(FLOW)/11_eco.odb"; exit 1; }
+	@mkdir -p $(LOGS)
+	FLOW_BUILD=$(FLOW) FLOW_THREADS=4 CLOCK_ESTIMATE_DB=$(FLOW)/11_eco.odb CLOCK_ESTIMATE_OUT=$(CLOCK_ESTIMATE) \
+	    CLOCK_ESTIMATE_VIA_RESISTANCE="$(LEF_CUTS)" $(call layout_command,flow/clock_estimate.tcl) \
+	    > $(LOGS)/clock_estimate.log 2>&1 || { tail -20 $(LOGS)/clock_estimate.log; exit 1; }
+	python3 flow/clock_estimate_report.py $(CLOCK_ESTIMATE) --out $(CLOCK_ESTIMATE)/report.txt
