@@ -1429,3 +1429,4 @@ clock-estimate:
 	    CLOCK_ESTIMATE_VIA_RESISTANCE="$(LEF_CUTS)" $(call layout_command,flow/clock_estimate.tcl) \
 	    > $(LOGS)/clock_estimate.log 2>&1 || { tail -20 $(LOGS)/clock_estimate.log; exit 1; }
 	python3 flow/clock_estimate_report.py $(CLOCK_ESTIMATE) --out $(CLOCK_ESTIMATE)/report.txt
+include tools/estimate.mk
