@@ -26,8 +26,8 @@ RTL_INCLUDE := $(call read_json,$(DESIGN_JSON),["inc"])
 KIT         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
 CELL_LIB    := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-# The grade is synthesized and laid out against the platform's copy of the cell library, which
-# sign-off reads, in place of the kit's later revision with about 2% more delay (runs/027_whatif.rst).
+# Release 2.0 is synthesized and laid out against the platform's copy of the cell library (revision
+# 0.1.3), which its sign-off reads, in place of the PDK's later revision (runs/035_pdk_timing.rst).
 ifeq ($(GRADE),145)
 CELL_LIB    := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 endif
@@ -1398,10 +1398,10 @@ CORRELATION         := $(FLOW)/$(CORRELATION_NAME)
 CORRELATION_SIGNOFF ?= $(BUILD)/signoff_timing
 
 .PHONY: correlation correlation-signoff
-# Sign-off's timing group on this build's layout, with release 2.1's limits and corners
+# Sign-off's timing and power groups on this build's layout, with release 2.1's limits and corners
 correlation-signoff:
 	@test -r $(FINAL_DEF) || { echo "$@: FAIL, no final layout $(FINAL_DEF)"; exit 1; }
-	signoff run signoff/$(TOP)_145_pdk.toml -D layout=$(FLOW) -D synthesis=$(FLOW) --only timing \
+	signoff run signoff/$(TOP)_145_pdk.toml -D layout=$(FLOW) -D synthesis=$(FLOW) --only timing,power \
 	    --out $(CORRELATION_SIGNOFF) > $(BUILD)/signoff_timing.log 2>&1; \
 	    grep -h '^SIGNOFF \|^FAIL' $(BUILD)/signoff_timing.log || { tail -5 $(BUILD)/signoff_timing.log; exit 1; }
 

@@ -23,6 +23,7 @@ proc open_routing_stage {database} {
     foreach {layer adjustment} $route(layer_adjustment) {
         set_global_routing_layer_adjustment $layer $adjustment
     }
+    read_routed_cuts
 }
 
 # ==================================================================

@@ -29,7 +29,12 @@ proc open_stage {database} {
 proc read_rc {} {
     global kit
     uplevel #0 [list source $kit(rc)]
-    foreach {layer resistance} $kit(via_resistance) {
+}
+
+# Cut resistances of the routed stages, over those of read_rc
+proc read_routed_cuts {} {
+    global route
+    foreach {layer resistance} $route(via_resistance) {
         set_layer_rc -via $layer -resistance $resistance
     }
 }

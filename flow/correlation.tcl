@@ -36,7 +36,7 @@ foreach corner $cts(corners) {
 # ==================================================================
 # Cut resistances
 # ==================================================================
-# Pairs of the environment replace those of the settings layer by layer, in kohm.
+# Pairs of the environment replace the routed stages' cuts of the settings layer by layer, in kohm.
 if {[info exists env(CORRELATION_VIA_RESISTANCE)] && [string trim $env(CORRELATION_VIA_RESISTANCE)] ne ""} {
     set pairs $env(CORRELATION_VIA_RESISTANCE)
     if {[llength $pairs] % 2} { fail "correlation: CORRELATION_VIA_RESISTANCE holds an odd number of words" }
@@ -45,7 +45,7 @@ if {[info exists env(CORRELATION_VIA_RESISTANCE)] && [string trim $env(CORRELATI
             fail "correlation: $layer has no positive resistance in CORRELATION_VIA_RESISTANCE"
         }
     }
-    set kit(via_resistance) [dict merge $kit(via_resistance) $pairs]
+    set route(via_resistance) [dict merge $route(via_resistance) $pairs]
 }
 
 # ==================================================================
@@ -54,7 +54,7 @@ if {[info exists env(CORRELATION_VIA_RESISTANCE)] && [string trim $env(CORRELATI
 open_routing_stage $database
 
 set tech [[ord::get_db] getTech]
-foreach layer [dict keys $kit(via_resistance)] {
+foreach layer [dict keys $route(via_resistance)] {
     set found [$tech findLayer $layer]
     if {$found eq "NULL" || [$found getType] ne "CUT"} { fail "correlation: $layer is no cut layer of the technology" }
 }
@@ -106,7 +106,7 @@ puts $file [join {layer database_ohm given_kohm} \t]
 foreach layer [$tech getLayers] {
     if {[$layer getType] ne "CUT"} continue
     set name [$layer getName]
-    set given [expr {[dict exists $kit(via_resistance) $name] ? [dict get $kit(via_resistance) $name] : "-"}]
+    set given [expr {[dict exists $route(via_resistance) $name] ? [dict get $route(via_resistance) $name] : "-"}]
     puts $file [join [list $name [$layer getResistance] $given] \t]
 }
 close $file

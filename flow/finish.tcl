@@ -18,6 +18,7 @@ foreach corner $cts(corners) {
 read_db $design(build)/11_eco.odb
 set ::clock_tree_built 1
 read_rc
+read_routed_cuts
 
 # ==================================================================
 # Netlist

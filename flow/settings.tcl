@@ -15,8 +15,6 @@ set kit(tech_lef)       $kit(platform)/lef/sg13g2_tech.lef
 set kit(cell_lef)       $kit(platform)/lef/sg13g2_stdcell.lef
 set kit(sram_lef)       $kit(root)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 set kit(rc)             $kit(platform)/setRC.tcl
-# Cut resistances (kohm) set over the platform's RC script, as {layer resistance} pairs
-set kit(via_resistance) {}
 
 # The SRAM has no fast view at -40 C, so the fast corner takes its -55 C view.
 set kit(cells,slow)     $kit(root)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -231,6 +229,8 @@ set cts(hold_margin)            0.10
 # ==================================================================
 # Global routes run on Metal2 to Metal5, with capacity held back where the cells' pins crowd the
 # lower layers. Detailed routes may also use Metal1. TopMetal1 carries the grid alone.
+# Cut resistances (kohm) of the routed stages' estimates and extraction, over those of the kit
+set route(via_resistance)       {}
 set route(min_layer)            Metal2
 set route(max_layer)            Metal5
 set route(detail_min_layer)     Metal1

@@ -7,9 +7,10 @@
 # ==================================================================
 # Kit
 # ==================================================================
-# Sign-off times the layout with the platform's copy of the cell library, an earlier revision than the
-# kit's, whose delays lie about 2% above it at the slow corner. The grade is laid out against the view
-# that signs it off, so that no margin is spent on the difference.
+# Release 2.0 is signed off with the platform's copy of the cell library (revision 0.1.3). The PDK's
+# later revision gives about 200 input pins a capacitance range, which reads the slow corner about
+# 0.2 ns slower (runs 027 and 035). The grade is laid out against the view that signs it off, so that
+# no margin is spent on the difference.
 foreach corner {slow typ fast} {
     set kit(cells,$corner) $kit(platform)/lib/[file tail $kit(cells,$corner)]
 }

@@ -15,9 +15,14 @@ foreach corner {slow typ fast} {
     set kit(cells,$corner) $kit(root)/sg13g2_stdcell/lib/[file tail $kit(cells,$corner)]
 }
 
+# ==================================================================
+# Routing
+# ==================================================================
 # The platform's RC script gives each cut a tenth of the resistance that the technology LEF gives,
-# which sign-off reads. The LEF's values are set over it (kohm).
-set kit(via_resistance) {Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020 TopVia1 0.004 TopVia2 0.0022}
+# which sign-off reads, so the routed stages take the LEF's values (kohm). Placement and the tree keep
+# the platform's, as release 2.0 did: with the LEF's cuts in every estimate, the first run at 0.1.4
+# placed 14,927 um2 more than release 2.0 and its global route overflowed (run 036).
+set route(via_resistance)       {Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020 TopVia1 0.004 TopVia2 0.0022}
 
 # ==================================================================
 # Repair on the routed database
@@ -25,4 +30,4 @@ set kit(via_resistance) {Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020 TopVia1 0.0
 # With the LEF's cuts the flow's routed hold came within 0.022 ns of sign-off's, on the optimistic
 # side, over sign-off's worst 100 hold endpoints of release 2.0 at any corner (0.010 ns at the fast
 # corner). The margin adds release 1.0's 0.02 ns for the wires of the repair's own cells.
-set eco(hold_margin)            0.04
+set eco(hold_margin)            0.042

@@ -10,6 +10,7 @@ source flow/after_tree.tcl
 set design(corners) $cts(corners)
 set ::clock_tree_built 1
 open_stage $design(build)/11_eco.odb
+read_routed_cuts
 dict for {corner spef} [write_scaled_spef $design(build)/useful_skew/parasitics] {
     read_spef -corner $corner $spef
 }
