@@ -17,6 +17,8 @@ foreach name {ESTIMATE_DB ESTIMATE_OUT} {
 if {![file readable $env(ESTIMATE_DB)]} { fail "estimate trials: $env(ESTIMATE_DB) cannot be read" }
 set design(threads) [expr {min($design(threads), 4)}]
 open_routing_stage $env(ESTIMATE_DB)
+# The tree stage estimates with the kit's cuts alone, so the routed stages' cuts are taken off again.
+read_rc
 
 file mkdir $env(ESTIMATE_OUT)
 set table [open $env(ESTIMATE_OUT)/offsets.tsv w]
