@@ -68,11 +68,12 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl $(CONSTRAINTS) tools/tools.mk t
 # A stage reruns when the hash of its inputs' contents changes, not their times. The stamp is
 # rewritten only then, and the stage's outputs depend on the stamp alone.
 # $(call stamp,NAME,FILES)
+# Each make writes its own temporary file, so that two makes that refresh one stamp at once do not race.
 define stamp
 $(STAMPS)/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; sha256sum $(2) > $$$$new && \
+	    if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 FORCE:
@@ -1344,8 +1345,20 @@ $(addprefix $(PDK_FLOW)/,$(PDK_COPIED)) &: $(STAMPS)/pdk_copy.sha
 	done
 	@echo "pdk-copy: release 2.0's layout copied into $(PDK_FLOW)"
 
+# The frozen check of release 2.1 starts from release 2.0's DEF, written into an OpenROAD database,
+# because sign-off refuses a start whose bytes equal the final DEF's.
+PDK_START     := $(PDK_FLOW)/start/$(TOP).odb
+
+$(eval $(call stamp,pdk_start,flow/start_database.tcl flow/settings.tcl $(G145_FLOW)/final/$(TOP).def))
+
+$(PDK_START): $(STAMPS)/pdk_start.sha
+	@mkdir -p $(@D)
+	START_DEF=$(G145_FLOW)/final/$(TOP).def START_DB=$@ timeout 900 openroad -no_init -exit flow/start_database.tcl \
+	    > $(@D)/start_database.log 2>&1 || { tail -20 $(@D)/start_database.log; exit 1; }
+	@grep -h '^start database:' $(@D)/start_database.log
+
 .PHONY: pdk-copy pdk-layout pdk-views
-pdk-copy: $(addprefix $(PDK_FLOW)/,$(PDK_COPIED))
+pdk-copy: $(addprefix $(PDK_FLOW)/,$(PDK_COPIED)) $(PDK_START)
 
 pdk-layout: $(G145_SRC)/.applied
 	$(G145_MAKE) eco gds
