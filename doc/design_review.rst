@@ -210,3 +210,51 @@ G4   the pins span the 784 um edge, so moving   minor    macros may move only fo
      a macro does not shorten the paths inside           a pair and the region that it serves
      a channel
 ==== ========================================== ======== ============================================== ==========================================
+
+7 Release 2.1 plan
+==================
+
+The plan of release 2.1, the grade signed off against the PDK's own cell
+library, was read against both revisions of the Liberty. The delay tables
+of the two revisions were found equal on average, and the shift was traced
+to the capacitance ranges. The draft limits validate, and a project file
+that sets another library for a locked corner is refused. The findings are
+given in the table below, numbered as in the plan's review.
+
+==== ========================================== ======== ============================================== ==========================================
+Item Failing case                               Severity Fix                                            Covered by
+==== ========================================== ======== ============================================== ==========================================
+P1   the hold margin was recovered and the      serious  the flow's routed extraction takes the LEF's   the flow-to-sign-off table on the worst
+     cause of the gap left in place: the flow            cut resistance, the routed repair and any ECO  100 setup and hold endpoints at each
+     reads sign-off's Liberty, rules and                 read it, and the hold margin is the measured   corner (run 036); sign-off fast hold on
+     scaling, but its cuts are 2 ohm on Via1             difference plus a stated allowance             release 2.1
+     to Via4 against the LEF's 20 (8 against             (specification, section 12.3)
+     80 ohm on a Metal5-to-Metal1 stack); a
+     margin taken from sign-off's parasitics
+     leaves the repair with run 029's -0.020
+     ns misses, and an ECO on it cannot see a
+     fast-hold miss under 0.1 ns
+P2   no branch for a release 2.0 that passes    serious  three branches, the first release 2.0's        the method decision (run 035); the
+     at 0.1.4, where +0.251 - 0.195 gives                layout signed off again with everything        planted fault in release 2.1's sign-off
+     about +0.056 ns; the rule sent a pass to            frozen; a planted fault that passes at 0.1.3   and ``make fault-revisions``
+     a full rebuild with about 5,800 um2 of              and fails at 0.1.4 in every outcome
+     room, and the planted fault, the release            (specification, section 12.2)
+     2.0 DEF if it fails, had no layout
+P3   the ECO branch had no targets of its own:  minor    an ECO has goals on cells added, removed,      the ECO branch's sign-off goals, where
+     an ECO that adds 2,000 hold cells or                moved and resized and on nets routed again,    taken (not taken: release 2.0 passed)
+     resizes across the block passes a frozen            bounded from a trial run with the margin
+     table of ports, pins, pin order and                 beside each
+     outline
+P4   the platform's SRAM view states the        minor    only the cell library changes, and the flow    ``flow/settings_145_pdk.tcl``; floorplan
+     ``A_DOUT`` capacitance limit as 6.4e-14             keeps the PDK's SRAM views                     check on the capture registers' distance
+     in a picofarad library, so a flow that                                                             from their pins
+     read it would see 448 capacitance
+     violations and buffer every read pin,
+     undoing the capture registers
+P5   the draft limits carried two names,        minor    the locked file, its banner and the plan use   sign-off's lock group in CI
+     ``kasolite_ras_145_kit.limits.toml`` in             ``kasolite_ras_145_pdk.limits.toml``
+     a banner and
+     ``kasolite_ras_145_pdk.limits.toml`` in
+     the plan, and an include of the wrong
+     name stops sign-off
+==== ========================================== ======== ============================================== ==========================================

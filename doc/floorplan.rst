@@ -637,3 +637,121 @@ hold margin, routed repair    0.02 ns     0.12 ns        sign-off's fast hold 0.
 Moving a macro was not needed. The capture registers stand at their pins
 and the capture stage's paths meet timing with the column of release
 1.3, so the pairs keep their places.
+
+18 Release 2.1
+==============
+
+Release 2.1 is release 2.0's layout signed off again at revision 0.1.4 of
+the cell library (Kasolite-RAS specification, section 12). The die, core,
+macro column, capture registers, spare groups, clock trees, placement and
+wiring are those of section 17, unchanged, and sign-off's frozen check
+holds them against release 2.0's DEF (``c9968565...``). The utilization
+stays 53.31% (run 032).
+
+18.1 The grade's flow at 0.1.4
+------------------------------
+
+The grade's flow at revision 0.1.4 runs with ``GRADE=145pdk``, which reads
+``flow/settings_145_pdk.tcl`` over ``flow/settings_145.tcl``. The
+settings that differ are given in the table below.
+
+======================== ================= ================== ==========================================
+Setting                  Grade at 0.1.3    Grade at 0.1.4     Reason
+======================== ================= ================== ==========================================
+cell library of the flow platform (0.1.3)  PDK (0.1.4)        the view that release 2.1's sign-off reads
+SRAM views               PDK               PDK                the platform's copy states the ``A_DOUT``
+                                                              limit in farads (design review, P4)
+cut resistance of the    platform's RC     technology LEF,    the cuts that sign-off reads
+routed stages            script, 2 ohm on  20 ohm on Via1 to  (specification, section 12.3)
+                         Via1 to Via4      Via4
+cut resistance of        platform's RC     platform's RC      with the LEF's cuts the first run placed
+placement and the tree   script            script             14,927 um2 more and overflowed (run 036)
+hold margin, routed      0.12 ns           0.042 ns           0.022 ns measured against sign-off with
+repair                                                        the LEF's cuts, plus 0.02 ns (run 036)
+======================== ================= ================== ==========================================
+
+The capture-register lookup and the clock-pin arrival are one pair of
+procedures in ``flow/after_tree.tcl``, which ``flow/cts.tcl`` and
+``flow/useful_skew.tcl`` share. The grade rebuilt from RTL with them gives
+release 2.0's DEF unchanged (``c9968565...``).
+
+With the 0.12 ns margin over the 2-ohm extraction, the routed repair of
+release 2.0 added 1,413 cells (run 032). Release 2.1 keeps release 2.0's
+layout and its repair, so the smaller margin takes effect with the next
+build from RTL. That build is the grade's flow again from RTL at 0.1.4,
+with the LEF's cuts in the routed stages and the 0.042 ns margin, in
+``build/g145_pdk`` (run 036). Its figures against release 2.0 are given
+in the table below, with sign-off's timing and power groups at 0.1.4.
+
+============================= ==================== ====================
+Figure                        Release 2.0 (run 032) Grade at 0.1.4
+                                                   (run 036)
+============================= ==================== ====================
+setup slow, sign-off          +0.251 ns (0.1.3)    +0.089 ns
+hold fast, sign-off           +0.115 ns (0.1.3)    +0.094 ns
+flow's hold less sign-off's,  up to +0.104 ns      up to +0.013 ns
+worst 100 endpoints
+routed repair cells           1,413                509
+hold buffers, all stages      2,031 (19,376 um2)   1,602 (17,404 um2)
+delay cells                   742                  817
+cell area, utilization        996,283 um2, 53.31%  996,136 um2, 53.31%
+workload power                53.16 mW (0.1.3)     53.83 mW
+============================= ==================== ====================
+
+The grade at 0.1.4 places about 3,000 um2 more than release 2.0 and
+repairs more hold at the tree, because of the capacitance ranges of the
+new revision. On the same routed database, the margin of 0.12 ns would
+have added 1,861 repair cells where 0.042 ns added 509, and 12,877 um2
+more cell area (53.72% against 53.31%) (run 036).
+
+18.2 Macro lead
+---------------
+
+The tree aims each macro clock at its capture registers' mean arrival
+less ``cts(macro_lead)``, measured on the placement estimate. On release
+2.0's layout with the LEF's cuts, the routed offset (capture mean less
+macro arrival) came out larger than the estimate's by 0.149 ns on average
+and by 0.06 to 0.24 ns by macro (``make clock-estimate``, run 036). Most
+of the error lies on the capture registers' own clock leaves, which the
+estimate puts 0.03 to 0.25 ns early. The rest lies on two long macro
+wires that detoured, which the estimate prices at about 2.4 kohm against
+0.74 to 0.84 kohm extracted. The error is therefore not only that of the
+two buffers and their wire of section 17.2.
+
+Three changes of the estimate were tried on the tree stage's database of
+the grade at 0.1.4, and none predicted the lead of each macro better than
+the placement estimate. The error of each estimate's offset against the
+routed offset is given in the table below (run 036).
+
+======================================= ==================== ====================
+Estimate                                Mean error           Range by macro
+======================================= ==================== ====================
+placement (the tree stage's)            -0.167 ns            -0.42 to -0.09 ns
+placement, with the LEF's cuts          -0.170 ns            -0.42 to -0.09 ns
+global routes                           -0.146 ns            -0.31 to +0.10 ns
+the layout tool's own, at gcell centres +0.028 ns            -0.15 to +0.34 ns
+======================================= ==================== ====================
+
+``cts(macro_lead)`` therefore stays 0.0. On the grade's layout at 0.1.4
+the routed leads come out 0.055 to 0.431 ns at the slow corner (-0.043 to
++0.206 ns at the fast corner), which the read pair budget allows
+(Kasolite-RAS specification, section 12.3). The lead stays an open item
+(release document, section 8.4).
+
+18.3 Build folders
+------------------
+
+The folders of the grade are given in the table below. Release 2.1's
+folder holds a copy that is never made again from its stages, and its own
+checks read the copy there with ``BUILD=build/pdk GRADE=145pdk``.
+
+======================= ============================================= ===========================
+Folder                  Content                                       Made by
+======================= ============================================= ===========================
+``build/g145/flow``     release 2.0, the grade at 0.1.3               ``make g145-...``
+``build/pdk/flow``      release 2.1, a copy of release 2.0's routed   ``make pdk-layout``,
+                        database, DEF, GDS, netlist, spare list and   ``make pdk-views``
+                        records, with the views written again at
+                        0.1.4
+``build/g145_pdk/flow`` the grade's flow from RTL at 0.1.4 (run 036)  ``make g145pdk-...``
+======================= ============================================= ===========================

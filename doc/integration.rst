@@ -689,3 +689,69 @@ release 1.x's.
   unchanged.
 - Software, the register map, the beam-word latency of 9 cycles and the
   render budget of 2,048 cycles are unchanged.
+
+16 Release 2.1
+==============
+
+Release 2.1 is release 2.0 signed off again against the PDK's own cell
+library, revision 0.1.4, where releases 1.0 to 2.0 were signed off
+against the flow platform's copy, revision 0.1.3 (Kasolite-RAS
+specification, section 12). Its layout is release 2.0's, so the GDS, the
+final netlist and the abstract equal release 2.0's, and section 15 holds
+for release 2.1 except the items of this section. The footprint, pins,
+port budgets, power straps and software are unchanged.
+
+16.1 Views
+----------
+
+The views are built by ``make pdk-views`` into ``build/pdk/flow/views/``,
+with the GDS in ``build/pdk/flow/final/``, under the names of release
+1.0. The Liberty models and the SPEF of both corners are written again at
+0.1.4, from an extraction that takes the technology LEF's cut
+resistance, by ``flow/finish.tcl`` and ``flow/timing_model.tcl`` with one
+corner a session. The abstract equals release 1.3's in size and pins
+(views check), as release 2.0's does.
+
+16.2 Cell-library revision
+--------------------------
+
+The revision of the cell library at which each release's layout and views
+were made, and against which it was signed off, is given in the table
+below.
+
+=========== ========================= ============= ============
+Release     Layout                    Views         Sign-off
+=========== ========================= ============= ============
+1.0 to 1.3  0.1.4                     0.1.4         0.1.3
+2.0         0.1.3                     0.1.3         0.1.3
+2.1         0.1.3, release 2.0's      0.1.4         0.1.4
+=========== ========================= ============= ============
+
+The chip must time its top against the same revision as the block's
+sign-off, 0.1.4 for release 2.1. Revision 0.1.4 gives 199 input pins
+capacitance ranges about 10% either side of the nominal, which the
+maximum analysis reads at the top and the minimum analysis at the
+bottom (Kasolite-RAS specification, section 12.1). A top timed at 0.1.3
+therefore reads the paths at the block's pins more optimistic in both
+setup and hold than the block was closed against.
+
+16.3 Clocks
+-----------
+
+The clocks and their periods are those of section 15.2. The trees at
+0.1.4 are given in the table below, in ns from the clock pin, for both
+modes alike (clock-tree check on release 2.1's layout, ``make
+clock-check`` with ``BUILD=build/pdk GRADE=145pdk``, run 037). Every figure lies
+within 2 ps of release 2.0's, so the port registers of the neighbours keep
+following the mean arrival of section 15.2.
+
+======== ====== ====== ======= ======= ======= ======= =============
+Clock    Corner Sinks  Mean    First   Last    Skew    Macro pins
+======== ====== ====== ======= ======= ======= ======= =============
+clk_core slow   8,166  1.847   1.703   2.153   0.450   1.746-2.082
+clk_core typ    8,166  1.197   1.109   1.412   0.303   1.155-1.380
+clk_core fast   8,166  0.824   0.762   0.983   0.221   0.794-0.975
+clk_axi  slow   179    1.905   1.852   1.923   0.071
+clk_axi  typ    179    1.214   1.174   1.229   0.055
+clk_axi  fast   179    0.820   0.791   0.831   0.040
+======== ====== ====== ======= ======= ======= ======= =============

@@ -1051,3 +1051,211 @@ Pass reader     ``even_4_q``, ``odd_4_q``,                 ``cur_4_q``, ``prev_4
                 ``segment_start_4_q``, ``last_4_q``,
                 ``stripe_start_4_q``
 =============== ========================================== ===========================
+
+12 Release 2.1: the grade on the PDK's cell library
+===================================================
+
+Release 2.1 is the 145 MHz grade of section 11 signed off against the
+PDK's own standard-cell Liberty. Releases 1.0 to 2.0 were signed off
+against the flow platform's copy of that Liberty, revision 0.1.3 (June
+2025), while the PDK installed carries revision 0.1.4 (November 2025).
+Release 2.1 keeps the function, RTL, ports, outline, pins, pin order and
+targets of release 2.0, with ``clk_core`` at 6.90 ns and ``clk_axi`` at
+13.80 ns. Its cells are timed with the PDK's Liberty at
+``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+
+Its sign-off specification,
+``signoff/kasolite_ras_145_pdk.limits.toml``, holds the limits of release
+2.0 and three corner entries that name the PDK's Liberty. A project file
+cannot set another library for these corners, and sign-off refuses one
+that tries. The sign-off configuration is
+``signoff/kasolite_ras_145_pdk.toml``. Only the cell library changes.
+Sign-off reads its SRAM view as for release 2.0, and the flow keeps the
+PDK's SRAM views, because the platform's copy states the ``A_DOUT``
+capacitance limit in farads inside a picofarad library (design review,
+P4).
+
+12.1 Released layouts at revision 0.1.4
+---------------------------------------
+
+The two revisions differ in the input capacitance of the cells, and
+hardly in their delays. Revision 0.1.3 gives 199 input pins of 75 cells a
+capacitance range of one value, the nominal, and revision 0.1.4 widens
+each of them to a range that brackets the nominal by about 10% each way.
+The maximum analysis loads a driver with the top of its fanout's ranges
+and the minimum analysis with the bottom, so setup reads slower and hold
+reads earlier. The changes of nominal capacitance and of the timing
+tables are given in the table below (``flow/liberty_compare.py``, run
+035).
+
+=============================== ==============================================
+Figure                          Revision 0.1.4 against 0.1.3
+=============================== ==============================================
+nominal capacitance moved       26, 23 and 25 pins (slow, typical, fast), by
+                                more than 0.1% only on ``RESET_B`` of
+                                ``sg13g2_sdfrbp_1`` (-4.2%) and
+                                ``sg13g2_sdfrbp_2`` (+5.7%)
+timing tables changed           10 cells, 62 of 384 arcs at the slow corner
+largest delay entry change      4.2 ps (-0.23%)
+mean delay entry change         -0.0002%
+=============================== ==============================================
+
+Sign-off's timing group was run on each released DEF with the corners at
+0.1.4 (``make pdk-timing``, through ``signoff/kasolite_ras_at_pdk.toml``,
+run 035). Every release passes in both modes at every corner, and no
+endpoint is negative. The worst slack of mode ``func`` is given in the
+table below, in ns at 0.1.3 / 0.1.4.
+
+=========== ============ ================ ================ ================
+Release     DEF          Setup slow       Hold slow        Hold fast
+=========== ============ ================ ================ ================
+1.0         0261a147     +0.521 / +0.327  +0.272 / +0.233  +0.080 / +0.064
+1.1         37bd90b9     +0.522 / +0.327  +0.246 / +0.219  +0.073 / +0.063
+1.2         dbda8f6a     +0.522 / +0.327  +0.243 / +0.217  +0.073 / +0.063
+1.3         41754ddd     +0.522 / +0.327  +0.243 / +0.217  +0.073 / +0.063
+2.0         c9968565     +0.251 / +0.031  +0.395 / +0.383  +0.115 / +0.083
+=========== ============ ================ ================ ================
+
+Setup at the typical and fast corners loses about 0.03 ns. At the slow
+corner the loss is spread over the design, and the classes that lose most
+lose 0.27 to 0.32 ns at their worst endpoint. In release 2.0 these are
+``u_edge_walker.pack_last_cycle_q`` and ``pack_offset_q``,
+``u_accumulator.gather_q``, ``u_trap_input.product_first_end_q`` and the
+coverage units' ``crossing_q``. The macros are still timed by their own
+Liberty, whose 128 read arcs (``A_CLK`` to ``A_DOUT``) stand in the
+timing tables at each corner.
+
+The layouts and views of releases 1.0 to 1.3 were made by a flow that
+already read revision 0.1.4, and only their sign-off read 0.1.3. Release
+2.0 was synthesized, laid out and its views written at 0.1.3, because
+``flow/settings_145.tcl`` takes the platform's copy.
+
+12.2 Closure of the grade
+-------------------------
+
+The method of release 2.1 follows from release 2.0's layout timed by
+sign-off at revision 0.1.4 at every corner in both modes, as the table
+below gives.
+
+====== ============================ =================================================
+Branch Release 2.0 at 0.1.4         Release 2.1
+====== ============================ =================================================
+1      passes                       release 2.0's layout signed off again at 0.1.4,
+                                    with its netlist, placement, clock tree, routing,
+                                    ports, pins, pin order and outline frozen, and its
+                                    views written again at 0.1.4
+2      fails on a few endpoints by  a timing ECO on release 2.0's routed database
+       less than about 0.1 ns       that resizes and buffers the failing paths and
+                                    holds placement and tree otherwise, with sign-off
+                                    goals on cells added, removed, moved and resized
+                                    and on nets routed again, each bounded from a
+                                    trial run with its margin beside it
+3      fails more widely            the grade built again from RTL at 0.1.4 by the
+                                    flow of section 12.3, in a build folder of its own
+====== ============================ =================================================
+
+Release 2.0 passes (section 12.1), so release 2.1 takes the first branch.
+No ECO is made and nothing is rebuilt, no released database changes, and
+no release is listed open.
+
+A planted fault must pass sign-off's slack group at 0.1.3 and fail it at
+0.1.4 whichever branch is taken, so that the sign-off is seen to read the
+new revision. ``tests/faults/uncertainty_between_revisions.patch`` raises
+the setup uncertainty of ``constraints/func_145.sdc`` by release 2.0's
+slow setup slack at 0.1.3 less half of what that slack loses at 0.1.4,
+0.251 - 0.220 / 2 = 0.141 ns (run 035), from 0.23 to 0.371 ns. Release 2.0's layout
+then keeps about +0.11 ns under release 2.0's configuration (0.1.3) and
+about -0.11 ns under release 2.1's (0.1.4).
+
+12.3 Flow against sign-off
+--------------------------
+
+The flow reads sign-off's cell Liberty, extraction rules and capacitance
+scaling. Its routed stages must also take the cut resistance of the
+technology LEF, which sign-off reads: Via1 to Via4 20 ohm a cut, TopVia1
+4 ohm and TopVia2 2.2 ohm. The platform's RC script gives Via1 to Via4
+2 ohm, so a stack from Metal5 to Metal1 reads 8 ohm in place of 80. The
+global routes, the routed hold repair, any ECO and the views read the
+LEF's cuts. Placement and the tree keep the platform's, as release 2.0
+did, because with the LEF's cuts in every estimate the grade placed
+14,927 um2 more and its global route overflowed (run 036).
+
+``make correlation`` times a routed database with the flow's own
+extraction at the slow, typical and fast corners and compares it endpoint
+by endpoint with sign-off's timing tables, over sign-off's and the flow's
+worst 100 setup and hold endpoints at each corner
+(``flow/correlation.tcl``, ``flow/correlation_report.py``). The table
+below gives the flow's hold slack less sign-off's on release 2.0's layout,
+over sign-off's worst 100 hold endpoints (run 036).
+
+====== ===================== ========== ============= =============
+Corner Cuts                  Mean (ns)  Largest (ns)  Within 25 ps
+====== ===================== ========== ============= =============
+fast   platform, 2 ohm       +0.026     +0.104        63 of 100
+fast   LEF                   +0.001     +0.010        99 of 100
+typ    LEF                   +0.001     +0.014        99 of 100
+slow   LEF                   +0.001     +0.022        99 of 100
+====== ===================== ========== ============= =============
+
+The cut resistance is the cause of the fast-hold gap. With 2-ohm cuts the
+flow's summed net resistance was a median 17% of sign-off's, and with the
+LEF's cuts 99.5%. On the worst crossings, from ``clk_axi`` to
+``clk_core`` with no common clock path, the ``clk_core`` capture arrival
+at the fast corner is 0.734 ns with 2-ohm cuts, 0.874 ns with the LEF's
+and 0.870 ns on sign-off's extraction.
+
+The differences below stay outside 25 ps, and run 036 lists them:
+
+- Setup reads 0.07 to 0.10 ns pessimistic in the flow, because the layout
+  tool's extractor gives 2.7% more capacitance than sign-off's from the
+  same rules file. Register paths timed on sign-off's SPEF match to a
+  median of 0.000 ns.
+- Input-port paths differ by 0.03 to 0.06 ns. The flow picks the port
+  budget's reference clock pin once, before extraction, for all corners,
+  where sign-off picks it at each corner after extraction.
+- Output ports read 0.04 to 0.09 ns pessimistic in the layout tool's
+  timer.
+- The flow times 8,403 scan-enable endpoints that sign-off holds by case
+  analysis.
+
+The routed hold repair keeps as its margin the largest optimistic
+difference at any corner with the LEF's cuts, 0.022 ns, plus release 1.0's allowance of
+0.02 ns for the wires of the repair's own cells, 0.042 ns in all. Release
+2.0 kept 0.12 ns over the 2-ohm extraction (floorplan document, section
+17.4). Release 2.1 is release 2.0's layout, so the smaller margin takes
+effect with the next build from RTL (floorplan document, section 18).
+On the grade's flow at 0.1.4 the flow's hold is at most 13 ps optimistic
+over sign-off's worst 100 hold endpoints at any corner, and its setup is
+0.07 to 0.11 ns pessimistic (run 036).
+
+The tree aims each macro clock at its capture registers' mean arrival
+less ``cts(macro_lead)``, measured on the placement estimate. The
+estimate understates the routed lead by a bias that none of three changes
+of the estimate removed (floorplan document, section 18.2). The lead
+therefore stays 0.0 in the estimate, and the routed layout gets about
+0.15 ns of lead, 0.06 ns at the worst macro. The read pair budget of
+section 11.2 allows this, because the first stage keeps 0.777 ns + L and
+``A_MEN`` and ``A_WEN`` keep at least 1.066 ns. The lead follows from a
+measured bias, not from a calibrated estimate, and stays an open item.
+
+12.4 Views, sign-off and integration
+------------------------------------
+
+``make pdk-layout`` copies release 2.0's routed database, DEF, GDS,
+netlist, spare list and records into ``build/pdk/flow``. ``make
+pdk-views`` writes the views there at 0.1.4 by ``flow/finish.tcl`` and
+``flow/timing_model.tcl``, one corner a session, with the LEF's cut
+resistance in the extraction. The abstract equals release 1.3's in size
+and pins, which the views check holds.
+
+The frozen check of release 2.1 starts from release 2.0's DEF and keeps
+the ports, netlist, clock tree, placement, base layers, pins, pin order
+and outline, and the layers Metal1 to TopMetal1 with their vias. Sign-off
+plants the fault of section 12.2, which must fail the slack group, beside
+release 2.0's faults ``g145_forward_distance_two`` and ``pin_moved``.
+``make fault-revisions`` applies it in a copy of the project and runs the
+slack group at both revisions. The own checks of release 2.0 run on
+release 2.1's layout at 0.1.4 (verification document, section 7).
+
+The chip must time its top against the revision of the block's sign-off,
+0.1.4 for release 2.1 (integration notes, section 16).
