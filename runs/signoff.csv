@@ -31,6 +31,22 @@ kasolite_ras_145,setup_slack_ns,0.250727
 kasolite_ras_145,synth_cells,41825
 kasolite_ras_145,timed_endpoints,42973
 kasolite_ras_145,wire_length_um,3.74094e+06
+kasolite_ras_145_pdk,beam_latency_spread,0
+kasolite_ras_145_pdk,bench_beam_latency,9
+kasolite_ras_145_pdk,bench_render_cycles,1648
+kasolite_ras_145_pdk,cell_area_um2,996283
+kasolite_ras_145_pdk,core_area_um2,3.09228e+06
+kasolite_ras_145_pdk,die_area_um2,3.17052e+06
+kasolite_ras_145_pdk,excepted_endpoints,12
+kasolite_ras_145_pdk,exceptions,8
+kasolite_ras_145_pdk,hold_slack_ns,0.083058
+kasolite_ras_145_pdk,max_delays_ns,46.9
+kasolite_ras_145_pdk,period_ns,6.9
+kasolite_ras_145_pdk,power_mw,53.6702
+kasolite_ras_145_pdk,setup_slack_ns,0.031124
+kasolite_ras_145_pdk,synth_cells,41825
+kasolite_ras_145_pdk,timed_endpoints,42973
+kasolite_ras_145_pdk,wire_length_um,3.74094e+06
 kasolite_ras_eco,beam_latency_spread,0
 kasolite_ras_eco,bench_beam_latency,9
 kasolite_ras_eco,bench_render_cycles,1648
