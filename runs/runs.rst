@@ -91,6 +91,12 @@ Run   Commit or state           Stage reached WNS (ns) TNS    Hold     Overflow 
       to 1.3 at 0.1.4           0.1.4
 035   2a3c934, release 2.0      timing at     +0.031   0      +0.083   -            -     996,283 um2  53.31%
       at 0.1.4                  0.1.4
+036   304dad8, grade at 0.1.4,  global route  -        -      -        443 (4,030)  -     962,597 um2  52.22%
+      LEF cuts in every stage   FAIL
+036   ff2356e, grade at 0.1.4,  sign-off      +0.089   0      +0.094   68 (2,618)   0     996,136 um2  53.31%
+      LEF cuts when routed      timing
+037   b0165ec, release 2.1      sign-off      +0.031   0      +0.083   -            0     996,283 um2  53.31%
+                                PASS
 ===== ========================= ============= ======== ====== ======== ============ ===== ============ ======
 
 Run 000 gives the estimate of synthesis and the cell area before the scan
@@ -122,7 +128,10 @@ Run 034 is the release run of release 2.0 from commit f74a8b1.
 Runs 035 on are release 2.1, the grade signed off at the PDK's own cell
 library (revision 0.1.4). Run 035 times the five released layouts with
 sign-off's timing group at that revision, and its first row gives the
-worst of releases 1.0 to 1.3.
+worst of releases 1.0 to 1.3. Run 036 is the grade's flow from RTL at
+0.1.4, measured against sign-off: its first run overflowed at global
+route, and its second row gives sign-off's timing group on the routed
+layout. Run 037 is release 2.1's whole sign-off, on release 2.0's layout.
 The overflow of runs 028 and 033 counts the gcell edges over the tracks
 at placement, with those over the adjusted capacity in brackets.
 
