@@ -1,6 +1,6 @@
 .. ------------------------------------------------------------------
 .. release.rst
-.. Kasolite-RAS releases 1.0 and 1.1
+.. Kasolite-RAS releases 1.0 to 2.1
 .. ------------------------------------------------------------------
 
 ============================
@@ -444,3 +444,96 @@ copy of the configuration with ``extra_rules = true``:
 No target is missed, and no list of open items is needed. The items of
 section 3 hold for the grade too. The README lists what was not run for
 the grade.
+
+8 Release 2.1
+=============
+
+8.1 Release
+-----------
+
+Release 2.1 is the 145 MHz grade signed off against the PDK's own cell
+library, revision 0.1.4, at the three corners, with the function, RTL,
+ports, outline, pins, pin order and targets of release 2.0 (Kasolite-RAS
+specification, section 12). Release 2.0 passes at 0.1.4 at every corner
+and mode (run 035), so release 2.1 is release 2.0's layout signed off
+again, with its netlist, placement, clock tree, routing, ports, pins, pin
+order and outline frozen, and its views written again at 0.1.4. No ECO
+was made, nothing was rebuilt, no released database changed and no
+release is listed open.
+
+``make pdk-layout`` builds release 2.0's layout where it is missing and
+copies its routed database, DEF, GDS, netlist, spare list and records into
+``build/pdk/flow``. ``make pdk-views`` writes the views there. The
+sign-off configuration is ``signoff/kasolite_ras_145_pdk.toml``, on the
+specification ``signoff/kasolite_ras_145_pdk.limits.toml``. The whole
+sign-off run (run 037, with ``--record``, layout and configuration of
+commit b0165ec) gave:
+
+::
+
+    PASS  frozen       19 of 19 items passed
+    PASS  faults       3 of 3 items passed, 436 s
+    SIGNOFF PASS kasolite_ras_145_pdk: 31 passed; not applicable: rebuilt, levels, record
+
+Release 2.1 is commit 29b00a2. The release run of the sign-off command
+from that commit (run 038, ``signoff run signoff/kasolite_ras_145_pdk.toml
+--release``) gave:
+
+::
+
+    (running at the time of this commit)
+
+``make signoff`` from a clean checkout builds and signs off release 2.1
+after the other five, with its own checks and ``make fault-revisions``.
+It was started from a clean checkout of 29b00a2 and had not finished at
+the time of this commit.
+
+8.2 Changes
+-----------
+
+The changes against release 2.0 are given in the table below, with
+release 2.0 in brackets. The slacks are those of release 2.0's layout
+timed by sign-off at both revisions (run 035).
+
+=============================== =========================================
+Change                          Release 2.1
+=============================== =========================================
+cell library of sign-off        PDK's own, 0.1.4 (platform's copy, 0.1.3)
+layout                          release 2.0's, DEF ``c9968565...``
+views                           written again at 0.1.4 with the LEF's cut
+                                resistance (0.1.3, platform's cuts)
+setup slack, slow               +0.031 ns (+0.251 ns)
+hold slack, slow / fast         +0.383 / +0.083 ns (+0.395 / +0.115 ns)
+planted faults                  3, the revision fault added (2)
+function, RTL, die, outline,    unchanged
+pins, pin order
+=============================== =========================================
+
+8.3 Views
+---------
+
+The views of release 2.1 are built by ``make pdk-views`` (and by ``make
+signoff``) into ``build/pdk/flow/views/``, with the GDS in
+``build/pdk/flow/final/``, under the names of release 1.0. The GDS, the
+final netlist and the abstract equal release 2.0's. The Liberty models and
+the SPEF of both corners are written again at 0.1.4 (integration notes,
+section 16). The spare list is ``build/pdk/flow/final/kasolite_ras.spares.csv``.
+
+8.4 Open items
+--------------
+
+No target is missed. The items below stay open, and those of section 3
+hold for release 2.1 too.
+
+==================================== ==================================================
+Item                                 State
+==================================== ==================================================
+macro lead                           0.0 in the tree's estimate, from a measured bias
+                                     that three changes of the estimate did not remove
+                                     (floorplan document, section 18.2)
+routed hold margin of 0.042 ns       takes effect with the next build from RTL, as
+                                     release 2.1 keeps release 2.0's repair (run 036)
+kit's extra DRC rules                started on release 2.1's GDS, not finished at
+                                     the time of this commit; release 2.0's GDS,
+                                     byte-equal, passed 3 of 3 in 4,308 s
+==================================== ==================================================

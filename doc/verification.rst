@@ -599,29 +599,45 @@ covered by the deliberate changes of the testbench document, section
 5.3 Continuous integration time
 -------------------------------
 
-``make ci`` runs the sign-off groups of the four releases beside the flow
-and its checks, four jobs at a time: release 1.0's, release 1.1's with
-release 1.2's lock and design groups after them, release 1.3's, and the
-flow. The aim is 20 minutes. The measured times are given in the table
-below, each from ``.ci/run`` on a clean clone with an empty ``HOME``.
+``make ci`` runs the model's self-test and the vector check, makes the
+grade's copy, and then runs the sign-off groups of the releases beside the
+flows and their checks, eight jobs at a time. The jobs are the following:
 
-========= =============== ===================================================
-Commit    Time            Conditions
-========= =============== ===================================================
-a14df36   6 min 35 s      three releases, their groups one after another
-c1ee738   9 min 37 s      four releases in parallel, beside a whole sign-off
-                          run of release 1.3 on the same machine
-5926aeb   9 min 39 s      four releases in parallel, beside ``make signoff``
-                          from a clean checkout on the same machine
-00465e3   7 min 27 s      four releases in parallel, no other run on the
-                          machine
-0b03e59   10 min 11 s     four releases and the 145 MHz grade (its lock,
-                          design and bench groups and its flow through
-                          placement with the floorplan, equivalence and
-                          early checks) in parallel, beside ``make
-                          signoff`` from a clean checkout and the kit's
-                          extra DRC rules on the same machine
-========= =============== ===================================================
+- release 1.0's groups, release 1.1's with release 1.2's lock and design
+  groups after them, and release 1.3's,
+- release 2.0's lock, design and bench groups, and release 2.1's lock and
+  design groups,
+- the flow through placement with its checks,
+- the grade's flow through placement with the floorplan check and its bad
+  case, the equivalence check of the placed netlist and the early
+  sign-off, once at revision 0.1.3 and once at 0.1.4 (``GRADE=145pdk``,
+  in ``build/g145_pdk``).
+
+The runs up to 0b03e59 took four jobs at a time. The aim is 20 minutes.
+The measured times are given in the table below, each from ``.ci/run`` on
+a clean clone with an empty ``HOME``.
+
+=================== ====================== ===================================================
+Commit              Time                   Conditions
+=================== ====================== ===================================================
+a14df36             6 min 35 s             three releases, their groups one after another
+c1ee738             9 min 37 s             four releases in parallel, beside a whole sign-off
+                                           run of release 1.3 on the same machine
+5926aeb             9 min 39 s             four releases in parallel, beside ``make signoff``
+                                           from a clean checkout on the same machine
+00465e3             7 min 27 s             four releases in parallel, no other run on the
+                                           machine
+0b03e59             10 min 11 s            four releases and the 145 MHz grade (its lock,
+                                           design and bench groups and its flow through
+                                           placement with the floorplan, equivalence and
+                                           early checks) in parallel, beside ``make
+                                           signoff`` from a clean checkout and the kit's
+                                           extra DRC rules on the same machine
+69f258d             13 min 47 s            six releases and the grade's flow at both
+                                           revisions, eight jobs at a time, beside a
+                                           whole sign-off run of release 2.1 and a
+                                           power run on the same machine
+=================== ====================== ===================================================
 
 The times of c1ee738, 5926aeb and 0b03e59 are upper bounds, because
 other runs shared the machine's 15 cores for the length of the job. The
@@ -672,3 +688,99 @@ Fault                            Change                                       Ca
 
 A capture register moved away from its pin is refused by the floorplan
 check of the final layout, whose bad case moves one by 200 um.
+
+7 Release 2.1
+=============
+
+Release 2.1 keeps the RTL, testbench, model and vectors of release 2.0,
+and its sign-off runs them as section 6 gives. What is added checks the
+timing at revision 0.1.4 of the cell library and the layout's own checks
+at that revision (specification, section 12).
+
+7.1 Released layouts at 0.1.4
+-----------------------------
+
+``make pdk-timing`` runs sign-off's timing group (corners, parasitics,
+slack, clocks, electrical, sdc, constrained and exceptions) on each
+released DEF, through ``signoff/kasolite_ras_at_pdk.toml`` with the
+release's own configuration (``-D config=...``) and the PDK's Liberty at
+the three corners. ``flow/pdk_timing_report.py`` compares each with the
+release's sign-off at 0.1.3, class by class, and
+``flow/liberty_compare.py`` compares the two revisions cell by cell. All
+five layouts pass (run 035).
+
+7.2 Flow against sign-off
+-------------------------
+
+``make correlation-signoff`` runs sign-off's timing and power groups on a
+build's layout with release 2.1's limits. ``make correlation`` then times
+the flow's routed database with the flow's own extraction and compares
+the two endpoint by endpoint (specification, section 12.3), and
+``CORRELATION_VIA_RESISTANCE`` sets other cut resistances for one
+measurement. ``make clock-estimate`` compares the placement estimate of
+each macro clock and of its capture registers with the routed extraction
+(floorplan document, section 18.2). Run 036 holds both, on release 2.0's
+layout and on the grade's flow at 0.1.4.
+
+7.3 Sign-off and planted faults
+-------------------------------
+
+The whole sign-off of release 2.1 reads
+``signoff/kasolite_ras_145_pdk.toml`` on the layout in
+``build/pdk/flow``. Its planted faults are given in the
+table below.
+
+================================= ============================================ =====================
+Fault                             Change                                       Caught by
+================================= ============================================ =====================
+``uncertainty_between_revisions`` the setup uncertainty of                     slack
+                                  ``constraints/func_145.sdc`` raised by 0.141
+                                  ns to 0.371 ns
+``g145_forward_distance_two``     as in section 6.1                            bench, ``accumulator``
+``pin_moved``                     as in section 6.1                            frozen (pins)
+================================= ============================================ =====================
+
+The whole run gave SIGNOFF PASS with 31 passed, and each fault was caught
+by the item in the table (run 037, ``runs/037_pdk_signoff.rst``).
+
+``make fault-revisions`` shows the first fault at both revisions. It
+copies the project's tracked files, links the copy's build folder to this
+one, which holds both layouts, applies the patch and runs the slack group
+of release 2.0's configuration (0.1.3) and of release 2.1's (0.1.4) on
+the same layout. The first must pass and the second fail. At commit
+29b00a2 the worst slow setup slack read +0.110 ns at 0.1.3 and -0.110 ns
+at 0.1.4, on the same coverage-unit path (run 037).
+
+7.4 Own checks at 0.1.4
+-----------------------
+
+The own checks of release 2.0 run on release 2.1's layout with
+``BUILD=build/pdk GRADE=145pdk``, so that they read its views and the PDK's
+Liberty. ``make signoff`` runs them after release 2.1's sign-off, and
+``make fault-revisions`` after them. The checks are given in the table
+below.
+
+========================== ================================================ ===============================
+Check                      Holds                                            Bad cases
+========================== ================================================ ===============================
+floorplan, routed layout   utilization 53.31%, the 448 capture registers    ``floorplan-check-final-bad``
+                           within 40 um of their pins
+clock tree                 three corners, both modes, slew at every tree    ``clock-check-bad``
+                           pin (integration notes, section 16.3)
+views                      models against the flat layout, abstract and     ``views-check-bad``
+                           pin order against the DEF
+spares                     the 18 groups against their grid record          ``spare-check-bad``
+scan shift                 the eight chains of the final netlist            ``scan-shift-bad``
+four-state                 the final netlist                                ``four-state-netlist-bad``
+========================== ================================================ ===============================
+
+Every check passed on release 2.1's layout at 0.1.4, and every bad case
+was refused (run 037).
+
+7.5 Continuous integration
+--------------------------
+
+``make ci`` adds release 2.1's lock and design groups
+(``ci-signoff-g145pdk``) and the grade's flow at 0.1.4 through placement
+with its checks (``ci-flow-g145pdk``), as section 5.3 gives with the
+measured time.

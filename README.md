@@ -32,6 +32,15 @@ g145-sources` applies in `build/g145/src/`.
 
 ![kasolite_ras 145 MHz grade floorplan](doc/kasolite_ras_145.png)
 
+Release 2.1 is the 145 MHz grade signed off against the PDK's own cell
+Liberty (revision 0.1.4) at all three corners, where releases 1.0 to 2.0
+were signed off against the flow platform's copy (revision 0.1.3). Timed
+by sign-off at 0.1.4, every released layout passes (run 035), so release
+2.1 is release 2.0's layout signed off again, with its netlist,
+placement, clock tree, routing, ports, pins, pin order and outline frozen
+and its views written again at 0.1.4 (`make pdk-layout pdk-views`, in
+`build/pdk/`).
+
 The sign-off command gives **SIGNOFF PASS** on the three final layouts:
 release 1.0 (run 014, layout of commit fffb657, RTL frozen at e12f9c0;
 release commit 5403db0, run 018), release 1.1 (run 020, whose layout every
@@ -41,11 +50,13 @@ release commit ca36f79, run 023) and release 1.3 (run 025, whose layout
 every commit since b06d4bc rebuilds; release commit 1f5364e, run 026),
 and on the 145 MHz grade, release 2.0 (run 032, layout of commit
 1dabd67; release commit f74a8b1, release run 034 SIGNOFF PASS with 32
-passed).
-The project's own checks pass on the five layouts and their final
-netlists. Every target below is met,
+passed) and release 2.1 at revision 0.1.4 of the cell library (run 037,
+release 2.0's layout; release commit 29b00a2, release run 038).
+The project's own checks pass on the six layouts and their final
+netlists, release 2.1's at revision 0.1.4. Every target below is met,
 and no list of open items is needed (neither `tb/pending` nor
-`signoff/pending` exists). The releases are described in
+`signoff/pending` exists). The open items of the flow are listed under
+"Not run or not checked". The releases are described in
 `doc/release.rst`.
 
 ## Targets and results
@@ -140,6 +151,42 @@ layout, layout of commit 1dabd67 (final DEF SHA-256 `c9968565...`).
 | Layers, DRC, LVS | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met, 0 router violations; DRC with the kit's extra rules (4,308 s) and LVS clean | sign-off routing, drc, lvs |
 | Scan | eight chains | 8,337 flops, every chain shifts in the final netlist | `make g145-scan-shift CHECK_STAGE=final` |
 
+Release 2.1 keeps the targets of release 2.0 and is timed against the
+PDK's Liberty at the three corners (`signoff/kasolite_ras_145_pdk.limits.toml`).
+Its results are given in the table below, from the whole sign-off run 037
+(`runs/037_pdk_signoff.rst`) and the own checks on the same layout at
+0.1.4, layout of release 2.0 (final DEF SHA-256 `c9968565...`), release
+commit 29b00a2.
+
+| Target | Limit | Release 2.1 (run 037) | Source |
+|---|---|---|---|
+| Core clock | 6.90 ns at slow, 1.08 V, 125 C | setup slack +0.031 ns; typ +2.484, fast +2.769 ns; shift +23.571 ns | sign-off slack |
+| Hold | 0 ns with 0.05 ns uncertainty | +0.383 ns slow, +0.203 ns typ, +0.083 ns fast | sign-off slack |
+| Clock insertion delay | at most 2.7 ns | clk_core mean 1.847, latest 2.153 ns; clk_axi mean 1.905, latest 1.923 ns (slow) | `make clock-check BUILD=build/pdk GRADE=145pdk` |
+| Clock skew, clock slew | at most 0.6 ns | 0.450 ns over every sink, macros included (slow); slew 117.6 ps at most | clock-tree check, sign-off clocks |
+| Port budgets | as release 2.0 | met; port registers within 0.117 ns of the mean arrival | sign-off sdc, clocks |
+| Render time, latency | at most 2,048 cycles; exactly 9, spread 0 | 1,648 cycles; 9 in every pass | bench, sign-off goals |
+| Outline, pins, layers | release 2.0's, frozen | 0 changes in 19 frozen items against release 2.0 (netlist, placement, clock tree, every layer, pins, pin order, outline); 53.31%; abstract equal to release 1.3's | sign-off frozen, `make views-check` |
+| Static IR drop | 3% per rail | 0.084% at 53.67 mW of workload power | sign-off ir |
+| DRC, LVS | no violation | clean, 0 router violations; the kit's extra rules on this GDS were started and have not finished at this commit; on release 2.0's, byte-equal, they passed 3 of 3 |  sign-off drc, lvs |
+| Planted fault between revisions | passes at 0.1.3, fails at 0.1.4 | +0.110 ns at 0.1.3, -0.110 ns at 0.1.4 | `make fault-revisions` |
+
+Every released layout was timed by sign-off at revision 0.1.4 (run 035,
+`runs/035_pdk_timing.rst`) and passes at every corner in both modes. The
+worst slack of mode `func` at 0.1.3 (the release's sign-off) and at 0.1.4
+is given below, in ns.
+
+| Release | DEF SHA-256 | Setup slow | Hold slow | Hold fast |
+|---|---|---|---|---|
+| 1.0 | `0261a147...` | +0.521 / +0.327 | +0.272 / +0.233 | +0.080 / +0.064 |
+| 1.1 | `37bd90b9...` | +0.522 / +0.327 | +0.246 / +0.219 | +0.073 / +0.063 |
+| 1.2 | `dbda8f6a...` | +0.522 / +0.327 | +0.243 / +0.217 | +0.073 / +0.063 |
+| 1.3 | `41754ddd...` | +0.522 / +0.327 | +0.243 / +0.217 | +0.073 / +0.063 |
+| 2.0 | `c9968565...` | +0.251 / +0.031 | +0.395 / +0.383 | +0.115 / +0.083 |
+
+The chip must time its top against the cell-library revision of the
+block's sign-off (`doc/integration.rst` section 16).
+
 ## Repository
 
 | Folder | Content |
@@ -153,7 +200,7 @@ layout, layout of commit 1dabd67 (final DEF SHA-256 `c9968565...`).
 | `tb/` | self-checking top-level testbench (twelve runs) and its SRAM model (release 1.0, locked) |
 | `tests/` | generated vectors (`tests/cases/`), planted faults (`tests/faults/`) and unit testbenches |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | layout stages from floorplan to the routed repair, the release 1.1 ECO stages, the release 1.2 spare stage, the release 1.3 metal stage, views, pictures and records |
+| `flow/` | layout stages from floorplan to the routed repair, the release 1.1 ECO stages, the release 1.2 spare stage, the release 1.3 metal stage, the settings of the grade at 0.1.4, the correlation with sign-off, views, pictures and records |
 | `checks/` | the project's own checks (floorplan, scan shift, four-state, clock tree, views, spares, mask XOR) |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -182,7 +229,9 @@ four-state simulations, each with its planted-fault counterpart. For the
 145 MHz grade it runs the lock, design and bench groups on its patched
 copy, and its own synthesis and flow through detailed placement with the
 floorplan check, the equivalence check of its placed netlist and its early
-sign-off.
+sign-off. For release 2.1 it runs the lock and design groups, and the
+grade's flow at revision 0.1.4 (`g145pdk-*`, in `build/g145_pdk/`) through
+detailed placement with the same checks.
 
 `make signoff` rebuilds every stage of release 1.0 to GDS, the routed
 repair, the hand-off views (`make views`: LEF, Liberty at the slow and
@@ -204,9 +253,52 @@ against release 1.2, each beside the planted fault that it must refuse.
 Last it builds the 145 MHz grade from its patched copy to GDS and views
 (`g145-*` targets, in `build/g145/`), runs its whole sign-off and its own
 checks, the spare check and the footprint against release 1.3 included.
-Its failures are the next work.
+Release 2.1 follows: the copy of release 2.0's layout with its views at
+revision 0.1.4 (`make pdk-views`, in `build/pdk/`), its whole sign-off, its
+own checks at 0.1.4 and the planted fault at both revisions (`make
+fault-revisions`). Its failures are the next work.
+
+`make pdk-timing` times the five released layouts with sign-off's timing
+group at revision 0.1.4 (run 035). `make g145pdk-eco` runs the grade's flow
+from RTL at 0.1.4, and `make g145pdk-correlation-signoff
+g145pdk-correlation` compares it with sign-off endpoint by endpoint (run
+036).
 
 ## Not run or not checked
+
+For release 2.1 and the grade's flow at revision 0.1.4:
+
+- `make signoff` of the six designs from a clean checkout of the release
+  commit 29b00a2 was started and has not finished at this commit, so its
+  result is not given here.
+- The macro clocks' lead is still set against a measured bias of the
+  tree's estimate: the placement estimate puts each macro's offset on its
+  capture registers 0.167 ns short of the routed one on average (0.09 to
+  0.42 ns by macro), and neither the LEF's cuts in the estimate, nor the
+  estimate on global routes, nor the layout tool's gcell-centre estimate
+  predicts it better (run 036). `cts(macro_lead)` stays 0.0, which gave
+  routed leads of 0.055 to 0.431 ns at the slow corner on the grade at
+  0.1.4.
+- The flow's setup stays 0.07 to 0.11 ns pessimistic against sign-off
+  over sign-off's worst 100 endpoints, not within 25 ps: the layout
+  tool's extractor gives 2.7% more capacitance than sign-off's from the
+  same rules. Input ports differ by 0.03 to 0.06 ns (the flow picks the
+  port budget's reference pin before extraction) and output ports read
+  0.04 to 0.09 ns pessimistic (run 036). Hold agrees within 25 ps on 89 to
+  100 of the worst 100 at every corner.
+- The LEF's cut resistance is taken by the routed stages alone. With it in
+  every estimate the first run at 0.1.4 placed 14,927 um2 more and
+  overflowed at global route (run 036), so placement and the tree keep the
+  platform's cuts.
+- The smaller hold margin (0.042 ns) and the LEF's cuts take effect with
+  the next build from RTL. Release 2.1 is release 2.0's layout and keeps
+  its 0.12 ns repair; the grade's flow at 0.1.4 (`build/g145_pdk`) is no
+  release and has had sign-off's timing and power groups and CI's placement
+  checks only.
+- Release 2.1's frozen check starts from release 2.0's DEF written into an
+  OpenROAD database, because sign-off refuses a start byte-equal to the
+  final DEF (run 037).
+- The density rules were not run.
 
 For the 145 MHz grade (release 2.0):
 
@@ -218,18 +310,18 @@ For the 145 MHz grade (release 2.0):
   release run 034 compared the lock.
 - The routed repair of the grade keeps a fixed hold margin of 0.12 ns to
   cover the difference between its extraction and sign-off's on fast hold
-  (0.099 ns in run 029). That added about 970 delay cells (14,000 um2). A
-  repair on sign-off's own extraction would be more targeted; it has not
-  been built.
+  (0.099 ns in run 029). That added about 970 delay cells (14,000 um2).
+  Run 036 traced the difference to the platform's cut resistance; the
+  grade's flow at 0.1.4 takes the LEF's cuts and a margin of 0.042 ns.
 - The clone margin derived again from the grade's record (1.35 ns) made
   placement worse in a trial (run 033), so the grade keeps 0.60 ns; the
   registers that it would have cloned meet timing by 0.729 ns or more.
-- The clock stage aims each macro clock at no lead because its estimate
-  overstates the two macro clock buffers and their wire by 0.15 to 0.20 ns
-  against routing (run 031); the lead so comes from a measured bias, not
-  from a calibrated estimate. `flow/useful_skew.tcl` finds the capture
-  registers and their arrivals again, as `flow/cts.tcl` does, instead of
-  sharing one procedure with it.
+- The clock stage aims each macro clock at no lead because of a measured
+  bias of its estimate (run 031), which run 036 located mostly on the
+  capture registers' clock leaves and found no better estimate for; it
+  stays open (see release 2.1). The capture-register lookup is now one
+  procedure that `flow/cts.tcl` and `flow/useful_skew.tcl` share, and the
+  grade rebuilt with it gives the same DEF.
 - The bench's twelve runs took 50 s of simulation on the grade's copy,
   over sign-off's aim of 40 s.
 - The equivalence of the grade's final netlist with its RTL rests for
