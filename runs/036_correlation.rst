@@ -114,8 +114,10 @@ Cells, cell area, utilization  52,228,        as 2.0         52,034,
 Workload power                 53.16 mW       53.67 mW       53.83 mW
 ============================== ============== ============== ==============
 
-The grade at 0.1.4 is slower in synthesis and placement by about 3,000
-um2, because the capacitance ranges of 0.1.4 load each driver more in the
+The layout of the second run is drawn in ``runs/036_g145_pdk.png``
+(``make g145pdk-picture-final``). Its units sit as in release 2.0, around
+the same macro column. The grade at 0.1.4 is larger in synthesis and
+placement by about 3,000 um2, because the capacitance ranges of 0.1.4 load each driver more in the
 maximum analysis, and the tree stage repairs more hold (1,026 hold buffers
 against 588), because the minimum analysis takes the low end of the
 ranges. The routed repair adds 904 fewer cells.
