@@ -115,8 +115,11 @@ Workload power                 53.16 mW       53.67 mW       53.83 mW
 ============================== ============== ============== ==============
 
 The layout of the second run is drawn in ``runs/036_g145_pdk.png``
-(``make g145pdk-picture-final``). Its units sit as in release 2.0, around
-the same macro column. The grade at 0.1.4 is larger in synthesis and
+(``make g145pdk-picture-final``). The macro column, the accumulator, the
+pass reader and the mapper lanes sit as in release 2.0
+(``doc/kasolite_ras_145.png``), but the placer turned the west half round:
+the edge walker lies to the north and the coverage units to the south-west,
+where release 2.0 has the coverage units beside the top of the column. The grade at 0.1.4 is larger in synthesis and
 placement by about 3,000 um2, because the capacitance ranges of 0.1.4 load each driver more in the
 maximum analysis, and the tree stage repairs more hold (1,026 hold buffers
 against 588), because the minimum analysis takes the low end of the
