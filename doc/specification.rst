@@ -1111,7 +1111,7 @@ Release     DEF          Setup slow       Hold slow        Hold fast
 =========== ============ ================ ================ ================
 1.0         0261a147     +0.521 / +0.327  +0.272 / +0.233  +0.080 / +0.064
 1.1         37bd90b9     +0.522 / +0.327  +0.246 / +0.219  +0.073 / +0.063
-1.2         dbda8f6a     +0.522 / +0.327  +0.243 / +0.217  +0.073 / +0.063
+1.2         dbda8f6a     +0.522 / +0.327  +0.246 / +0.219  +0.073 / +0.063
 1.3         41754ddd     +0.522 / +0.327  +0.243 / +0.217  +0.073 / +0.063
 2.0         c9968565     +0.251 / +0.031  +0.395 / +0.383  +0.115 / +0.083
 =========== ============ ================ ================ ================
