@@ -224,8 +224,8 @@ given in the table below, numbered as in the plan's review.
 ==== ========================================== ======== ============================================== ==========================================
 Item Failing case                               Severity Fix                                            Covered by
 ==== ========================================== ======== ============================================== ==========================================
-P1   the hold margin was recovered and the      serious  the flow's routed extraction takes the LEF's   the flow-to-sign-off table on the worst
-     cause of the gap left in place: the flow            cut resistance, the routed repair and any ECO  100 setup and hold endpoints at each
+P1   the hold margin was recovered and the      serious  the flow's routed stages take the LEF's cut    the flow-to-sign-off table on the worst
+     cause of the gap left in place: the flow            resistance, the routed repair and any ECO      100 setup and hold endpoints at each
      reads sign-off's Liberty, rules and                 read it, and the hold margin is the measured   corner (run 036); sign-off fast hold on
      scaling, but its cuts are 2 ohm on Via1             difference plus a stated allowance             release 2.1
      to Via4 against the LEF's 20 (8 against             (specification, section 12.3)
