@@ -481,7 +481,10 @@ from that commit (run 038, ``signoff run signoff/kasolite_ras_145_pdk.toml
 
 ::
 
-    (running at the time of this commit)
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  faults       3 of 3 items passed, 573 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kasolite_ras_145_pdk: 32 passed; not applicable: rebuilt, levels
 
 ``make signoff`` from a clean checkout builds and signs off release 2.1
 after the other five, with its own checks and ``make fault-revisions``.

@@ -637,6 +637,9 @@ c1ee738             9 min 37 s             four releases in parallel, beside a w
                                            revisions, eight jobs at a time, beside a
                                            whole sign-off run of release 2.1 and a
                                            power run on the same machine
+7aff811             13 min 54 s            as 69f258d, beside ``make signoff`` from a
+                                           clean checkout, the release run of release
+                                           2.1 and the kit's extra DRC rules
 =================== ====================== ===================================================
 
 The times of c1ee738, 5926aeb and 0b03e59 are upper bounds, because

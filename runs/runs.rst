@@ -97,6 +97,8 @@ Run   Commit or state           Stage reached WNS (ns) TNS    Hold     Overflow 
       LEF cuts when routed      timing
 037   b0165ec, release 2.1      sign-off      +0.031   0      +0.083   -            0     996,283 um2  53.31%
                                 PASS
+038   29b00a2, release 2.1      release       +0.031   0      +0.083   -            0     996,283 um2  53.31%
+                                PASS
 ===== ========================= ============= ======== ====== ======== ============ ===== ============ ======
 
 Run 000 gives the estimate of synthesis and the cell area before the scan
@@ -131,7 +133,8 @@ sign-off's timing group at that revision, and its first row gives the
 worst of releases 1.0 to 1.3. Run 036 is the grade's flow from RTL at
 0.1.4, measured against sign-off: its first run overflowed at global
 route, and its second row gives sign-off's timing group on the routed
-layout. Run 037 is release 2.1's whole sign-off, on release 2.0's layout.
+layout. Run 037 is release 2.1's whole sign-off, on release 2.0's layout,
+and run 038 its release run from commit 29b00a2.
 The overflow of runs 028 and 033 counts the gcell edges over the tracks
 at placement, with those over the adjusted capacity in brackets.
 

@@ -51,7 +51,8 @@ every commit since b06d4bc rebuilds; release commit 1f5364e, run 026),
 and on the 145 MHz grade, release 2.0 (run 032, layout of commit
 1dabd67; release commit f74a8b1, release run 034 SIGNOFF PASS with 32
 passed) and release 2.1 at revision 0.1.4 of the cell library (run 037,
-release 2.0's layout; release commit 29b00a2, release run 038).
+release 2.0's layout; release commit 29b00a2, release run 038 SIGNOFF PASS
+with 32 passed).
 The project's own checks pass on the six layouts and their final
 netlists, release 2.1's at revision 0.1.4. Every target below is met,
 and no list of open items is needed (neither `tb/pending` nor
