@@ -10,7 +10,7 @@ Run 038: release run of release 2.1
 ``signoff run signoff/kasolite_ras_145_pdk.toml --release`` ran from the
 release commit 29b00a2 on the layout of run 037 (release 2.0's layout in
 ``build/pdk/flow``), beside a clean-checkout ``make signoff``, a CI run
-and the kit's extra DRC rules on the same machine, in 2,441 s. It compared
+and the kit's extra DRC rules on the same machine, in about 41 minutes. It compared
 the project with the lock and held the run's figures to
 ``runs/signoff.csv``:
 
