@@ -1251,6 +1251,9 @@ and pins, which the views check holds.
 The frozen check of release 2.1 starts from release 2.0's DEF and keeps
 the ports, netlist, clock tree, placement, base layers, pins, pin order
 and outline, and the layers Metal1 to TopMetal1 with their vias. Sign-off
+refuses a start whose bytes equal the final DEF's, so the start is
+release 2.0's DEF written into an OpenROAD database by ``make
+pdk-layout`` (run 037). Sign-off
 plants the fault of section 12.2, which must fail the slack group, beside
 release 2.0's faults ``g145_forward_distance_two`` and ``pin_moved``.
 ``make fault-revisions`` applies it in a copy of the project and runs the
