@@ -536,7 +536,9 @@ macro lead                           0.0 in the tree's estimate, from a measured
                                      (floorplan document, section 18.2)
 routed hold margin of 0.042 ns       takes effect with the next build from RTL, as
                                      release 2.1 keeps release 2.0's repair (run 036)
-kit's extra DRC rules                started on release 2.1's GDS, not finished at
-                                     the time of this commit; release 2.0's GDS,
-                                     byte-equal, passed 3 of 3 in 4,308 s
+kit's extra DRC rules                run once on a copy of release 2.1's GDS
+                                     (SHA-256 ``073ca3b4...``, release 2.0's) from a
+                                     copy of the configuration with
+                                     ``extra_rules = true``: pass, 3 of 3, 3,972 s,
+                                     density not checked
 ==================================== ==================================================

@@ -129,6 +129,8 @@ and the PDK's Liberty, each with its bad cases, and all passed:
 5 Not run
 =========
 
-The kit's extra DRC rules were not run on release 2.1's GDS in this run
-(``extra_rules = false``). The GDS is release 2.0's, on which they passed
-(3 of 3, 4,308 s). The density rules were not run.
+The kit's extra DRC rules are left out of this run (``extra_rules =
+false``). They ran once on a copy of release 2.1's GDS (SHA-256
+``073ca3b4...``) from a copy of the configuration with ``extra_rules =
+true`` and ``--only drc``: PASS, 3 of 3, 3,972 s, with the SRAMs as black
+boxes. The density rules were not run.

@@ -169,7 +169,7 @@ commit 29b00a2.
 | Render time, latency | at most 2,048 cycles; exactly 9, spread 0 | 1,648 cycles; 9 in every pass | bench, sign-off goals |
 | Outline, pins, layers | release 2.0's, frozen | 0 changes in 19 frozen items against release 2.0 (netlist, placement, clock tree, every layer, pins, pin order, outline); 53.31%; abstract equal to release 1.3's | sign-off frozen, `make views-check` |
 | Static IR drop | 3% per rail | 0.084% at 53.67 mW of workload power | sign-off ir |
-| DRC, LVS | no violation | clean, 0 router violations; the kit's extra rules on this GDS were started and have not finished at this commit; on release 2.0's, byte-equal, they passed 3 of 3 |  sign-off drc, lvs |
+| DRC, LVS | no violation | clean, 0 router violations; the kit's extra rules on a copy of this GDS (SHA-256 `073ca3b4...`): pass, 3 of 3, 3,972 s |  sign-off drc, lvs |
 | Planted fault between revisions | passes at 0.1.3, fails at 0.1.4 | +0.110 ns at 0.1.3, -0.110 ns at 0.1.4 | `make fault-revisions` |
 
 Every released layout was timed by sign-off at revision 0.1.4 (run 035,
