@@ -712,6 +712,34 @@ resistance, by ``flow/finish.tcl`` and ``flow/timing_model.tcl`` with one
 corner a session. The abstract equals release 1.3's in size and pins
 (views check), as release 2.0's does.
 
+The models of release 2.1 differ from release 2.0's as the table below
+gives, as the mean change over each group's tables in ns (``build/pdk``
+against ``build/g145`` views). The clock-tree paths move most, and they
+move because of the cut resistance, not the revision: sign-off, which
+always read the LEF's cuts, gives the same mean ``clk_core`` arrival at
+both revisions (1.848 and 1.847 ns, slow), while the views of releases
+1.0 to 2.0 were written from the flow's extraction with the platform's
+2-ohm cuts. A top timed on release 2.0's models therefore sees
+``clk_core`` about 0.17 ns earlier at the slow corner than the block's
+sign-off does.
+
+====================== ========================= ========= =========
+Arc                    Ports                     Slow      Fast
+====================== ========================= ========= =========
+clock tree, latest     ``clk_core``              +0.176    +0.155
+clock tree, earliest   ``clk_core``              +0.084    +0.078
+clock tree, latest     ``clk_axi``               +0.064    +0.054
+clock to output        ``beam_*``                +0.128    +0.127
+clock to output        ``trap_*``                +0.095    +0.129
+clock to output        ``axi_*``                 +0.044    +0.042
+setup                  ``trap_*``                -0.050    -0.079
+hold                   ``trap_*``                +0.098    +0.119
+setup                  ``scan_start``            -0.096    -0.103
+hold                   ``scan_start``            +0.151    +0.146
+setup / hold           ``axi_*``                 +0.025 /  +0.007 /
+                                                 +0.072    +0.055
+====================== ========================= ========= =========
+
 16.2 Cell-library revision
 --------------------------
 

@@ -299,6 +299,11 @@ For release 2.1 and the grade's flow at revision 0.1.4:
 - Release 2.1's frozen check starts from release 2.0's DEF written into an
   OpenROAD database, because sign-off refuses a start byte-equal to the
   final DEF (run 037).
+- The hand-off views of releases 1.0 to 2.0 were written from the flow's
+  extraction with the platform's 2-ohm cuts, so their `clk_core` tree
+  reads about 0.17 ns earlier at the slow corner than sign-off's
+  extraction; release 2.1's views take the LEF's cuts
+  (`doc/integration.rst` section 16.1).
 - The density rules were not run.
 
 For the 145 MHz grade (release 2.0):
