@@ -41,7 +41,7 @@ placement, clock tree, routing, ports, pins, pin order and outline frozen
 and its views written again at 0.1.4 (`make pdk-layout pdk-views`, in
 `build/pdk/`).
 
-The sign-off command gives **SIGNOFF PASS** on the three final layouts:
+The sign-off command gives **SIGNOFF PASS** on every released layout:
 release 1.0 (run 014, layout of commit fffb657, RTL frozen at e12f9c0;
 release commit 5403db0, run 018), release 1.1 (run 020, whose layout every
 commit since 8f5862a rebuilds; release commit 5c3dbf5, run 021) and
