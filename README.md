@@ -270,8 +270,14 @@ g145pdk-correlation` compares it with sign-off endpoint by endpoint (run
 For release 2.1 and the grade's flow at revision 0.1.4:
 
 - `make signoff` of the six designs from a clean checkout of the release
-  commit 29b00a2 was started and has not finished at this commit, so its
-  result is not given here.
+  commit 29b00a2 rebuilt all six DEFs with unchanged SHA-256 (release 1.0
+  `0261a147...` to release 2.1 `c9968565...`, release 2.0's). Releases
+  1.0, 1.1 and 1.3 gave SIGNOFF PASS and their own checks passed. Release
+  1.2's fault check crashed when the machine's disk filled (sign-off read
+  an empty report of the fault's copy), so that run ended SIGNOFF FAIL with
+  30 passed; after space was freed, release 1.2's whole sign-off was run
+  again in the same checkout and gave SIGNOFF PASS with 31 passed. The
+  sign-off of releases 2.0 and 2.1 was still running at this commit.
 - The macro clocks' lead is still set against a measured bias of the
   tree's estimate: the placement estimate puts each macro's offset on its
   capture registers 0.167 ns short of the routed one on average (0.09 to
