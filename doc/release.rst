@@ -488,8 +488,14 @@ from that commit (run 038, ``signoff run signoff/kasolite_ras_145_pdk.toml
 
 ``make signoff`` from a clean checkout builds and signs off release 2.1
 after the other five, with its own checks and ``make fault-revisions``.
-It was started from a clean checkout of 29b00a2 and had not finished at
-the time of this commit.
+From a clean checkout of 29b00a2 it rebuilt all six DEFs with unchanged
+SHA-256 and took 268 minutes, beside the release run, CI and the kit's
+extra DRC rules. Releases 1.0, 1.1, 1.3, 2.0 and 2.1 gave SIGNOFF PASS,
+every own check and bad case passed, and ``make fault-revisions`` passed.
+Release 1.2's fault check crashed when the machine's disk filled, so the
+run ended ``signoff: FAIL``. Once space was freed, release 1.2's whole
+sign-off ran again in the same checkout and gave SIGNOFF PASS with 31
+passed.
 
 8.2 Changes
 -----------

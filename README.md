@@ -276,8 +276,12 @@ For release 2.1 and the grade's flow at revision 0.1.4:
   1.2's fault check crashed when the machine's disk filled (sign-off read
   an empty report of the fault's copy), so that run ended SIGNOFF FAIL with
   30 passed; after space was freed, release 1.2's whole sign-off was run
-  again in the same checkout and gave SIGNOFF PASS with 31 passed. The
-  sign-off of releases 2.0 and 2.1 was still running at this commit.
+  again in the same checkout and gave SIGNOFF PASS with 31 passed.
+  Releases 2.0 and 2.1 gave SIGNOFF PASS (31 passed each), every own check
+  and bad case of the six designs passed, and `make fault-revisions`
+  passed. The run took 268 minutes beside the release run, CI and the
+  extra DRC, and ended `signoff: FAIL` because of release 1.2's crashed
+  fault check alone.
 - The macro clocks' lead is still set against a measured bias of the
   tree's estimate: the placement estimate puts each macro's offset on its
   capture registers 0.167 ns short of the routed one on average (0.09 to
