@@ -1367,6 +1367,12 @@ pdk-layout: $(G145_SRC)/.applied
 pdk-views: pdk-layout
 	$(PDK_MAKE) layout-views
 
+# Release 2.1's timing models against release 2.0's, port group by port group
+.PHONY: pdk-views-compare
+pdk-views-compare:
+	python3 flow/views_compare.py --older $(G145_FLOW)/views --newer $(PDK_FLOW)/views \
+	    --out $(PDK_FLOW)/views_compare.rst
+
 # The grade's flow again from RTL with synthesis and layout at revision 0.1.4, in a folder of its
 # own. It measures the flow against sign-off and is the next build from RTL (runs/036_correlation.rst).
 G145PDK_BUILD := $(BUILD)/g145_pdk

@@ -713,8 +713,9 @@ corner a session. The abstract equals release 1.3's in size and pins
 (views check), as release 2.0's does.
 
 The models of release 2.1 differ from release 2.0's as the table below
-gives, as the mean change over each group's tables in ns (``build/pdk``
-against ``build/g145`` views). The clock-tree paths move most, and they
+gives, as the mean change over each group's tables in ns (``make
+pdk-views-compare``, ``flow/views_compare.py``, on the views of commit
+29b00a2). The clock-tree paths move most, and they
 move because of the cut resistance, not the revision: sign-off, which
 always read the LEF's cuts, gives the same mean ``clk_core`` arrival at
 both revisions (1.848 and 1.847 ns, slow), while the views of releases
@@ -729,13 +730,13 @@ Arc                    Ports                     Slow      Fast
 clock tree, latest     ``clk_core``              +0.176    +0.155
 clock tree, earliest   ``clk_core``              +0.084    +0.078
 clock tree, latest     ``clk_axi``               +0.064    +0.054
-clock to output        ``beam_*``                +0.128    +0.127
-clock to output        ``trap_*``                +0.095    +0.129
+clock to output        ``beam_*``                +0.128    +0.125
+clock to output        ``trap_*``                +0.094    +0.127
 clock to output        ``axi_*``                 +0.044    +0.042
-setup                  ``trap_*``                -0.050    -0.079
-hold                   ``trap_*``                +0.098    +0.119
-setup                  ``scan_start``            -0.096    -0.103
-hold                   ``scan_start``            +0.151    +0.146
+setup                  ``trap_*``                -0.049    -0.077
+hold                   ``trap_*``                +0.098    +0.117
+setup                  ``scan_start``            -0.095    -0.101
+hold                   ``scan_start``            +0.150    +0.144
 setup / hold           ``axi_*``                 +0.025 /  +0.007 /
                                                  +0.072    +0.055
 ====================== ========================= ========= =========
