@@ -12,6 +12,8 @@ import os
 import statistics
 import sys
 
+from rst_table import table
+
 CASES = {
     "estimate": "(a) estimate, platform wire values",
     "trial": "(a') estimate, LEF cuts",
@@ -94,12 +96,8 @@ def spef_path(folder, case, corner):
 # ==================================================================
 # Tables
 # ==================================================================
-def table(lines, header, rows):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-    lines += [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)), rule]
-    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)) for row in rows]
-    lines += [rule, ""]
+def add_table(lines, header, rows):
+    lines += table(header, rows).split("\n") + [""]
 
 
 def main():
@@ -130,7 +128,7 @@ def main():
                 row = index[(case, corner, macro)]
                 rows.append([case, macro, row["macro_clock"][:5], row["capture_mean"][:5],
                              f"{float(row['offset']):+.3f}", row["core_mean"][:5], row["axi_mean"][:5]])
-        table(lines, ["case", "macro", "macro", "capture", "offset", "clk_core", "clk_axi"], rows)
+        add_table(lines, ["case", "macro", "macro", "capture", "offset", "clk_core", "clk_axi"], rows)
 
     # Errors of the parts of each macro clock path
     for corner in corners:
@@ -155,7 +153,7 @@ def main():
                         + [f"{float(first['core_mean']) - float(truth['core_mean']):+.3f}"])
             rows.append(["clk_axi mean"] + [""] * (len(PARTS) + 1)
                         + [f"{float(first['axi_mean']) - float(truth['axi_mean']):+.3f}"])
-            table(lines, ["macro"] + [part for part, _, _ in PARTS] + ["capture", "offset"], rows)
+            add_table(lines, ["macro"] + [part for part, _, _ in PARTS] + ["capture", "offset"], rows)
 
     # Resistance and capacitance of the clock nets
     wanted = {row["net"] for row in nets}
@@ -179,7 +177,7 @@ def main():
     header = ["net", "role", "span_um", "routed_um", "layer"]
     for case in cases:
         header += [f"C {case}", f"R {case}"]
-    table(lines, header, rows)
+    add_table(lines, header, rows)
 
     # Per micron of span and of routed length, by role
     lines.append(f"Clock nets at {options.corner}, summed by role: capacitance (fF/um) and resistance "
@@ -200,7 +198,7 @@ def main():
             rows.append([role, len(members), f"{span:.0f}", f"{routed:.0f}", cuts, case,
                          f"{capacitance / span:.4f}", f"{resistance / span:.3f}",
                          f"{capacitance / routed:.4f}", f"{resistance / routed:.3f}"])
-    table(lines, ["role", "nets", "span_um", "routed_um", "cuts", "case", "C/span", "R/span", "C/routed",
+    add_table(lines, ["role", "nets", "span_um", "routed_um", "cuts", "case", "C/span", "R/span", "C/routed",
                   "R/routed"], rows)
 
     text = "\n".join(lines)

@@ -15,6 +15,8 @@ import pathlib
 import statistics
 import sys
 
+from rst_table import table
+
 CHECKS = {"max": "setup", "min": "hold"}
 
 
@@ -124,16 +126,6 @@ def row(corner, check, listed, result, count):
     return [corner, check, listed, f"{result['matched']}/{count}", f"{result['mean']:+.3f}",
             f"{result['median']:+.3f}", f"{result['largest']:+.3f}", f"{result['smallest']:+.3f}",
             f"{result['within']}"]
-
-
-def table(header, rows):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    for cells in rows:
-        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(cells, widths)).rstrip())
-    lines.append(rule)
-    return "\n".join(lines)
 
 
 # ==================================================================

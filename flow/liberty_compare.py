@@ -17,6 +17,8 @@ import re
 import statistics
 import sys
 
+from rst_table import table
+
 TOLERANCE = 1e-6
 PATTERN = "sg13g2_stdcell_{corner}.lib"
 CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
@@ -756,14 +758,6 @@ def compare_corner(corner, old_path, new_path):
 # ==================================================================
 # Report
 # ==================================================================
-def table(header, rows):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    for row in rows:
-        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return "\n".join(lines)
 
 
 def short(text, size=44):

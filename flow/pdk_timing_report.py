@@ -19,6 +19,8 @@ import re
 import statistics
 import sys
 
+from rst_table import table
+
 CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
 MODES = ("func", "shift")
 CHECKS = ("setup", "hold")
@@ -27,16 +29,6 @@ CHECKS = ("setup", "hold")
 def fail(message):
     print(f"pdk timing report: FAIL, {message}", file=sys.stderr)
     sys.exit(1)
-
-
-def table(header, rows):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    for row in rows:
-        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return "\n".join(lines)
 
 
 def family(point):

@@ -18,6 +18,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import liberty_compare  # noqa: E402
+from rst_table import table  # noqa: E402
 
 KINDS = {
     "max_clock_tree_path": "clock tree, latest",
@@ -93,7 +94,7 @@ def main():
         rows.append([kind, group] + cells)
     header = ["Arc", "Ports"] + [corner.capitalize() for corner in args.corners]
     text = ["Mean change of each port group's table entries (ns), later views less earlier.", "",
-            liberty_compare.table(header, rows), ""]
+            table(header, rows), ""]
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(text))
     for row in rows:

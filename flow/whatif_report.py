@@ -18,6 +18,8 @@ import pathlib
 import re
 import sys
 
+from rst_table import table
+
 CORNERS = ("slow", "typ", "fast")
 
 
@@ -60,16 +62,6 @@ def place(rows):
     xs = [float(row["end_x"]) for row in rows]
     ys = [float(row["end_y"]) for row in rows]
     return f"x {min(xs):.0f}-{max(xs):.0f}, y {min(ys):.0f}-{max(ys):.0f}"
-
-
-def table(header, rows):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    for row in rows:
-        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return "\n".join(lines)
 
 
 # ==================================================================
