@@ -640,6 +640,7 @@ c1ee738             9 min 37 s             four releases in parallel, beside a w
 7aff811             13 min 54 s            as 69f258d, beside ``make signoff`` from a
                                            clean checkout, the release run of release
                                            2.1 and the kit's extra DRC rules
+ebb646d             11 min 34 s            as 69f258d, no other run on the machine
 =================== ====================== ===================================================
 
 The times of c1ee738, 5926aeb and 0b03e59 are upper bounds, because
