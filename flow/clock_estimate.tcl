@@ -6,8 +6,9 @@
 source flow/settings.tcl
 source flow/common.tcl
 source flow/after_tree.tcl
+source flow/lef_cuts.tcl
 
-foreach name {CLOCK_ESTIMATE_DB CLOCK_ESTIMATE_OUT CLOCK_ESTIMATE_VIA_RESISTANCE} {
+foreach name {CLOCK_ESTIMATE_DB CLOCK_ESTIMATE_OUT} {
     if {![info exists env($name)] || [string trim $env($name)] eq ""} { fail "clock_estimate: $name is not set" }
 }
 set database $env(CLOCK_ESTIMATE_DB)
@@ -15,13 +16,7 @@ if {![file readable $database]} { fail "clock_estimate: the database $database c
 set out $env(CLOCK_ESTIMATE_OUT)
 file mkdir $out
 
-set lef_cuts $env(CLOCK_ESTIMATE_VIA_RESISTANCE)
-if {[llength $lef_cuts] % 2} { fail "clock_estimate: CLOCK_ESTIMATE_VIA_RESISTANCE holds an odd number of words" }
-foreach {layer resistance} $lef_cuts {
-    if {![string is double -strict $resistance] || $resistance <= 0} {
-        fail "clock_estimate: $layer has no positive resistance in CLOCK_ESTIMATE_VIA_RESISTANCE"
-    }
-}
+set lef_cuts $kit(lef_cuts)
 
 # Clock wire values to try in the estimate beside the LEF's cuts, as {resistance capacitance} in kohm/um
 # and pF/um

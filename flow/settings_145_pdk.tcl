@@ -5,6 +5,7 @@
 # Lengths in um, times in ns. Only what differs from the grade's settings stands here.
 
 source flow/settings_145.tcl
+source flow/lef_cuts.tcl
 
 # ==================================================================
 # Kit
@@ -22,7 +23,7 @@ foreach corner {slow typ fast} {
 # which sign-off reads, so the routed stages take the LEF's values (kohm). Placement and the tree keep
 # the platform's, as release 2.0 did: with the LEF's cuts in every estimate, the first run at 0.1.4
 # placed 14,927 um2 more than release 2.0 and its global route overflowed (run 036).
-set route(via_resistance)       {Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020 TopVia1 0.004 TopVia2 0.0022}
+set route(via_resistance)       $kit(lef_cuts)
 
 # ==================================================================
 # Repair on the routed database
