@@ -593,8 +593,9 @@ picture-routed: $(ROUTED_PICTURE)
 # Hand-off views check
 # ==================================================================
 # Each Liberty model is read back into sta with the constraints that it was written from and held to
-# the flat layout (final netlist and SPEF) at its corner. The abstract is held to the pin order and
-# the routed DEF. Like the other checks it never starts the layout flow.
+# the flat layout (final netlist and SPEF) at its corner, its clock insertion arcs included. The
+# abstract is held to the pin order and the routed DEF. Like the other checks it never starts the
+# layout flow.
 VIEWS_CHECK     := $(FLOW)/views_check
 VIEWS_CORNERS   := slow fast
 VIEWS_LIBS_slow := $(CELL_LIB) $(SRAM_LIB)
@@ -652,6 +653,8 @@ views-check:
 	@failed=0; \
 	$(views_check) timing $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) \
 	    $(VIEWS_CHECK)/flat_$(corner).csv $(VIEWS_CHECK)/model_$(corner).csv) | tee $(VIEWS_CHECK)/timing.rpt || failed=1; \
+	$(views_check) insertion $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) \
+	    $(VIEWS_CHECK)/flat_$(corner)_insertion.csv $(VIEWS)/$(TOP)_$(corner).lib) | tee $(VIEWS_CHECK)/insertion.rpt || failed=1; \
 	$(views_check) sdc $(VIEWS_CHECK)/*.log || failed=1; \
 	$(call views_pins,$(VIEWS)/$(TOP).lef) | tee $(VIEWS_CHECK)/pins.rpt || failed=1; \
 	$(if $(VIEWS_REFERENCE),$(call views_footprint,$(VIEWS)/$(TOP).lef) | tee $(VIEWS_CHECK)/footprint.rpt || failed=1;) \
@@ -659,7 +662,8 @@ views-check:
 	echo "$@: PASS"
 
 # Each bad case must fail the check, with the miss that it was made for: the abstract with trap_valid
-# moved one track north, and the fast model standing in for the slow one.
+# moved one track north, the fast model standing in for the slow one, and the slow model with the
+# latest clk_core insertion raised by 40 ps.
 VIEWS_BAD := $(VIEWS_CHECK)/bad
 views-check-bad:
 	@$(need_views)
@@ -680,6 +684,15 @@ views-check-bad:
 	    || { echo "$@: FAIL, the fast model failed for another reason"; tail -5 $(VIEWS_BAD)/timing.rpt; exit 1; }; \
 	grep -h "FAIL" $(VIEWS_BAD)/timing.rpt; \
 	echo "$@: the fast model at the slow corner fails as it should"
+	@python3 checks/views_break.py $(VIEWS)/$(TOP)_slow.lib $(VIEWS_BAD)/$(TOP)_slow.lib --pin clk_core \
+	    --arc max_clock_tree_path --add 0.040
+	@if $(views_check) insertion --corner slow $(VIEWS_BAD)/flat_slow_insertion.csv $(VIEWS_BAD)/$(TOP)_slow.lib \
+	        > $(VIEWS_BAD)/insertion.rpt 2>&1; then \
+	    echo "$@: FAIL, the raised clock insertion passed"; exit 1; fi; \
+	grep -q "^MISS  slow: clk_core max_clock_tree_path rise " $(VIEWS_BAD)/insertion.rpt \
+	    || { echo "$@: FAIL, the raised clock insertion failed for another reason"; tail -5 $(VIEWS_BAD)/insertion.rpt; exit 1; }; \
+	grep -h "^MISS\|FAIL" $(VIEWS_BAD)/insertion.rpt; \
+	echo "$@: the raised clock insertion fails as it should"
 
 # ==================================================================
 # Clock tree check

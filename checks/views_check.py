@@ -16,6 +16,8 @@ PESSIMISTIC_NS = 0.050
 WINDOW_UM = 1.0
 # Half the width of a routed wire and its via landings, in DEF units, kept on the safe side
 WIRE_HALF_WIDTH = 300
+# A clock insertion arc of the model may differ from the flat layout by this much, in ns
+INSERTION_NS = 0.025
 
 INTERFACES = [
     ("trapezoid link", re.compile(r"trap_")),
@@ -146,6 +148,138 @@ def timing(args):
             print(f"MISS  {fault}")
         raise Fault(f"{len(faults)} ports unmatched or with the model over {bounds} than flat")
     print(f"views check: at every timed port the model reads at most {bounds} than the flat layout")
+
+
+# ==================================================================
+# Clock insertion of the model against the flat layout
+# ==================================================================
+LIBERTY_TOKENS = re.compile(r'(\w+)\s*\(([^)]*)\)\s*\{|\}|(\w+)\s*:\s*("[^"]*"|[^;{}]*?)\s*;|(\w+)\s*\(([^)]*)\)\s*;|(\S)')
+TIME_UNITS = {"1ns": 1.0, "1ps": 0.001}
+
+
+def read_liberty(path):
+    """The library as nested groups, each (kind, name, attributes, groups)."""
+    text = read_text(path)
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
+    root = ("root", "", {}, [])
+    stack = [root]
+    for match in LIBERTY_TOKENS.finditer(text):
+        group, name, attribute, value, complex_name, complex_value, stray = match.groups()
+        if stray:
+            line = text.count("\n", 0, match.start()) + 1
+            raise Fault(f"{path}:{line}: unparsed text at {text[match.start():match.start() + 40]!r}")
+        if group:
+            entry = (group, name.strip().strip('"'), {}, [])
+            stack[-1][3].append(entry)
+            stack.append(entry)
+        elif attribute:
+            stack[-1][2][attribute] = value.strip('"')
+        elif complex_name:
+            stack[-1][2][complex_name] = complex_value
+        else:
+            if len(stack) == 1:
+                raise Fault(f"{path}: unbalanced braces")
+            stack.pop()
+    if len(stack) != 1 or len(root[3]) != 1 or root[3][0][0] != "library":
+        raise Fault(f"{path} does not hold one library")
+    return root[3][0]
+
+
+def numbers(path, text):
+    try:
+        return [float(value) for value in text.replace('"', " ").replace(",", " ").split()]
+    except ValueError:
+        raise Fault(f"{path}: unparsed numbers {text[:60]!r}")
+
+
+def model_insertion(path):
+    """The model's clock tree path arcs at an input transition of 0, as {(pin, analysis, edge): ns}."""
+    library = read_liberty(path)
+    scale = TIME_UNITS.get(library[2].get("time_unit"))
+    if scale is None:
+        raise Fault(f"{path}: time unit {library[2].get('time_unit')} is not read")
+    templates = {name: attributes for kind, name, attributes, _ in library[3] if kind == "lu_table_template"}
+    cells = [entry for entry in library[3] if entry[0] == "cell"]
+    if len(cells) != 1:
+        raise Fault(f"{path} holds {len(cells)} cells, not one")
+    arcs = {}
+    for kind, pin, _, groups in cells[0][3]:
+        if kind != "pin":
+            continue
+        for timing_kind, _, attributes, tables in groups:
+            if timing_kind != "timing" or attributes.get("timing_type") not in ("min_clock_tree_path",
+                                                                                "max_clock_tree_path"):
+                continue
+            analysis = attributes["timing_type"][:3]
+            if attributes.get("timing_sense") != "positive_unate":
+                raise Fault(f"{path}: {pin} {attributes['timing_type']} is {attributes.get('timing_sense')}, "
+                            f"not positive_unate")
+            for table_kind, template, values, _ in tables:
+                if table_kind not in ("cell_rise", "cell_fall"):
+                    continue
+                edge = table_kind[5:]
+                name = f"{pin} {attributes['timing_type']} {edge}"
+                axis = {**templates.get(template, {}), **values}
+                if axis.get("variable_1") != "input_net_transition" or "variable_2" in axis or "index_1" not in axis:
+                    raise Fault(f"{path}: {name} is not a table of input_net_transition alone")
+                index = numbers(path, axis["index_1"])
+                entries = numbers(path, values.get("values", ""))
+                if not index or index[0] != 0.0:
+                    raise Fault(f"{path}: {name} starts at an input transition of {index[:1]}, not 0")
+                if len(entries) != len(index):
+                    raise Fault(f"{path}: {name} has {len(entries)} values for {len(index)} transitions")
+                if (pin, analysis, edge) in arcs:
+                    raise Fault(f"{path}: {name} is given twice")
+                arcs[(pin, analysis, edge)] = entries[0] * scale
+    return arcs
+
+
+def read_insertion(path):
+    lines = read_text(path).splitlines()
+    if not lines or lines[0] != "clock,pin,analysis,edge,value_ns,sink":
+        raise Fault(f"{path} has no header")
+    rows = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split(",", 5)
+        if len(fields) != 6 or fields[2] not in ("min", "max") or fields[3] not in ("rise", "fall"):
+            raise Fault(f"{path}:{number}: unparsed line: {line}")
+        try:
+            value = float(fields[4])
+        except ValueError:
+            raise Fault(f"{path}:{number}: unparsed line: {line}")
+        rows[(fields[1], fields[2], fields[3])] = (fields[0], value, fields[5])
+    if not rows:
+        raise Fault(f"{path} holds no clock insertion")
+    return rows
+
+
+def insertion(args):
+    faults, table = [], []
+    for corner, flat_path, model_path in args.corner:
+        flat = read_insertion(flat_path)
+        model = model_insertion(model_path)
+        for key in sorted(set(flat) - set(model)):
+            faults.append(f"{corner}: {key[0]} has no {key[1]}_clock_tree_path {key[2]} arc in the model")
+        for key in sorted(set(model) - set(flat)):
+            faults.append(f"{corner}: {key[0]} {key[1]}_clock_tree_path {key[2]} is not measured flat")
+        for key in sorted(set(flat) & set(model), key=lambda key: (key[0], key[2] == "fall", key[1] == "max")):
+            pin, analysis, edge = key
+            clock, value, sink = flat[key]
+            difference = model[key] - value
+            table.append((corner, clock, f"{analysis} {edge}", value, model[key], difference, sink))
+            if abs(difference) > INSERTION_NS:
+                faults.append(f"{corner}: {clock} {analysis}_clock_tree_path {edge} {model[key]:.3f} ns in the "
+                              f"model, {value:.3f} ns flat to {sink}")
+
+    print(f"{'corner':6} {'clock':8} {'quantity':9} {'flat ns':>8} {'model ns':>8} {'difference':>10}  flat sink")
+    for corner, clock, quantity, value, modelled, difference, sink in table:
+        print(f"{corner:6} {clock:8} {quantity:9} {value:8.3f} {modelled:8.3f} {difference * 1000:+7.1f} ps  {sink}")
+    if faults:
+        for fault in faults:
+            print(f"MISS  {fault}")
+        raise Fault(f"{len(faults)} clock insertion arcs unmatched or over {INSERTION_NS * 1000:.0f} ps from flat")
+    print(f"views check: every clock insertion arc of the models is within {INSERTION_NS * 1000:.0f} ps "
+          f"of the flat layout")
 
 
 # ==================================================================
@@ -543,6 +677,9 @@ def main():
     command = commands.add_parser("timing")
     command.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "FLAT", "MODEL"))
     command.set_defaults(run=timing)
+    command = commands.add_parser("insertion")
+    command.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "FLAT", "MODEL"))
+    command.set_defaults(run=insertion)
     command = commands.add_parser("sdc")
     command.add_argument("log", nargs="+")
     command.set_defaults(run=sdc_log)

@@ -4,7 +4,8 @@
 # ------------------------------------------------------------------
 # Run in sta with VIEWS_LIBERTY (files), VIEWS_NETLIST, VIEWS_TOP, VIEWS_SDC and VIEWS_OUT set, and
 # VIEWS_SPEF for the flat layout or VIEWS_MODEL for the model in its wrapper. With
-# VIEWS_READ_ONLY the constraints are read whole and nothing is measured or written.
+# VIEWS_READ_ONLY the constraints are read whole and nothing is measured or written. The flat
+# session also writes the clock insertion delays beside VIEWS_OUT, in its name with _insertion.
 
 proc stop {text} { puts "VIEWS TIMING FAIL: $text"; exit 1 }
 
@@ -122,4 +123,73 @@ dict for {port entry} $port_clocks {
 }
 close $file
 file rename -force $env(VIEWS_OUT).new $env(VIEWS_OUT)
+
+# ==================================================================
+# Clock insertion
+# ==================================================================
+# The flat figures for the model's clock tree path arcs, taken as the model writes them: an ideal
+# edge at the clock pin, the earliest sink in the min analysis and the latest in the max, and no
+# derates. The derates of the constraints are dropped here, after the port timing, because the
+# model's clock tree path arcs are written without them.
+if {[info exists env(VIEWS_SPEF)]} {
+    set sources {}
+    foreach clock [all_clocks] {
+        set pins [get_property $clock sources]
+        if {[llength $pins] != 1} { stop "clock [get_name $clock] has [llength $pins] source pins" }
+        dict set sources [get_full_name [lindex $pins 0]] [get_name $clock]
+    }
+    if {![dict size $sources]} { stop "constraints: no clocks" }
+
+    # Ideal edge at each clock pin
+    foreach line $kept {
+        if {![regexp {^(set_input_transition|set_driving_cell|set_drive|set_clock_transition) } $line]} continue
+        set words [regexp -all -inline {[^\s\{\}\[\]]+} $line]
+        foreach name [list all_inputs all_clocks {*}[dict keys $sources] {*}[dict values $sources]] {
+            if {$name in $words} { stop "constraints set a transition at a clock pin: $line" }
+        }
+    }
+    dict for {pin clock} $sources {
+        foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+            set slew [get_property [get_ports $pin] $property]
+            if {$slew != 0} { stop "$pin has $property $slew ns, not an ideal edge" }
+        }
+    }
+
+    set derates [lsearch -all -inline -regexp $kept {^set_timing_derate }]
+    puts "VIEWS TIMING: [llength $derates] derate lines of the constraints dropped for the clock insertion"
+    unset_timing_derate
+
+    # Earliest and latest sink of each edge
+    set insertion [file rootname $env(VIEWS_OUT)]_insertion.csv
+    set file [open $insertion.new w]
+    puts $file "clock,pin,analysis,edge,value_ns,sink"
+    dict for {pin clock} $sources {
+        sta::redirect_string_begin
+        report_clock_latency -clocks [get_clocks $clock] -digits 5
+        set report [sta::redirect_string_end]
+        set edge ""
+        set found {}
+        foreach line [split $report \n] {
+            if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+                set edge [expr {$from eq $to ? $from : ""}]
+                set analyses {min max}
+            } elseif {[regexp {^\s*(\S+)\s+(\S+) source latency$} $line -> early late]} {
+                if {$early != 0 || $late != 0} { stop "$clock has a source latency of $early and $late ns" }
+            } elseif {$edge ne "" && [regexp {^\s*(-?[0-9.]+)\s+network latency (\S+)$} $line -> value sink]} {
+                set analysis [lindex $analyses 0]
+                set analyses [lrange $analyses 1 end]
+                if {$analysis eq "" || [dict exists $found $edge $analysis]} { stop "unparsed latency report of $clock: $line" }
+                dict set found $edge $analysis 1
+                puts $file [format "%s,%s,%s,%s,%.5f,%s" $clock $pin $analysis $edge $value $sink]
+            }
+        }
+        foreach edge {rise fall} {
+            foreach analysis {min max} {
+                if {![dict exists $found $edge $analysis]} { stop "$clock has no $analysis $edge insertion delay" }
+            }
+        }
+    }
+    close $file
+    file rename -force $insertion.new $insertion
+}
 puts "VIEWS TIMING DONE"
