@@ -53,11 +53,17 @@ export FLOW_GRADE_SETTINGS := $(GRADE_SETTINGS)
 # takes the grade's settings and changes the library, the cut resistances and the margins.
 else ifeq ($(GRADE),145pdk)
 FUNC_SDC    := constraints/func_145.sdc
-GRADE_SETTINGS := flow/settings_145_pdk.tcl flow/settings_145.tcl
+GRADE_SETTINGS := flow/settings_145_pdk.tcl flow/settings_145.tcl flow/lef_cuts.tcl
 SIGNOFF_CONFIG := signoff/$(TOP)_145_pdk.toml
 export FLOW_GRADE_SETTINGS := flow/settings_145_pdk.tcl
+# Release 1.4 (GRADE=pdk) writes the views of release 1.3's layout again with the LEF's cuts.
+else ifeq ($(GRADE),pdk)
+FUNC_SDC    := constraints/func.sdc
+GRADE_SETTINGS := flow/settings_pdk.tcl flow/lef_cuts.tcl
+SIGNOFF_CONFIG := signoff/$(TOP)_pdk.toml
+export FLOW_GRADE_SETTINGS := flow/settings_pdk.tcl
 else
-$(error GRADE is '$(GRADE)', not empty, 145 or 145pdk)
+$(error GRADE is '$(GRADE)', not empty, 145, 145pdk or pdk)
 endif
 CONSTRAINTS := $(FUNC_SDC) constraints/shift.sdc constraints/ports.sdc
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(CONSTRAINTS) tools/tools.mk tools/layout_hooks.tcl $(GRADE_SETTINGS)
@@ -112,8 +118,8 @@ $(eval $(call stamp,scan_swap,flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW)/1_floorp
 $(eval $(call stamp,pdn,flow/pdn.tcl $(FLOW_COMMON) $(FLOW)/2_scan_swap.odb))
 $(eval $(call stamp,global_place,flow/global_place.tcl $(FLOW_COMMON) $(FLOW)/3_pdn.odb))
 # The grade places its read capture registers at their macro pins between global placement and the
-# clone stage.
-ifeq ($(GRADE),)
+# clone stage. Release 1.4 (GRADE=pdk) runs no stage of its own.
+ifeq ($(filter 145 145pdk,$(GRADE)),)
 CLONE_INPUT := $(FLOW)/4_global_place.odb
 else
 CLONE_INPUT := $(FLOW)/4_capture.odb
@@ -471,6 +477,7 @@ ci-signoff-eco:
 ci-signoff-metal:
 	$(MAKE) -j1 metal-sources
 	signoff run signoff/$(TOP)_metal_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff_metal_eco
+	signoff run signoff/$(TOP)_pdk.toml --only lock,design --out $(BUILD)/ci/signoff_pdk
 
 ci-flow:
 	$(MAKE) -j1 $(CI_CHECKS)
@@ -497,7 +504,7 @@ FINAL_GDS     := $(FINAL)/$(TOP).gds
 AFTER_TREE    := flow/after_tree.tcl
 
 # The grade places its spare groups after detailed placement, ahead of the tree.
-ifeq ($(GRADE),)
+ifeq ($(filter 145 145pdk,$(GRADE)),)
 CTS_INPUT     := $(FLOW)/7_detail_place.odb
 else
 CTS_INPUT     := $(FLOW)/7_spares.odb
@@ -557,7 +564,7 @@ $(VIEWS)/$(TOP)_%.lib: $(STAMPS)/timing_model.sha
 FINAL_PICTURE  := doc/$(TOP).png
 ifeq ($(GRADE),145)
 FINAL_PICTURE  := doc/$(TOP)_145.png
-else ifeq ($(GRADE),145pdk)
+else ifneq ($(filter 145pdk pdk,$(GRADE)),)
 FINAL_PICTURE  := $(FINAL)/$(TOP).png
 endif
 ROUTED_PICTURE := $(FINAL)/$(TOP).routed.png
@@ -765,7 +772,7 @@ report-excerpts:
 # ==================================================================
 # The project's own checks run even where sign-off fails, and the target fails if any of them does.
 # The sign-off command stands on a line of its own, so that make -n does not start it.
-SIGNOFF_FAILED := $(FLOW)/signoff.failed
+SIGNOFF_FAILED := $(BUILD)/signoff_failed
 
 # Each own check runs beside the planted fault that it must refuse. The scan-shift and four-state
 # simulations take the final netlist of the hand-off views.
@@ -773,48 +780,114 @@ LAYOUT_CHECKS := floorplan-check-final floorplan-check-final-bad clock-check clo
                  views-check views-check-bad
 NETLIST_CHECKS := scan-shift scan-shift-bad four-state four-state-netlist-bad
 
-# Release 1.1 is signed off after release 1.0, and its own checks run in a second make whose build
-# folder is the ECO's, so that they read its final layout, netlist and views.
-ECO_CHECKS = $(MAKE) -k --no-print-directory BUILD=$(BUILD)/eco DESIGN_JSON=designs/$(TOP)_eco.json
+# The checks of each later release run in a second make whose build folder is that release's, so that
+# they read its final layout, netlist and views. Each runs one check at a time, because a check and
+# its bad case share their folder.
+CHECKS_MAKE   = $(MAKE) -j1 -k --no-print-directory
+ECO_CHECKS    = $(CHECKS_MAKE) BUILD=$(BUILD)/eco DESIGN_JSON=designs/$(TOP)_eco.json
+SPARES_CHECKS = $(CHECKS_MAKE) BUILD=$(BUILD)/spares DESIGN_JSON=designs/$(TOP)_eco.json
+METAL_CHECKS  = $(CHECKS_MAKE) BUILD=$(BUILD)/metal DESIGN_JSON=designs/$(TOP)_metal_eco.json
+G145_CHECKS   = $(CHECKS_MAKE) BUILD=$(BUILD)/g145 DESIGN_JSON=designs/$(TOP)_145.json GRADE=145
 
-# Release 1.2 follows in the same way from its own build folder, with the spare check added.
-SPARES_CHECKS = $(MAKE) -k --no-print-directory BUILD=$(BUILD)/spares DESIGN_JSON=designs/$(TOP)_eco.json
+# ------------------------------------------------------------------
+# Builds of the seven releases
+# ------------------------------------------------------------------
+# Releases 1.0 to 1.4 follow one another in this make. The grade is built in one make of its own
+# folder, and release 2.1 copies its layout once it is done.
+.PHONY: build-1.0 build-1.1 build-1.2 build-1.3 build-1.4 build-2.0 build-2.1
+build-1.0: synth place cts route eco gds layout-views picture-final picture-routed clone-record
+build-1.1: build-1.0 eco-sources eco-route eco-gds eco-views eco-picture eco-frozen-check
+build-1.2: build-1.1 spares spares-gds spares-views spares-picture
+build-1.3: build-1.2 metal-sources metal-synth metal-eco metal-gds metal-views metal-picture
+build-1.4: build-1.3 pdk133-copy
+	$(PDK133_MAKE) layout-views
 
-# Release 1.3 follows from its own build folder too.
-METAL_CHECKS = $(MAKE) -k --no-print-directory BUILD=$(BUILD)/metal DESIGN_JSON=designs/$(TOP)_metal_eco.json
+build-2.0: g145-sources
+	$(G145_MAKE) gds layout-views picture-final picture-routed clone-record
 
-# The 145 MHz grade is built and signed off last, and its own checks run from its build folder with
-# its settings, the spare check included.
-G145_CHECKS = $(MAKE) -k --no-print-directory BUILD=$(BUILD)/g145 DESIGN_JSON=designs/$(TOP)_145.json GRADE=145
+build-2.1: build-2.0
+	$(MAKE) --no-print-directory pdk-copy
+	$(PDK_MAKE) layout-views
 
-.PHONY: signoff
-signoff: synth place cts route eco gds views picture-final picture-routed clone-record \
-         eco-sources eco-route eco-gds eco-views eco-picture eco-frozen-check \
-         spares spares-gds spares-views spares-picture metal-sources metal-synth metal-eco metal-gds \
-         metal-views metal-picture g145-sources g145-gds g145-layout-views g145-picture-final \
-         g145-picture-routed g145-clone-record pdk-views
-	@rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/$(TOP).toml || touch $(SIGNOFF_FAILED)
-	$(MAKE) -k --no-print-directory $(LAYOUT_CHECKS) || touch $(SIGNOFF_FAILED)
-	$(MAKE) -k --no-print-directory CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)
-	signoff run signoff/$(TOP)_eco.toml || touch $(SIGNOFF_FAILED)
-	$(ECO_CHECKS) $(LAYOUT_CHECKS) || touch $(SIGNOFF_FAILED)
-	$(ECO_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)
-	signoff run signoff/$(TOP)_spares.toml || touch $(SIGNOFF_FAILED)
-	$(SPARES_CHECKS) $(LAYOUT_CHECKS) spare-check spare-check-bad || touch $(SIGNOFF_FAILED)
-	$(SPARES_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)
-	signoff run signoff/$(TOP)_metal_eco.toml || touch $(SIGNOFF_FAILED)
-	$(METAL_CHECKS) $(LAYOUT_CHECKS) spare-check-used spare-check-used-bad || touch $(SIGNOFF_FAILED)
-	$(METAL_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)
-	$(MAKE) -k --no-print-directory mask-check mask-check-bad || touch $(SIGNOFF_FAILED)
-	signoff run signoff/$(TOP)_145.toml || touch $(SIGNOFF_FAILED)
-	$(G145_CHECKS) $(LAYOUT_CHECKS) spare-check spare-check-bad || touch $(SIGNOFF_FAILED)
-	$(G145_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)
-	signoff run signoff/$(TOP)_145_pdk.toml || touch $(SIGNOFF_FAILED)
-	$(PDK_CHECKS) $(LAYOUT_CHECKS) spare-check spare-check-bad || touch $(SIGNOFF_FAILED)
-	$(PDK_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory fault-revisions || touch $(SIGNOFF_FAILED)
-	@if [ -e $(SIGNOFF_FAILED) ]; then echo "$@: FAIL"; exit 1; fi
+# ------------------------------------------------------------------
+# Sign-off of each release
+# ------------------------------------------------------------------
+# A failed sign-off or own check leaves a file named after its release in SIGNOFF_FAILED.
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-2.0 signoff-2.1
+signoff-1.0: build-1.0
+	@mkdir -p $(SIGNOFF_FAILED)
+	signoff run signoff/$(TOP).toml || touch $(SIGNOFF_FAILED)/1.0
+	$(CHECKS_MAKE) $(LAYOUT_CHECKS) || touch $(SIGNOFF_FAILED)/1.0
+	$(CHECKS_MAKE) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)/1.0
+
+signoff-1.1: build-1.1
+	@mkdir -p $(SIGNOFF_FAILED)
+	signoff run signoff/$(TOP)_eco.toml || touch $(SIGNOFF_FAILED)/1.1
+	$(ECO_CHECKS) $(LAYOUT_CHECKS) || touch $(SIGNOFF_FAILED)/1.1
+	$(ECO_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)/1.1
+
+signoff-1.2: build-1.2
+	@mkdir -p $(SIGNOFF_FAILED)
+	signoff run signoff/$(TOP)_spares.toml || touch $(SIGNOFF_FAILED)/1.2
+	$(SPARES_CHECKS) $(LAYOUT_CHECKS) spare-check spare-check-bad || touch $(SIGNOFF_FAILED)/1.2
+	$(SPARES_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)/1.2
+
+signoff-1.3: build-1.3
+	@mkdir -p $(SIGNOFF_FAILED)
+	signoff run signoff/$(TOP)_metal_eco.toml || touch $(SIGNOFF_FAILED)/1.3
+	$(METAL_CHECKS) $(LAYOUT_CHECKS) spare-check-used spare-check-used-bad || touch $(SIGNOFF_FAILED)/1.3
+	$(METAL_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)/1.3
+	$(CHECKS_MAKE) mask-check mask-check-bad || touch $(SIGNOFF_FAILED)/1.3
+
+signoff-1.4: build-1.4
+	@mkdir -p $(SIGNOFF_FAILED)
+	signoff run signoff/$(TOP)_pdk.toml || touch $(SIGNOFF_FAILED)/1.4
+	$(PDK133_CHECKS) -j1 $(LAYOUT_CHECKS) views-check-same views-check-same-bad spare-check-used spare-check-used-bad \
+	    || touch $(SIGNOFF_FAILED)/1.4
+	$(PDK133_CHECKS) -j1 CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)/1.4
+	$(CHECKS_MAKE) fault-revisions-133 || touch $(SIGNOFF_FAILED)/1.4
+
+signoff-2.0: build-2.0
+	@mkdir -p $(SIGNOFF_FAILED)
+	signoff run signoff/$(TOP)_145.toml || touch $(SIGNOFF_FAILED)/2.0
+	$(G145_CHECKS) $(LAYOUT_CHECKS) spare-check spare-check-bad || touch $(SIGNOFF_FAILED)/2.0
+	$(G145_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)/2.0
+
+signoff-2.1: build-2.1
+	@mkdir -p $(SIGNOFF_FAILED)
+	signoff run signoff/$(TOP)_145_pdk.toml || touch $(SIGNOFF_FAILED)/2.1
+	$(PDK_CHECKS) -j1 $(LAYOUT_CHECKS) spare-check spare-check-bad || touch $(SIGNOFF_FAILED)/2.1
+	$(PDK_CHECKS) -j1 CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)/2.1
+	$(CHECKS_MAKE) fault-revisions || touch $(SIGNOFF_FAILED)/2.1
+
+# ------------------------------------------------------------------
+# Whole sign-off
+# ------------------------------------------------------------------
+# The releases are built and signed off SIGNOFF_JOBS at a time, each release's output held together.
+# The run stops at its start where the build folder's disk has less room than a whole run was seen
+# to need (SIGNOFF_DISK_GB, README), because a run that fills the disk fails part way.
+SIGNOFF_JOBS    ?= 3
+SIGNOFF_DISK_GB ?= 60
+SIGNOFF_RELEASES := 1.0 1.1 1.2 1.3 1.4 2.0 2.1
+
+.PHONY: signoff signoff-disk
+signoff-disk:
+	@mkdir -p $(BUILD)
+	@free=$$(df -BG --output=avail $(BUILD)/ | tail -1 | tr -dc 0-9); \
+	if [ -z "$$free" ] || [ $$free -lt $(SIGNOFF_DISK_GB) ]; then \
+	    echo "signoff: FAIL, $${free:-no} GB free under $(BUILD), and a whole run needs $(SIGNOFF_DISK_GB) GB"; exit 1; \
+	fi; \
+	echo "signoff: $$free GB free under $(BUILD), $(SIGNOFF_DISK_GB) GB needed"
+
+signoff: signoff-disk
+	@rm -rf $(SIGNOFF_FAILED) $(SIGNOFF_FAILED).make
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) --output-sync=target $(addprefix signoff-,$(SIGNOFF_RELEASES)) \
+	    || touch $(SIGNOFF_FAILED).make
+	@failed="$$(ls $(SIGNOFF_FAILED) 2> /dev/null | tr '\n' ' ')"; \
+	if [ -n "$$failed" ] || [ -e $(SIGNOFF_FAILED).make ]; then \
+	    rm -f $(SIGNOFF_FAILED).make; echo "$@: FAIL, releases $${failed:-none} failed a check, or a build failed"; exit 1; \
+	fi; \
+	echo "$@: PASS, releases $(SIGNOFF_RELEASES) signed off with every own check"
 
 # ==================================================================
 # Equivalence check
@@ -1347,7 +1420,7 @@ G145_FLOW     := $(G145_BUILD)/flow
 PDK_COPIED    := 11_eco.odb final/$(TOP).def final/$(TOP).gds final/$(TOP).v final/$(TOP).spares.csv \
                  reports/spare_groups.rpt reports/scan_stitch.rpt
 PDK_MAKE       = $(MAKE) --no-print-directory BUILD=$(PDK_BUILD) DESIGN_JSON=$(G145_JSON) GRADE=145pdk \
-                 -o $(PDK_FLOW)/11_eco.odb
+                 $(addprefix -o $(PDK_FLOW)/,$(PDK_COPIED))
 PDK_CHECKS     = $(PDK_MAKE) -k
 
 $(eval $(call stamp,pdk_copy,$(addprefix $(G145_FLOW)/,$(PDK_COPIED))))
@@ -1394,30 +1467,132 @@ G145PDK_MAKE   = $(MAKE) --no-print-directory BUILD=$(G145PDK_BUILD) DESIGN_JSON
 g145pdk-%: $(G145_SRC)/.applied
 	$(G145PDK_MAKE) $*
 
-# The planted fault of release 2.1 on both revisions: in a copy of the project with the patch applied,
-# release 2.0's configuration (revision 0.1.3) must pass its slack group and release 2.1's (0.1.4)
-# must fail it. The copy's build folder is a link to this one, which holds both layouts.
-FAULT_REVISIONS := $(BUILD)/fault_revisions
-FAULT_PATCH     := tests/faults/uncertainty_between_revisions.patch
+# The planted fault of a release at revision 0.1.4 on both revisions: in a copy of the project with
+# the patch applied, the earlier release's configuration (revision 0.1.3) must pass its slack group and
+# the later one's (0.1.4) must fail it. The copy's build folder is a link to this one, which holds both
+# layouts. fault-revisions takes release 2.0 and 2.1, fault-revisions-133 release 1.3 and 1.4.
+fault-revisions: FAULT_PATCH = tests/faults/uncertainty_between_revisions.patch
+fault-revisions: FAULT_CONFIGS = $(TOP)_145 $(TOP)_145_pdk
+fault-revisions: FAULT_LAYOUTS = $(G145_FLOW)/final/$(TOP).def $(PDK_FLOW)/final/$(TOP).def
+fault-revisions-133: FAULT_PATCH = tests/faults/uncertainty_between_revisions_133.patch
+fault-revisions-133: FAULT_CONFIGS = $(TOP)_metal_eco $(TOP)_pdk
+fault-revisions-133: FAULT_LAYOUTS = $(METAL_DEF) $(PDK133_FLOW)/final/$(TOP).def
 
-.PHONY: fault-revisions
-fault-revisions:
-	@for file in $(G145_FLOW)/final/$(TOP).def $(PDK_FLOW)/final/$(TOP).def; do \
-	    test -r $$file || { echo "$@: FAIL, no layout $$file (make pdk-layout)"; exit 1; }; \
+.PHONY: fault-revisions fault-revisions-133
+fault-revisions fault-revisions-133: FAULT_REVISIONS = $(BUILD)/$(subst -,_,$@)
+fault-revisions fault-revisions-133:
+	@for file in $(FAULT_LAYOUTS); do \
+	    test -r $$file || { echo "$@: FAIL, no layout $$file"; exit 1; }; \
 	done
 	@rm -rf $(FAULT_REVISIONS) && mkdir -p $(FAULT_REVISIONS)/project
 	@git ls-files -z | xargs -0 tar -cf - | tar -xf - -C $(FAULT_REVISIONS)/project
 	@ln -s $(abspath $(BUILD)) $(FAULT_REVISIONS)/project/build
 	@patch -d $(FAULT_REVISIONS)/project -p1 -s < $(FAULT_PATCH) || { echo "$@: FAIL, the patch does not apply"; exit 1; }
 	@cd $(FAULT_REVISIONS)/project && \
-	    { signoff run signoff/$(TOP)_145.toml --only slack --out $(abspath $(FAULT_REVISIONS))/r013 \
+	    { signoff run signoff/$(word 1,$(FAULT_CONFIGS)).toml --only slack --out $(abspath $(FAULT_REVISIONS))/r013 \
 	        > $(abspath $(FAULT_REVISIONS))/r013.log 2>&1 & \
-	      signoff run signoff/$(TOP)_145_pdk.toml --only slack --out $(abspath $(FAULT_REVISIONS))/r014 \
+	      signoff run signoff/$(word 2,$(FAULT_CONFIGS)).toml --only slack --out $(abspath $(FAULT_REVISIONS))/r014 \
 	        > $(abspath $(FAULT_REVISIONS))/r014.log 2>&1 & wait; }
 	@grep -h '^PASS  slack\|^FAIL  slack\|^SIGNOFF' $(FAULT_REVISIONS)/r013.log $(FAULT_REVISIONS)/r014.log
 	@grep -q '^PASS  slack' $(FAULT_REVISIONS)/r013.log || { echo "$@: FAIL, revision 0.1.3 does not pass with the fault"; exit 1; }
 	@grep -q '^FAIL  slack' $(FAULT_REVISIONS)/r014.log || { echo "$@: FAIL, revision 0.1.4 does not fail with the fault"; exit 1; }
 	@echo "$@: the fault passes at revision 0.1.3 and fails at revision 0.1.4"
+
+# ==================================================================
+# Release 1.4: the 133 MHz block on the PDK's cell library
+# ==================================================================
+# Release 1.4 is release 1.3's routed layout signed off again at revision 0.1.4, with its views
+# written again from an extraction with the LEF's cut resistance. Its build folder holds a copy of
+# release 1.3's DEF, GDS, final netlist and records. The frozen start and the database of the views
+# are that DEF read into a database and written out with nothing else done. The metal-only stage's
+# own database is not used, because it is written after extraction and lacks the router's patches
+# that the DEF carries.
+PDK133_BUILD   := $(BUILD)/pdk133
+PDK133_FLOW    := $(PDK133_BUILD)/flow
+PDK133_COPIED  := final/$(TOP).def final/$(TOP).gds final/$(TOP).v final/$(TOP).spares.csv reports/spare_groups.rpt \
+                  reports/spares_used.csv reports/scan_stitch.rpt reports/metal_eco.rpt
+PDK133_START   := $(PDK133_FLOW)/start/$(TOP).odb
+PDK133_MAKE     = $(MAKE) --no-print-directory BUILD=$(PDK133_BUILD) DESIGN_JSON=$(METAL_JSON) GRADE=pdk \
+                  $(addprefix -o $(PDK133_FLOW)/,11_eco.odb $(PDK133_COPIED))
+PDK133_CHECKS   = $(PDK133_MAKE) -k
+
+$(eval $(call stamp,pdk133_copy,$(addprefix $(METAL_FLOW)/,$(PDK133_COPIED))))
+
+$(addprefix $(PDK133_FLOW)/,$(PDK133_COPIED)) &: $(STAMPS)/pdk133_copy.sha
+	@for file in $(PDK133_COPIED); do \
+	    mkdir -p $(PDK133_FLOW)/$$(dirname $$file) && cp $(METAL_FLOW)/$$file $(PDK133_FLOW)/$$file || exit 1; \
+	done
+	@echo "pdk133-copy: release 1.3's layout copied into $(PDK133_FLOW)"
+
+# Sign-off reads the start with its own tools, and the views are written by the router, so each
+# writes its own database from the DEF.
+$(eval $(call stamp,pdk133_start,flow/start_database.tcl flow/settings.tcl $(PDK133_FLOW)/final/$(TOP).def))
+
+$(PDK133_START) $(PDK133_FLOW)/11_eco.odb &: $(STAMPS)/pdk133_start.sha
+	@mkdir -p $(PDK133_FLOW)/start $(PDK133_FLOW)/logs
+	START_DEF=$(PDK133_FLOW)/final/$(TOP).def START_DB=$(PDK133_START) timeout 900 openroad -no_init -exit \
+	    flow/start_database.tcl > $(PDK133_FLOW)/start/start_database.log 2>&1 \
+	    || { tail -20 $(PDK133_FLOW)/start/start_database.log; exit 1; }
+	START_DEF=$(PDK133_FLOW)/final/$(TOP).def START_DB=$(PDK133_FLOW)/11_eco.odb timeout 900 \
+	    $(call layout_command,flow/start_database.tcl) > $(PDK133_FLOW)/logs/start_database.log 2>&1 \
+	    || { tail -20 $(PDK133_FLOW)/logs/start_database.log; exit 1; }
+	@grep -h '^start database:' $(PDK133_FLOW)/start/start_database.log $(PDK133_FLOW)/logs/start_database.log
+	@sha256sum $(PDK133_FLOW)/final/$(TOP).def $(PDK133_START) | tee $(PDK133_FLOW)/start/sha256.txt
+
+.PHONY: pdk133-copy pdk133-layout pdk133-views pdk133-views-compare
+pdk133-copy: $(addprefix $(PDK133_FLOW)/,$(PDK133_COPIED)) $(PDK133_START) $(PDK133_FLOW)/11_eco.odb
+
+pdk133-layout: metal-eco metal-gds
+	$(MAKE) --no-print-directory pdk133-copy
+
+pdk133-views: pdk133-layout
+	$(PDK133_MAKE) layout-views
+
+# Release 1.4's timing models and constraints against release 1.3's
+pdk133-views-compare:
+	python3 flow/views_compare.py --older $(METAL_VIEWS) --newer $(PDK133_FLOW)/views --modes func shift model \
+	    --out $(PDK133_FLOW)/views_compare.rst
+
+# The copied layout is never made again from the stages, so the sub-make takes each copied file and
+# the database as old. A picture or check of the copy then cannot start the flow in its folder.
+
+# The abstract of release 1.4 must equal release 1.3's in size and pins, as the grade's must, and its
+# GDS, abstract, final netlist and pin order must be release 1.3's, byte for byte.
+ifeq ($(GRADE),pdk)
+VIEWS_REFERENCE := build/metal/flow/views/$(TOP).lef
+VIEWS_SAME_AS   := build/metal/flow
+endif
+VIEWS_SAME      := final/$(TOP).gds views/$(TOP).lef views/$(TOP).v views/$(TOP).pins.csv
+
+# $(call views_same,FOLDER) compares FOLDER's files with the reference's
+views_same = failed=0; \
+	for file in $(VIEWS_SAME); do \
+	    for side in $(1) $(VIEWS_SAME_AS); do test -r $$side/$$file || { echo "MISS  $$side/$$file cannot be read"; failed=1; }; done; \
+	    if [ $$failed -eq 0 ]; then \
+	        if cmp -s $(1)/$$file $(VIEWS_SAME_AS)/$$file; then echo "PASS  $$file equals $(VIEWS_SAME_AS)/$$file, SHA-256 $$(sha256sum < $(1)/$$file | cut -c1-16)"; \
+	        else echo "MISS  $$file differs from $(VIEWS_SAME_AS)/$$file"; failed=1; fi; \
+	    fi; \
+	done; exit $$failed
+
+.PHONY: views-check-same views-check-same-bad
+views-check-same:
+	@test -n "$(VIEWS_SAME_AS)" || { echo "$@: FAIL, no reference release for $(FLOW) (GRADE=pdk)"; exit 1; }
+	@( $(call views_same,$(FLOW)) ) | tee $(FLOW)/views_same.rpt; status=$${PIPESTATUS[0]}; \
+	    if [ $$status -ne 0 ]; then echo "$@: FAIL"; exit 1; fi; echo "$@: PASS"
+
+# The bad copy has the first two ports of the pin order swapped.
+VIEWS_SAME_BAD := $(FLOW)/views_same_bad
+views-check-same-bad:
+	@test -n "$(VIEWS_SAME_AS)" || { echo "$@: FAIL, no reference release for $(FLOW) (GRADE=pdk)"; exit 1; }
+	@rm -rf $(VIEWS_SAME_BAD) && mkdir -p $(VIEWS_SAME_BAD)/final $(VIEWS_SAME_BAD)/views
+	@for file in $(VIEWS_SAME); do cp $(FLOW)/$$file $(VIEWS_SAME_BAD)/$$file || exit 1; done
+	@awk 'NR == 2 { held = $$0; next } NR == 3 { print; print held; next } { print }' $(FLOW)/views/$(TOP).pins.csv \
+	    > $(VIEWS_SAME_BAD)/views/$(TOP).pins.csv
+	@if ( $(call views_same,$(VIEWS_SAME_BAD)) ) > $(VIEWS_SAME_BAD)/views_same.rpt 2>&1; then \
+	    echo "$@: FAIL, the swapped pin order passed"; exit 1; fi
+	@grep -q "^MISS  views/$(TOP).pins.csv differs" $(VIEWS_SAME_BAD)/views_same.rpt \
+	    || { echo "$@: FAIL, refused for another reason"; cat $(VIEWS_SAME_BAD)/views_same.rpt; exit 1; }
+	@echo "$@: PASS, refused as expected: $$(grep -m1 '^MISS' $(VIEWS_SAME_BAD)/views_same.rpt)"
 
 # ==================================================================
 # Flow against sign-off
@@ -1448,9 +1623,8 @@ correlation:
 	    --out $(CORRELATION)/report.rst
 
 # The placement estimate of each macro clock and of its capture registers against the routed
-# extraction with the platform's cuts and with the technology LEF's, which flow/settings_145_pdk.tcl
-# also sets (runs/036_correlation.rst).
-LEF_CUTS       := Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020 TopVia1 0.004 TopVia2 0.0022
+# extraction with the platform's cuts and with the technology LEF's, which flow/lef_cuts.tcl states
+# (runs/036_correlation.rst).
 CLOCK_ESTIMATE := $(FLOW)/clock_estimate
 
 .PHONY: clock-estimate
@@ -1458,7 +1632,7 @@ clock-estimate:
 	@test -r $(FLOW)/11_eco.odb || { echo "$@: FAIL, no routed database $(FLOW)/11_eco.odb"; exit 1; }
 	@mkdir -p $(LOGS)
 	FLOW_BUILD=$(FLOW) FLOW_THREADS=4 CLOCK_ESTIMATE_DB=$(FLOW)/11_eco.odb CLOCK_ESTIMATE_OUT=$(CLOCK_ESTIMATE) \
-	    CLOCK_ESTIMATE_VIA_RESISTANCE="$(LEF_CUTS)" $(call layout_command,flow/clock_estimate.tcl) \
+	    $(call layout_command,flow/clock_estimate.tcl) \
 	    > $(LOGS)/clock_estimate.log 2>&1 || { tail -20 $(LOGS)/clock_estimate.log; exit 1; }
 	python3 flow/clock_estimate_report.py $(CLOCK_ESTIMATE) --out $(CLOCK_ESTIMATE)/report.txt
 include tools/estimate.mk

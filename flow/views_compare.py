@@ -70,12 +70,45 @@ def changes(old_path, new_path):
     return found
 
 
+REFERENCE = re.compile(r"-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^}]+)\}\]")
+REFERENCE_PIN = re.compile(r"-reference_pin \[get_pins \{[^}]+\}\]")
+
+
+# The constraint views name a reference register per clock, chosen on the extraction, so a change of
+# extraction moves it. Every other line must stay as it was.
+def constraint_changes(old_path, new_path):
+    texts = []
+    for path in (old_path, new_path):
+        try:
+            texts.append(path.read_text().splitlines())
+        except OSError as error:
+            fail(str(error))
+    old, new = texts
+    if len(old) != len(new):
+        fail(f"{new_path} has {len(new)} lines against {len(old)} in {old_path}")
+    pins = collections.defaultdict(lambda: [set(), set()])
+    changed = other = 0
+    for old_line, new_line in zip(old, new):
+        if old_line == new_line:
+            continue
+        changed += 1
+        if REFERENCE_PIN.sub("", old_line) != REFERENCE_PIN.sub("", new_line):
+            other += 1
+            continue
+        for side, line in enumerate((old_line, new_line)):
+            match = REFERENCE.search(line)
+            if match:
+                pins[match.group(1)][side].add(match.group(2))
+    return changed, other, pins
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--older", type=pathlib.Path, required=True, help="folder of the earlier views")
     parser.add_argument("--newer", type=pathlib.Path, required=True, help="folder of the later views")
     parser.add_argument("--top", default="kasolite_ras")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--modes", nargs="*", default=[], help="constraint views to compare, such as func")
     parser.add_argument("--out", type=pathlib.Path, required=True)
     args = parser.parse_args()
 
@@ -95,6 +128,20 @@ def main():
     header = ["Arc", "Ports"] + [corner.capitalize() for corner in args.corners]
     text = ["Mean change of each port group's table entries (ns), later views less earlier.", "",
             table(header, rows), ""]
+    if args.modes:
+        rows = []
+        for mode in args.modes:
+            name = f"{args.top}.{mode}.sdc"
+            changed, other, pins = constraint_changes(args.older / name, args.newer / name)
+            for clock, (before, after) in sorted(pins.items()):
+                rows.append([name, clock, " ".join(sorted(before)), " ".join(sorted(after)), str(changed), str(other)])
+            if not pins:
+                rows.append([name, "-", "-", "-", str(changed), str(other)])
+            if other:
+                print(f"views compare: {name} has {other} changed lines beyond the reference pins")
+        text += ["Reference pins of the constraint views, with the lines that changed and those that changed",
+                 "in anything but the reference pin.", "",
+                 table(["File", "Clock", "Earlier reference pin", "Later reference pin", "Lines", "Other"], rows), ""]
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(text))
     for row in rows:
