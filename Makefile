@@ -704,13 +704,14 @@ views-check-bad:
 # ==================================================================
 # Clock tree check
 # ==================================================================
-# Both modes share one extraction of the final layout. CLOCK_MAX_INSERTION and CLOCK_MAX_SKEW
-# tighten the limits, for a run that must fail.
+# Both modes share one extraction of the final layout. CLOCK_MAX_INSERTION, CLOCK_MAX_SKEW and
+# CLOCK_MAX_SLEW tighten the limits, for a run that must fail.
 CLOCK_CHECK   := $(FLOW)/clock_check
 CLOCK_MODES   := func shift
 clock_check    = CLOCK_DEF=$(FINAL_DEF) CLOCK_MODE=$(1) CLOCK_SPEF=$(CLOCK_CHECK)/$(TOP).spef \
                  $(if $(CLOCK_MAX_INSERTION),CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION)) \
                  $(if $(CLOCK_MAX_SKEW),CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW)) \
+                 $(if $(CLOCK_MAX_SLEW),CLOCK_MAX_SLEW=$(CLOCK_MAX_SLEW)) \
                  timeout 1800 openroad -no_init -exit checks/clock_tree_check.tcl
 
 .PHONY: clock-check clock-check-bad
@@ -727,7 +728,8 @@ clock-check:
 	done; \
 	[ $$failed -eq 0 ] && echo "$@: PASS"; exit $$failed
 
-# The same check with the skew limit tightened to 0.1 ns must refuse the layout in mode func.
+# The same check must refuse the layout in mode func twice, once with the skew limit tightened to
+# 0.1 ns and once with the slew limit tightened to 0.05 ns.
 clock-check-bad:
 	@command -v openroad > /dev/null || { echo "$@: FAIL, openroad is not installed"; exit 1; }
 	@test -r $(FINAL_DEF) || { echo "$@: FAIL, no final layout $(FINAL_DEF) (make route)"; exit 1; }
@@ -736,7 +738,13 @@ clock-check-bad:
 	if [ $$status -eq 0 ]; then echo "$@: FAIL, the tightened check passed"; exit 1; fi; \
 	grep -q '^MISS  func clk_core slow: skew' $(CLOCK_CHECK)/func_bad.log \
 	    || { echo "$@: FAIL, refused for another reason (exit $$status)"; tail -3 $(CLOCK_CHECK)/func_bad.log; exit 1; }; \
-	echo "$@: PASS, refused as expected: $$(grep -m1 '^MISS' $(CLOCK_CHECK)/func_bad.log)"
+	echo "$@: skew case refused as expected: $$(grep -m1 '^MISS  func clk_core slow: skew' $(CLOCK_CHECK)/func_bad.log)"
+	@CLOCK_MAX_SLEW=0.05 $(call clock_check,func) > $(CLOCK_CHECK)/func_bad_slew.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "$@: FAIL, the check with the slew limit tightened passed"; exit 1; fi; \
+	grep -q '^MISS  func clk_core slow: slew [0-9]' $(CLOCK_CHECK)/func_bad_slew.log \
+	    || { echo "$@: FAIL, refused for another reason (exit $$status)"; tail -3 $(CLOCK_CHECK)/func_bad_slew.log; exit 1; }; \
+	echo "$@: slew case refused as expected: $$(grep -m1 '^MISS  func clk_core slow: slew' $(CLOCK_CHECK)/func_bad_slew.log)"
+	@echo "$@: PASS"
 
 # ==================================================================
 # Clone record

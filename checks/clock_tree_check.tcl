@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # clock_tree_check.tcl
-# Insertion delay and skew of the routed clock trees
+# Insertion delay, skew and slew of routed clock trees
 # ------------------------------------------------------------------
 # Run in OpenROAD from the project root with CLOCK_DEF (the final DEF), CLOCK_MODE (func or shift)
 # and CLOCK_SPEF (where the extracted parasitics are kept) set.
@@ -13,13 +13,17 @@ proc stop {text} { puts "MISS  $text"; puts "CLOCK TREE CHECK FAIL"; exit 1 }
 # ==================================================================
 # Targets
 # ==================================================================
-# Kasolite-RAS requirements, Targets. Insertion and skew are judged at every corner.
-# CLOCK_MAX_INSERTION and CLOCK_MAX_SKEW tighten the limits for a run that must fail.
+# Kasolite-RAS requirements, Targets. Insertion, skew and slew are judged at every corner. The slew
+# limit is the one the tree is built to at the slow corner, taken from the settings.
+# CLOCK_MAX_INSERTION, CLOCK_MAX_SKEW and CLOCK_MAX_SLEW tighten the limits for a run that must fail.
+if {[catch {source flow/settings.tcl} message]} { stop "settings: $message" }
+if {![info exists cts(max_slew)]} { stop "the settings give no cts(max_slew)" }
 set target(insertion)        2.7
 set target(skew)             0.6
+set target(slew)             $cts(max_slew)
 set target(clocks)           {clk_core clk_axi}
 set target(corners)          {slow typ fast}
-foreach {name key} {CLOCK_MAX_INSERTION insertion CLOCK_MAX_SKEW skew} {
+foreach {name key} {CLOCK_MAX_INSERTION insertion CLOCK_MAX_SKEW skew CLOCK_MAX_SLEW slew} {
     if {[info exists env($name)]} {
         if {![string is double -strict $env($name)] || $env($name) > $target($key)} {
             stop "$name = $env($name) must be a number no larger than $target($key)"
@@ -34,7 +38,6 @@ foreach {name key} {CLOCK_MAX_INSERTION insertion CLOCK_MAX_SKEW skew} {
 foreach name {CLOCK_DEF CLOCK_MODE CLOCK_SPEF} {
     if {![info exists env($name)]} { stop "$name is not set" }
 }
-if {[catch {source flow/settings.tcl} message]} { stop "settings: $message" }
 # The constraints of each mode come from the settings, which give the grade's its own.
 set target(modes) $design(mode_sdc)
 if {![file readable $env(CLOCK_DEF)]} { stop "CLOCK_DEF names $env(CLOCK_DEF), which cannot be read" }
@@ -130,6 +133,44 @@ set unreached [lmap pin $macro_pins {expr {$pin in $reached ? [continue] : $pin}
 if {[llength $unreached]} { miss "macro clock pins reached by no clock: $unreached" }
 
 # ==================================================================
+# Tree pins
+# ==================================================================
+# Each tree is walked net by net from its port. Every pin on a tree net is a tree pin, and the walk
+# goes on through a cell only at an output where the timer finds the clock in this mode. It thus
+# follows buffers, inverters, clock gates and muxes and stops at register and macro clock pins.
+# Enables and selects sit on data nets and are not tree pins.
+set tree_pins {}
+foreach clock $target(clocks) {
+    set nets [list [get_nets [[[$block findBTerm $clock] getNet] getName]]]
+    set walked {}
+    set found {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $walked [get_full_name $net]]} continue
+        dict set walked [get_full_name $net] 1
+        foreach pin [get_pins -of_objects $net] {
+            dict set found [get_full_name $pin] $pin
+            if {[get_property $pin direction] ne "input"} continue
+            foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+                if {$clock ni [lmap other [get_property $output clocks] {get_name $other}]} continue
+                dict set found [get_full_name $output] $output
+                lappend nets {*}[get_nets -quiet -of_objects $output]
+            }
+        }
+    }
+    if {![dict size $found]} { miss "no tree pin of $clock was found" }
+
+    # Every sink the timer gives the clock must lie on the walked tree.
+    set off_tree [lmap pin [dict get $sinks $clock] {
+        expr {[dict exists $found [get_full_name $pin]] ? [continue] : [get_full_name $pin]}
+    }]
+    if {[llength $off_tree]} {
+        miss "[llength $off_tree] sinks of $clock lie off the walked tree: [lrange $off_tree 0 19]"
+    }
+    dict set tree_pins $clock $found
+}
+
+# ==================================================================
 # Arrivals
 # ==================================================================
 # Each sink's arrival lies midway between its early and late arrival, so the derates are left out.
@@ -163,6 +204,58 @@ foreach corner $target(corners) {
         if {$last <= $target(insertion)} { pass $text } else { miss $text }
         set text [format "%s: skew %.3f ns over %d sinks within %.3f ns" $where $skew [llength $times] $target(skew)]
         if {$skew <= $target(skew)} { pass $text } else { miss $text }
+    }
+}
+
+# ==================================================================
+# Slews
+# ==================================================================
+# The larger of the rise and fall slews of the late analysis is taken at each tree pin. A slew that
+# cannot be read, or reads zero, fails the pin, because a pin with a driver always has a slew.
+puts [format "%-6s %-9s %-5s %6s %8s  %s" mode clock corner pins slew pin]
+foreach corner $target(corners) {
+    foreach clock $target(clocks) {
+        set slews {}
+        set unread {}
+        dict for {name pin} [dict get $tree_pins $clock] {
+            set text ""
+            catch {with_output_to_variable text [list report_slews -scenes $corner -digits 4 $pin]}
+            if {[regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall] && max($rise, $fall) > 0} {
+                lappend slews [list $name [expr {max($rise, $fall)}]]
+            } else {
+                lappend unread $name
+            }
+        }
+        set slews [lsort -real -decreasing -index 1 $slews]
+        lassign {- -} worst_pin worst_text
+        if {[llength $slews]} {
+            lassign [lindex $slews 0] worst_pin worst
+            set worst_text [format %.3f $worst]
+        }
+        puts [format "%-6s %-9s %-5s %6d %8s  %s" $env(CLOCK_MODE) $clock $corner [llength $slews] $worst_text $worst_pin]
+
+        set where "$env(CLOCK_MODE) $clock $corner"
+        if {[llength $unread]} {
+            miss "$where: slew cannot be read at [llength $unread] tree pins: [lrange $unread 0 19]"
+        }
+        if {![llength $slews]} {
+            miss "$where: slew read at no tree pin"
+            continue
+        }
+        set over {}
+        foreach item $slews {
+            if {[lindex $item 1] > $target(slew)} { lappend over $item }
+        }
+        foreach item [lrange $over 0 19] {
+            miss [format "%s: slew %.3f ns at %s within %.3f ns" $where [lindex $item 1] [lindex $item 0] $target(slew)]
+        }
+        if {[llength $over] > 20} {
+            miss [format "%s: slew over %.3f ns at %d tree pins, the 20 worst listed" $where $target(slew) [llength $over]]
+        }
+        if {![llength $over] && ![llength $unread]} {
+            pass [format "%s: slew %.3f ns at %s over %d tree pins within %.3f ns" $where $worst $worst_pin \
+                [llength $slews] $target(slew)]
+        }
     }
 }
 
