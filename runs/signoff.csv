@@ -79,6 +79,22 @@ kasolite_ras_metal_eco,setup_slack_ns,0.521649
 kasolite_ras_metal_eco,synth_cells,41783
 kasolite_ras_metal_eco,timed_endpoints,43212
 kasolite_ras_metal_eco,wire_length_um,3.85397e+06
+kasolite_ras_pdk,beam_latency_spread,0
+kasolite_ras_pdk,bench_beam_latency,9
+kasolite_ras_pdk,bench_render_cycles,1648
+kasolite_ras_pdk,cell_area_um2,1.00123e+06
+kasolite_ras_pdk,core_area_um2,3.09228e+06
+kasolite_ras_pdk,die_area_um2,3.17052e+06
+kasolite_ras_pdk,excepted_endpoints,12
+kasolite_ras_pdk,exceptions,8
+kasolite_ras_pdk,hold_slack_ns,0.063406
+kasolite_ras_pdk,max_delays_ns,47.52
+kasolite_ras_pdk,period_ns,7.52
+kasolite_ras_pdk,power_mw,50.279
+kasolite_ras_pdk,setup_slack_ns,0.327439
+kasolite_ras_pdk,synth_cells,41783
+kasolite_ras_pdk,timed_endpoints,43212
+kasolite_ras_pdk,wire_length_um,3.85397e+06
 kasolite_ras_spares,beam_latency_spread,0
 kasolite_ras_spares,bench_beam_latency,9
 kasolite_ras_spares,bench_render_cycles,1648
