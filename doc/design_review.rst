@@ -258,3 +258,50 @@ P5   the draft limits carried two names,        minor    the locked file, its ba
      the plan, and an include of the wrong
      name stops sign-off
 ==== ========================================== ======== ============================================== ==========================================
+
+8 Release 1.4 plan
+==================
+
+The plan of release 1.4, the 133 MHz block signed off and characterized
+at the PDK's own cell library, was read with the locked limits of
+releases 1.3 and 2.1, the draft limits of release 1.4, the records of runs
+035 to 037 and the view and metal-only stages. The planted fault was
+computed again (+0.098 ns at 0.1.3, -0.098 ns at 0.1.4), and both
+conventions of clock insertion were reproduced on a small tree with the
+PDK's Liberty. The findings are given in the table below, numbered as in
+the plan's review.
+
+==== ========================================== ======== ============================================== ==========================================
+Item Failing case                               Severity Fix                                            Covered by
+==== ========================================== ======== ============================================== ==========================================
+Q1   the frozen start named in the plan was     serious  the final layout is a copy of release 1.3's    sign-off frozen on release 1.4 with every
+     the metal-only stage's own database,                DEF, and the start is that DEF read into a     layer kept, and its ``pin_moved`` fault
+     which is written after extraction and               database and written out with nothing else     (run 039)
+     lacks the router's patches that the DEF             done, with the SHA-256 of both recorded
+     carries, so every layer kept would                  (specification, section 13.2)
+     report them as changes; the DEF itself
+     is refused as a start equal to the final
+     layout
+Q2   a model states insertion with an ideal     serious  the layout is measured in the model's own      the views check's insertion item on every
+     edge at the clock pin and no derates,               convention (no driving cell, earliest sink in  release and its bad case, a model with one
+     while the clock-tree check drives the               the minimum analysis, latest in the maximum,   arc altered (run 040)
+     port from ``sg13g2_buf_4``; on a small              no derates, same extraction and corner)
+     tree the two differ by 71 to 82 ps at 12            within 25 ps, and the integration notes state
+     fF on the port net, so a correct model              the ideal edge
+     would fail a 25 ps bar
+Q3   ``signoff validate`` accepted a project    minor    the locked corners of release 1.4 carry        ``signoff validate`` on a copy of release
+     file that adds ``extra_lib`` to a locked            ``extra_lib = []``; the SRAMs take their       1.4's configuration with an extra Liberty
+     corner, and refused only ``lib``,                   Liberty from ``[[macro]]``; an own ``rcx``     on the slow corner: refused, exit 2 (run
+     ``role`` and ``rc``                                 is still accepted and is left to review;       039)
+                                                         release 2.1's locked limits keep the gap
+Q4   run 037 and release 2.1's notes give the   minor    the clock-tree check reads the slew at every   the clock-tree check on every released
+     clock-tree check "with the slew at every            pin of both trees at three corners in both     layout and its tightened bad case (run
+     tree pin", but the check read insertion             modes against the 150 ps that the tree is      040); release 2.1's records corrected
+     and skew only; the 117.6 ps came from               built to, and release 2.1's records name
+     sign-off's clock item                               sign-off as the source of 117.6 ps
+Q5   the plan gave the models' clock shift as   minor    the plan gives the latest and the earliest     the views comparison of release 1.4
+     about 0.17 ns and the other arcs as 0.03            shifts, and 0.007 to 0.150 ns                  against release 1.3 (run 039)
+     to 0.15 ns, where the latest ``clk_core``
+     sink moved 0.176 ns, the earliest 0.084
+     ns, and the AXI setup arc 0.007 ns
+==== ========================================== ======== ============================================== ==========================================

@@ -427,6 +427,15 @@ skew bound of 0.30 ns. The settings follow from the reports:
   (0.1 to 0.2 ns in runs 005 to 013) and for the macro lead within the
   0.6 ns limit.
 
+The slew aim holds on the tree builder's own wire estimate. Routed, the
+trees of every release have pins over 0.15 ns at the slow corner (run
+040): the inputs of the buffers at the start of the branches below the
+clock gates, where one ``sg13g2_buf_8`` drives a few buffers spread over
+a wide area, reach 0.357 ns, and four macro clock pins reach 0.350 ns.
+The clock-tree check holds every tree pin to the aim and fails on these
+layouts. A new build must check the routed slew of the tree, for example
+by buffering those branches near their loads, before it is released.
+
 The macro clock pins are taken off the clock while the tree is built.
 Each is then hung, through an ``sg13g2_buf_8`` of its own, on the
 ungated ``clk_core`` tree where that tree arrives 0.15 ns ahead of the
@@ -755,3 +764,26 @@ Folder                  Content                                       Made by
                         0.1.4
 ``build/g145_pdk/flow`` the grade's flow from RTL at 0.1.4 (run 036)  ``make g145pdk-...``
 ======================= ============================================= ===========================
+
+19 Release 1.4
+==============
+
+Release 1.4 changes no layout. Its folder holds a copy of release 1.3's
+final DEF, GDS, netlist, spare list and records, which is never made
+again from its stages, and the databases read from that DEF for the
+frozen start and for the views. The folders are given in the table below.
+
+======================= ============================================= ===========================
+Folder                  Content                                       Made by
+======================= ============================================= ===========================
+``build/metal/flow``    release 1.3, the metal-only ECO               ``make metal-eco``
+``build/pdk133/flow``   release 1.4, a copy of release 1.3's DEF,     ``make pdk133-layout``,
+                        GDS, netlist, spare list and records, with    ``make pdk133-views``
+                        the views written again at 0.1.4 with the
+                        LEF's cuts
+======================= ============================================= ===========================
+
+The sub-make of the copy takes every copied file and the database as old
+(``-o``), so that no target in its folder can start a stage of the flow
+over the copy. Before this, a picture of the copy ran the flow from
+synthesis in its folder and replaced the copied layout (run 039).

@@ -784,3 +784,141 @@ clk_axi  slow   179    1.905   1.852   1.923   0.071
 clk_axi  typ    179    1.214   1.174   1.229   0.055
 clk_axi  fast   179    0.820   0.791   0.831   0.040
 ======== ====== ====== ======= ======= ======= ======= =============
+
+17 Release 1.4
+==============
+
+Release 1.4 is the 133 MHz block of sections 1 to 14, release 1.3's
+layout signed off again against the PDK's own cell library, revision
+0.1.4, with its views written again from an extraction with the
+technology LEF's cut resistance (Kasolite-RAS specification, section 13).
+Its function, RTL, netlist, layout, ports, pins, pin order, outline,
+power straps and software are release 1.3's, and sections 1 to 14 hold
+for release 1.4 except the items of this section.
+
+17.1 Views
+----------
+
+The views are built by ``make pdk133-views`` into
+``build/pdk133/flow/views/``, with the GDS in ``build/pdk133/flow/final/``,
+under the names of release 1.0. The GDS, the abstract, the final netlist
+and the pin order equal release 1.3's byte for byte, which the views
+check holds (``make views-check-same``). The Liberty models of the slow
+and fast corners and the SPEF of both corners are written again at
+0.1.4, with Via1 to Via4 at 20 ohm a cut, TopVia1 at 4 ohm and TopVia2 at
+2.2 ohm, by ``flow/finish.tcl`` and ``flow/timing_model.tcl`` with one
+corner a session. The flow writes no model at the typical corner.
+
+Release 1.4's views replace release 1.3's in every chip that integrates
+the 133 MHz block. The layout is the same, but release 1.3's models and
+SPEF came from the flow's extraction with the platform's 2-ohm cuts, a
+tenth of the LEF's, so they give the clock trees and the paths at the
+pins earlier than the block has them. Sign-off always read the LEF's
+cuts. A top closed on release 1.3's views therefore closes its links
+against a clock arrival that the block does not have.
+
+The models of release 1.4 differ from release 1.3's as the table below
+gives, as the mean change over each group's tables in ns, release 1.4
+less release 1.3 (``make pdk133-views-compare``, run 039).
+
+====================== ========================= ========= =========
+Arc                    Ports                     Slow      Fast
+====================== ========================= ========= =========
+clock tree, latest     ``clk_core``              +0.061    +0.099
+clock tree, earliest   ``clk_core``              +0.080    +0.054
+clock tree, latest     ``clk_axi``               +0.038    +0.044
+clock tree, earliest   ``clk_axi``               +0.022    +0.025
+clock to output        ``beam_*``                +0.055    +0.067
+clock to output        ``trap_*``                +0.046    +0.051
+clock to output        ``axi_*``                 +0.044    +0.048
+clock to output        ``irq``                   +0.036    +0.041
+clock to output        ``dft_so``                +0.059    +0.067
+setup                  ``trap_*``                -0.037    -0.042
+hold                   ``trap_*``                +0.043    +0.050
+setup                  ``scan_start``            -0.070    -0.073
+hold                   ``scan_start``            +0.080    +0.085
+setup                  ``axi_*``                 -0.021    -0.027
+hold                   ``axi_*``                 +0.029    +0.036
+setup                  ``rst_core_n``            -0.037    -0.042
+setup                  ``rst_axi_n``             -0.019    -0.023
+setup / hold           ``dft_si``                -0.033 /  -0.040 /
+                                                 +0.040    +0.049
+====================== ========================= ========= =========
+
+At an ideal edge on the clock pin the model's insertion arcs move as the
+table below gives, in ns (entry at input transition 0).
+
+======== ============= ================= =================
+Clock    Arc           Slow, 1.3 / 1.4   Fast, 1.3 / 1.4
+======== ============= ================= =================
+clk_core earliest      1.434 / 1.501     0.576 / 0.642
+clk_core latest        1.983 / 2.020     0.786 / 0.886
+clk_axi  earliest      1.621 / 1.642     0.637 / 0.661
+clk_axi  latest        1.745 / 1.781     0.717 / 0.759
+======== ============= ================= =================
+
+The SDC views are written again, because the register that each port
+budget refers to is chosen on the extraction. Only the ``clk_core``
+reference pin changed, from ``u_trap_input.decode_end_q$_DFF_PP0_/CLK``
+to ``u_accumulator.store_word_q[0][32]$_DFF_PP0_/CLK``, on 394 lines of
+each of the files ``kasolite_ras.func.sdc``, ``kasolite_ras.shift.sdc``
+and ``kasolite_ras.model.sdc``. No other line changed, and the
+``clk_axi`` reference pin stays ``u_axi_regs.beam_blank_q[6]$_DFFE_PP0P_/CLK``.
+
+The clock insertion arcs (``min_clock_tree_path``,
+``max_clock_tree_path``) assume an ideal edge at the block's clock pin:
+no driving cell, no input transition and no derate. The earliest arc is
+the earliest register or macro clock pin in the minimum analysis, and the
+latest arc the latest one in the maximum analysis. The chip adds its own
+driver's delay and slew and its own derates. The views check holds both
+arcs of both clocks to the flat layout in this convention within 25 ps
+at each corner (run 040).
+
+17.2 Cell-library revision
+--------------------------
+
+The revision of the cell library at which each release's layout and views
+were made, and against which it was signed off, is given in the table
+below. It extends the table of section 16.2.
+
+=========== ========================= ============= ============
+Release     Layout                    Views         Sign-off
+=========== ========================= ============= ============
+1.0 to 1.3  0.1.4                     0.1.4         0.1.3
+1.4         0.1.4, release 1.3's      0.1.4         0.1.4
+2.0         0.1.3                     0.1.3         0.1.3
+2.1         0.1.3, release 2.0's      0.1.4         0.1.4
+=========== ========================= ============= ============
+
+The views of releases 1.0 to 1.3 were written at 0.1.4 but with the
+platform's 2-ohm cuts, and those of releases 1.4 and 2.1 with the LEF's.
+The chip must time its top against 0.1.4 for release 1.4, as for release
+2.1 (section 16.2).
+
+17.3 Clocks
+-----------
+
+The clocks, their periods and the trees are release 1.3's (section 4).
+The trees at 0.1.4 are given in the table below, in ns from the clock pin,
+for both modes alike (clock-tree check on release 1.4's layout, ``make
+clock-check`` with ``BUILD=build/pdk133 GRADE=pdk``, run 039). The port
+registers of the neighbours keep following the mean arrival of section 4.
+
+======== ====== ====== ======= ======= ======= ======= =============
+Clock    Corner Sinks  Mean    First   Last    Skew    Macro pins
+======== ====== ====== ======= ======= ======= ======= =============
+clk_core slow   8,215  1.762   1.546   2.027   0.481   1.546-1.909
+clk_core typ    8,215  1.114   0.980   1.304   0.325   0.980-1.241
+clk_core fast   8,215  0.746   0.661   0.881   0.221   0.661-0.851
+clk_axi  slow   179    1.741   1.662   1.774   0.112
+clk_axi  typ    179    1.099   1.028   1.117   0.089
+clk_axi  fast   179    0.734   0.670   0.749   0.079
+======== ====== ====== ======= ======= ======= ======= =============
+
+These figures are measured from a ``sg13g2_buf_4`` on the clock port, as
+the port budgets are, and are not the model's insertion arcs, which
+assume an ideal edge (section 17.1). The slew at the start of the
+branches below the clock gates and at four macro clock pins reaches 0.357
+ns at the slow corner, above the 150 ps that the tree is built to (run
+040). The models and SPEF carry these slews, and the chip needs no
+action for them.

@@ -1262,3 +1262,93 @@ release 2.1's layout at 0.1.4 (verification document, section 7).
 
 The chip must time its top against the revision of the block's sign-off,
 0.1.4 for release 2.1 (integration notes, section 16).
+
+13 Release 1.4: the block on the PDK's cell library
+===================================================
+
+Release 1.4 is the 133 MHz block of sections 1 to 10, release 1.3 as last
+changed, signed off against the PDK's own standard-cell Liberty,
+revision 0.1.4, at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``, with its views written again at 0.1.4 from an
+extraction with the technology LEF's cut resistance. Its function, RTL,
+netlist, layout, ports, pins, pin order, outline and targets are release
+1.3's. Releases 1.0 to 1.3 were laid out against revision 0.1.4 and
+signed off against the platform's copy, revision 0.1.3, and their views
+were written from the flow's extraction with the platform's 2-ohm cuts.
+Timed by sign-off at 0.1.4, release 1.3 passes at every corner in both
+modes (section 12.1: setup +0.327 ns at the slow corner, hold +0.217 ns
+slow and +0.063 ns fast).
+
+The sign-off specification, ``signoff/kasolite_ras_pdk.limits.toml``,
+holds release 1.3's limits and the three corner entries of release 2.1,
+each with ``extra_lib = []``, so that a project file can add no Liberty
+to them. The SRAM macros take their Liberty from the configuration's
+macro entry. The sign-off configuration is ``signoff/kasolite_ras_pdk.toml``,
+which signs off with sign-off's own extraction and sets no extraction
+rules of its own.
+
+13.1 Views
+----------
+
+``make pdk133-layout`` copies release 1.3's final DEF (SHA-256
+``41754ddd...``), GDS, final netlist, spare list and records into
+``build/pdk133/flow`` and reads the DEF into a database, with nothing else
+done. ``make pdk133-views`` writes the views there: the Liberty models
+of the slow and fast corners and the SPEF of each corner at 0.1.4, from
+the routed extraction with the LEF's cuts (``flow/settings_pdk.tcl``),
+and the SDC, abstract, netlist and pin order. The LEF's cut values are
+stated once, in ``flow/lef_cuts.tcl``, which the settings of release 1.4
+and of the grade at 0.1.4 and the clock estimate read.
+
+The GDS, abstract, final netlist and pin order must equal release 1.3's,
+which the views check holds byte for byte. The SDC views change only in
+the reference pin of ``clk_core``, which the port budgets take at the
+register nearest the mean extracted arrival. The views check also holds
+each model's clock insertion arcs to the flat layout in the model's own
+convention: an ideal edge at the clock pin with no driving cell, the
+earliest sink in the minimum analysis and the latest in the maximum, no
+derates, and the model's own extraction and corner. They must agree
+within 25 ps for both clocks at both corners.
+
+13.2 Sign-off
+-------------
+
+The final layout of release 1.4 is the copy of release 1.3's DEF. The
+start of its frozen table is that DEF read into an OpenROAD database and
+written out, with nothing else done, because sign-off refuses a start
+whose bytes equal the final DEF's. The metal-only stage's own database is
+not used, because it is written after extraction and lacks the router's
+patches that the DEF carries. The table keeps the ports, netlist, clock
+tree, placement, base layers, pins, pin order and outline, and every
+layer from Metal1 to TopMetal1 with its vias, with no exception.
+
+Sign-off plants the faults of release 1.3 on release 1.4's copy
+(``feedback_on_other_output``, ``blank_feedback_inverted`` and
+``fill_cell_moved``), a pin moved by one track (``pin_moved``), which
+frozen must catch, and a fault that must pass at 0.1.3 and fail at 0.1.4.
+``tests/faults/uncertainty_between_revisions_133.patch`` raises the setup
+uncertainty of ``constraints/func.sdc`` by release 1.3's slow setup slack
+at 0.1.3 less half of what that slack loses at 0.1.4, 0.522 - 0.195 / 2 =
+0.4245 ns, from 0.23 to 0.6545 ns. ``make fault-revisions-133`` applies
+it in a copy of the project and runs the slack group at both revisions.
+
+The project's own checks run on release 1.4's layout at 0.1.4: the
+floorplan check (53% within half a point), the clock-tree check, the scan
+shift of the eight chains and the four-state simulation of the final
+netlist, the views check and the spare check with the spares that release
+1.3 took into use, each beside the bad case that it must refuse. The
+clock-tree check reads the slew at every pin of both trees (buffers,
+clock gates, muxes and the register and macro clock pins) at the three
+corners in both modes, against the 150 ps that the tree is built to at
+the slow corner.
+
+13.3 Whole runs
+---------------
+
+``make signoff`` builds and signs off the seven designs from a clean
+checkout: releases 1.0 to 1.4 in one chain and the grade with release 2.1
+beside it, three releases at a time (``SIGNOFF_JOBS``). It stops at its
+start when the build folder's disk has less room than a whole run was
+measured to need (``SIGNOFF_DISK_GB``), because a run that fills the disk
+fails part way, and a run that fails for want of disk or time is a failed
+run, not a pass of its parts.

@@ -604,7 +604,8 @@ grade's copy, and then runs the sign-off groups of the releases beside the
 flows and their checks, eight jobs at a time. The jobs are the following:
 
 - release 1.0's groups, release 1.1's with release 1.2's lock and design
-  groups after them, and release 1.3's,
+  groups after them, and release 1.3's with release 1.4's lock and design
+  groups after them,
 - release 2.0's lock, design and bench groups, and release 2.1's lock and
   design groups,
 - the flow through placement with its checks,
@@ -641,6 +642,9 @@ c1ee738             9 min 37 s             four releases in parallel, beside a w
                                            clean checkout, the release run of release
                                            2.1 and the kit's extra DRC rules
 ebb646d             11 min 34 s            as 69f258d, no other run on the machine
+4692425             11 min 24 s            seven releases, release 1.4's lock and design
+                                           groups after release 1.3's groups, beside the
+                                           own checks of release 1.4 on the same machine
 =================== ====================== ===================================================
 
 The times of c1ee738, 5926aeb and 0b03e59 are upper bounds, because
@@ -769,8 +773,8 @@ Check                      Holds                                            Bad 
 ========================== ================================================ ===============================
 floorplan, routed layout   utilization 53.31%, the 448 capture registers    ``floorplan-check-final-bad``
                            within 40 um of their pins
-clock tree                 three corners, both modes, slew at every tree    ``clock-check-bad``
-                           pin (integration notes, section 16.3)
+clock tree                 insertion and skew at three corners in both      ``clock-check-bad``
+                           modes (integration notes, section 16.3)
 views                      models against the flat layout, abstract and     ``views-check-bad``
                            pin order against the DEF
 spares                     the 18 groups against their grid record          ``spare-check-bad``
@@ -779,7 +783,9 @@ four-state                 the final netlist                                ``fo
 ========================== ================================================ ===============================
 
 Every check passed on release 2.1's layout at 0.1.4, and every bad case
-was refused (run 037).
+was refused (run 037). The clock-tree check read insertion and skew alone
+then. Since run 040 it also reads the slew at every tree pin, and it fails
+on release 2.1's layout (section 8).
 
 7.5 Continuous integration
 --------------------------
@@ -788,3 +794,64 @@ was refused (run 037).
 (``ci-signoff-g145pdk``) and the grade's flow at 0.1.4 through placement
 with its checks (``ci-flow-g145pdk``), as section 5.3 gives with the
 measured time.
+
+8 Release 1.4
+=============
+
+Release 1.4 is release 1.3's layout signed off at revision 0.1.4
+(Kasolite-RAS specification, section 13). Its sign-off configuration
+plants release 1.3's three faults on the copy, a pin moved by one track
+and the fault between revisions, and every one was caught (run 039).
+``make fault-revisions-133`` gave +0.097 ns at 0.1.3 and -0.097 ns at
+0.1.4 on the same path. A copy of the configuration that adds a Liberty
+to a locked corner was refused by ``signoff validate``.
+
+8.1 Own checks
+--------------
+
+The own checks of release 1.3 run on release 1.4's layout with
+``BUILD=build/pdk133 GRADE=pdk``, and two checks gained items for this
+release, which ``make signoff`` runs on every released layout. The
+checks are given in the table below.
+
+========================== ================================================ ===============================
+Check                      Holds                                            Bad cases
+========================== ================================================ ===============================
+floorplan, routed layout   utilization 53.47%, pins, layers, chains         ``floorplan-check-final-bad``
+clock tree                 insertion, skew, and the slew at every pin of    ``clock-check-bad`` (skew at
+                           both trees (buffers, inverters, clock gates,     0.1 ns, slew at 0.05 ns)
+                           muxes, register and macro clock pins) at three
+                           corners in both modes, against the tree's
+                           150 ps
+views                      ports and clock insertion arcs of the models     ``views-check-bad`` (the latest
+                           against the flat layout, abstract and pin order  ``clk_core`` arc raised by
+                           against the DEF                                  40 ps among others)
+views against release 1.3  GDS, abstract, final netlist and pin order       ``views-check-same-bad`` (two
+                           byte for byte                                    ports swapped in the pin order)
+spares                     the 18 groups and the used spares' record        ``spare-check-used-bad``
+scan shift                 the eight chains of the final netlist            ``scan-shift-bad``
+four-state                 the final netlist                                ``four-state-netlist-bad``
+========================== ================================================ ===============================
+
+The tree pins are found by walking each tree net by net from its port,
+through every cell output at which the timer finds the clock in the mode,
+so that clock-gate enables and mux selects, which lie on data nets, are
+left out. Every sink that the timer gives the clock must lie on the walked
+tree, and a pin whose slew cannot be read fails. The clock insertion item
+drops the constraints' derates, reads the earliest and latest sink of
+each edge in the minimum and maximum analysis with an ideal edge at the
+clock pin, and compares them with the model's entry at input transition
+0 within 25 ps.
+
+Every check passed on release 1.4 but the clock-tree check, whose slew
+item fails on every released layout at the slow corner (218 to 466 tree
+pins over 150 ps, worst 0.357 ns, run 040). No other item of the check
+failed, and both bad cases were refused. The insertion item passed on
+every release within 2.9 ps.
+
+8.2 Continuous integration
+--------------------------
+
+``make ci`` adds release 1.4's lock and design groups after release 1.3's
+groups, in the same job, because both read release 1.3's patched copy. Its
+time is given in section 5.3.

@@ -57,7 +57,8 @@ insertion delay, at most 2.7 ns clk_core mean 1.847, last    mean 1.848, last 2.
                                 2.153; clk_axi 1.905, 1.923  clk_axi 1.906, 1.924         (slow)
 skew, at most 0.6 ns            0.450 ns; sign-off 0.450 ns  0.449 ns                     clock-tree check,
                                                                                           sign-off clocks
-clock slew                      117.6 ps (at most 150)       114 ps                       sign-off clocks
+clock slew, register clock      117.6 ps at typical (at most 114 ps                       sign-off clocks
+pins                            150)
 port budgets                    met; port registers within   within 0.117 ns              sign-off sdc, clocks
                                 0.117 ns of the mean arrival
 routed utilization 53% +-0.5    53.31%, 996,283 um2          53.31%                       floorplan check,
@@ -115,9 +116,9 @@ and the PDK's Liberty, each with its bad cases, and all passed:
 - floorplan check of the routed layout (53.31%, 448 capture registers
   within 40 um of their pins, 309 signal pins on their edges, chains),
   with its bad cases refused;
-- clock-tree check at the three corners in both modes, with the slew at
-  every tree pin (the table of section 2), and the layout refused at a
-  0.1 ns skew limit;
+- clock-tree check of insertion and skew at the three corners in both
+  modes (the table of section 2), and the layout refused at a 0.1 ns skew
+  limit;
 - views check, with the models written again at 0.1.4 against the flat
   layout, the abstract equal to release 1.3's in size and pins, and the
   moved pin and the fast model at the slow corner refused;
@@ -126,7 +127,22 @@ and the PDK's Liberty, each with its bad cases, and all passed:
 - scan shift of the eight chains in the final netlist and four-state
   simulation, each with its broken copy refused.
 
-5 Not run
+5 Correction
+============
+
+This record first gave the clock-tree check "with the slew at every tree
+pin". The check read insertion and skew alone at the time. The clock slew
+of 117.6 ps in section 2 is sign-off's clock item, which reads the 8,338
+register clock pins at the typical corner against 150 ps. The clock-tree
+check has read the slew at every pin of both trees since run 040, and on
+release 2.1's layout it gives 0.356 ns at the slow corner
+(``clkbuf_2_0__f__00480_/A``, 466 tree pins over 150 ps), 0.284 ns at the
+typical corner (43 over) and 0.237 ns at the fast corner (17 over) for
+``clk_core``, and 0.260, 0.174 and 0.120 ns (21, 15 and 0 over) for
+``clk_axi``, the same in both modes. The check therefore fails on release
+2.1's layout (run 040).
+
+6 Not run
 =========
 
 The kit's extra DRC rules are left out of this run (``extra_rules =

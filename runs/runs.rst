@@ -99,6 +99,12 @@ Run   Commit or state           Stage reached WNS (ns) TNS    Hold     Overflow 
                                 PASS
 038   29b00a2, release 2.1      release       +0.031   0      +0.083   -            0     996,283 um2  53.31%
                                 PASS
+039   a116f2d, release 1.4,     sign-off      -        -      -        -            -     -            -
+      layout replaced mid-run   void
+039   66a0639, release 1.4      sign-off      +0.327   0      +0.063   -            0     1,001,235    53.47%
+                                PASS                                                      um2
+040   d11c31f, clock slew of    clock-tree    -        -      -        -            -     -            -
+      releases 1.0 to 2.1       check FAIL
 ===== ========================= ============= ======== ====== ======== ============ ===== ============ ======
 
 Run 000 gives the estimate of synthesis and the cell area before the scan
@@ -135,6 +141,11 @@ worst of releases 1.0 to 1.3. Run 036 is the grade's flow from RTL at
 route, and its second row gives sign-off's timing group on the routed
 layout. Run 037 is release 2.1's whole sign-off, on release 2.0's layout,
 and run 038 its release run from commit 29b00a2.
+Runs 039 on are release 1.4, the 133 MHz block signed off at revision
+0.1.4 on release 1.3's layout. Run 039 is its whole sign-off, whose first
+attempt was void because the copy's layout was replaced while it ran, and
+run 040 the clock slew and the models' insertion arcs measured on every
+released layout.
 The overflow of runs 028 and 033 counts the gcell edges over the tracks
 at placement, with those over the adjusted capacity in brackets.
 
