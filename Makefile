@@ -1005,7 +1005,7 @@ $(eval $(call stamp,function_repair,flow/function_repair.tcl $(ECO_SCRIPTS) $(EC
 $(ECO_FLOW)/12_function_eco.odb: $(STAMPS)/function_eco.sha
 	$(call eco_stage,function_eco)
 
-$(ECO_FLOW)/11_eco.odb $(ECO_DEF) $(ECO_FINAL)/$(TOP).v &: $(STAMPS)/function_repair.sha
+$(ECO_FLOW)/11_eco.odb $(ECO_DEF) $(ECO_FINAL)/$(TOP).v $(ECO_FLOW)/reports/scan_stitch.rpt &: $(STAMPS)/function_repair.sha
 	$(call eco_stage,function_repair)
 
 $(eval $(call stamp,eco_gds,flow/gds_merge.py $(ECO_DEF) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)))
@@ -1116,7 +1116,8 @@ SPARES_VIEWS   := $(SPARES_FLOW)/views
 $(eval $(call stamp,spares,flow/spares.tcl flow/spare_grid.tcl flow/spare_place.tcl flow/spare_records.tcl flow/spare_settings.tcl $(AFTER_TREE) $(FLOW_COMMON) \
     $(ECO_FLOW)/11_eco.odb $(ECO_FLOW)/reports/scan_stitch.rpt))
 
-$(SPARES_FLOW)/11_eco.odb $(SPARES_DEF) $(SPARES_FINAL)/$(TOP).v $(SPARES_LIST) &: $(STAMPS)/spares.sha
+$(SPARES_FLOW)/11_eco.odb $(SPARES_DEF) $(SPARES_FINAL)/$(TOP).v $(SPARES_LIST) $(SPARES_FLOW)/reports/spare_groups.rpt \
+    $(SPARES_FLOW)/reports/scan_stitch.rpt &: $(STAMPS)/spares.sha
 	@mkdir -p $(SPARES_LOGS)
 	FLOW_BUILD=$(SPARES_FLOW) ECO_START=$(ECO_FLOW)/11_eco.odb ECO_CHAINS=$(ECO_FLOW)/reports/scan_stitch.rpt \
 	    $(call layout_command,flow/spares.tcl) > $(SPARES_LOGS)/spares.log 2>&1 || { tail -40 $(SPARES_LOGS)/spares.log; exit 1; }
@@ -1229,7 +1230,8 @@ METAL_GDS      := $(METAL_FINAL)/$(TOP).gds
 METAL_VIEWS    := $(METAL_FLOW)/views
 METAL_CHANGED  := $(METAL_FLOW)/metal_eco/changed.def
 METAL_RECORDS  := $(METAL_FLOW)/reports/changed_nets.txt $(METAL_FLOW)/reports/metal_eco.rpt \
-                  $(METAL_FLOW)/reports/spares_used.csv $(METAL_FINAL)/$(TOP).spares.csv
+                  $(METAL_FLOW)/reports/spares_used.csv $(METAL_FINAL)/$(TOP).spares.csv \
+                  $(METAL_FLOW)/reports/spare_groups.rpt $(METAL_FLOW)/reports/scan_stitch.rpt
 
 $(eval $(call stamp,metal_eco,flow/metal_eco.tcl flow/metal_settings.tcl $(FLOW_COMMON) $(SPARES_DEF) $(SPARES_LIST) \
     $(SPARES_FLOW)/reports/spare_groups.rpt $(SPARES_FLOW)/reports/scan_stitch.rpt))
