@@ -855,13 +855,15 @@ signoff-1.4: build-1.4
 	$(PDK133_CHECKS) -j1 CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)/1.4
 	$(CHECKS_MAKE) fault-revisions-133 || touch $(SIGNOFF_FAILED)/1.4
 
-signoff-2.0: build-2.0
+# The grade's frozen start and its abstract's footprint are release 1.3's, so its sign-off and checks
+# wait for release 1.3 too.
+signoff-2.0: build-2.0 build-1.3
 	@mkdir -p $(SIGNOFF_FAILED)
 	signoff run signoff/$(TOP)_145.toml || touch $(SIGNOFF_FAILED)/2.0
 	$(G145_CHECKS) $(LAYOUT_CHECKS) spare-check spare-check-bad || touch $(SIGNOFF_FAILED)/2.0
 	$(G145_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)/2.0
 
-signoff-2.1: build-2.1
+signoff-2.1: build-2.1 build-1.3
 	@mkdir -p $(SIGNOFF_FAILED)
 	signoff run signoff/$(TOP)_145_pdk.toml || touch $(SIGNOFF_FAILED)/2.1
 	$(PDK_CHECKS) -j1 $(LAYOUT_CHECKS) spare-check spare-check-bad || touch $(SIGNOFF_FAILED)/2.1
