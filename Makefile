@@ -877,7 +877,8 @@ signoff-2.1: build-2.1 build-1.3
 # The run stops at its start where the build folder's disk has less room than a whole run was seen
 # to need (SIGNOFF_DISK_GB, README), because a run that fills the disk fails part way.
 SIGNOFF_JOBS    ?= 3
-SIGNOFF_DISK_GB ?= 60
+# Run 041 used 31.8 GB, and the limit keeps about a tenth more.
+SIGNOFF_DISK_GB ?= 35
 SIGNOFF_RELEASES := 1.0 1.1 1.2 1.3 1.4 2.0 2.1
 
 .PHONY: signoff signoff-disk

@@ -547,4 +547,104 @@ kit's extra DRC rules                run once on a copy of release 2.1's GDS
                                      copy of the configuration with
                                      ``extra_rules = true``: pass, 3 of 3, 3,972 s,
                                      density not checked
+clock-tree slew                      over the tree's 150 ps at 466 pins at the slow
+                                     corner, worst 0.356 ns; measured since run 040
+==================================== ==================================================
+
+9 Release 1.4
+=============
+
+9.1 Release
+-----------
+
+Release 1.4 is the 133 MHz block of release 1.3 signed off against the
+PDK's own cell library, revision 0.1.4, at the three corners, with its
+views written again at 0.1.4 from an extraction with the technology LEF's
+cut resistance (Kasolite-RAS specification, section 13). Its function,
+RTL, netlist, layout, ports, pins, pin order, outline and targets are
+release 1.3's. Release 1.3 passes at 0.1.4 at every corner and mode (run
+035), so no layout changed.
+
+``make pdk133-layout`` copies release 1.3's DEF, GDS, netlist, spare list
+and records into ``build/pdk133/flow`` and reads the DEF into the
+databases of the frozen start and of the views. ``make pdk133-views``
+writes the views there. The sign-off configuration is
+``signoff/kasolite_ras_pdk.toml``, on the specification
+``signoff/kasolite_ras_pdk.limits.toml``. The whole sign-off run (run 039,
+with ``--record``, layout and configuration of commit 66a0639) gave:
+
+::
+
+    PASS  frozen       19 of 19 items passed, 585 s
+    PASS  faults       5 of 5 items passed, 514 s
+    SIGNOFF PASS kasolite_ras_pdk: 31 passed; not applicable: rebuilt, levels, record
+
+Release 1.4 is commit ae7e1b6. The release run of the sign-off command
+from that commit (run 042, ``signoff run signoff/kasolite_ras_pdk.toml
+--release``) gave:
+
+::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  faults       5 of 5 items passed, 398 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS kasolite_ras_pdk: 32 passed; not applicable: rebuilt, levels
+
+``make signoff`` from a clean checkout builds and signs off release 1.4
+after release 1.3, with its own checks and ``make fault-revisions-133``.
+From a clean checkout of ae7e1b6 it rebuilt all seven DEFs with unchanged
+SHA-256 in 179 minutes, and every level gave SIGNOFF PASS, but the
+clock-tree check failed on every release (run 041).
+
+9.2 Changes
+-----------
+
+The changes against release 1.3 are given in the table below, with
+release 1.3 in brackets.
+
+=============================== =========================================
+Change                          Release 1.4
+=============================== =========================================
+cell library of sign-off        PDK's own, 0.1.4 (platform's copy, 0.1.3)
+layout                          release 1.3's, DEF ``41754ddd...``
+views                           Liberty and SPEF written again at 0.1.4
+                                with the LEF's cut resistance (0.1.4,
+                                platform's cuts); SDC with a new
+                                ``clk_core`` reference pin
+setup slack, slow               +0.327 ns (+0.522 ns)
+hold slack, slow / fast         +0.217 / +0.063 ns (+0.243 / +0.073 ns)
+planted faults                  5, the moved pin and the revision fault
+                                added (3)
+function, RTL, die, outline,    unchanged
+pins, pin order, GDS, abstract,
+netlist
+=============================== =========================================
+
+9.3 Views
+---------
+
+The views of release 1.4 are built by ``make pdk133-views`` (and by
+``make signoff``) into ``build/pdk133/flow/views/``, with the GDS in
+``build/pdk133/flow/final/``, under the names of release 1.0. The GDS,
+abstract, final netlist and pin order equal release 1.3's byte for byte.
+The Liberty models and SPEF of both corners and the SDC are written
+again (integration notes, section 17). Release 1.4's views replace
+release 1.3's in every chip that integrates the 133 MHz block.
+
+9.4 Open items
+--------------
+
+No target of the specification is missed. The items below stay open,
+and those of section 6.4 hold for release 1.4 too.
+
+==================================== ==================================================
+Item                                 State
+==================================== ==================================================
+clock-tree slew                      over the tree's 150 ps at 233 of 11,615
+                                     ``clk_core`` tree pins and 30 of 255 ``clk_axi``
+                                     pins at the slow corner, worst 0.357 ns; the
+                                     clock-tree check fails on every released layout
+                                     (run 040, ``signoff/pending``)
+kit's extra DRC rules                not run on release 1.4, whose GDS equals release
+                                     1.3's, on which they passed (run 026)
 ==================================== ==================================================

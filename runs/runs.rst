@@ -105,6 +105,12 @@ Run   Commit or state           Stage reached WNS (ns) TNS    Hold     Overflow 
                                 PASS                                                      um2
 040   d11c31f, clock slew of    clock-tree    -        -      -        -            -     -            -
       releases 1.0 to 2.1       check FAIL
+041   ae7e1b6, make signoff of  sign-off      +0.031   0      +0.063   -            0     -            -
+      seven releases            PASS x 7,
+                                clock check
+                                FAIL
+042   ae7e1b6, release 1.4      release       +0.327   0      +0.063   -            0     1,001,235    53.47%
+                                PASS                                                      um2
 ===== ========================= ============= ======== ====== ======== ============ ===== ============ ======
 
 Run 000 gives the estimate of synthesis and the cell area before the scan
@@ -145,7 +151,9 @@ Runs 039 on are release 1.4, the 133 MHz block signed off at revision
 0.1.4 on release 1.3's layout. Run 039 is its whole sign-off, whose first
 attempt was void because the copy's layout was replaced while it ran, and
 run 040 the clock slew and the models' insertion arcs measured on every
-released layout.
+released layout. Run 041 is the clean-checkout ``make signoff`` of the
+seven releases, whose first row gives the worst of all seven, and run 042
+the release run of release 1.4 from commit ae7e1b6.
 The overflow of runs 028 and 033 counts the gcell edges over the tracks
 at placement, with those over the adjusted capacity in brackets.
 

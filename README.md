@@ -41,6 +41,14 @@ placement, clock tree, routing, ports, pins, pin order and outline frozen
 and its views written again at 0.1.4 (`make pdk-layout pdk-views`, in
 `build/pdk/`).
 
+Release 1.4 is the 133 MHz block of release 1.3 signed off against the
+PDK's own cell Liberty (revision 0.1.4) at all three corners, with its
+layout, netlist, GDS, abstract and pin order release 1.3's and its timing
+models and SPEF written again at 0.1.4 from an extraction with the
+technology LEF's cut resistance (`make pdk133-layout pdk133-views`, in
+`build/pdk133/`). Its views replace release 1.3's in every chip that
+integrates the 133 MHz block (`doc/integration.rst` section 17).
+
 The sign-off command gives **SIGNOFF PASS** on every released layout:
 release 1.0 (run 014, layout of commit fffb657, RTL frozen at e12f9c0;
 release commit 5403db0, run 018), release 1.1 (run 020, whose layout every
@@ -52,13 +60,18 @@ and on the 145 MHz grade, release 2.0 (run 032, layout of commit
 1dabd67; release commit f74a8b1, release run 034 SIGNOFF PASS with 32
 passed) and release 2.1 at revision 0.1.4 of the cell library (run 037,
 release 2.0's layout; release commit 29b00a2, release run 038 SIGNOFF PASS
-with 32 passed).
-The project's own checks pass on the six layouts and their final
-netlists, release 2.1's at revision 0.1.4. Every target below is met,
-and no list of open items is needed (neither `tb/pending` nor
-`signoff/pending` exists). The open items of the flow are listed under
-"Not run or not checked". The releases are described in
-`doc/release.rst`.
+with 32 passed) and release 1.4 at revision 0.1.4 (run 039, release 1.3's
+layout; release commit ae7e1b6, release run 042 SIGNOFF PASS with 32 passed).
+Every target below is met. The project's own checks pass on the seven
+layouts and their final netlists but one: since run 040 the clock-tree
+check also reads the slew at every pin of both trees, and on every
+released layout it finds pins over the 150 ps that the tree is built to
+at the slow corner (worst 0.357 ns, on the branches below the clock gates
+and at four macro clock pins). The specification sets no limit on clock
+slew and sign-off's clock item passes, but the check fails, so the miss
+stands in `signoff/pending` (`clock_tree_slew`) and `make signoff` fails
+on it. The other open items of the flow are listed under "Not run or not
+checked". The releases are described in `doc/release.rst`.
 
 ## Targets and results
 
@@ -164,7 +177,7 @@ commit 29b00a2.
 | Core clock | 6.90 ns at slow, 1.08 V, 125 C | setup slack +0.031 ns; typ +2.484, fast +2.769 ns; shift +23.571 ns | sign-off slack |
 | Hold | 0 ns with 0.05 ns uncertainty | +0.383 ns slow, +0.203 ns typ, +0.083 ns fast | sign-off slack |
 | Clock insertion delay | at most 2.7 ns | clk_core mean 1.847, latest 2.153 ns; clk_axi mean 1.905, latest 1.923 ns (slow) | `make clock-check BUILD=build/pdk GRADE=145pdk` |
-| Clock skew, clock slew | at most 0.6 ns | 0.450 ns over every sink, macros included (slow); slew 117.6 ps at most | clock-tree check, sign-off clocks |
+| Clock skew, clock slew | skew at most 0.6 ns; slew as the tree is built, 150 ps | skew 0.450 ns over every sink, macros included (slow); slew 117.6 ps at the 8,338 register clock pins at the typical corner (sign-off's clock item), but 0.356 ns at the slow corner at `clkbuf_2_0__f__00480_/A`, 466 tree pins over 150 ps (clock-tree check, run 040: **missed**) | clock-tree check, sign-off clocks |
 | Port budgets | as release 2.0 | met; port registers within 0.117 ns of the mean arrival | sign-off sdc, clocks |
 | Render time, latency | at most 2,048 cycles; exactly 9, spread 0 | 1,648 cycles; 9 in every pass | bench, sign-off goals |
 | Outline, pins, layers | release 2.0's, frozen | 0 changes in 19 frozen items against release 2.0 (netlist, placement, clock tree, every layer, pins, pin order, outline); 53.31%; abstract equal to release 1.3's | sign-off frozen, `make views-check` |
@@ -185,8 +198,30 @@ is given below, in ns.
 | 1.3 | `41754ddd...` | +0.522 / +0.327 | +0.243 / +0.217 | +0.073 / +0.063 |
 | 2.0 | `c9968565...` | +0.251 / +0.031 | +0.395 / +0.383 | +0.115 / +0.083 |
 
+Release 1.4 keeps the targets of release 1.3 and is timed against the
+PDK's Liberty at the three corners (`signoff/kasolite_ras_pdk.limits.toml`).
+Its results are given in the table below, from the whole sign-off run 039
+(`runs/039_pdk133_signoff.rst`) and the own checks on the same layout at
+0.1.4, layout of release 1.3 (final DEF SHA-256 `41754ddd...`), release
+commit ae7e1b6.
+
+| Target | Limit | Release 1.4 (run 039) | Source |
+|---|---|---|---|
+| Core clock | 7.52 ns at slow, 1.08 V, 125 C | setup slack +0.327 ns; typ +2.944, fast +3.320 ns; shift +23.915 ns | sign-off slack |
+| Hold | 0 ns with 0.05 ns uncertainty | +0.217 ns slow, +0.142 ns typ, +0.063 ns fast | sign-off slack |
+| Clock insertion delay | at most 2.7 ns | clk_core mean 1.762, latest 2.027 ns; clk_axi mean 1.741, latest 1.774 ns (slow) | `make clock-check BUILD=build/pdk133 GRADE=pdk` |
+| Clock skew | at most 0.6 ns | 0.481 ns over every sink, macros included (slow); clk_axi 0.112 ns | clock-tree check |
+| Clock slew | as the tree is built, 150 ps | 0.357 ns at `clkbuf_2_0__f__00485_/A`, 233 of 11,615 clk_core tree pins and 30 of 255 clk_axi pins over 150 ps at the slow corner (**missed**, run 040); register clock pins pass sign-off's clock item at the typical corner | clock-tree check, sign-off clocks |
+| Port budgets | link 3.0, strobe 3.4, beam 3.8, AXI 6.8 ns | met | sign-off sdc, clocks |
+| Render time, latency | at most 2,048 cycles; at most 10, one value | 1,648 cycles; 9 in every pass | bench, sign-off goals |
+| Outline, pins, layers | release 1.3's, frozen | 0 changes in 19 frozen items against release 1.3 (netlist, placement, clock tree, every layer, pins, pin order, outline); 53.47% | sign-off frozen, `make floorplan-check-final` |
+| Views | GDS, abstract, netlist, pin order equal to release 1.3's; models' clock insertion within 25 ps of the layout | equal byte for byte; insertion arcs within 1.4 ps at both corners | `make views-check views-check-same` |
+| Static IR drop | 3% per rail | 0.074% at 50.28 mW of workload power | sign-off ir |
+| DRC, LVS | no violation | clean, 0 router violations | sign-off drc, lvs |
+| Planted fault between revisions | passes at 0.1.3, fails at 0.1.4 | +0.097 ns at 0.1.3, -0.097 ns at 0.1.4 | `make fault-revisions-133` |
+
 The chip must time its top against the cell-library revision of the
-block's sign-off (`doc/integration.rst` section 16).
+block's sign-off (`doc/integration.rst` sections 16 and 17).
 
 ## Repository
 
@@ -196,12 +231,12 @@ block's sign-off (`doc/integration.rst` section 16).
 | `rtl/` | SystemVerilog of release 1.0, one module per file, top `kasolite_ras` (locked) |
 | `eco/` | release 1.1 and release 1.3 patches of the RTL, model, vectors and testbench, applied to copies in the build |
 | `grade/` | timing patches of the 145 MHz grade's RTL (release 2.0), applied after those of release 1.3 to a copy in the build |
-| `designs/` | design descriptions of the release 1.1 copy (also release 1.2's), the release 1.3 copy and the 145 MHz grade for sign-off |
+| `designs/` | design descriptions of the release 1.1 copy (also release 1.2's), the release 1.3 copy (also release 1.4's) and the 145 MHz grade for sign-off |
 | `model/` | reference model, vector generator and its self-test |
 | `tb/` | self-checking top-level testbench (twelve runs) and its SRAM model (release 1.0, locked) |
 | `tests/` | generated vectors (`tests/cases/`), planted faults (`tests/faults/`) and unit testbenches |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | layout stages from floorplan to the routed repair, the release 1.1 ECO stages, the release 1.2 spare stage, the release 1.3 metal stage, the settings of the grade at 0.1.4, the correlation with sign-off, views, pictures and records |
+| `flow/` | layout stages from floorplan to the routed repair, the release 1.1 ECO stages, the release 1.2 spare stage, the release 1.3 metal stage, the settings of the grade at 0.1.4 and of release 1.4's views, the LEF's cut resistance, the correlation with sign-off, views, pictures and records |
 | `checks/` | the project's own checks (floorplan, scan shift, four-state, clock tree, views, spares, mask XOR) |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -223,6 +258,7 @@ It runs the model's self-test and the vector check, the sign-off groups
 lock, design, bench, coverage and mutants of releases 1.0, 1.1 and 1.3
 (1.1 and 1.3 on their patched copies), the lock and design groups of
 release 1.2, whose bench, coverage and mutants are those of release 1.1,
+and of release 1.4, whose are those of release 1.3,
 each release's groups beside the others, and synthesis and the flow through detailed placement,
 the floorplan check, the equivalence check of the placed netlist against
 the RTL, the early sign-off on the placed DEF, and the scan-shift and
@@ -234,30 +270,29 @@ sign-off. For release 2.1 it runs the lock and design groups, and the
 grade's flow at revision 0.1.4 (`g145pdk-*`, in `build/g145_pdk/`) through
 detailed placement with the same checks.
 
-`make signoff` rebuilds every stage of release 1.0 to GDS, the routed
-repair, the hand-off views (`make views`: LEF, Liberty at the slow and
-fast corners, netlist, SPEF, SDC of both modes and pin order, in
-`build/flow/views/`), the pictures and the clone record. It then builds
-release 1.1 on that database: the patched copy, its synthesis, the ECO
-stages, the GDS, the views (in `build/eco/flow/views/`, also built by
-`make views`) and the ECO picture, and checks the committed frozen table
-against the ECO's record. Release 1.2 follows on the release 1.1 database:
-the spare stage, its GDS, its views with the spare list (in
-`build/spares/flow/views/`, also built by `make views`) and its picture.
-Release 1.3 follows on the release 1.2 DEF: the patched copy and its
-synthesis, the metal stage, its GDS, its views with the spare list that
-marks used spares (in `build/metal/flow/views/`, also built by `make
-views`) and its picture. It runs the whole sign-off of each of the four
-releases and the project's own checks on each final layout and netlist,
-the spare check on releases 1.2 and 1.3 and the mask XOR of release 1.3
-against release 1.2, each beside the planted fault that it must refuse.
-Last it builds the 145 MHz grade from its patched copy to GDS and views
-(`g145-*` targets, in `build/g145/`), runs its whole sign-off and its own
-checks, the spare check and the footprint against release 1.3 included.
-Release 2.1 follows: the copy of release 2.0's layout with its views at
-revision 0.1.4 (`make pdk-views`, in `build/pdk/`), its whole sign-off, its
-own checks at 0.1.4 and the planted fault at both revisions (`make
-fault-revisions`). Its failures are the next work.
+`make signoff` rebuilds the seven releases from a clean checkout and
+signs each off. Release 1.0 is built from RTL to GDS with the routed
+repair, the hand-off views (LEF, Liberty at the slow and fast corners,
+netlist, SPEF, SDC of both modes and pin order, in `build/flow/views/`),
+the pictures and the clone record. Release 1.1 follows on its database
+(the patched copy, its synthesis, the ECO stages, GDS, views and picture,
+and the committed frozen table checked against the ECO's record), release
+1.2 on release 1.1's (the spare stage), release 1.3 on release 1.2's DEF
+(the metal stage) and release 1.4 on release 1.3's DEF (the copy, its
+frozen start and its views at 0.1.4, in `build/pdk133/`). Beside this
+chain the 145 MHz grade is built from its patched copy (`build/g145/`),
+and release 2.1 copies its layout (`build/pdk/`). Each release is signed
+off as soon as it is built, three releases at a time (`SIGNOFF_JOBS`),
+and its own checks run on its final layout and netlist, each beside the
+planted fault that it must refuse: floorplan, clock tree, views, scan
+shift and four-state on every release, the spare check on releases 1.2 to
+2.1, the mask XOR of release 1.3 against release 1.2, the views of
+release 1.4 against release 1.3's, and the planted fault at both
+revisions of releases 2.1 and 1.4 (`make fault-revisions`,
+`make fault-revisions-133`). The target fails if any sign-off or own
+check fails, and names the releases. It stops at its start when the build
+folder's disk has less free space than a whole run was measured to need
+(`SIGNOFF_DISK_GB`, 35 GB: run 041 used 31.8 GB). Its failures are the next work.
 
 `make pdk-timing` times the five released layouts with sign-off's timing
 group at revision 0.1.4 (run 035). `make g145pdk-eco` runs the grade's flow
@@ -266,6 +301,47 @@ g145pdk-correlation` compares it with sign-off endpoint by endpoint (run
 036).
 
 ## Not run or not checked
+
+For release 1.4:
+
+- `make signoff` of the seven releases from a clean checkout of ae7e1b6
+  (run 041), with the machine otherwise quiet until its last 10 minutes,
+  when the release run 042 started: 179 minutes, at most 31.8 GB of disk.
+  All seven levels gave SIGNOFF PASS (release 1.0 with 30 passed, the
+  others with 31), all seven DEFs were built again with their released
+  SHA-256, and every own check and bad case passed but the clock-tree
+  check, whose slew item fails on every release. The run therefore ended
+  `signoff: FAIL` and is no whole-project pass. Two earlier clean runs of
+  the same session stopped on the new parallel ordering (undeclared
+  report files, and release 2.0 signed off before release 1.3 existed),
+  both mended before run 041.
+- The clock-tree check fails on every released layout on its slew item
+  (run 040): at the slow corner 218 to 466 tree pins per release lie over
+  the 150 ps that the tree is built to, worst 0.357 ns at the start of the
+  branches below the clock gates, with four macro clock pins at up to
+  0.350 ns and 68 register clock pins in release 1.3. Sign-off's own
+  extraction gives the same slews. The specification's constraints set no
+  clock-path slew limit, and sign-off's clock item (register clock pins,
+  typical corner) passes. The released layouts are frozen, so the miss
+  stays open in `signoff/pending` until the next build from RTL, whose
+  tree must check its routed slew.
+- The slew item's bad case (the limit tightened to 0.05 ns) is refused,
+  but so is the layout at 150 ps, so the bad case shows only that the
+  tightened run fails.
+- The clock-tree check leaves out clock-gate enables and mux selects,
+  which lie on data nets and reach 1.16 ns at the slow corner; sign-off's
+  electrical check holds them to the Liberty's limits.
+- The views' clock insertion arcs are compared with the layout on the
+  views' own extraction (the flow's, with the LEF's cuts), not on
+  sign-off's.
+- The flow writes no timing model at the typical corner.
+- The kit's extra DRC rules were not run on release 1.4; its GDS equals
+  release 1.3's byte for byte, on which they passed (run 026). The density
+  rules were not run.
+- The views of releases 1.0 to 1.3 stay as they were, written with the
+  platform's 2-ohm cuts; release 1.4's replace release 1.3's for the chip.
+
+For release 2.1 and the grade's flow at revision 0.1.4:
 
 For release 2.1 and the grade's flow at revision 0.1.4:
 
