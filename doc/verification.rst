@@ -855,3 +855,13 @@ every release within 2.9 ps.
 ``make ci`` adds release 1.4's lock and design groups after release 1.3's
 groups, in the same job, because both read release 1.3's patched copy. Its
 time is given in section 5.3.
+
+8.3 Whole run
+-------------
+
+``make signoff`` builds and signs off the seven releases three at a time.
+From a clean checkout of ae7e1b6 it took 179 minutes and 31.8 GB of disk,
+and every level gave SIGNOFF PASS with its seven DEFs unchanged. Every own
+check and bad case passed but the clock-tree check, whose slew item fails
+on every release, so the run ended ``signoff: FAIL`` (run 041). The target
+stops at its start with less than 35 GB free under the build folder.

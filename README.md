@@ -62,7 +62,7 @@ passed) and release 2.1 at revision 0.1.4 of the cell library (run 037,
 release 2.0's layout; release commit 29b00a2, release run 038 SIGNOFF PASS
 with 32 passed) and release 1.4 at revision 0.1.4 (run 039, release 1.3's
 layout; release commit ae7e1b6, release run 042 SIGNOFF PASS with 32 passed).
-Every target below is met. The project's own checks pass on the seven
+Every target of the specification below is met. The project's own checks pass on the seven
 layouts and their final netlists but one: since run 040 the clock-tree
 check also reads the slew at every pin of both trees, and on every
 released layout it finds pins over the 150 ps that the tree is built to
