@@ -645,6 +645,7 @@ ebb646d             11 min 34 s            as 69f258d, no other run on the machi
 4692425             11 min 24 s            seven releases, release 1.4's lock and design
                                            groups after release 1.3's groups, beside the
                                            own checks of release 1.4 on the same machine
+d2e8919             11 min 35 s            as 4692425, no other run on the machine
 =================== ====================== ===================================================
 
 The times of c1ee738, 5926aeb and 0b03e59 are upper bounds, because
