@@ -894,7 +894,7 @@ signoff: signoff-disk
 	@rm -rf $(SIGNOFF_FAILED) $(SIGNOFF_FAILED).make
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) --output-sync=target $(addprefix signoff-,$(SIGNOFF_RELEASES)) \
 	    || touch $(SIGNOFF_FAILED).make
-	@failed="$$(ls $(SIGNOFF_FAILED) 2> /dev/null | tr '\n' ' ')"; \
+	@failed="$$(ls $(SIGNOFF_FAILED) 2> /dev/null | xargs)"; \
 	if [ -n "$$failed" ] || [ -e $(SIGNOFF_FAILED).make ]; then \
 	    rm -f $(SIGNOFF_FAILED).make; echo "$@: FAIL, releases $${failed:-none} failed a check, or a build failed"; exit 1; \
 	fi; \

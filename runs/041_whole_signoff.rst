@@ -23,18 +23,18 @@ SHA-256.
 Two earlier clean runs of this session stopped on the new parallel
 ordering, and neither is counted as a pass of its parts:
 
-- Commit 4692425 stopped at its start: the reports that the stages of
+- Commit 4692425 reported at its start that it could not build releases
+  1.2 to 1.4, and it was stopped after 12 minutes: the reports that the stages of
   releases 1.1, 1.2 and 1.3 write beside their layouts
   (``reports/scan_stitch.rpt``, ``reports/spare_groups.rpt``) were not
-  declared as outputs, so make with three jobs found no rule for them and
-  left releases 1.2 to 1.4 unbuilt. Commit 00cf9c8 declares them with
+  declared as outputs, so make with three jobs found no rule for them. Commit 00cf9c8 declares them with
   their stages.
 - Commit 00cf9c8 signed off release 2.0 before release 1.3 was built.
   Release 2.0's frozen start is release 1.3's DEF and its footprint
   reference is release 1.3's abstract, so frozen, the pin fault and the
   footprint failed (``SIGNOFF FAIL kasolite_ras_145: 29 passed; failed:
   frozen, faults``). Commit ae7e1b6 makes the sign-off of releases 2.0 and
-  2.1 wait for release 1.3. The run was stopped after 60 minutes, with
+  2.1 wait for release 1.3. The run was stopped after 65 minutes, with
   releases 1.0 (SIGNOFF PASS, 30 passed) and 1.1 (SIGNOFF PASS, 31
   passed) signed off.
 
@@ -88,8 +88,8 @@ run began with 81 GB free.
 
 The releases ran three at a time. Releases 1.0 to 1.4 follow one another,
 and the sign-off of releases 2.0 and 2.1 waits for release 1.3, so the
-chain of releases 1.0 to 1.4 set the time. The load average stayed
-between about 8 and 47 on the 15 cores, and the largest process of a
+chain of releases 1.0 to 1.4 set the time. Four readings of the load
+average during the run gave 8 to 44 on the 15 cores, and the largest process of a
 single sign-off held 7.4 GB (run 039). The clean-checkout run of the six
 releases in the last session, one after another beside other runs, took
 268 minutes.
