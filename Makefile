@@ -439,6 +439,38 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff_bench
 
 # ==================================================================
+# Pixel codes against the exact area
+# ==================================================================
+# The generator writes the vectors of checks/coverage_exact_tb.sv and compares the model's codes with
+# the exactly rounded area, and the testbench compares the rendered segments of each release's RTL.
+# The formula run holds the same segments to the model's codes instead, and must pass, so that the
+# testbench is seen to read the render buffers right.
+COVERAGE_CASES := $(BUILD)/coverage_exact
+COVERAGE_SEED  ?= 1
+coverage_sim = $(1):$(COVERAGE_CASES)/$(1)_$(2).log:$(call sim_command,$(COVERAGE_CASES)/$(1).f,coverage_exact_tb,$(CHECK_SEED)) \
+	+cases=$(COVERAGE_CASES) +expect=$(2)
+
+.PHONY: coverage-cases coverage-exact coverage-exact-formula
+coverage-cases: metal-sources g145-sources
+	@$(need_simulator)
+	@mkdir -p $(COVERAGE_CASES) && rm -f $(COVERAGE_CASES)/*.hex
+	@python3 checks/coverage_exact.py --model $(METAL_SRC)/model/kasolite_model.py --out $(COVERAGE_CASES) \
+	    --seed $(COVERAGE_SEED) > $(COVERAGE_CASES)/model.log 2>&1; \
+	test -s $(COVERAGE_CASES)/sizes.hex || { tail -5 $(COVERAGE_CASES)/model.log; echo "$@: FAIL, no vectors"; exit 1; }
+	@$(call file_list,$(COVERAGE_CASES)/release_1_0.f,$(CELL_MODELS) $(call read_json,design.json,["files"]) checks/coverage_exact_tb.sv)
+	@$(call file_list,$(COVERAGE_CASES)/release_1_3.f,$(CELL_MODELS) $(METAL_RTL) checks/coverage_exact_tb.sv)
+	@$(call file_list,$(COVERAGE_CASES)/release_2_0.f,$(CELL_MODELS) $(call read_json,$(G145_JSON),["files"]) checks/coverage_exact_tb.sv)
+
+coverage-exact: coverage-cases
+	@$(run_check) --timeout 600 $@ "COVERAGE" \
+	    "model:$(COVERAGE_CASES)/model_exact.log:cat $(COVERAGE_CASES)/model.log; grep -q 'COVERAGE PASS: ' $(COVERAGE_CASES)/model.log" \
+	    "$(call coverage_sim,release_1_0,exact)" "$(call coverage_sim,release_1_3,exact)" "$(call coverage_sim,release_2_0,exact)"
+
+coverage-exact-formula: coverage-cases
+	@$(run_check) --timeout 600 $@ "COVERAGE" \
+	    "$(call coverage_sim,release_1_0,formula)" "$(call coverage_sim,release_1_3,formula)" "$(call coverage_sim,release_2_0,formula)"
+
+# ==================================================================
 # Continuous integration
 # ==================================================================
 # The README's test command. Each step stops the run on its first failure.
@@ -890,10 +922,16 @@ signoff-disk:
 	fi; \
 	echo "signoff: $$free GB free under $(BUILD), $(SIGNOFF_DISK_GB) GB needed"
 
+# The pixel codes of every release's RTL are held to the exact area once, beside the releases.
+.PHONY: signoff-rtl
+signoff-rtl:
+	@mkdir -p $(SIGNOFF_FAILED)
+	$(CHECKS_MAKE) coverage-exact coverage-exact-formula || touch $(SIGNOFF_FAILED)/rtl
+
 signoff: signoff-disk
 	@rm -rf $(SIGNOFF_FAILED) $(SIGNOFF_FAILED).make
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) --output-sync=target $(addprefix signoff-,$(SIGNOFF_RELEASES)) \
-	    || touch $(SIGNOFF_FAILED).make
+	    signoff-rtl || touch $(SIGNOFF_FAILED).make
 	@failed="$$(ls $(SIGNOFF_FAILED) 2> /dev/null | xargs)"; \
 	if [ -n "$$failed" ] || [ -e $(SIGNOFF_FAILED).make ]; then \
 	    rm -f $(SIGNOFF_FAILED).make; echo "$@: FAIL, releases $${failed:-none} failed a check, or a build failed"; exit 1; \
