@@ -78,11 +78,17 @@ the word of a blanked beam is also 0 while ``beam_valid`` is high
 The slave accepts one write and one read at a time. ``axi_awready`` and
 ``axi_wready`` are high while the slave holds no write address and no write
 data respectively, so address and data may come in either order or
-together. The write is performed when both are held and no write response
-is waiting, and ``axi_bvalid`` rises in the next cycle at the earliest.
-``axi_arready`` is high while no read is in progress, and ``axi_rvalid``
-rises one cycle after the address for a register, or after the core's
-acknowledge for the gain window. Address bits 1 and 0 are ignored.
+together. A write is taken up when both are held and no write response is
+waiting. A register write is performed, and the held address and data of
+every write are released, at the ``clk_axi`` edge at which ``axi_bvalid``
+rises. A gain write is performed by the core one or two ``clk_core``
+cycles before that edge, at the edge at which the core raises its
+acknowledge. ``axi_arready`` is high while no read is in progress. For a
+register read, ``axi_rvalid`` rises at the edge that takes the address,
+and the data is the register's value just before that edge, which for the
+core's registers is their value in the last ``clk_core`` cycle before it.
+For the gain window, ``axi_rvalid`` rises after the core's acknowledge.
+Address bits 1 and 0 are ignored.
 Every ready and valid output is low while ``rst_axi_n`` is low and rises
 no earlier than the second edge of ``clk_axi`` after its release.
 
@@ -90,15 +96,17 @@ no earlier than the second edge of ``clk_axi`` after its release.
 ===========
 
 The register map is given below. Every register is 32 bits. Bits not
-listed read 0 and ignore writes. Writes honour ``axi_wstrb``. Reads of an
-unmapped address return 0 with OKAY, and writes to one are ignored with
-OKAY.
+listed read 0 and ignore writes. Writes other than those of
+``RENDER_MAX`` honour ``axi_wstrb``. Reads of an unmapped address return 0
+with OKAY, and writes to one are ignored with OKAY.
 
 ====== =================== ====== ========== ==================================================
 Offset Name                Access Reset      Fields
 ====== =================== ====== ========== ==================================================
 0x000  ID                  RO     0x4B524153 block identifier
 0x004  CTRL                W      0          bit 0 STRIPE_START: write 1 to clear the edge column
+                                             while no pass plays (specification, section 6.3),
+                                             reads 0
 0x008  PASS_ORDER          RW     0xE4       position i plays pass bits 2i+1:2i
 0x00C  PASS_DIR            RW     0          bit p = 1: pass p plays from column 511
 0x010  PASS_CFG0           RW     0          bits 3:0 offset f, 5:4 dither px, 7:6 dither py
@@ -115,7 +123,8 @@ Offset Name                Access Reset      Fields
 0x034  DROP_COUNT          RO     0          malformed commands dropped
 0x038  SEGMENTS            RO     0          segments that reached FULL, wraps at 65,536
 0x03C  RENDER_LAST         RO     0          render cycles of the last segment
-0x040  RENDER_MAX          RO/W   0          largest render cycles; any write clears it
+0x040  RENDER_MAX          RO/W   0          largest render cycles; any write clears it,
+                                             whatever axi_wstrb
 0x044  BEAM_BLANK          RW     0, 0xFF    bits 7:0, bit k = 1 blanks beam k (release 1.1); resets
                                              to 0xFF in release 1.3
 0x800  GAIN                RW     -          gain window, 0x800 + 8w + 4h, see section 2.2
@@ -135,8 +144,11 @@ while any bit of ``EVENTS`` and the same bit of ``IRQ_ENABLE`` are both 1.
 
 SEGMENT is set when a buffer enters FULL, UNDERRUN and STROBE as in the
 specification, section 6.1, and DROP when a malformed command is dropped.
-A write of 1 to a bit of ``EVENTS`` clears it. An event that is set in the
-cycle of the clear stays set.
+A write of 1 to a bit of ``EVENTS`` clears it. The clear acts at the first
+``clk_core`` edge after the ``clk_axi`` edge at which ``axi_bvalid`` rises,
+and an event set at that edge or later stays set, so ``UNDERRUN`` or
+``STROBE`` of a strobe sampled at or after the edge of ``axi_bvalid`` stays
+set.
 
 2.2 Gain window
 ---------------
@@ -145,7 +157,12 @@ Word w (0 to 255) of the gain memory is reached at offset 0x800 + 8w for
 bytes 0 to 3 (beams 0 to 3) and 0x800 + 8w + 4 for bytes 4 to 7 (beams 4
 to 7). Word w holds pass ``w >> 6`` and zone ``w & 63``. A write changes
 the bytes whose strobes are set. The response is OKAY, or SLVERR while the
-core is in reset (specification, section 9.2).
+core is in reset (specification, section 9.2). The core is in reset, as
+``STATUS`` bit 13 shows, while its clocked reset holds, until the fourth
+``clk_core`` edge after ``rst_core_n`` rises. A gain read whose address is
+taken, or a gain write whose address and data are both held with no write
+response waiting, while the core is in reset ends with SLVERR and has no
+effect.
 
 2.3 Beam blanking
 -----------------
@@ -175,8 +192,10 @@ AXI read and write of one register performed in one cycle   the read returns the
 AXI read and write of the gain window pending together      the read is sent to the core first
 configuration write and play-out read of one gain word      the play-out read returns the old word, and the write is
 in one cycle                                                performed in the next free cycle
-strobe in the cycle in which a buffer enters FULL           the buffer is not seen, so the strobe underruns unless
-                                                            the segment in OUTPUT has positions left
+strobe sampled at edge 0 as a buffer enters FULL            a buffer FULL after edge 0 is seen, and one that becomes
+                                                            FULL at edge 1 or later is not, so the strobe then
+                                                            underruns unless the segment in OUTPUT has positions
+                                                            left (specification, section 6.1)
 strobe while a pass reads columns                           ignored, counted in STROBE_ERRORS
 strobe with no segment ready                                underrun, counted in UNDERRUNS, no beam words
 segment end with no EMPTY buffer                            waits with the link stalled, nothing is lost
@@ -185,12 +204,18 @@ the segment
 write of PASS_ORDER or PASS_DIR between strobes of one      takes effect at the next segment's first strobe
 segment
 write of PASS_CFGp during pass p                            takes effect at the next strobe that plays pass p
-EVENTS clear in the cycle an event is set                   the event stays set
-gain access while the core is in reset                      SLVERR, no effect
+event set at the edge at which an EVENTS clear acts         the event stays set (section 2.1)
+gain access while the core is in reset                      SLVERR, no effect (section 2.2)
 gain access outstanding when the core reset begins          SLVERR, the word holds its old or its new value
+write whose address and data are held when rst_axi_n        may be performed until the clocked AXI reset is
+falls                                                       asserted, on any register or the gain window, and its
+                                                            response is not given
+write presented while rst_axi_n is low, before the clocked  can be taken and performed inside the block although
+AXI reset is asserted                                       the ready outputs are low, and is performed again when
+                                                            it is taken after the release
 AXI access in the first cycle after rst_axi_n rises         waits for ready, then completes normally
 link word in the first cycle after rst_core_n rises         waits for trap_ready, then is accepted and rendered
-strobe in the first cycle after rst_core_n rises            lost and not counted, because the clocked reset still
+strobe in the first four cycles after rst_core_n rises      lost and not counted, because the clocked reset still
                                                             holds the strobe register
 =========================================================== ==========================================================
 
@@ -226,12 +251,13 @@ write performed in the clk_axi cycle of the strobe          the pass gets the ne
 write while a pass plays                                    the pass keeps its mask, and the next pass that starts
                                                             gets the new value
 strobe ignored or underrun                                  no mask changes
-write while rst_axi_n is low                                not accepted, because the ready outputs are low (section
-                                                            1.3), so the write waits and completes after the release
-write accepted before rst_axi_n falls                       can still be performed until the clocked AXI reset is
-                                                            asserted, which then returns BEAM_BLANK to its reset
-                                                            value (0, or 0xFF in release 1.3), and a pass
-                                                            that starts in between can latch the written value
+write while rst_axi_n is low                                not accepted at the port, because the ready outputs are
+                                                            low (section 1.3), so the write waits and completes
+                                                            after the release (section 3)
+write accepted before rst_axi_n falls                       can still be performed (section 3), and the clocked AXI
+                                                            reset then returns BEAM_BLANK to its reset value (0, or
+                                                            0xFF in release 1.3), so a pass that starts in between
+                                                            can latch the written value
 write in the first cycle after rst_axi_n rises              waits for ready, then completes normally
 write while only rst_core_n is low                          completes with OKAY, because the register lives on
                                                             clk_axi, and the first pass after the reset gets the

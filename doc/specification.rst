@@ -133,10 +133,10 @@ Bits       Field        Format  Meaning
 19:2       ``xl``       u10.8   left side, in 1/256 pixel from the segment's left edge
 37:20      ``xr``       u10.8   right side
 49:38      ``y0_bot``   u4.8    bottom edge height at the left side, 1/256 pixel
-69:50      ``s_bot``    s4.15   bottom edge slope dy/dx
+69:50      ``s_bot``    s5.15   bottom edge slope dy/dx
 82:70      ``i_bot``    u5.8    bottom edge inverse slope, magnitude of dx/dy
 94:83      ``y0_top``   u4.8    top edge height at the left side
-114:95     ``s_top``    s4.15   top edge slope
+114:95     ``s_top``    s5.15   top edge slope
 127:115    ``i_top``    u5.8    top edge inverse slope
 ========== ============ ======= ===================================================
 
@@ -149,12 +149,15 @@ pixel and row k spans 256k to 256k + 256.
 ------------
 
 A trapezoid command is accepted when ``xl <= xr <= 131072``. A trapezoid
-with ``xl == xr`` touches no pixel and is discarded without being counted.
-A trapezoid whose sides break the rule, and every command with a reserved
-code, is dropped and counted as malformed (register ``DROP_COUNT`` and
-event ``DROP``). A segment end command closes the segment that is being
-rendered; its other fields are ignored. A segment end with no trapezoid
-before it renders an all-zero segment.
+with ``xl == xr <= 131072`` touches no pixel and is discarded without being
+counted. A trapezoid whose sides break the rule, and every command with a
+reserved code, is dropped and counted as malformed (register
+``DROP_COUNT`` and event ``DROP``). A malformed command is counted when it
+leaves the link register or skid buffer of the link input for decode,
+which can be some cycles after its transfer while the walker waits for a
+buffer (section 5.2). A segment end command closes the segment that is
+being rendered; its other fields are ignored. A segment end with no
+trapezoid before it renders an all-zero segment.
 
 2.2 Decoder contract
 --------------------
@@ -417,14 +420,14 @@ finishes with the settings that it latched, whatever is written meanwhile.
 A strobe is handled as below.
 
 - A strobe sampled while a pass is still reading columns (fewer than 512
-  cycles after the previous accepted strobe) is ignored and counted in
-  ``STROBE_ERRORS`` (event ``STROBE``). Strobes exactly 512 cycles apart
-  play back to back.
+  cycles after the previous strobe that started a pass) is ignored and
+  counted in ``STROBE_ERRORS`` (event ``STROBE``). Strobes exactly 512
+  cycles apart play back to back.
 - Otherwise, when the segment in OUTPUT has positions left, the next
   position plays.
-- Otherwise, when a buffer is FULL in the cycle after the strobe is
-  sampled, the oldest one starts its first position. A buffer that enters
-  FULL in that same cycle is not seen, so the strobe underruns.
+- Otherwise, when a buffer is FULL after the edge that samples the strobe
+  (edge 0, section 6.2), the oldest one starts its first position. A
+  buffer that becomes FULL at edge 1 or later is not seen by that strobe.
 - Otherwise the strobe underruns. Nothing is played, ``beam_valid`` stays
   low, and the strobe is counted in ``UNDERRUNS`` (event ``UNDERRUN``).
 
@@ -481,7 +484,11 @@ which is column 511 of the segment played before. The pass reader keeps
 the last column of the segment in play-out and makes it the edge column
 at the next segment's first pass. Both are cleared to zero by a core
 reset and by a write of 1 to ``CTRL.STRIPE_START``, which marks the
-start of a new stripe. A strobe that underruns does not change them.
+start of a new stripe. A strobe that underruns does not change them. A
+pass that reads column 511 after the write keeps it again, and a write
+during a pass clears the edge column that the pass uses, so
+``CTRL.STRIPE_START`` must be written while no pass plays, after the last
+pass of one stripe and before the first strobe of the next.
 
 6.4 Beam lane arithmetic
 ------------------------
@@ -649,6 +656,10 @@ rst_axi_n   4 cycles of clk_axi     the AXI slave and every configuration regist
                                     finishes with the settings it latched
 =========== ======================= =================================================
 
+The clocked core reset holds the strobe register until the fourth
+``clk_core`` edge after ``rst_core_n`` rises, so a strobe in any of the
+first four cycles after the rise is lost and not counted.
+
 In releases 1.1 and 1.2, an AXI reset alone returns ``BEAM_BLANK`` to 0,
 and in release 1.3 to 0xFF. A pass in progress finishes with the mask that
 it latched, and the next pass gets the reset value unless software has
@@ -659,7 +670,8 @@ markers. ``BEAM_BLANK`` keeps its value through a core reset, as every
 configuration register does.
 
 A gain-window access while the core is in reset is answered with SLVERR
-and has no effect. An access that is outstanding when the core's reset
+and has no effect (the interface document, section 2.2, says which
+accesses count). An access that is outstanding when the core's reset
 begins is ended with SLVERR. Its word holds either its old or its new
 value, and no other word changes. An AXI reset during a gain-window access
 lets the core side complete the access, whose acknowledge is then

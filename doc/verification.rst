@@ -92,8 +92,10 @@ buffer EMPTY after its fourth pass           768 to 780 after the fourth strobe
 ============================================ ==========================================
 
 The least render cycles of a segment are the larger of its number of
-stack columns and its pixel updates divided by N. A strobe plays a segment
-only when the segment entered FULL before the strobe's cycle.
+stack columns and its pixel updates divided by N. In the model, a strobe
+plays a segment only when the segment entered FULL before the strobe's
+cycle, and a plan in which the two can meet is refused, because its
+outcomes differ between the bounds.
 
 1.5 Self-test
 -------------
