@@ -212,7 +212,7 @@ def main():
     words = []
     exact_words = []
     formula_words = []
-    histogram = {}
+    histograms = {"directed": {}, "random": {}}
     compared = differing = worst = 0
     failures = []
     for segment in segments:
@@ -241,6 +241,7 @@ def main():
                 difference = formula[column][row] - exact[column][row]
                 if exact[column][row] or formula[column][row]:
                     compared += 1
+                    histogram = histograms["random" if segment.name.startswith("random") else "directed"]
                     histogram[difference] = histogram.get(difference, 0) + 1
                     if difference:
                         differing += 1
@@ -256,9 +257,10 @@ def main():
     (arguments.out / "sizes.hex").write_text(f"{len(words):08x}\n{len(segments):08x}\n")
 
     cases = sum(len(segment.cases) for segment in segments)
-    spread = ", ".join(f"{difference:+d}: {count}" for difference, count in sorted(histogram.items()))
-    print(f"{cases} trapezoids in {len(segments)} segments, {compared} pixels with a code, "
-          f"formula minus exact: {spread}")
+    print(f"{cases} trapezoids in {len(segments)} segments, {compared} pixels with a code")
+    for kind, histogram in histograms.items():
+        spread = ", ".join(f"{difference:+d}: {count}" for difference, count in sorted(histogram.items()))
+        print(f"{kind} cases, {sum(histogram.values())} pixels, formula minus exact: {spread}")
     for failure in failures[:SHOWN]:
         print(f"COVERAGE FAIL: {failure}")
     if len(failures) > SHOWN:
