@@ -305,3 +305,23 @@ Q5   the plan gave the models' clock shift as   minor    the plan gives the late
      sink moved 0.176 ns, the earliest 0.084
      ns, and the AXI setup arc 0.007 ns
 ==== ========================================== ======== ============================================== ==========================================
+
+9 Pixel codes
+=============
+
+The codes of the coverage units were compared with the exact area of the
+pixel rounded half up, which the statement of work asks for, after every
+release was built. The case below fails in every release, and it has no
+fix within the locked outline.
+
+==== ========================================== ======== ============================================== ==========================================
+Item Failing case                               Severity Fix                                            Covered by
+==== ========================================== ======== ============================================== ==========================================
+C1   a flat sliver 4/256 pixel high in pixel    serious  none: the exact code needs a division by each  the coverage check, which fails on the
+     (3, 0), sides 768 and 1024, is coded 2              sloped edge's slope field in every pixel at    model and on the RTL of releases 1.0, 1.3
+     where its area gives 4; over random                 four pixels a cycle, about 85,000 um2 a        and 2.0 (1,771 of 18,368 pixels, up to 3
+     trapezoids within the decoder contract              divider against about 43,000 um2 that the die  codes); open item ``coverage_exact_area``
+     8.9% of the pixels are one code off and             limit leaves (run 043)                         (run 043)
+     0.4% two, by the formula of specification
+     sections 3.1 to 3.4
+==== ========================================== ======== ============================================== ==========================================

@@ -12,9 +12,9 @@ Kasolite-RAS stripe rasterizer
 
 Kasolite-RAS renders fractured trapezoids into gray-level pixels for one
 eight-beam group of a laser mask writer. It takes trapezoids from the
-upstream decoder on a 128-bit valid/ready link, computes the exact area of
-each trapezoid in every pixel of a 512-column segment of the eight-row
-stripe, and plays each rendered segment out four times, once per
+upstream decoder on a 128-bit valid/ready link, computes the area of each
+trapezoid in every pixel of a 512-column segment of the eight-row stripe
+as an 8-bit code (section 3), and plays each rendered segment out four times, once per
 interleaved pass, as 6-bit intensities for eight acousto-optic beams. The
 chip carries four copies of the block. One copy is hardened flat as the
 level ``kasolite_ras`` in IHP SG13G2 at 133 MHz (7.52 ns).
@@ -224,14 +224,15 @@ computed in integers. ``I`` is the edge's inverse slope field.
     p  = clamp(lo, 0, 256)      q  = clamp(hi, 0, 256)
     A2 = 512 * (w - t1) + (t1 - t0) * (p + q)
 
-A2 is twice the area below the edge inside the pixel's row band, in units
-of (1/256 pixel)^2. The lengths t0 and t1 run from the end of the span at
+A2 approximates twice the area below the edge inside the pixel's row
+band, in units of (1/256 pixel)^2. The lengths t0 and t1 run from the end of the span at
 which the edge is lowest: t0 to where the edge enters the row band and t1
 to where it leaves through the band's top. Over ``w - t1`` the band is
 full, and over ``t1 - t0`` the edge rises from p to q. A flat edge has the
 largest I, so that t1 reaches w and the second term alone remains, except
-within 8/256 pixel below the band's top, where the pixel can gain up to
-two codes. All values fit the widths below, so the formula never
+within 8/256 pixel below the band's top, where A2 is up to two codes too
+large, so that the pixel loses up to two codes under such a bottom edge
+and gains up to two under such a top edge. All values fit the widths below, so the formula never
 overflows.
 
 ========== =========== =================================
@@ -255,8 +256,19 @@ zero, which also defines the result where the edges cross:
     cov2 = max(0, A2_top - A2_bot)
     code = (cov2 * 255 + 65536) >> 17
 
-The code is the area rounded half up to 8 bits, so a full pixel
+The code is cov2 rounded half up to 8 bits, so a full pixel
 (``cov2 = 131072``) gives 255.
+
+The code is not the exact area of the pixel rounded half up, which the
+statement of work asks for. The heights of section 3.1 are truncated to
+1/256 pixel, t0 and t1 are truncated and come from the rounded inverse
+slope, and a flat edge within 8/256 pixel below the band's top is taken
+to rise through it, so the code of a pixel can differ from
+``floor(255 * A + 1/2)`` for its exact area A by up to 3. Over random
+trapezoids within the decoder contract, 4.4% of the pixels are one code
+low, 4.5% one code high and 0.4% two codes off (run 043). The exact code
+needs a division by each sloped edge's slope field in every pixel, which
+does not fit the die, so the miss is an open item of every release.
 
 3.5 Stacks and packing
 ----------------------

@@ -868,3 +868,47 @@ and every level gave SIGNOFF PASS with its seven DEFs unchanged. Every own
 check and bad case passed but the clock-tree check, whose slew item fails
 on every release, so the run ended ``signoff: FAIL`` (run 041). The target
 stops at its start with less than 35 GB free under the build folder.
+
+9 Pixel codes against the exact area
+====================================
+
+The statement of work asks for the exact area of the trapezoid in each
+pixel, rounded half up to an 8-bit code. The bench compares the RTL with
+the model's formula (Kasolite-RAS specification, sections 3.1 to 3.4), so
+it cannot see where the formula departs from the exact area. The coverage
+check does, and it fails on every release (run 043).
+
+``checks/coverage_exact.py`` writes 18 segments of 2,424 trapezoids in
+all, each on columns of its own, as listed in the table below. It
+integrates the area of each pixel in rational arithmetic, piece by piece
+between the points where an edge meets a band limit or the other edge,
+and requires the pixel areas of each trapezoid to add up to the
+trapezoid's area. It then compares the model's codes with
+``floor(255 * A + 1/2)`` and prints the differences of the directed and
+the random cases apart.
+
+================ ======== =====================================================
+Segments         Count    Trapezoids
+================ ======== =====================================================
+slivers          1        the flat 4/256 sliver of pixel (3, 0), a rectangle
+                          from 768 to 1020, and flat edges 1/256 to 8/256
+                          pixel below a row's top, as bottom and as top edge,
+                          over a full column, a partial one and three columns
+sloped           1        both edges rising and falling at slopes from 1/64
+                          to 31/2, at two offsets in the first column, and
+                          the sloped failing case in columns 238 to 246
+random           16       trapezoids within the decoder contract, with edges
+                          flat or of slopes up to 1/32, 2 or 16, up to 7
+                          columns wide
+================ ======== =====================================================
+
+``checks/coverage_exact_tb.sv`` sends the same link words to the RTL of
+releases 1.0, 1.3 and 2.0, plays every segment out with strobes 600 cycles
+apart, and at each segment's end reads its render buffer from the SRAM
+models. ``make coverage-exact`` holds the buffers to the exact codes and
+fails: 1,771 of 18,368 pixels differ by up to 3 codes, the same pixels in
+the model and in all three RTL copies. ``make coverage-exact-formula``
+holds them to the model's codes and passes, which shows that the
+testbench reads the buffers right. The area sum was seen to fail on a
+first set of directed cases whose edges crossed. Neither target runs in
+CI, and ``make signoff`` runs both beside the releases.

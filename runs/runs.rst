@@ -111,6 +111,8 @@ Run   Commit or state           Stage reached WNS (ns) TNS    Hold     Overflow 
                                 FAIL
 042   ae7e1b6, release 1.4      release       +0.327   0      +0.063   -            0     1,001,235    53.47%
                                 PASS                                                      um2
+043   3f25f7a, pixel codes      coverage      -        -      -        -            -     -            -
+      against the exact area    check FAIL
 ===== ========================= ============= ======== ====== ======== ============ ===== ============ ======
 
 Run 000 gives the estimate of synthesis and the cell area before the scan
@@ -154,6 +156,10 @@ run 040 the clock slew and the models' insertion arcs measured on every
 released layout. Run 041 is the clean-checkout ``make signoff`` of the
 seven releases, whose first row gives the worst of all seven, and run 042
 the release run of release 1.4 from commit ae7e1b6.
+Run 043 holds the pixel codes of the model and of the RTL of releases
+1.0, 1.3 and 2.0 to the exact area rounded half up, and records the
+synthesis trials that put the exact code beyond the die limit. No layout
+changed.
 The overflow of runs 028 and 033 counts the gcell edges over the tracks
 at placement, with those over the adjusted capacity in brackets.
 

@@ -2,9 +2,9 @@
 
 Kasolite-RAS is the gray-level stripe rasterizer of one eight-beam group of
 a laser mask writer's data path, in IHP SG13G2 at 133 MHz. It takes
-fractured trapezoids on a 128-bit valid/ready link, computes the exact area
-of each trapezoid in every pixel of a 512-column segment of the eight-row
-stripe, and plays each segment four times, once per interleaved pass, as
+fractured trapezoids on a 128-bit valid/ready link, computes the area of
+each trapezoid in every pixel of a 512-column segment of the eight-row
+stripe as an 8-bit code, and plays each segment four times, once per interleaved pass, as
 6-bit intensities for eight beams. Four coverage units, three rotating
 segment buffers in six 256x64 SRAM macros and a seventh macro of per-beam
 gains are hardened flat as the level `kasolite_ras`.
@@ -62,7 +62,17 @@ passed) and release 2.1 at revision 0.1.4 of the cell library (run 037,
 release 2.0's layout; release commit 29b00a2, release run 038 SIGNOFF PASS
 with 32 passed) and release 1.4 at revision 0.1.4 (run 039, release 1.3's
 layout; release commit ae7e1b6, release run 042 SIGNOFF PASS with 32 passed).
-Every target of the specification below is met. The project's own checks pass on the seven
+Every target of the specification below is met. The pixel codes are not
+the exact area of the pixel rounded half up that the statement of work
+asks for: every release codes a pixel by the formula of specification
+sections 3.1 to 3.4, which is up to 3 codes off, and over random
+trapezoids within the decoder contract 8.9% of the pixels are one code off
+and 0.4% two (run 043). The exact code needs a divider by each sloped
+edge's slope field for each edge of each coverage unit, and eight of them
+take about 16 times the cell area that the die limit leaves, so the miss
+stands in `signoff/pending` (`coverage_exact_area`), and `make
+coverage-exact` fails on the model and on the RTL of every release. The
+project's own checks pass on the seven
 layouts and their final netlists but one: since run 040 the clock-tree
 check also reads the slew at every pin of both trees, and on every
 released layout it finds pins over the 150 ps that the tree is built to
@@ -91,6 +101,7 @@ uncertainty, in modes `func` and `shift`.
 | Port budgets | link 3.0, strobe 3.4, beam 3.8, AXI 6.8 ns | met; port registers within 0.108 ns of the mean arrival | met; within 0.110 ns; AXI input setup 4.044 ns (slow) | met, as release 1.1; within 0.110 ns | met, as release 1.2; within 0.110 ns | sign-off sdc, clocks; `doc/integration.rst` section 12 |
 | Render time of a segment | at most 2,048 cycles | 1,648 cycles (workload, 10 segments) | 1,648 cycles | 1,648 cycles | 1,648 cycles | bench run workload |
 | Beam-word latency | at most 10 cycles, one value | 9 cycles in all 324 passes of the twelve runs, both directions | 9 cycles in all 568 passes, masks set, every order of the four passes in both directions | 9 cycles, bench of release 1.1 | 9 cycles in all 600 passes, also with every beam blanked from reset | bench, `doc/testbench.rst` sections 10 and 11 |
+| Pixel code | exact area of the pixel, rounded half up (statement of work, Function) | **missed**: the formula of specification section 3, up to 3 codes off; 8.9% of random pixels within the decoder contract one code off, 0.4% two (run 043) | missed, as release 1.0 | missed, as release 1.0 | missed, as release 1.0 | `make coverage-exact` |
 | Outline | 3:2, long side east-west, 53% | 2,152.80 x 1,436.40 um core, 53.19% routed; die 3,170,522 um2 (goal at most 3,250,000) | same outline, 53.32% routed | same outline, 53.47% routed with 18 spare groups | same outline, 53.47% routed | `make floorplan-check-final`, sign-off goals |
 | Pin edges | link, clocks, strobe west; beam east; AXI north | held | unchanged (frozen ports, pins, pin order) | unchanged (frozen ports, pins, pin order) | unchanged (frozen ports, pins, pin order) | `make floorplan-check-final`, sign-off frozen |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met, 0 router violations, DRC (with the kit's extra rules, run 017) and LVS clean | met, 0 router violations, DRC and LVS clean | met, 0 router violations, DRC (with the kit's extra rules) and LVS clean | met, new wires on Metal1 to Metal3 only, 0 router violations, DRC (with the kit's extra rules) and LVS clean | sign-off routing, drc, lvs |
@@ -289,8 +300,10 @@ shift and four-state on every release, the spare check on releases 1.2 to
 2.1, the mask XOR of release 1.3 against release 1.2, the views of
 release 1.4 against release 1.3's, and the planted fault at both
 revisions of releases 2.1 and 1.4 (`make fault-revisions`,
-`make fault-revisions-133`). The target fails if any sign-off or own
-check fails, and names the releases. It stops at its start when the build
+`make fault-revisions-133`). Beside the releases, the pixel codes of the
+RTL of releases 1.0, 1.3 and 2.0 are held to the exact area (`make
+coverage-exact coverage-exact-formula`, listed as `rtl`). The target
+fails if any sign-off or own check fails, and names the releases. It stops at its start when the build
 folder's disk has less free space than a whole run was measured to need
 (`SIGNOFF_DISK_GB`, 35 GB: run 041 used 31.8 GB). Its failures are the next work.
 
@@ -301,6 +314,24 @@ g145pdk-correlation` compares it with sign-off endpoint by endpoint (run
 036).
 
 ## Not run or not checked
+
+For the pixel codes (run 043):
+
+- `make coverage-exact` holds 2,424 trapezoids in 18 segments (flat
+  slivers 1/256 to 8/256 pixel below a row's top as bottom and as top
+  edge, edges at slopes from 1/64 to 31/2, the failing cases, and random
+  trapezoids within the decoder contract) to the exact area rounded half
+  up. It fails on the model and on the RTL of releases 1.0, 1.3 and 2.0:
+  1,771 of 18,368 pixels differ, by up to 3 codes. `make
+  coverage-exact-formula` passes on the same segments, so the RTL equals
+  the specification's formula in every pixel. Neither runs in CI.
+- The mend was not made. The exact code needs, for each edge of each
+  coverage unit, a divider of the area by the slope field (85,156 um2
+  alone in synthesis, and 346,522 um2 for one whole exact unit), against
+  about 43,000 um2 of cells that the die limit of 3,250,000 um2 leaves at
+  53% utilization. No release, layout or view changed.
+- The comment banner of `rtl/coverage_unit.sv` and the model's docstrings
+  still speak of the exact area, because both files are locked.
 
 For release 1.4:
 
@@ -340,8 +371,6 @@ For release 1.4:
   rules were not run.
 - The views of releases 1.0 to 1.3 stay as they were, written with the
   platform's 2-ohm cuts; release 1.4's replace release 1.3's for the chip.
-
-For release 2.1 and the grade's flow at revision 0.1.4:
 
 For release 2.1 and the grade's flow at revision 0.1.4:
 
