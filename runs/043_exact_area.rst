@@ -81,12 +81,24 @@ simulated against the exact area of ``checks/coverage_exact.py`` on
 20,000 pixels of random trapezoids within the decoder contract, with no
 difference. Its source is given below.
 
+Two other forms avoid the divider. The rounding can be decided by
+multiplying each edge's area numerator (51 bits) with the other edge's
+slope (20 bits) and comparing the difference with the code's thresholds,
+or each trapezoid can carry a reciprocal of each slope to 32 bits, by
+which every pixel multiplies its numerator before a correction step. One
+multiplier of each form was synthesized the same way. Both meet 7.52 ns,
+and each form needs at least eight of them, two for each coverage unit,
+beside the squares of the numerators and the threshold or correction
+logic.
+
 ================================== ====== ============ ==================
 Trial                              Cells  Area (um2)   Delay at 7.52 ns
 ================================== ====== ============ ==================
 present coverage unit (5 stages)   3,428  42,633       met
 51-by-21-bit divider alone         8,231  85,156       missed by 65.3 ns
 exact coverage unit, one stage     35,313 346,522      missed by 122.1 ns
+51-by-20-bit multiplier alone      4,313  46,447       met
+51-by-32-bit multiplier alone      6,895  72,676       met
 ================================== ====== ============ ==================
 
 The die limit of 3,250,000 um2 (``die_area_um2``) at 53% utilization,
@@ -94,7 +106,10 @@ within half a point, leaves about 43,000 um2 of cells above release 1.3's
 1,653,000 um2 of cells and macros (a core of 2,180 x 1,455 um in a die
 with release 1.3's margins). Eight dividers alone take about 681,000 um2
 before the ten or more pipeline stages that they need at 7.52 ns, and four
-exact units about 1,386,000 um2, 16 and 32 times that.
+exact units about 1,386,000 um2, 16 and 32 times that. Eight multipliers
+of the cross-multiplied form take about 372,000 um2 and eight of the
+reciprocal form about 581,000 um2, 9 and 14 times that, before the rest
+of either form.
 The grade has the same die limit at a shorter period. The mend was
 therefore not made, and the miss stands in ``signoff/pending``
 (``coverage_exact_area``).
@@ -149,7 +164,8 @@ therefore not made, and the miss stands in ``signoff/pending``
    endmodule
 
 The divider trial registers a 51-bit numerator and a 21-bit divisor and
-then ``quot <= 32'(n_q / d_q); rem <= 21'(n_q % d_q);``. Inputs ``*_ya``
+then ``quot <= 32'(n_q / d_q); rem <= 21'(n_q % d_q);``, and each
+multiplier trial registers its two operands and then ``p <= x_q * y_q;``. Inputs ``*_ya``
 and ``*_yb`` are the walker's full 32-bit heights at both ends of the
 span, and ``*_m`` the magnitudes of the slope fields.
 
