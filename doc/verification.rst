@@ -648,6 +648,8 @@ ebb646d             11 min 34 s            as 69f258d, no other run on the machi
                                            groups after release 1.3's groups, beside the
                                            own checks of release 1.4 on the same machine
 d2e8919             11 min 35 s            as 4692425, no other run on the machine
+f2ddc27             6 min 47 s             as 4692425, no other run, on a new machine of
+                                           the same kind (15 cores, 47 GB)
 =================== ====================== ===================================================
 
 The times of c1ee738, 5926aeb and 0b03e59 are upper bounds, because
