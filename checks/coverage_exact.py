@@ -3,11 +3,7 @@
 # Pixel codes against the exactly rounded trapezoid area
 # ------------------------------------------------------------------
 # Usage: python3 coverage_exact.py --model MODEL.py --out DIR [--seed N] [--random-segments N]
-# Writes DIR/link.hex (link words, segment ends included), DIR/exact.hex and DIR/formula.hex (512
-# column words a segment, from the exactly rounded area and from the model's section 3 formula) and
-# DIR/sizes.hex (word and segment counts) for checks/coverage_exact_tb.sv, then compares the model's
-# codes with the exact ones. It prints one "COVERAGE FAIL: " line a case with a differing pixel and a
-# "COVERAGE PASS: " line only when every pixel agrees.
+# The files in DIR are the vectors of checks/coverage_exact_tb.sv.
 
 import argparse
 import importlib.util
