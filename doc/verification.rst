@@ -870,6 +870,11 @@ and every level gave SIGNOFF PASS with its seven DEFs unchanged. Every own
 check and bad case passed but the clock-tree check, whose slew item fails
 on every release, so the run ended ``signoff: FAIL`` (run 041). The target
 stops at its start with less than 35 GB free under the build folder.
+On a new machine, from a clean checkout of 0979727, the same target with
+the coverage check beside the releases took 102 minutes and 30 GB. It
+built the seven DEFs again with their released SHA-256 and gave SIGNOFF
+PASS at every level, and it failed on the clock-tree slew of every release
+and on the coverage check alone (run 044).
 
 9 Pixel codes against the exact area
 ====================================

@@ -113,6 +113,11 @@ Run   Commit or state           Stage reached WNS (ns) TNS    Hold     Overflow 
                                 PASS                                                      um2
 043   3f25f7a, pixel codes      coverage      -        -      -        -            -     -            -
       against the exact area    check FAIL
+044   0979727, make signoff on  sign-off      +0.031   0      +0.063   -            0     -            -
+      a new machine             PASS x 7,
+                                clock and
+                                coverage
+                                checks FAIL
 ===== ========================= ============= ======== ====== ======== ============ ===== ============ ======
 
 Run 000 gives the estimate of synthesis and the cell area before the scan
@@ -160,6 +165,8 @@ Run 043 holds the pixel codes of the model and of the RTL of releases
 1.0, 1.3 and 2.0 to the exact area rounded half up, and records the
 synthesis trials that put the exact code beyond the die limit. No layout
 changed.
+Run 044 is ``make signoff`` of the seven releases on a new machine, from a
+clean checkout of 0979727, whose first row gives the worst of all seven.
 The overflow of runs 028 and 033 counts the gcell edges over the tracks
 at placement, with those over the adjusted capacity in brackets.
 

@@ -335,6 +335,13 @@ For the pixel codes (run 043):
 
 For release 1.4:
 
+- `make signoff` of the seven releases on a new machine, from a clean
+  checkout of 0979727 (run 044): 102 minutes, 30 GB. All seven DEFs were
+  built again with their released SHA-256, every level gave SIGNOFF PASS
+  (release 1.0 with 31 passed, the others with 32), and every own check
+  and bad case passed but the clock-tree check on every release and the
+  coverage check (`rtl`), the two items of `signoff/pending`. The run
+  therefore ended `signoff: FAIL`.
 - `make signoff` of the seven releases from a clean checkout of ae7e1b6
   (run 041), with the machine otherwise quiet until its last 10 minutes,
   when the release run 042 started: 179 minutes, at most 31.8 GB of disk.
