@@ -61,7 +61,7 @@ source says otherwise, beside release 1.3's at 0.1.3 (run 025).
 Target                          Release 1.4 (0.1.4)          Release 1.3 (0.1.3)          Source
 =============================== ============================ ============================ ======================
 clk_core 7.52 ns, slow, func    setup +0.327 ns              +0.522 ns                    slack
-typ / fast, func                +2.944 / +3.320 ns           +2.976 / +3.350 ns           slack
+typ / fast, func                +2.632 / +2.997 ns           +2.634 / +2.994 ns           slack
 shift, slow / typ / fast        +23.915 / +26.328 /          +24.047 / +26.429 /          slack
                                 +27.643 ns                   +27.727 ns
 hold, slow / typ / fast         +0.217 / +0.142 / +0.063 ns  +0.243 / +0.152 / +0.073 ns  slack (both modes)

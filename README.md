@@ -218,7 +218,7 @@ commit ae7e1b6.
 
 | Target | Limit | Release 1.4 (run 039) | Source |
 |---|---|---|---|
-| Core clock | 7.52 ns at slow, 1.08 V, 125 C | setup slack +0.327 ns; typ +2.944, fast +3.320 ns; shift +23.915 ns | sign-off slack |
+| Core clock | 7.52 ns at slow, 1.08 V, 125 C | setup slack +0.327 ns; typ +2.632, fast +2.997 ns; shift +23.915 ns | sign-off slack |
 | Hold | 0 ns with 0.05 ns uncertainty | +0.217 ns slow, +0.142 ns typ, +0.063 ns fast | sign-off slack |
 | Clock insertion delay | at most 2.7 ns | clk_core mean 1.762, latest 2.027 ns; clk_axi mean 1.741, latest 1.774 ns (slow) | `make clock-check BUILD=build/pdk133 GRADE=pdk` |
 | Clock skew | at most 0.6 ns | 0.481 ns over every sink, macros included (slow); clk_axi 0.112 ns | clock-tree check |
