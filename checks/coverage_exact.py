@@ -111,7 +111,7 @@ def flat(model, xl, xr, bottom, top):
 def sliver_segment(model):
     """The failing cases of the bottom and top edges 1/256 to 8/256 pixel below a row's top."""
     segment = Segment("slivers")
-    segment.add("issue case, sliver 4/256 in column 3", model,
+    segment.add("flat sliver 4/256 high in column 3", model,
                 lambda first: model.Command(model.TRAPEZOID, 768, 1024, 252, 0, 8191, 256, 0, 8191), 0)
     segment.next_column = 4
     segment.add("rectangle 768 to 1020", model, lambda first: flat(model, 256 * first, 256 * first + 256, 768, 1020), 1)
@@ -149,9 +149,9 @@ def sloped_segment(model):
                     return model.trapezoid(xl, xl + w, (b, b + s * w), (b + 600, b + 600 + 3 * s * w / 4))
 
                 segment.add(f"slope {sign * slope}, offset {offset}", model, build, (offset + width + 255) // COLUMN)
-    issue = model.Command(model.TRAPEZOID, 61072, 63069, 820, -1194, 7026, 1021, 0, 8191)
+    sloped = model.Command(model.TRAPEZOID, 61072, 63069, 820, -1194, 7026, 1021, 0, 8191)
     segment.next_column = max(segment.next_column, 238)
-    segment.add("issue case, sloped bottom in columns 238 to 246", model, lambda first: issue, 9)
+    segment.add("sloped bottom in columns 238 to 246", model, lambda first: sloped, 9)
     return segment
 
 

@@ -41,7 +41,7 @@ Lines from the logs:
    2424 trapezoids in 18 segments, 18368 pixels with a code
    directed cases, 565 pixels, formula minus exact: -2: 21, -1: 45, +0: 437, +1: 34, +2: 26, +3: 2
    random cases, 17803 pixels, formula minus exact: -2: 24, -1: 777, +0: 16160, +1: 801, +2: 41
-   COVERAGE FAIL: slivers: issue case, sliver 4/256 in column 3: 1 pixels, (3, 0) formula 2 exact 4
+   COVERAGE FAIL: slivers: flat sliver 4/256 high in column 3: 1 pixels, (3, 0) formula 2 exact 4
    COVERAGE FAIL: slivers: rectangle 768 to 1020: 1 pixels, (4, 3) formula 253 exact 251
    COVERAGE FAIL: 1771 of 18368 pixels differ from the exactly rounded area, by up to 3 codes
    coverage-exact-formula: PASS, release_1_0: 18 segments, 18335 pixels with a code equal the
