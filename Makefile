@@ -452,7 +452,6 @@ coverage_sim = $(1):$(COVERAGE_CASES)/$(1)_$(2).log:$(call sim_command,$(COVERAG
 
 .PHONY: coverage-cases coverage-exact coverage-exact-formula
 coverage-cases: metal-sources g145-sources
-	@$(need_simulator)
 	@mkdir -p $(COVERAGE_CASES) && rm -f $(COVERAGE_CASES)/*.hex
 	@python3 checks/coverage_exact.py --model $(METAL_SRC)/model/kasolite_model.py --out $(COVERAGE_CASES) \
 	    --seed $(COVERAGE_SEED) > $(COVERAGE_CASES)/model.log 2>&1; \
@@ -462,11 +461,13 @@ coverage-cases: metal-sources g145-sources
 	@$(call file_list,$(COVERAGE_CASES)/release_2_0.f,$(CELL_MODELS) $(call read_json,$(G145_JSON),["files"]) checks/coverage_exact_tb.sv)
 
 coverage-exact: coverage-cases
+	@$(need_simulator)
 	@$(run_check) --timeout 600 $@ "COVERAGE" \
 	    "model:$(COVERAGE_CASES)/model_exact.log:cat $(COVERAGE_CASES)/model.log; grep -q 'COVERAGE PASS: ' $(COVERAGE_CASES)/model.log" \
 	    "$(call coverage_sim,release_1_0,exact)" "$(call coverage_sim,release_1_3,exact)" "$(call coverage_sim,release_2_0,exact)"
 
 coverage-exact-formula: coverage-cases
+	@$(need_simulator)
 	@$(run_check) --timeout 600 $@ "COVERAGE" \
 	    "$(call coverage_sim,release_1_0,formula)" "$(call coverage_sim,release_1_3,formula)" "$(call coverage_sim,release_2_0,formula)"
 
