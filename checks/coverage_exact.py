@@ -90,18 +90,26 @@ def exact_pixels(model, commands):
 # Cases
 # ==================================================================
 class Segment:
-    def __init__(self, name):
+    def __init__(self, name, columns):
         self.name = name
+        self.columns = columns
         self.cases = []
         self.next_column = 0
 
-    def add(self, label, model, build, columns):
+    def add(self, label, build, columns):
         """Places a case of the given column count after the last one, one empty column apart."""
         first = self.next_column
-        if first + columns > model.COLUMNS:
+        if first + columns > self.columns:
             raise ValueError(f"segment {self.name} is full at case {label}")
         self.cases.append((label, build(first)))
         self.next_column = first + columns + 1
+
+    def put(self, label, command):
+        """Keeps a case where its sides lie, with the next case after it."""
+        if command.xl // COLUMN < self.next_column:
+            raise ValueError(f"case {label} of segment {self.name} meets the case before it")
+        self.cases.append((label, command))
+        self.next_column = max(self.next_column, (command.xr - 1) // COLUMN + 1)
 
 
 def flat(model, xl, xr, bottom, top):
@@ -110,11 +118,9 @@ def flat(model, xl, xr, bottom, top):
 
 def sliver_segment(model):
     """The failing cases of the bottom and top edges 1/256 to 8/256 pixel below a row's top."""
-    segment = Segment("slivers")
-    segment.add("flat sliver 4/256 high in column 3", model,
-                lambda first: model.Command(model.TRAPEZOID, 768, 1024, 252, 0, 8191, 256, 0, 8191), 0)
-    segment.next_column = 4
-    segment.add("rectangle 768 to 1020", model, lambda first: flat(model, 256 * first, 256 * first + 256, 768, 1020), 1)
+    segment = Segment("slivers", model.COLUMNS)
+    segment.put("flat sliver 4/256 high in column 3", flat(model, 768, 1024, 252, 256))
+    segment.add("rectangle 768 to 1020", lambda first: flat(model, 256 * first, 256 * first + 256, 768, 1020), 1)
     spans = (("full column", 0, 256, 1), ("partial column", 40, 190, 1), ("three columns", 100, 572, 3))
     for depth in range(1, 9):
         row = depth % 8
@@ -127,7 +133,7 @@ def sliver_segment(model):
                 ("top edge, bottom one row down", max(0, row_top - 512), row_top - depth),
             )
             for edge_name, bottom, top in edges:
-                segment.add(f"{edge_name}, {depth}/256 below row {row}, {span_name}", model,
+                segment.add(f"{edge_name}, {depth}/256 below row {row}, {span_name}",
                             lambda first, s=start, e=end, b=bottom, t=top: flat(model, 256 * first + s, 256 * first + e, b, t),
                             columns)
     return segment
@@ -135,7 +141,7 @@ def sliver_segment(model):
 
 def sloped_segment(model):
     """The sloped failing case, and both edges rising and falling through rows at several slopes."""
-    segment = Segment("sloped")
+    segment = Segment("sloped", model.COLUMNS)
     slopes = (Fraction(1, 64), Fraction(1, 16), Fraction(1, 4), Fraction(1, 2), Fraction(1), Fraction(3),
               Fraction(31, 2))
     for slope in slopes:
@@ -148,10 +154,9 @@ def sloped_segment(model):
                     xl = COLUMN * first + o
                     return model.trapezoid(xl, xl + w, (b, b + s * w), (b + 600, b + 600 + 3 * s * w / 4))
 
-                segment.add(f"slope {sign * slope}, offset {offset}", model, build, (offset + width + 255) // COLUMN)
-    sloped = model.Command(model.TRAPEZOID, 61072, 63069, 820, -1194, 7026, 1021, 0, 8191)
-    segment.next_column = max(segment.next_column, 238)
-    segment.add("sloped bottom in columns 238 to 246", model, lambda first: sloped, 9)
+                segment.add(f"slope {sign * slope}, offset {offset}", build, (offset + width + 255) // COLUMN)
+    segment.put("sloped bottom in columns 238 to 246",
+                model.Command(model.TRAPEZOID, 61072, 63069, 820, -1194, 7026, 1021, 0, 8191))
     return segment
 
 
@@ -180,13 +185,13 @@ def random_command(model, rng, first):
 
 
 def random_segment(model, rng, index):
-    segment = Segment(f"random {index}")
+    segment = Segment(f"random {index}", model.COLUMNS)
     while True:
         first = segment.next_column
         command, columns = random_command(model, rng, first)
         if first + columns > model.COLUMNS:
             return segment
-        segment.add(f"random trapezoid {len(segment.cases)}", model, lambda _, c=command: c, columns)
+        segment.add(f"random trapezoid {len(segment.cases)}", lambda _, c=command: c, columns)
 
 
 # ==================================================================

@@ -248,7 +248,7 @@ block's sign-off (`doc/integration.rst` sections 16 and 17).
 | `tests/` | generated vectors (`tests/cases/`), planted faults (`tests/faults/`) and unit testbenches |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | layout stages from floorplan to the routed repair, the release 1.1 ECO stages, the release 1.2 spare stage, the release 1.3 metal stage, the settings of the grade at 0.1.4 and of release 1.4's views, the LEF's cut resistance, the correlation with sign-off, views, pictures and records |
-| `checks/` | the project's own checks (floorplan, scan shift, four-state, clock tree, views, spares, mask XOR) |
+| `checks/` | the project's own checks (floorplan, scan shift, four-state, clock tree, views, spares, mask XOR, pixel codes against the exact area) |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | tool commands, synthesis script and versions (see `tools/README.rst`) |
