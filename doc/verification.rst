@@ -651,6 +651,7 @@ d2e8919             11 min 35 s            as 4692425, no other run on the machi
 f2ddc27             6 min 47 s             as 4692425, no other run, on a new machine of
                                            the same kind (15 cores, 47 GB)
 494b2b6             6 min 28 s             as f2ddc27
+33a0fcd             6 min 19 s             as f2ddc27
 =================== ====================== ===================================================
 
 The times of c1ee738, 5926aeb and 0b03e59 are upper bounds, because
