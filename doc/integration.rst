@@ -275,8 +275,8 @@ rst_axi_n   4 cycles of clk_axi     the AXI slave and every configuration regist
                                     finishes with the settings it latched
 =========== ======================= =================================================
 
-A gain-window access while the core is in reset ends with SLVERR
-(interface document, section 2.2). A link
+A gain-window access around a core reset can end with SLVERR, at the
+edges given in the interface document, section 2.2. A link
 word in the first cycle after ``rst_core_n`` rises waits for
 ``trap_ready``, and a strobe in any of the first four cycles is lost and
 not counted.

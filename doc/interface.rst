@@ -156,13 +156,16 @@ set.
 Word w (0 to 255) of the gain memory is reached at offset 0x800 + 8w for
 bytes 0 to 3 (beams 0 to 3) and 0x800 + 8w + 4 for bytes 4 to 7 (beams 4
 to 7). Word w holds pass ``w >> 6`` and zone ``w & 63``. A write changes
-the bytes whose strobes are set. The response is OKAY, or SLVERR while the
-core is in reset (specification, section 9.2). The core is in reset, as
-``STATUS`` bit 13 shows, while its clocked reset holds, until the fourth
-``clk_core`` edge after ``rst_core_n`` rises. A gain read whose address is
-taken, or a gain write whose address and data are both held with no write
-response waiting, while the core is in reset ends with SLVERR and has no
-effect.
+the bytes whose strobes are set. The response is OKAY unless the core
+reset refuses the access. The core is in reset, as ``STATUS`` bit 13
+shows, while its clocked reset holds, until the fourth ``clk_core`` edge
+after ``rst_core_n`` rises.
+
+A gain read ends with SLVERR, and has no effect, when the core is in reset
+in the last ``clk_core`` cycle before the ``clk_axi`` edge that takes its
+address. A gain write does so when the core is in reset in the last
+``clk_core`` cycle before the ``clk_axi`` edge that follows the one at
+which its address and data are both held with no write response waiting.
 
 2.3 Beam blanking
 -----------------
@@ -205,7 +208,7 @@ write of PASS_ORDER or PASS_DIR between strobes of one      takes effect at the 
 segment
 write of PASS_CFGp during pass p                            takes effect at the next strobe that plays pass p
 event set at the edge at which an EVENTS clear acts         the event stays set (section 2.1)
-gain access while the core is in reset                      SLVERR, no effect (section 2.2)
+gain access refused by the core reset                       SLVERR, no effect, checked as given in section 2.2
 gain access outstanding when the core reset begins          SLVERR, the word holds its old or its new value
 write whose address and data are held when rst_axi_n        may be performed until the clocked AXI reset is
 falls                                                       asserted, on any register or the gain window, and its

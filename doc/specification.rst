@@ -681,14 +681,14 @@ latched copy and the lanes' stage-9 copies, together with the first-column
 markers. ``BEAM_BLANK`` keeps its value through a core reset, as every
 configuration register does.
 
-A gain-window access while the core is in reset is answered with SLVERR
-and has no effect (the interface document, section 2.2, says which
-accesses count). An access that is outstanding when the core's reset
-begins is ended with SLVERR. Its word holds either its old or its new
-value, and no other word changes. An AXI reset during a gain-window access
-lets the core side complete the access, whose acknowledge is then
-discarded. The AXI side issues no new request until the acknowledge is
-low.
+A gain-window access that the core reset refuses is answered with SLVERR
+and has no effect. The interface document, section 2.2, gives the
+``clk_axi`` edge at which a read and a write are checked. An access that
+is outstanding when the core's reset begins is ended with SLVERR. Its
+word holds either its old or its new value, and no other word changes. An
+AXI reset during a gain-window access lets the core side complete the
+access, whose acknowledge is then discarded. The AXI side issues no new
+request until the acknowledge is low.
 
 9.3 Modes
 ---------
