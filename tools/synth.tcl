@@ -51,7 +51,11 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # ==================================================================
 # Synthesis
 # ==================================================================
-synthesize
+if {[info exists env(SYNTH_EFFORT)]} {
+    synthesize -effort $env(SYNTH_EFFORT)
+} else {
+    synthesize
+}
 
 # ==================================================================
 # Results

@@ -13,6 +13,13 @@ SYNTH_INPUTS  := $(SYNTH_SCRIPT) tools/tools.mk
 # The script reads its inputs from the environment.
 synth_command = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
+# The levels with exact pixel codes are built at the highest effort, which keeps the better of several
+# builds (runs/045_exact_rtl.rst); every other build keeps the default. The flow's synthesis and the
+# equivalence check's rerun read the same setting.
+ifneq ($(filter exact 145exact,$(GRADE)),)
+export SYNTH_EFFORT := max
+endif
+
 # ==================================================================
 # Layout
 # ==================================================================
