@@ -62,8 +62,27 @@ FUNC_SDC    := constraints/func.sdc
 GRADE_SETTINGS := flow/settings_pdk.tcl flow/lef_cuts.tcl
 SIGNOFF_CONFIG := signoff/$(TOP)_pdk.toml
 export FLOW_GRADE_SETTINGS := flow/settings_pdk.tcl
+# The two levels with exact pixel codes are built from RTL and signed off at revision 0.1.4, so both
+# read the PDK's cell library, as releases 1.0 to 1.3 do. The clock-tree slew settings join them
+# where that file exists. GRADE=exact is the 133 MHz level, whose outline flow/settings_exact.tcl
+# derives.
+else ifeq ($(GRADE),exact)
+FUNC_SDC    := constraints/func.sdc
+GRADE_SETTINGS := flow/settings_exact.tcl flow/lef_cuts.tcl $(wildcard flow/clock_slew.tcl)
+SIGNOFF_CONFIG := signoff/$(TOP)_exact.toml
+export FLOW_GRADE_SETTINGS := flow/settings_exact.tcl
+# GRADE=145exact is the grade at 0.1.4 on that outline. Its floorplan takes the outline and pins from
+# the floorplan DEF of the 133 MHz level in EXACT_REFERENCE, which is therefore read like a setting.
+else ifeq ($(GRADE),145exact)
+EXACT_REFERENCE ?= build/exact/flow
+FUNC_SDC    := constraints/func_145.sdc
+GRADE_SETTINGS := flow/settings_145_exact.tcl flow/settings_145_pdk.tcl flow/settings_145.tcl flow/lef_cuts.tcl \
+                  flow/settings_exact.tcl $(wildcard flow/clock_slew.tcl) $(EXACT_REFERENCE)/1_floorplan.def
+SIGNOFF_CONFIG := signoff/$(TOP)_145_exact.toml
+export FLOW_GRADE_SETTINGS := flow/settings_145_exact.tcl
+export FLOW_OUTLINE_DEF := $(EXACT_REFERENCE)/1_floorplan.def
 else
-$(error GRADE is '$(GRADE)', not empty, 145, 145pdk or pdk)
+$(error GRADE is '$(GRADE)', not empty, 145, 145pdk, pdk, exact or 145exact)
 endif
 CONSTRAINTS := $(FUNC_SDC) constraints/shift.sdc constraints/ports.sdc
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(CONSTRAINTS) tools/tools.mk tools/layout_hooks.tcl $(GRADE_SETTINGS)
@@ -118,8 +137,8 @@ $(eval $(call stamp,scan_swap,flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW)/1_floorp
 $(eval $(call stamp,pdn,flow/pdn.tcl $(FLOW_COMMON) $(FLOW)/2_scan_swap.odb))
 $(eval $(call stamp,global_place,flow/global_place.tcl $(FLOW_COMMON) $(FLOW)/3_pdn.odb))
 # The grade places its read capture registers at their macro pins between global placement and the
-# clone stage. Release 1.4 (GRADE=pdk) runs no stage of its own.
-ifeq ($(filter 145 145pdk,$(GRADE)),)
+# clone stage, on either cell library. Release 1.4 (GRADE=pdk) runs no stage of its own.
+ifeq ($(filter 145 145pdk 145exact,$(GRADE)),)
 CLONE_INPUT := $(FLOW)/4_global_place.odb
 else
 CLONE_INPUT := $(FLOW)/4_capture.odb
@@ -442,34 +461,102 @@ bench:
 # Pixel codes against the exact area
 # ==================================================================
 # The generator writes the vectors of checks/coverage_exact_tb.sv and compares the model's codes with
-# the exactly rounded area, and the testbench compares the rendered segments of each release's RTL.
-# The formula run holds the same segments to the model's codes instead, and must pass, so that the
-# testbench is seen to read the render buffers right.
-COVERAGE_CASES := $(BUILD)/coverage_exact
-COVERAGE_SEED  ?= 1
-coverage_sim = $(1):$(COVERAGE_CASES)/$(1)_$(2).log:$(call sim_command,$(COVERAGE_CASES)/$(1).f,coverage_exact_tb,$(CHECK_SEED)) \
-	+cases=$(COVERAGE_CASES) +expect=$(2)
+# the exactly rounded area, and the testbench compares the segments that the RTL renders with them.
+# coverage-exact runs the model and the RTL of both levels with exact pixel codes, and must pass.
+# coverage-exact-released runs the model and the RTL of releases 1.0, 1.3 and 2.0, which keep the
+# section 3 formula, and fails. The formula run holds that RTL to the release 1.3 model's codes
+# instead, and must pass, so that the testbench is seen to read the render buffers right.
+COVERAGE_SEED     ?= 1
+COVERAGE_CASES    := $(BUILD)/coverage_exact
+COVERAGE_RELEASED := $(BUILD)/coverage_released
+COVERAGE_MODEL    := $(BUILD)/exact/src/model/kasolite_model.py
 
-.PHONY: coverage-cases coverage-exact coverage-exact-formula
-coverage-cases: metal-sources g145-sources
-	@mkdir -p $(COVERAGE_CASES) && rm -f $(COVERAGE_CASES)/*.hex
-	@python3 checks/coverage_exact.py --model $(METAL_SRC)/model/kasolite_model.py --out $(COVERAGE_CASES) \
-	    --seed $(COVERAGE_SEED) > $(COVERAGE_CASES)/model.log 2>&1; \
-	test -s $(COVERAGE_CASES)/sizes.hex || { tail -5 $(COVERAGE_CASES)/model.log; echo "$@: FAIL, no vectors"; exit 1; }
-	@$(call file_list,$(COVERAGE_CASES)/release_1_0.f,$(CELL_MODELS) $(call read_json,design.json,["files"]) checks/coverage_exact_tb.sv)
-	@$(call file_list,$(COVERAGE_CASES)/release_1_3.f,$(CELL_MODELS) $(METAL_RTL) checks/coverage_exact_tb.sv)
-	@$(call file_list,$(COVERAGE_CASES)/release_2_0.f,$(CELL_MODELS) $(call read_json,$(G145_JSON),["files"]) checks/coverage_exact_tb.sv)
+# $(call coverage_vectors,MODEL,FOLDER) keeps the vectors of a model that misses the exact codes.
+coverage_vectors = \
+	mkdir -p $(2) && rm -f $(2)/*.hex; \
+	python3 checks/coverage_exact.py --model $(1) --out $(2) --seed $(COVERAGE_SEED) > $(2)/model.log 2>&1; \
+	test -s $(2)/sizes.hex || { tail -5 $(2)/model.log; echo "$@: FAIL, no vectors from $(1)"; exit 1; }
+
+# $(call coverage_sim,FOLDER,RUN,EXPECT) and $(call coverage_model,FOLDER)
+coverage_sim = $(2):$(1)/$(2)_$(3).log:$(call sim_command,$(1)/$(2).f,coverage_exact_tb,$(CHECK_SEED)) \
+	+cases=$(1) +expect=$(3)
+coverage_model = model:$(1)/model_exact.log:cat $(1)/model.log; grep -q 'COVERAGE PASS: ' $(1)/model.log
+
+# A level's file list comes from the make of its own folder, which reads the level's design
+# description: make exact-coverage-file-list COVERAGE_LIST=FILE.
+.PHONY: coverage-file-list
+coverage-file-list:
+	@test -n "$(COVERAGE_LIST)" || { echo "$@: FAIL, no COVERAGE_LIST"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "$@: FAIL, no RTL in $(DESIGN_JSON)"; exit 1; }
+	@$(call file_list,$(COVERAGE_LIST),$(CELL_MODELS) $(RTL_FILES) checks/coverage_exact_tb.sv)
+
+.PHONY: coverage-cases coverage-exact coverage-cases-released coverage-exact-released coverage-exact-formula
+coverage-cases:
+	@mkdir -p $(COVERAGE_CASES)
+	@$(MAKE) --no-print-directory exact-coverage-file-list COVERAGE_LIST=$(COVERAGE_CASES)/exact_133.f
+	@$(MAKE) --no-print-directory g145exact-coverage-file-list COVERAGE_LIST=$(COVERAGE_CASES)/exact_145.f
+	@$(call coverage_vectors,$(COVERAGE_MODEL),$(COVERAGE_CASES))
 
 coverage-exact: coverage-cases
 	@$(need_simulator)
-	@$(run_check) --timeout 600 $@ "COVERAGE" \
-	    "model:$(COVERAGE_CASES)/model_exact.log:cat $(COVERAGE_CASES)/model.log; grep -q 'COVERAGE PASS: ' $(COVERAGE_CASES)/model.log" \
-	    "$(call coverage_sim,release_1_0,exact)" "$(call coverage_sim,release_1_3,exact)" "$(call coverage_sim,release_2_0,exact)"
+	@$(run_check) --timeout 600 $@ "COVERAGE" "$(call coverage_model,$(COVERAGE_CASES))" \
+	    "$(call coverage_sim,$(COVERAGE_CASES),exact_133,exact)" "$(call coverage_sim,$(COVERAGE_CASES),exact_145,exact)"
 
-coverage-exact-formula: coverage-cases
+coverage-cases-released: metal-sources g145-sources
+	@$(call coverage_vectors,$(METAL_SRC)/model/kasolite_model.py,$(COVERAGE_RELEASED))
+	@$(call file_list,$(COVERAGE_RELEASED)/release_1_0.f,$(CELL_MODELS) $(call read_json,design.json,["files"]) checks/coverage_exact_tb.sv)
+	@$(call file_list,$(COVERAGE_RELEASED)/release_1_3.f,$(CELL_MODELS) $(METAL_RTL) checks/coverage_exact_tb.sv)
+	@$(call file_list,$(COVERAGE_RELEASED)/release_2_0.f,$(CELL_MODELS) $(call read_json,$(G145_JSON),["files"]) checks/coverage_exact_tb.sv)
+
+coverage-exact-released: coverage-cases-released
+	@$(need_simulator)
+	@$(run_check) --timeout 600 $@ "COVERAGE" "$(call coverage_model,$(COVERAGE_RELEASED))" \
+	    "$(call coverage_sim,$(COVERAGE_RELEASED),release_1_0,exact)" \
+	    "$(call coverage_sim,$(COVERAGE_RELEASED),release_1_3,exact)" \
+	    "$(call coverage_sim,$(COVERAGE_RELEASED),release_2_0,exact)"
+
+coverage-exact-formula: coverage-cases-released
 	@$(need_simulator)
 	@$(run_check) --timeout 600 $@ "COVERAGE" \
-	    "$(call coverage_sim,release_1_0,formula)" "$(call coverage_sim,release_1_3,formula)" "$(call coverage_sim,release_2_0,formula)"
+	    "$(call coverage_sim,$(COVERAGE_RELEASED),release_1_0,formula)" \
+	    "$(call coverage_sim,$(COVERAGE_RELEASED),release_1_3,formula)" \
+	    "$(call coverage_sim,$(COVERAGE_RELEASED),release_2_0,formula)"
+
+# ------------------------------------------------------------------
+# Exact coverage unit alone
+# ------------------------------------------------------------------
+# The unit testbench drives the coverage unit of the 133 MHz level with directed and random pixels and
+# holds every code to its own computation of the exact code. The bad copy drops the half step that
+# rounds the code, so that codes round down, and the testbench must fail.
+COVERAGE_UNIT     := $(BUILD)/coverage_unit
+COVERAGE_UNIT_RTL  = $(EXACT_SRC)/rtl/clock_gate.sv $(EXACT_SRC)/rtl/coverage_unit.sv
+COVERAGE_UNIT_BAD := $(COVERAGE_UNIT)/bad
+COVERAGE_UNIT_CUT := + $$signed({11'"'"'d0, denominator_s4_q, 31'"'"'d0})
+
+.PHONY: coverage-unit coverage-unit-bad
+coverage-unit: exact-sources
+	@$(need_simulator)
+	@mkdir -p $(COVERAGE_UNIT)
+	@$(call file_list,$(COVERAGE_UNIT)/unit.f,$(CELL_MODELS) $(COVERAGE_UNIT_RTL) tests/unit/coverage_unit_exact_tb.sv)
+	@$(run_check) --timeout 300 $@ "COVERAGE UNIT" \
+	    "unit:$(COVERAGE_UNIT)/unit.log:$(call sim_command,$(COVERAGE_UNIT)/unit.f,coverage_unit_exact_tb,$(CHECK_SEED))"
+
+coverage-unit-bad: exact-sources
+	@$(need_simulator)
+	@rm -rf $(COVERAGE_UNIT_BAD) && mkdir -p $(COVERAGE_UNIT_BAD)
+	@cp $(COVERAGE_UNIT_RTL) $(COVERAGE_UNIT_BAD)/
+	@python3 -c 'import sys; p, cut = sys.argv[1], sys.argv[2]; s = open(p).read(); \
+	    assert s.count(cut) == 1, "cut not found"; open(p, "w").write(s.replace(cut, ""))' \
+	    $(COVERAGE_UNIT_BAD)/coverage_unit.sv '$(COVERAGE_UNIT_CUT)' || { echo "$@: FAIL, no broken copy"; exit 1; }
+	@$(call file_list,$(COVERAGE_UNIT_BAD)/unit.f,$(CELL_MODELS) $(COVERAGE_UNIT_BAD)/clock_gate.sv \
+	    $(COVERAGE_UNIT_BAD)/coverage_unit.sv tests/unit/coverage_unit_exact_tb.sv)
+	@if $(call sim_command,$(COVERAGE_UNIT_BAD)/unit.f,coverage_unit_exact_tb,$(CHECK_SEED)) \
+	        > $(COVERAGE_UNIT_BAD)/unit.log 2>&1; then \
+	    echo "$@: FAIL, the testbench passed codes rounded down"; exit 1; \
+	fi; \
+	grep -q "COVERAGE UNIT FAIL" $(COVERAGE_UNIT_BAD)/unit.log || { tail -5 $(COVERAGE_UNIT_BAD)/unit.log; \
+	    echo "$@: FAIL, the simulation failed for another reason"; exit 1; }; \
+	echo "$@: PASS, codes rounded down fail: $$(grep -m1 -i "mismatch\|expected" $(COVERAGE_UNIT_BAD)/unit.log)"
 
 # ==================================================================
 # Continuous integration
@@ -491,13 +578,13 @@ G145PDK_CI_CHECKS := g145pdk-synth g145pdk-place g145pdk-floorplan-check g145pdk
                      g145pdk-equiv g145pdk-early
 
 .PHONY: ci ci-signoff ci-signoff-eco ci-signoff-metal ci-flow ci-signoff-g145 ci-flow-g145 ci-signoff-g145pdk \
-        ci-flow-g145pdk
+        ci-flow-g145pdk ci-exact ci-signoff-exact
 # The grade's copy is made before the jobs start, because its sign-off groups and its flow both read
 # it, and two makes that refresh one stamp at once would race.
 ci: model-test vectors-check
-	$(MAKE) --no-print-directory g145-sources
+	$(MAKE) --no-print-directory g145-sources exact-sources g145exact-sources
 	$(MAKE) --no-print-directory -j8 ci-signoff ci-signoff-eco ci-signoff-metal ci-flow ci-signoff-g145 ci-flow-g145 \
-	    ci-signoff-g145pdk ci-flow-g145pdk
+	    ci-signoff-g145pdk ci-flow-g145pdk ci-exact ci-signoff-exact
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff
@@ -527,6 +614,18 @@ ci-signoff-g145pdk:
 ci-flow-g145pdk:
 	$(MAKE) -j1 $(G145PDK_CI_CHECKS)
 
+# The levels with exact pixel codes add the self-test and vectors of their model, the exact-area checks
+# of the model and both RTL copies, the unit testbench with its bad copy, and the lock, design and
+# bench groups of both levels.
+ci-exact:
+	cd $(EXACT_SRC) && python3 -m pytest -q -p no:cacheprovider model/test_model.py
+	cd $(EXACT_SRC) && python3 model/generate.py --check
+	$(MAKE) -j1 coverage-exact coverage-unit coverage-unit-bad
+
+ci-signoff-exact:
+	signoff run signoff/$(TOP)_exact.toml --only lock,design,bench --out $(BUILD)/ci/signoff_exact
+	signoff run signoff/$(TOP)_145_exact.toml --only lock,design,bench --out $(BUILD)/ci/signoff_145exact
+
 # ==================================================================
 # Clock tree, routing and hand-off views
 # ==================================================================
@@ -536,8 +635,9 @@ FINAL_DEF     := $(FINAL)/$(TOP).def
 FINAL_GDS     := $(FINAL)/$(TOP).gds
 AFTER_TREE    := flow/after_tree.tcl
 
-# The grade places its spare groups after detailed placement, ahead of the tree.
-ifeq ($(filter 145 145pdk,$(GRADE)),)
+# The grade and the levels with exact pixel codes place their spare groups after detailed placement,
+# ahead of the tree.
+ifeq ($(filter 145 145pdk exact 145exact,$(GRADE)),)
 CTS_INPUT     := $(FLOW)/7_detail_place.odb
 else
 CTS_INPUT     := $(FLOW)/7_spares.odb
@@ -597,7 +697,7 @@ $(VIEWS)/$(TOP)_%.lib: $(STAMPS)/timing_model.sha
 FINAL_PICTURE  := doc/$(TOP).png
 ifeq ($(GRADE),145)
 FINAL_PICTURE  := doc/$(TOP)_145.png
-else ifneq ($(filter 145pdk pdk,$(GRADE)),)
+else ifneq ($(filter 145pdk pdk exact 145exact,$(GRADE)),)
 FINAL_PICTURE  := $(FINAL)/$(TOP).png
 endif
 ROUTED_PICTURE := $(FINAL)/$(TOP).routed.png
@@ -664,7 +764,15 @@ views_pins    = $(views_check) pins --top $(TOP) --lef $(1) --pins $(VIEWS)/$(TO
 ifneq ($(filter 145 145pdk,$(GRADE)),)
 VIEWS_REFERENCE := build/metal/flow/views/$(TOP).lef
 endif
-views_footprint = test -r $(VIEWS_REFERENCE) || { echo "no release 1.3 abstract $(VIEWS_REFERENCE) (make metal-views)"; exit 1; }; \
+VIEWS_REFERENCE_NAME := release 1.3 abstract
+VIEWS_REFERENCE_MAKE := metal-views
+# The 145 MHz level with exact pixel codes must equal the 133 MHz one in the same way.
+ifeq ($(GRADE),145exact)
+VIEWS_REFERENCE      := $(EXACT_REFERENCE)/views/$(TOP).lef
+VIEWS_REFERENCE_NAME := abstract of the 133 MHz level
+VIEWS_REFERENCE_MAKE := exact-layout-views
+endif
+views_footprint = test -r $(VIEWS_REFERENCE) || { echo "no $(VIEWS_REFERENCE_NAME) $(VIEWS_REFERENCE) (make $(VIEWS_REFERENCE_MAKE))"; exit 1; }; \
                   $(views_check) footprint --top $(TOP) --lef $(1) --reference $(VIEWS_REFERENCE)
 
 footprint_bad = if ( $(call views_footprint,$(VIEWS_BAD)/$(TOP).lef) ) > $(VIEWS_BAD)/footprint.rpt 2>&1; then \
@@ -904,6 +1012,36 @@ signoff-2.1: build-2.1 build-1.3
 	$(CHECKS_MAKE) fault-revisions || touch $(SIGNOFF_FAILED)/2.1
 
 # ------------------------------------------------------------------
+# Levels with exact pixel codes
+# ------------------------------------------------------------------
+# The 145 MHz level starts from the floorplan of the 133 MHz level, and both are then laid out side by
+# side, each in a make of its own folder.
+.PHONY: build-exact build-145exact signoff-exact signoff-145exact
+build-exact: exact-floorplan
+	$(EXACT_MAKE) gds layout-views picture-final picture-routed clone-record
+
+build-145exact: exact-floorplan g145exact-sources
+	$(G145EXACT_MAKE) gds layout-views picture-final picture-routed clone-record
+
+EXACT_CHECKS     = $(CHECKS_MAKE) BUILD=$(EXACT_BUILD) DESIGN_JSON=$(EXACT_JSON) GRADE=exact
+G145EXACT_CHECKS = $(CHECKS_MAKE) BUILD=$(G145EXACT_BUILD) DESIGN_JSON=$(G145EXACT_JSON) GRADE=145exact \
+                   EXACT_REFERENCE=$(EXACT_FLOW)
+
+signoff-exact: build-exact
+	@mkdir -p $(SIGNOFF_FAILED)
+	signoff run signoff/$(TOP)_exact.toml || touch $(SIGNOFF_FAILED)/exact
+	$(EXACT_CHECKS) $(LAYOUT_CHECKS) spare-check spare-check-bad || touch $(SIGNOFF_FAILED)/exact
+	$(EXACT_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)/exact
+
+# The frozen start and the footprint of the 145 MHz level are the 133 MHz level's. Its sign-off waits
+# for the other one as well, so that the two largest sign-off runs never share the memory.
+signoff-145exact: build-145exact build-exact signoff-exact
+	@mkdir -p $(SIGNOFF_FAILED)
+	signoff run signoff/$(TOP)_145_exact.toml || touch $(SIGNOFF_FAILED)/145exact
+	$(G145EXACT_CHECKS) $(LAYOUT_CHECKS) spare-check spare-check-bad || touch $(SIGNOFF_FAILED)/145exact
+	$(G145EXACT_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)/145exact
+
+# ------------------------------------------------------------------
 # Whole sign-off
 # ------------------------------------------------------------------
 # The releases are built and signed off SIGNOFF_JOBS at a time, each release's output held together.
@@ -913,6 +1051,7 @@ SIGNOFF_JOBS    ?= 3
 # Run 041 used 31.8 GB, and the limit keeps about a tenth more.
 SIGNOFF_DISK_GB ?= 35
 SIGNOFF_RELEASES := 1.0 1.1 1.2 1.3 1.4 2.0 2.1
+SIGNOFF_LEVELS   := exact 145exact
 
 .PHONY: signoff signoff-disk
 signoff-disk:
@@ -923,21 +1062,32 @@ signoff-disk:
 	fi; \
 	echo "signoff: $$free GB free under $(BUILD), $(SIGNOFF_DISK_GB) GB needed"
 
-# The pixel codes of every release's RTL are held to the exact area once, beside the releases.
+# The pixel codes of the levels with exact codes are held to the exact area once, beside the releases.
+# Releases 1.0 to 2.1 keep the formula of specification section 14, so the same check on their RTL must
+# fail, as listed in the README, while their RTL still matches their own model.
 .PHONY: signoff-rtl
 signoff-rtl:
 	@mkdir -p $(SIGNOFF_FAILED)
-	$(CHECKS_MAKE) coverage-exact coverage-exact-formula || touch $(SIGNOFF_FAILED)/rtl
+	$(CHECKS_MAKE) coverage-exact coverage-exact-formula coverage-unit coverage-unit-bad || touch $(SIGNOFF_FAILED)/rtl
+	@if $(CHECKS_MAKE) coverage-exact-released > $(BUILD)/coverage_released.log 2>&1; then \
+	    echo "signoff-rtl: FAIL, the released RTL met the exact codes, which its formula cannot"; touch $(SIGNOFF_FAILED)/rtl; \
+	elif [ "$$(grep -c 'pixels differ from the exact codes' $(BUILD)/coverage_released.log)" -ge 3 ]; then \
+	    grep -h 'pixels differ from the exact codes' $(BUILD)/coverage_released.log; \
+	    echo "signoff-rtl: the released RTL misses the exact codes, as listed"; \
+	else \
+	    tail -5 $(BUILD)/coverage_released.log; \
+	    echo "signoff-rtl: FAIL, the check of the released RTL failed for another reason"; touch $(SIGNOFF_FAILED)/rtl; \
+	fi
 
 signoff: signoff-disk
 	@rm -rf $(SIGNOFF_FAILED) $(SIGNOFF_FAILED).make
-	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) --output-sync=target $(addprefix signoff-,$(SIGNOFF_RELEASES)) \
-	    signoff-rtl || touch $(SIGNOFF_FAILED).make
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) --output-sync=target \
+	    $(addprefix signoff-,$(SIGNOFF_RELEASES) $(SIGNOFF_LEVELS)) signoff-rtl || touch $(SIGNOFF_FAILED).make
 	@failed="$$(ls $(SIGNOFF_FAILED) 2> /dev/null | xargs)"; \
 	if [ -n "$$failed" ] || [ -e $(SIGNOFF_FAILED).make ]; then \
-	    rm -f $(SIGNOFF_FAILED).make; echo "$@: FAIL, releases $${failed:-none} failed a check, or a build failed"; exit 1; \
+	    rm -f $(SIGNOFF_FAILED).make; echo "$@: FAIL, $${failed:-no release or level} failed a check, or a build failed"; exit 1; \
 	fi; \
-	echo "$@: PASS, releases $(SIGNOFF_RELEASES) signed off with every own check"
+	echo "$@: PASS, releases $(SIGNOFF_RELEASES) and levels $(SIGNOFF_LEVELS) signed off with every own check"
 
 # ==================================================================
 # Equivalence check
@@ -1645,6 +1795,69 @@ views-check-same-bad:
 	@grep -q "^MISS  views/$(TOP).pins.csv differs" $(VIEWS_SAME_BAD)/views_same.rpt \
 	    || { echo "$@: FAIL, refused for another reason"; cat $(VIEWS_SAME_BAD)/views_same.rpt; exit 1; }
 	@echo "$@: PASS, refused as expected: $$(grep -m1 '^MISS' $(VIEWS_SAME_BAD)/views_same.rpt)"
+
+# ==================================================================
+# Levels with exact pixel codes: sources
+# ==================================================================
+# The pixel codes become the exact area rounded half up, and nothing else changes. The 133 MHz level's
+# copy takes the release 1.3 patches and then those of the change, and the 145 MHz level's copy takes
+# the grade's patches and then the same. The bench patch is applied only where it exists.
+EXACT_PATCHES    := eco/exact_rtl.patch eco/exact_model.patch eco/exact_vectors.patch $(wildcard eco/exact_bench.patch)
+EXACT_BUILD      := $(BUILD)/exact
+EXACT_SRC        := $(EXACT_BUILD)/src
+EXACT_FLOW       := $(EXACT_BUILD)/flow
+EXACT_JSON       := designs/$(TOP)_exact.json
+G145EXACT_BUILD  := $(BUILD)/g145exact
+G145EXACT_SRC    := $(G145EXACT_BUILD)/src
+G145EXACT_JSON   := designs/$(TOP)_145_exact.json
+
+# $(call patched_copy,FOLDER,PATCHES,NAME) copies the locked sources into FOLDER and applies PATCHES in
+# order.
+define patched_copy
+	@rm -rf $(1) && mkdir -p $(1)
+	@tar -cf - $(ECO_ORIGINAL) | tar -xf - -C $(1)
+	@for patch in $(2); do \
+	    patch -d $(1) -p1 -s --no-backup-if-mismatch < $$patch || { echo "$(3): FAIL, $$patch does not apply"; exit 1; }; \
+	done
+	@touch $(1)/.applied
+	@echo "$(3): $(words $(2)) patches applied in $(1)"
+endef
+
+$(eval $(call stamp,exact_sources,$(METAL_PATCHES) $(EXACT_PATCHES) $(ECO_ORIGINAL)))
+$(eval $(call stamp,g145exact_sources,$(G145_PATCHES) $(EXACT_PATCHES) $(ECO_ORIGINAL)))
+
+$(EXACT_SRC)/.applied: $(STAMPS)/exact_sources.sha
+	$(call patched_copy,$(EXACT_SRC),$(METAL_PATCHES) $(EXACT_PATCHES),exact-sources)
+
+$(G145EXACT_SRC)/.applied: $(STAMPS)/g145exact_sources.sha
+	$(call patched_copy,$(G145EXACT_SRC),$(G145_PATCHES) $(EXACT_PATCHES),g145exact-sources)
+
+.PHONY: exact-sources g145exact-sources
+exact-sources: $(EXACT_SRC)/.applied
+g145exact-sources: $(G145EXACT_SRC)/.applied
+
+# ==================================================================
+# Levels with exact pixel codes: flow and checks
+# ==================================================================
+# Every target of release 1.0 runs for the 133 MHz level as exact-TARGET and for the 145 MHz level as
+# g145exact-TARGET, in a make of the level's own folder: make exact-synth, exact-floorplan,
+# g145exact-place, g145exact-early and so on. The 145 MHz level reads the 133 MHz floorplan from
+# EXACT_REFERENCE.
+EXACT_MAKE      = $(MAKE) --no-print-directory BUILD=$(EXACT_BUILD) DESIGN_JSON=$(EXACT_JSON) GRADE=exact
+G145EXACT_MAKE  = $(MAKE) --no-print-directory BUILD=$(G145EXACT_BUILD) DESIGN_JSON=$(G145EXACT_JSON) GRADE=145exact \
+                  EXACT_REFERENCE=$(EXACT_FLOW)
+
+exact-%: $(EXACT_SRC)/.applied
+	$(EXACT_MAKE) $*
+
+g145exact-%: $(G145EXACT_SRC)/.applied
+	$(G145EXACT_MAKE) $*
+
+# The 145 MHz level never starts the 133 MHz flow, so a missing floorplan DEF fails its floorplan.
+ifeq ($(GRADE),145exact)
+$(EXACT_REFERENCE)/1_floorplan.def:
+	@echo "no floorplan of the 133 MHz level, $@ (make exact-floorplan)"; exit 1
+endif
 
 # ==================================================================
 # Flow against sign-off

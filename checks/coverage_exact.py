@@ -33,6 +33,10 @@ def edge_height(y0, slope, xl, x):
     return y0 + Fraction(slope, SLOPE_ONE) * (x - xl)
 
 
+def columns_of(command):
+    return range(command.xl // COLUMN, (command.xr - 1) // COLUMN + 1)
+
+
 def crossing(y0, slope, xl, level):
     if slope == 0:
         return None
@@ -80,7 +84,7 @@ def exact_pixels(model, commands):
     for command in commands:
         if command.kind != "render":
             continue
-        for column in model.columns_of(command):
+        for column in columns_of(command):
             for row in range(model.ROWS):
                 pixels[column][row] = min(255, pixels[column][row] + exact_code(command, column, row))
     return pixels
@@ -140,7 +144,8 @@ def sliver_segment(model):
 
 
 def sloped_segment(model):
-    """The sloped failing case, and both edges rising and falling through rows at several slopes."""
+    """The sloped failing case, both edges rising and falling through rows at several slopes, and
+    the steepest slope fields."""
     segment = Segment("sloped", model.COLUMNS)
     slopes = (Fraction(1, 64), Fraction(1, 16), Fraction(1, 4), Fraction(1, 2), Fraction(1), Fraction(3),
               Fraction(31, 2))
@@ -157,6 +162,22 @@ def sloped_segment(model):
                 segment.add(f"slope {sign * slope}, offset {offset}", build, (offset + width + 255) // COLUMN)
     segment.put("sloped bottom in columns 238 to 246",
                 model.Command(model.TRAPEZOID, 61072, 63069, 820, -1194, 7026, 1021, 0, 8191))
+
+    # The two steepest slope fields cross 1,920/256 pixel in 120/256 pixel.
+    for field in ((1 << 19) - 1, -(1 << 19)):
+        for offset in (0, 77, 200):
+            for edge in ("bottom", "top"):
+
+                def build(first, s=Fraction(field, SLOPE_ONE), o=offset, e=edge):
+                    xl = COLUMN * first + o
+                    start = 40 if s > 0 else 2008
+                    line = (start, start + s * 120)
+                    if e == "bottom":
+                        return model.trapezoid(xl, xl + 120, line, (2048, 2048))
+                    return model.trapezoid(xl, xl + 120, (0, 0), line)
+
+                segment.add(f"{edge} edge of slope field {field}, offset {offset}", build,
+                            (offset + 120 + 255) // COLUMN)
     return segment
 
 
@@ -225,12 +246,12 @@ def main():
             whole = Fraction(command.xr - command.xl, 2) * sum(
                 edge_height(command.y0_top, command.s_top, command.xl, x)
                 - edge_height(command.y0_bot, command.s_bot, command.xl, x) for x in (command.xl, command.xr))
-            parts = sum(exact_area(command, column, row) for column in model.columns_of(command)
+            parts = sum(exact_area(command, column, row) for column in columns_of(command)
                         for row in range(model.ROWS))
             if parts != whole:
                 failures.append(f"{segment.name}: {label}: pixel areas add up to {float(parts)}, not {float(whole)}")
             bad = []
-            for column in model.columns_of(command):
+            for column in columns_of(command):
                 for row in range(model.ROWS):
                     difference = formula[column][row] - exact[column][row]
                     if difference:

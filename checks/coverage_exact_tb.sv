@@ -219,7 +219,7 @@ module coverage_exact_tb;
     end
 
     if (formula_differing != 0) begin
-      $display("COVERAGE FAIL: %0d pixels differ from the model's section 3 formula", formula_differing);
+      $display("COVERAGE FAIL: %0d pixels differ from the model's codes", formula_differing);
     end
     if (differing != 0) begin
       $display("COVERAGE FAIL: %0d of %0d pixels differ from the %s codes, by up to %0d", differing, compared,

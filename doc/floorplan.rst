@@ -787,3 +787,150 @@ The sub-make of the copy takes every copied file and the database as old
 (``-o``), so that no target in its folder can start a stage of the flow
 over the copy. Before this, a picture of the copy ran the flow from
 synthesis in its folder and replaced the copied layout (run 039).
+
+20 Levels with exact pixel codes
+================================
+
+The two levels with exact pixel codes are built again from RTL:
+``kasolite_ras_exact`` at 133 MHz (``GRADE=exact``, ``build/exact``) and
+``kasolite_ras_145_exact`` at 145 MHz (``GRADE=145exact``,
+``build/g145exact``). Both are signed off at revision 0.1.4 of the cell
+library, so synthesis and layout read the PDK's Liberty and the routed
+stages take the technology LEF's cuts, as the grade's flow at 0.1.4 does
+(section 18.1). The 133 MHz level reads ``flow/settings_exact.tcl``, and
+the 145 MHz level reads ``flow/settings_145_exact.tcl``, which takes the
+grade's settings at 0.1.4 and then those of the 133 MHz level.
+
+20.1 Outline
+------------
+
+The exact coverage units set the size, so the outline of release 1.0 does
+not serve and the die bound of 3,250,000 um2 does not apply. The core is
+derived from one measured cell area, ``floorplan(cell_area)``, and the
+stage at which it was measured, ``floorplan(cell_area_stage)``, by the rule
+of section 2:
+
+1. The routed cell area is the measured area times the growth of its
+   stage: 1.311 from synthesis, as release 2.0 grew from 759,866 um2
+   (run 028) to 996,283 um2 routed with its spare groups (run 032), and
+   1.0 for a routed area or the plan's estimate.
+2. The core area is the routed cell area and the seven macros
+   (652,264 um2) over 0.53.
+3. The width is the square root of 1.5 times the core area, rounded to
+   the nearest site (0.48 um). The height is the core area over the
+   width, rounded up to whole rows (3.78 um), so that the core is never
+   smaller than the target.
+
+Run 012's routed area of 985,430 um2 gives 2,152.80 x 1,436.40 by this
+rule, the core of release 1.0. The margins of section 1 stay. The RTL is
+not yet synthesized, so the setting holds the plan's estimate of 2.7 mm2
+of routed cells, the middle of 2.4 to 3.0 mm2. The cores that the
+estimate and its bounds give are listed in the table below.
+
+========================= ==================== ============== ===================== ============
+Routed cell area          Core                 Core area      Die                   Utilization
+========================= ==================== ============== ===================== ============
+2,400,000 um2             2,939.04 x 1,961.82  5,765,867 um2  2,959.20 x 1,984.50   52.94%
+2,700,000 um2 (setting)   3,080.16 x 2,056.32  6,333,795 um2  3,100.32 x 2,079.00   52.93%
+3,000,000 um2             3,215.04 x 2,147.04  6,902,819 um2  3,235.20 x 2,169.72   52.91%
+========================= ==================== ============== ===================== ============
+
+The outline is derived again as the design is measured. Once the RTL is
+synthesized, ``floorplan(cell_area)`` takes the netlist's cell area, which
+the floorplan stage prints (``floorplan: N cells of A um2 in the
+netlist``), with the stage ``synthesis``. Once a layout is routed, it takes
+the routed cell area with the stage ``routed``, until the routed layout
+of ``make exact-floorplan-check-final`` lies within half a point of 53%.
+Each change reruns both levels from the floorplan.
+
+20.2 Macro column and pins
+--------------------------
+
+The column keeps the order, orientations and pin faces of section 3.
+The west region keeps release 1.0's share of the width beside the column
+and its two mouths, 829.12 of 1,328.32 um (62.42%), rounded to whole
+sites. The south margin, channels and pair gaps of section 4 grow with the
+height that the seven macros leave free, 1,224.86 um against 604.94 um in
+release 1.0 (2.025 times). The column at the present setting is given in
+the table below.
+
+========================== ====== ====================== =====================
+Instance                   Orient x                      y
+========================== ====== ====================== =====================
+u_seg0.u_even.u_macro      MX     1,428.00 to 2,212.48   128.52 to 247.30
+u_seg0.u_odd.u_macro       R0     1,428.00 to 2,212.48   468.72 to 587.50
+u_seg1.u_even.u_macro      MX     1,428.00 to 2,212.48   612.36 to 731.14
+u_seg1.u_odd.u_macro       R0     1,428.00 to 2,212.48   952.56 to 1,071.34
+u_seg2.u_even.u_macro      MX     1,428.00 to 2,212.48   1,096.20 to 1,214.98
+u_seg2.u_odd.u_macro       R0     1,428.00 to 2,212.48   1,436.40 to 1,555.18
+u_gain.u_sram.u_macro      MX     1,428.00 to 2,212.48   1,580.04 to 1,698.82
+========================== ====== ====================== =====================
+
+The channels come out at 221.42 um and the pair gaps at 24.86 um, and
+the gain macro has 357.50 um of rows above it. The spare grid keeps its
+groups out of the scaled channels.
+
+The pins keep the edges, layers, order and pitches of section 6: link,
+clocks, test ports and strobe on the west edge, beam on the east edge and
+AXI4-Lite on the north edge. The first pin of each group moves with the
+core along its edge, by the ratio of the core heights on the west and
+east edges and of the core widths on the north edge, and stays on its
+routing track. The first pins at the present setting are given in the
+table below, from the die's south-west corner.
+
+====== ================================ =============
+Edge   Group                            First pin
+====== ================================ =============
+west   dft_se to dft_so[7]              y 194.04
+west   trap_data[0:63]                  y 616.98
+west   rst_axi_n, clk_axi, clk_core,    y 1,021.02
+       rst_core_n
+west   trap_data[64:127] to trap_ready  y 1,081.50
+west   scan_start                       y 1,496.88
+north  AXI4-Lite ports and irq          x 96.00
+east   beam_data[0:47], beam_valid      y 693.00
+====== ================================ =============
+
+20.3 The 145 MHz level
+----------------------
+
+The 145 MHz level drops into the same chip floorplan, so it takes the die,
+core and pins of the 133 MHz level's floorplan, which the floorplan stage
+of ``GRADE=exact`` writes as ``build/exact/flow/1_floorplan.def``. Its
+own floorplan places every pin again at the center that the DEF gives,
+and it stops where a port has no pin there or a macro lies elsewhere than
+the DEF has it, because the channel mouths and the later stages follow
+the settings. The two layouts can therefore run side by side once the
+133 MHz floorplan exists (``make build-exact build-145exact``). Sign-off's
+frozen check holds the ports, pins, pin order and outline against the
+133 MHz level's routed DEF, and the views check holds its abstract to the
+133 MHz level's in size and pins.
+
+20.4 Settings
+-------------
+
+The settings that differ from release 1.0 are given in the table below.
+
+============================ ================ ======================= =============================
+Setting                      Release 1.0      Levels with exact       Reason
+                                              pixel codes
+============================ ================ ======================= =============================
+outline, column, pins        sections 2 to 6  sections 20.1 and 20.2  exact coverage units
+cut resistance of the        platform's RC    technology LEF          the cuts that sign-off reads
+routed stages                script                                   (section 18.1)
+hold margin, routed repair   0.02 ns          0.042 ns                section 18.1
+nets routed again            one              none                    release 1.0's router notch
+spare groups                 none             placed before the tree  section 17.3
+============================ ================ ======================= =============================
+
+The 145 MHz level adds the grade's settings of sections 17.4 and 18.1.
+The build folders are given in the table below.
+
+======================== ============================================= ==================================
+Folder                   Content                                       Made by
+======================== ============================================= ==================================
+``build/exact/flow``     the 133 MHz level, with its floorplan DEF     ``make exact-...``,
+                                                                       ``make build-exact``
+``build/g145exact/flow`` the 145 MHz level                             ``make g145exact-...``,
+                                                                       ``make build-145exact``
+======================== ============================================= ==================================

@@ -22,6 +22,25 @@ read_rc
 check_constraints floorplan
 
 # ==================================================================
+# Outline of another level
+# ==================================================================
+# Where the settings name the floorplan DEF of another level, its die gives the core, and its pins are
+# placed again below, so that both levels share one footprint.
+if {[info exists floorplan(outline_def)]} {
+    if {![file readable $floorplan(outline_def)]} { fail "outline DEF $floorplan(outline_def) cannot be read" }
+    set file [open $floorplan(outline_def)]
+    set reference [read $file]
+    close $file
+    if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $reference -> reference_dbu] ||
+        ![regexp {\nDIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $reference -> x0 y0 x1 y1]} {
+        fail "outline DEF $floorplan(outline_def) gives no units or die"
+    }
+    if {$x0 != 0 || $y0 != 0} { fail "the die of $floorplan(outline_def) does not start at 0 0" }
+    set floorplan(core_width) [expr {double($x1) / $reference_dbu - 2 * $floorplan(margin_x)}]
+    set floorplan(core_height) [expr {double($y1) / $reference_dbu - 2 * $floorplan(margin_y)}]
+}
+
+# ==================================================================
 # Outline
 # ==================================================================
 set margin_x $floorplan(margin_x)
@@ -126,6 +145,57 @@ foreach bterm [[block] getBTerms] {
 }
 if {[llength $unplaced]} { fail "ports in no pin group: $unplaced" }
 
+# The pins of another level's floorplan DEF are placed again at their centers. The macros must lie
+# where that level has them, because the channel mouths and the later stages follow the settings.
+if {[info exists floorplan(outline_def)]} {
+    set start [string first "\nPINS " $reference]
+    set end [string first "\nEND PINS" $reference]
+    if {$start < 0 || $end < 0} { fail "outline DEF $floorplan(outline_def) has no pins" }
+    # Center of a pin shape in each placed orientation, from the shape's own center
+    set turns {N {1 0 0 1} S {-1 0 0 -1} W {0 -1 1 0} E {0 1 -1 0} FN {-1 0 0 1} FS {1 0 0 -1} FW {0 1 1 0}
+               FE {0 -1 -1 0}}
+    set taken {}
+    foreach entry [lrange [split [string range $reference $start $end] ";"] 1 end-1] {
+        if {[regexp {\+ USE (POWER|GROUND)} $entry]} continue
+        if {![regexp {^\s*-\s+(\S+)} $entry -> name] ||
+            ![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer ax ay bx by] ||
+            ![regexp {\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $entry -> px py orient]} {
+            fail "outline DEF pin entry not understood: [string trim $entry]"
+        }
+        set name [string map {\\ {}} $name]
+        if {[[block] findBTerm $name] eq "NULL"} { fail "outline DEF pin $name is no port of this level" }
+        lassign [dict get $turns $orient] a b c d
+        set local_x [expr {($ax + $bx) / 2.0}]
+        set local_y [expr {($ay + $by) / 2.0}]
+        set location [list [expr {($px + $a * $local_x + $b * $local_y) / $reference_dbu}] \
+                           [expr {($py + $c * $local_x + $d * $local_y) / $reference_dbu}]]
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        lappend taken $name
+    }
+    set missing [lmap name $placed {expr {$name in $taken ? [continue] : $name}}]
+    if {[llength $missing]} { fail "ports without a pin in $floorplan(outline_def): $missing" }
+
+    set orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
+    set components [regexp -all -inline -line \
+        "^\\s*-\\s+(\\S+)\\s+$design(macro)\\s+\\+\\s+\\S+\\s+\\(\\s*(-?\\d+)\\s+(-?\\d+)\\s*\\)\\s+(\\S+)" $reference]
+    set moved {}
+    foreach {line name x y orient} $components {
+        set name [string map {\\ {}} $name]
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL"} { lappend moved "$name is missing"; continue }
+        set box [$inst getBBox]
+        if {abs([microns [$box xMin]] - double($x) / $reference_dbu) > 0.001 ||
+            abs([microns [$box yMin]] - double($y) / $reference_dbu) > 0.001 ||
+            [$inst getOrient] ne [dict get $orients $orient]} {
+            lappend moved "$name at [microns [$box xMin]] [microns [$box yMin]] [$inst getOrient]"
+        }
+    }
+    if {[llength $components] != 5 * [llength $macros] || [llength $moved]} {
+        fail "macros unlike the [expr {[llength $components] / 5}] of $floorplan(outline_def): $moved"
+    }
+    puts "floorplan: outline and [llength $taken] pins taken from $floorplan(outline_def)"
+}
+
 # ==================================================================
 # Checks and results
 # ==================================================================
@@ -141,3 +211,12 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b get
 close $file
 
 save_stage 1_floorplan
+
+# The level's own floorplan DEF, for a level that takes its outline and pins, and the netlist's cell
+# area beside the one that sized the core
+if {[info exists floorplan(write_def)] && $floorplan(write_def)} {
+    write_def $design(build)/1_floorplan.def
+    set areas [design_areas]
+    puts [format "floorplan: %d cells of %.0f um2 in the netlist, core sized from %.0f um2 (%s)" \
+        [dict get $areas cells] [dict get $areas cell_area] $floorplan(cell_area) $floorplan(cell_area_stage)]
+}

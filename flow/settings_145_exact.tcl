@@ -1,0 +1,16 @@
+# ------------------------------------------------------------------
+# settings_145_exact.tcl
+# The 145 MHz grade with exact pixel codes
+# ------------------------------------------------------------------
+# Lengths in um, times in ns. The grade's settings at revision 0.1.4, on the outline of the 133 MHz
+# level with exact pixel codes.
+
+source flow/settings_145_pdk.tcl
+source flow/settings_exact.tcl
+
+# ==================================================================
+# Floorplan
+# ==================================================================
+# The die, core and pins are taken from the 133 MHz level's floorplan DEF, whose macros must lie where
+# these settings place them.
+set floorplan(outline_def)      [expr {[info exists env(FLOW_OUTLINE_DEF)] ? $env(FLOW_OUTLINE_DEF) : "build/exact/flow/1_floorplan.def"}]
