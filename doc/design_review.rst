@@ -312,16 +312,44 @@ Q5   the plan gave the models' clock shift as   minor    the plan gives the late
 The codes of the coverage units were compared with the exact area of the
 pixel rounded half up, which the statement of work asks for, after every
 release was built. The case below fails in every release, and it has no
-fix within the locked outline.
+fix within the locked outline. The levels with exact pixel codes fix it on
+an outline of their own.
 
 ==== ========================================== ======== ============================================== ==========================================
 Item Failing case                               Severity Fix                                            Covered by
 ==== ========================================== ======== ============================================== ==========================================
-C1   a flat sliver 4/256 pixel high in pixel    serious  none: the exact code needs a division by each  the coverage check, which fails on the
-     (3, 0), sides 768 and 1024, is coded 2              sloped edge's slope field in every pixel at    model and on the RTL of releases 1.0, 1.3
-     where its area gives 4; over random                 four pixels a cycle, about 85,000 um2 a        and 2.0 (1,771 of 18,368 pixels, up to 3
-     trapezoids within the decoder contract              divider against about 43,000 um2 that the die  codes); open item ``coverage_exact_area``
-     8.9% of the pixels are one code off and             limit leaves (run 043)                         (run 043)
-     0.4% two, by the formula of specification
-     sections 3.1 to 3.4
+C1   a flat sliver 4/256 pixel high in pixel    serious  the levels ``kasolite_ras_exact`` and          ``make coverage-exact`` on the model and
+     (3, 0), sides 768 and 1024, is coded 2              ``kasolite_ras_145_exact`` compute the exact   the RTL of both levels, 18,479 pixels of
+     where its area gives 4; over random                 code (specification, sections 3.1 to 3.4 and   2,436 trapezoids; ``make
+     trapezoids within the decoder contract              15); releases 1.0 to 2.1 keep the formula,     coverage-exact-released``, which fails on
+     8.9% of the pixels are one code off and             open item ``coverage_exact_area``              the model and the RTL of releases 1.0, 1.3
+     0.4% two, by the formula of specification                                                          and 2.0 (1,771 of 18,368 pixels, up to 3
+     section 14                                                                                         codes, run 043); the unit testbench,
+                                                                                                        235,750 pixels at seed 1; the model
+                                                                                                        self-test's exact-area tests
+==== ========================================== ======== ============================================== ==========================================
+
+10 Exact pixel codes
+====================
+
+The change to exact pixel codes was read against its RTL, its model and
+the synthesis of both levels. The findings are given in the table below.
+
+==== ========================================== ======== ============================================== ==========================================
+Item Failing case                               Severity Fix                                            Covered by
+==== ========================================== ======== ============================================== ==========================================
+X1   a coverage unit of the plan's form takes   serious  M formed once per trapezoid in the link input, synthesis of both levels, 118,677 cells at
+     about 25,600 cells, not 9,000, so the               the end of the span taken from the walker in   133 MHz and 121,478 at 145 MHz (run 045);
+     block comes to about 131,000 cells against          place of s * w in each unit, the two cross     sign-off's size group on each level
+     the limit of 120,000 (1.5 times 80,000,             products of D fused, and synthesis at the
+     buffers and ties aside)                             highest effort (specification, section 15.4)
+X2   with a 32-bit ua, Ya = -2^31 in row 1      minor    Ya sign-extended, and ua, ub, lo and hi held   the unit testbench, whose random pixels
+     wraps to a position far above the band, so          in 34 bits (specification, section 3.4)        take every field at random and whose
+     a pixel between that bottom edge and a top                                                         directed pixels start edges at -2^31 and
+     edge above the band is coded 0 instead of                                                          2^31 - 1
+     255
+X3   where the top edge lies below the bottom   minor    none needed: within the decoder contract the   the model self-test's
+     edge inside a pixel, the code is that of            edges never cross; the specification states    ``test_crossing_edges_clamp_at_zero``; the
+     the net area max(0, A_top - A_bot), not of          the net area as the result (sections 2.2 and   unit testbench's pixels with the top edge
+     the area drawn between the edges                    3.4)                                           below the bottom
 ==== ========================================== ======== ============================================== ==========================================

@@ -17,7 +17,9 @@ trapezoid in every pixel of a 512-column segment of the eight-row stripe
 as an 8-bit code (section 3), and plays each rendered segment out four times, once per
 interleaved pass, as 6-bit intensities for eight acousto-optic beams. The
 chip carries four copies of the block. One copy is hardened flat as the
-level ``kasolite_ras`` in IHP SG13G2 at 133 MHz (7.52 ns).
+level ``kasolite_ras`` in IHP SG13G2 at 133 MHz (7.52 ns). The levels
+``kasolite_ras_exact`` (133 MHz) and ``kasolite_ras_145_exact`` (145 MHz)
+are the same block with the exact pixel codes of section 3 (section 15).
 
 A segment holds 512 columns by 8 rows of 8-bit coverage codes. Column c is
 kept in the even or the odd macro of its segment buffer at word c/2 (c
@@ -37,6 +39,11 @@ change in the metal layers of release 1.2, and its RTL change is the patch
 ``eco/metal_rtl.patch`` on top of release 1.1's. Text that holds for one
 release only names that release.
 
+Sections 1 to 10 describe the block with exact pixel codes. Releases 1.0
+to 2.1 compute their codes by the formula of section 14 in place of
+sections 3.1 to 3.4, with a shorter coverage pipeline, and are otherwise
+as described here.
+
 The data flows from west to east. The render units (link input, edge
 walker, coverage units, accumulator) sit in the west region, the seven
 macros form one column in the middle, and the play-out units (pass reader,
@@ -53,10 +60,12 @@ parameter ``COVERAGE_UNITS`` (N) is 4.
 Unit                         Module               Function
 ============================ ==================== ===========================================================
 Link input                   ``trap_input``       link register, two-entry skid buffer, decode, drop count,
-                                                  first and last column products
+                                                  first and last column products, product of the slope
+                                                  magnitudes
 Edge walker                  ``edge_walker``      stack of up to four trapezoids, column stepping, packing
                                                   of touched pixels onto the N coverage units
-Coverage units               ``coverage_unit``    area of one trapezoid in one pixel per cycle, 8-bit code
+Coverage units               ``coverage_unit``    exact area of one trapezoid in one pixel per cycle,
+                                                  rounded half up to an 8-bit code
 Accumulator                  ``accumulator``      gather of a column update, saturating read-modify-write,
                                                   write buffers and forwarding store
 Segment buffers (3)          ``segment_buffer``   port logic of one even/odd macro pair, DOUT capture,
@@ -118,6 +127,23 @@ nine-entry update queue and the six-entry forwarding store, and the link
 input its skid buffer and product pipeline. After the scan swap each
 register takes 68.9 um2, so the registers alone take about 576,000 um2.
 
+The exact pixel codes make the coverage units the largest part of the
+block. The sign-off limits of the levels with exact pixel codes plan
+80,000 cells, and the size check holds the synthesized netlist, buffers
+and ties aside, to 1.5 times that, 120,000 cells. At the highest synthesis
+effort the levels synthesize to the sizes in the table below (run 045).
+One exact coverage unit takes about 21,000 cells.
+
+=========================== ========= ================
+Level                       Cells     Area with macros
+=========================== ========= ================
+``kasolite_ras_exact``      118,677   2,362,270 um2
+``kasolite_ras_145_exact``  121,478   2,398,856 um2
+=========================== ========= ================
+
+The 133 MHz level holds 13,232 registers. Section 15.4 gives how the RTL
+comes to this size.
+
 2 Link word
 ===========
 
@@ -167,11 +193,17 @@ every vertex lies inside both, and it cuts the stripe into slabs at vertex
 positions. The trapezoids of one slab share their sides and are sent one
 after another, in any order. Heights at both sides lie within 0 to 2,048.
 The decoder sends no edge steeper than 16. Such an edge crosses the whole
-stripe within half a pixel, and the decoder represents it by a side. The
-inverse slope is ``min(8191, round(256 / |s|))`` in its own units, and
-8191 stands for every edge shallower than 1/32. The design computes the
-formulas of section 3 on any field values. The contract only keeps the
-result close to the true geometry.
+stripe within half a pixel, and the decoder represents it by a side.
+Within the contract no walked position wraps and the top edge never lies
+below the bottom edge, so the code of section 3.4 is the exact area of
+the trapezoid in the pixel, rounded half up. The design computes the
+formulas of section 3 on any field values.
+
+The decoder also sends each edge's inverse slope,
+``min(8191, round(256 / |s|))`` in its own units, where 8191 stands for
+every edge shallower than 1/32. The fields are carried in the link word
+and read only by releases 1.0 to 2.1 (section 14). The link input of the
+levels with exact pixel codes does not decode them.
 
 The contract also bounds the render work of a segment, which section 7
 defines.
@@ -179,96 +211,107 @@ defines.
 3 Rendering
 ===========
 
-3.1 Columns and edge heights
-----------------------------
+3.1 Columns and edge positions
+------------------------------
 
 A trapezoid with ``xl < xr`` covers columns ``c_first = xl >> 8`` to
 ``c_last = (xr - 1) >> 8``. In column c it spans ``x0 = max(xl, 256c)``
 to ``x1 = min(xr, 256c + 256)``, of width ``w = x1 - x0`` (1 to 256).
 
-The height of each edge is walked in a 32-bit two's complement value Y in
-units of 2^-23 pixel, which wraps on overflow. At the left side
+Each edge is walked in a 32-bit two's complement position Y in units of
+2^-23 pixel, which wraps on overflow. A height y in 1/256 pixel is the
+position ``y << 15``, and one row is ``H = 2^23`` high. At the left side
 ``Y = y0 << 15``. At the end of each column's span, Y is the value at its
 start plus ``s * w`` (the slope field times the width), and the next
 column starts with that value. Middle columns therefore add ``s << 8``.
-The height passed to the coverage units at each end of the span is
+Each column thus gives, for each edge, the position Ya at x0 and Yb at
+x1, both signed 32-bit values as the walk leaves them. Nothing is clamped
+or truncated.
 
-    y = clamp(Y >>> 15, -4096, 4095)
-
-in 1/256 pixel, where ``>>>`` is an arithmetic shift. Each column thus
-gives, for each edge, ``ya`` at x0 and ``yb`` at x1.
+Areas are counted in units of 2^-31 pixel^2, which is 1/256 pixel wide
+and 2^-23 pixel high, so a full pixel is 2^31.
 
 3.2 Touched pixels
 ------------------
 
 In column c, a trapezoid touches the rows k in 0 to 7 with
 
-    k >= floor(min(ya_bot, yb_bot) / 256)   and   k <= floor((max(ya_top, yb_top) - 1) / 256)
+    k >= floor(min(Ya_bot, Yb_bot) / 2^23)   and   k <= ceil(max(Ya_top, Yb_top) / 2^23) - 1
 
-The area formula is evaluated only at touched pixels. Every other pixel
-receives nothing from that trapezoid. A pixel that the formula gives 0 is
-still touched and counts as a pixel update.
+where the floor and the ceiling are taken exactly on the signed 32-bit
+positions. The area formula is evaluated only at touched pixels. Every
+other pixel receives nothing from that trapezoid. A pixel that the
+formula gives 0 is still touched and counts as a pixel update.
 
-3.3 Area of one edge in one pixel
----------------------------------
+3.3 Area below one edge in one pixel
+------------------------------------
 
-For pixel row k and one edge of the trapezoid, the values below are
-computed in integers. ``I`` is the edge's inverse slope field.
+For pixel row k and one edge with slope field s (signed 20 bits), the
+values below are computed as exact integers. ``ub`` is the height at x1
+of the straight line through Ya with slope s. It is not wrapped, so it
+differs from ``Yb - k * 2^23`` where the walk wrapped.
 
 ::
 
-    ua = ya - 256k              ub = yb - 256k
-    lo = min(ua, ub)            hi = max(ua, ub)
-    d0 = max(0, -lo)            d1 = max(0, 256 - lo)
-    t0 = min(w, (d0 * I) >> 8)  t1 = min(w, (d1 * I) >> 8)
-    p  = clamp(lo, 0, 256)      q  = clamp(hi, 0, 256)
-    A2 = 512 * (w - t1) + (t1 - t0) * (p + q)
+    ua    = Ya - k * 2^23          ub = ua + s * w
+    lo    = min(ua, ub)            hi = max(ua, ub)
+    a     = clamp(lo, 0, H)        b  = clamp(hi, 0, H)
+    above = max(0, hi - max(lo, H))
 
-A2 approximates twice the area below the edge inside the pixel's row
-band, in units of (1/256 pixel)^2. The lengths t0 and t1 run from the end of the span at
-which the edge is lowest: t0 to where the edge enters the row band and t1
-to where it leaves through the band's top. Over ``w - t1`` the band is
-full, and over ``t1 - t0`` the edge rises from p to q. A flat edge has the
-largest I, so that t1 reaches w and the second term alone remains, except
-within 8/256 pixel below the band's top, where A2 is up to two codes too
-large, so that the pixel loses up to two codes under such a bottom edge
-and gains up to two under such a top edge. All values fit the widths below, so the formula never
-overflows.
+    s != 0:   N = (b - a) * (b + a) + 2H * above      m' = |s|
+    s == 0:   N = 2 * w * clamp(ua, 0, H)             m' = 1
 
-========== =========== =================================
-Value      Width       Range
-========== =========== =================================
-ua, ub     14 signed   -5,888 to 4,095
-d0, d1     13 unsigned 0 to 6,144
-d * I      26 unsigned products of 13 x 13 bits
-t0, t1     9 unsigned  0 to 256
-A2         18 unsigned 0 to 131,072
-========== =========== =================================
+The area below the edge inside the band of row k is ``N / (2 m')``. Where
+the edge runs inside the band, over a length of ``(b - a) / m'``, it adds
+the trapezoid ``(b^2 - a^2) / (2 m')``. Where it runs above the band, over
+``above / m'``, the band is full and adds ``H * above / m'``. A flat edge
+has no crossing and gives w times its clamped height.
 
 3.4 Pixel code
 --------------
 
-The pixel's doubled area is the difference of its two edges, clamped at
-zero, which also defines the result where the edges cross:
+The code of the pixel follows from both edges' N and m':
 
 ::
 
-    cov2 = max(0, A2_top - A2_bot)
-    code = (cov2 * 255 + 65536) >> 17
+    M    = m'_top * m'_bot
+    D    = N_top * m'_bot - N_bot * m'_top
+    X    = 255 * D + 2^31 * M
+    code = 0                          if X < 0
+           floor(X / (2^32 * M))      otherwise
 
-The code is cov2 rounded half up to 8 bits, so a full pixel
-(``cov2 = 131072``) gives 255.
+With ``A = N / (2 m') / 2^31``, the area below an edge in pixels, the code
+is ``floor(255 * max(0, A_top - A_bot) + 1/2)``, always 0 to 255, and a
+full pixel gives 255. Within the decoder contract no position wraps and
+the edges never cross, so ``A_top - A_bot`` is the exact area of the
+trapezoid inside the pixel, with sides xl and xr and each edge the
+straight line through y0 at xl with slope ``s / 2^15``. The code is then
+that area rounded half up to 8 bits, as the statement of work asks. Where
+the top edge lies below the bottom edge inside a pixel, the code is that
+of the net area ``max(0, A_top - A_bot)``, not of the area drawn between
+the edges.
 
-The code is not the exact area of the pixel rounded half up, which the
-statement of work asks for. The heights of section 3.1 are truncated to
-1/256 pixel, t0 and t1 are truncated and come from the rounded inverse
-slope, and a flat edge within 8/256 pixel below the band's top is taken
-to rise through it, so the code of a pixel can differ from
-``floor(255 * A + 1/2)`` for its exact area A by up to 3. Over random
-trapezoids within the decoder contract, 4.4% of the pixels are one code
-low, 4.5% one code high and 0.4% two codes off (run 043). The exact code
-needs a division by each sloped edge's slope field in every pixel, which
-does not fit the die, so the miss is an open item of every release.
+For ``X >= 0`` the code equals ``floor((X >> 32) / M)``, and ``X >> 32``
+is below ``256 * M``, so a division to eight quotient bits gives it. The
+values of sections 3.3 and 3.4 fit the widths below, as the coverage unit
+holds them, so the computation never overflows. The positions reach
+-2^31 and the row offset 7 * 2^23, so ``ua`` needs at least 33 bits.
+
+========== =========== ===============================================
+Value      Width       Range
+========== =========== ===============================================
+ua         34 signed   -2,206,203,904 to 2,147,483,647
+ub, lo, hi 34 signed   -2,340,421,632 to 2,281,701,119
+a, b       24 unsigned 0 to 2^23
+above      28 unsigned 0 to 2^27
+N          52 unsigned 0 to 2^51
+m'         20 unsigned 1 to 2^19
+M          39 unsigned 1 to 2^38
+D          72 signed   -2^70 to 2^70
+X          81 signed   -255 * 2^70 + 2^69 to 255 * 2^70 + 2^69
+X >> 32    47 unsigned 0 to 255.5 * M, below 2^46, taken where X >= 0
+quotient   8 unsigned  0 to 255
+========== =========== ===============================================
 
 3.5 Stacks and packing
 ----------------------
@@ -595,8 +638,10 @@ which is within 2,048 cycles.
 The stack of one column counts double because its read and write fall on
 one macro, and a run of such stacks on one column parity runs at one
 update in two cycles. The 64 cycles cover the fill and drain of the
-walker, coverage and accumulator pipelines, and the held reads at the
-joints of stacks.
+walker, coverage and accumulator pipelines, the nine stages of each
+coverage unit included (section 10.1), and the held reads at the joints
+of stacks. The bench's render time of the 133 MHz level with exact codes
+(figure ``bench_render_cycles``) is 1,644 cycles (run 045).
 
 8 Configuration
 ===============
@@ -720,20 +765,51 @@ in_valid       in    1      a cycle of the walker's output is present
 in_tag         in    TAG    carried unchanged to ``out_tag``
 in_row         in    3      pixel row k
 in_width       in    9      span width w, 1 to 256
-in_bot_ya      in    13     bottom edge y at x0, signed
-in_bot_yb      in    13     bottom edge y at x1, signed
-in_bot_inv     in    13     bottom edge inverse slope I
-in_top_ya      in    13     top edge y at x0
-in_top_yb      in    13     top edge y at x1
-in_top_inv     in    13     top edge inverse slope
+in_bot_start   in    32     bottom edge position Ya at x0, signed
+in_bot_end     in    32     bottom edge position Yb at x1, signed, as walked
+in_bot_slope   in    20     bottom edge slope field s, signed
+in_top_start   in    32     top edge position Ya at x0
+in_top_end     in    32     top edge position Yb at x1
+in_top_slope   in    20     top edge slope field
+in_scale       in    39     M of the trapezoid, ``m'_top * m'_bot``
 out_valid      out   1      ``in_valid`` delayed by the unit's latency
 out_tag        out   TAG    ``in_tag`` delayed by the same latency
 out_code       out   8      code of section 3.4 for that input
 ============== ===== ====== ================================================
 
 ``TAG`` is the parameter ``TAG_WIDTH``. The latency is the localparam
-``LATENCY`` of the module. Inputs are valid in every cycle in which
-``in_valid`` is high, and the unit computes on every such cycle.
+``LATENCY`` of the module, 9 cycles, and ``UNIT_LATENCY`` of the top
+level equals it. Inputs are valid in every cycle in which ``in_valid`` is
+high, and the unit computes on every such cycle. The edge walker drives
+the inputs from its outputs ``unit_bot_start``, ``unit_bot_end``,
+``unit_bot_slope``, ``unit_top_start``, ``unit_top_end``,
+``unit_top_slope`` (32 and 20 bits a unit) and ``unit_scale`` (39 bits a
+unit), with the slope fields and M of the trapezoid carried through its
+bank, walk, pack and lane registers. The link input computes M once per
+command, from the decoded slope fields, in its product stage.
+
+The unit takes ub from the walked end of the span, in place of forming
+``s * w`` itself. ``|s * w|`` is at most 2^27, so ``ub`` is
+``Yb - k * 2^23`` in its low 32 bits, and its upper bits follow from
+those of ``ua``, the sign of s and the carry out of the low 32 bits,
+whether or not the walk wrapped. The stages are given in the table below.
+
+===== ==================================================================
+Stage Register stage
+===== ==================================================================
+1     ends of each edge in the row band (34 bits), a and b, ``above``,
+      the factors ``b - a`` and ``b + a`` (w and 2a for a flat edge),
+      and m'
+2     N of each edge
+3     low half of D, the products of the low 26 bits of each N with the
+      other edge's m', and the high 26 bits of each N
+4     D, with the products of the high halves added
+5     X, registered as ``X >> 32`` and the sign of X
+6     quotient bits 7 and 6 of the restoring division by M
+7     quotient bits 5 and 4
+8     quotient bits 3 and 2
+9     quotient bits 1 and 0, and the code cleared where X < 0
+===== ==================================================================
 
 10.2 Render units and the sequencer
 -----------------------------------
@@ -822,8 +898,9 @@ Counters saturate at 65,535.
 ====================
 
 Release 2.0 is a faster grade of the block. Its function, registers, ports
-and cycle behaviour are those of release 1.3, and it is built again from
-RTL with the timing changes of section 11.4. This section gives what
+and cycle behaviour are those of release 1.3, with the pixel codes of
+section 14, and it is built again from RTL with the timing changes of
+section 11.4. This section gives what
 differs: the clocks and port budgets, the read of each macro as a pair of
 stages, the cell-area budget that decides the outline, and the pipeline.
 
@@ -1290,8 +1367,8 @@ The chip must time its top against the revision of the block's sign-off,
 13 Release 1.4: the block on the PDK's cell library
 ===================================================
 
-Release 1.4 is the 133 MHz block of sections 1 to 10, release 1.3 as last
-changed, signed off against the PDK's own standard-cell Liberty,
+Release 1.4 is the 133 MHz block of sections 1 to 10 with the pixel codes
+of section 14, release 1.3 as last changed, signed off against the PDK's own standard-cell Liberty,
 revision 0.1.4, at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``, with its views written again at 0.1.4 from an
 extraction with the technology LEF's cut resistance. Its function, RTL,
@@ -1369,10 +1446,202 @@ the slow corner.
 13.3 Whole runs
 ---------------
 
-``make signoff`` builds and signs off the seven designs from a clean
+``make signoff`` builds and signs off the seven releases from a clean
 checkout: releases 1.0 to 1.4 in one chain and the grade with release 2.1
-beside it, three releases at a time (``SIGNOFF_JOBS``). It stops at its
+beside it, three releases at a time (``SIGNOFF_JOBS``). The two levels of
+section 15 run beside them. It stops at its
 start when the build folder's disk has less room than a whole run was
 measured to need (``SIGNOFF_DISK_GB``), because a run that fills the disk
 fails part way, and a run that fails for want of disk or time is a failed
 run, not a pass of its parts.
+
+14 Pixel codes of releases 1.0 to 2.1
+=====================================
+
+Releases 1.0 to 2.1 compute the pixel code by the formula of this
+section in place of sections 3.1 to 3.4. Their coverage units take
+heights of 13 bits and the inverse slope fields, their latency is 5
+cycles, and the accumulator's update queue has nine entries. Everything
+else is as sections 1 to 10 give.
+
+14.1 Edge heights and touched pixels
+------------------------------------
+
+The walk of section 3.1 is the same. The height passed to the coverage
+units at each end of the span is
+
+    y = clamp(Y >>> 15, -4096, 4095)
+
+in 1/256 pixel, where ``>>>`` is an arithmetic shift. Each column thus
+gives, for each edge, ``ya`` at x0 and ``yb`` at x1. In column c, a
+trapezoid touches the rows k in 0 to 7 with
+
+    k >= floor(min(ya_bot, yb_bot) / 256)   and   k <= floor((max(ya_top, yb_top) - 1) / 256)
+
+14.2 Area of one edge in one pixel
+----------------------------------
+
+For pixel row k and one edge of the trapezoid, the values below are
+computed in integers. ``I`` is the edge's inverse slope field.
+
+::
+
+    ua = ya - 256k              ub = yb - 256k
+    lo = min(ua, ub)            hi = max(ua, ub)
+    d0 = max(0, -lo)            d1 = max(0, 256 - lo)
+    t0 = min(w, (d0 * I) >> 8)  t1 = min(w, (d1 * I) >> 8)
+    p  = clamp(lo, 0, 256)      q  = clamp(hi, 0, 256)
+    A2 = 512 * (w - t1) + (t1 - t0) * (p + q)
+
+A2 approximates twice the area below the edge inside the pixel's row
+band, in units of (1/256 pixel)^2. The lengths t0 and t1 run from the end
+of the span at which the edge is lowest: t0 to where the edge enters the
+row band and t1 to where it leaves through the band's top. Over
+``w - t1`` the band is full, and over ``t1 - t0`` the edge rises from p to
+q. A flat edge has the largest I, so that t1 reaches w and the second
+term alone remains, except within 8/256 pixel below the band's top, where
+A2 is up to two codes too large, so that the pixel loses up to two codes
+under such a bottom edge and gains up to two under such a top edge. All
+values fit the widths below, so the formula never overflows.
+
+========== =========== =================================
+Value      Width       Range
+========== =========== =================================
+ua, ub     14 signed   -5,888 to 4,095
+d0, d1     13 unsigned 0 to 6,144
+d * I      26 unsigned products of 13 x 13 bits
+t0, t1     9 unsigned  0 to 256
+A2         18 unsigned 0 to 131,072
+========== =========== =================================
+
+14.3 Pixel code
+---------------
+
+The pixel's doubled area is the difference of its two edges, clamped at
+zero, which also defines the result where the edges cross:
+
+::
+
+    cov2 = max(0, A2_top - A2_bot)
+    code = (cov2 * 255 + 65536) >> 17
+
+The code is cov2 rounded half up to 8 bits, so a full pixel
+(``cov2 = 131072``) gives 255.
+
+The code is not the exact area of the pixel rounded half up, which the
+statement of work asks for. The heights of section 14.1 are truncated to
+1/256 pixel, t0 and t1 are truncated and come from the rounded inverse
+slope, and a flat edge within 8/256 pixel below the band's top is taken
+to rise through it, so the code of a pixel can differ from
+``floor(255 * A + 1/2)`` for its exact area A by up to 3. In the coverage
+check of run 043, 1,771 of 18,368 pixels differ by up to 3 codes. Of its
+17,803 pixels of random trapezoids within the decoder contract, 777 are
+one code low, 801 one code high and 65 two codes off. The miss stays an
+open item of releases 1.0 to 2.1, and the levels of section 15 compute
+the exact code.
+
+14.4 Coverage unit inputs
+-------------------------
+
+The coverage unit of releases 1.0 to 2.1 takes the inputs below in place
+of ``in_bot_start`` to ``in_scale`` of section 10.1. Its ``out_code`` is
+the code of section 14.3.
+
+============== ===== ====== ================================================
+Port           Dir   Width  Meaning
+============== ===== ====== ================================================
+in_bot_ya      in    13     bottom edge y at x0, signed
+in_bot_yb      in    13     bottom edge y at x1, signed
+in_bot_inv     in    13     bottom edge inverse slope I
+in_top_ya      in    13     top edge y at x0
+in_top_yb      in    13     top edge y at x1
+in_top_inv     in    13     top edge inverse slope
+============== ===== ====== ================================================
+
+15 Levels with exact pixel codes
+================================
+
+The levels ``kasolite_ras_exact`` and ``kasolite_ras_145_exact`` compute
+the exact pixel codes of sections 3.1 to 3.4. Each is built again from
+RTL with this change alone, the 133 MHz level on release 1.3 and the
+145 MHz level on the grade of section 11, whose port budgets and pipeline
+it keeps. Both are signed off against the PDK's own cell library,
+revision 0.1.4, at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. The clocks and sign-off limits of each level are
+given in the table below.
+
+========================== ======== ======== ==============================================
+Level                      clk_core clk_axi  Limits
+========================== ======== ======== ==============================================
+``kasolite_ras_exact``     7.52 ns  15.04 ns ``signoff/kasolite_ras_exact.limits.toml``
+``kasolite_ras_145_exact`` 6.90 ns  13.80 ns ``signoff/kasolite_ras_145_exact.limits.toml``
+========================== ======== ======== ==============================================
+
+The sign-off configurations are ``signoff/kasolite_ras_exact.toml`` and
+``signoff/kasolite_ras_145_exact.toml``.
+
+15.1 Sources
+------------
+
+The change is carried as the patches below, which the build applies to
+copies of the sources. ``make exact-sources`` applies the patches of
+releases 1.1 and 1.3 and then these to ``build/exact/src``, and ``make
+g145exact-sources`` applies those of releases 1.1 and 1.3, the grade's
+and then these to ``build/g145exact/src``. ``make exact-TARGET`` and
+``make g145exact-TARGET`` run any target of release 1.0 on those copies,
+as ``make g145-TARGET`` does for the grade.
+
+=========================== ==================================================================
+Patch                       Change
+=========================== ==================================================================
+``eco/exact_rtl.patch``     ``coverage_unit.sv``: the exact code in 9 stages (section 10.1).
+                            ``edge_walker.sv``: the 32-bit positions at both ends of the span
+                            and the slope field to the lanes, touched rows from the 32-bit
+                            positions, and M of each trapezoid carried through bank, walk, pack
+                            and lanes. ``trap_input.sv``: the inverse slope fields no longer
+                            decoded, and M computed once per command.
+                            ``kasolite_ras.sv``: ``UNIT_LATENCY`` 9 and the wiring
+``eco/exact_model.patch``   the model's codes and touched rows, and the self-test's exact-area
+                            tests
+``eco/exact_vectors.patch`` the test vectors that the patched model generates
+``eco/exact_bench.patch``   the testbench package's codes and touched rows, and the bench's
+                            file list on ``build/exact/src``
+=========================== ==================================================================
+
+``make build-exact`` and ``make build-145exact`` lay both levels out, and
+``make signoff`` signs them off beside the releases.
+
+15.2 Outline
+------------
+
+The exact coverage units set the size, so neither the outline of release
+1.3 nor the die bound of 3,250,000 um2 applies. The outline is derived in
+the floorplan document, section 20, from the cell area at 53% utilization
+with a 3:2 aspect. The 145 MHz level takes the die, core and pins of the
+133 MHz level, so that both drop into the same chip floorplan.
+
+15.3 Coverage pipeline
+----------------------
+
+The coverage unit computes the code in 9 stages (section 10.1), against
+5 in releases 1.0 to 2.1, and ``UNIT_LATENCY`` of the top level is 9. The
+accumulator's update queue holds the updates in flight through the
+coverage units, and its depth follows the latency as ``LATENCY + 4``,
+13 entries against 9. The render time of each segment grows by the four
+added stages, which the 64 cycles of section 7 cover. The beam-word
+latency of section 6.2 is unchanged.
+
+15.4 Size
+---------
+
+The exact code needs two products of an edge's N (52 bits) with the other
+edge's m' (20 bits) in every pixel, and a division by M. Synthesis of the
+plan's form, with both products in one stage and the product of both
+slope magnitudes formed in every unit, gave 127,794 cells, and pipelined
+dividers of 39 steps for each edge took 28,000 to 39,000 cells a unit
+(run 045). The RTL therefore forms M once per trapezoid in the link
+input, takes the end of the span from the walker in place of forming
+``s * w`` in each unit, splits the two products of D on the low 26 bits
+of N over stages 3 and 4, and divides to eight quotient bits only. Both
+levels are synthesized at the highest effort. The sizes are given in
+section 1.2.

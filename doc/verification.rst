@@ -17,7 +17,10 @@ render work of section 7 of the specification, the beam words of every
 played pass, the outcome of every strobe and the final register values.
 The model counts no cycles. Where the outcome depends on the RTL's timing,
 it works within the bounds of section 1.4. The generator
-``model/generate.py`` writes the test vectors of section 2 from it.
+``model/generate.py`` writes the test vectors of section 2 from it. This
+section describes the model of releases 1.0 to 2.1, whose codes follow
+the specification's section 14. Section 10 gives the model of the levels
+with exact pixel codes.
 
 1.1 Functions
 -------------
@@ -883,11 +886,11 @@ and on the coverage check alone (run 044).
 
 The statement of work asks for the exact area of the trapezoid in each
 pixel, rounded half up to an 8-bit code. The bench compares the RTL with
-the model's formula (Kasolite-RAS specification, sections 3.1 to 3.4), so
-it cannot see where the formula departs from the exact area. The coverage
-check does, and it fails on every release (run 043).
+the model of its own release, so it cannot see where both depart from the
+exact area. The coverage check does. It passes on the levels with exact
+pixel codes and fails on every release.
 
-``checks/coverage_exact.py`` writes 18 segments of 2,424 trapezoids in
+``checks/coverage_exact.py`` writes 18 segments of 2,436 trapezoids in
 all, each on columns of its own, as listed in the table below. It
 integrates the area of each pixel in rational arithmetic, piece by piece
 between the points where an edge meets a band limit or the other edge,
@@ -904,20 +907,173 @@ slivers          1        the flat 4/256 sliver of pixel (3, 0), a rectangle
                           pixel below a row's top, as bottom and as top edge,
                           over a full column, a partial one and three columns
 sloped           1        both edges rising and falling at slopes from 1/64
-                          to 31/2, at two offsets in the first column, and
-                          the sloped failing case in columns 238 to 246
+                          to 31/2, at two offsets in the first column, the
+                          sloped failing case in columns 238 to 246, and the
+                          two steepest slope fields (2^19 - 1 and -2^19) as
+                          bottom and as top edge at three offsets
 random           16       trapezoids within the decoder contract, with edges
                           flat or of slopes up to 1/32, 2 or 16, up to 7
                           columns wide
 ================ ======== =====================================================
 
-``checks/coverage_exact_tb.sv`` sends the same link words to the RTL of
-releases 1.0, 1.3 and 2.0, plays every segment out with strobes 600 cycles
-apart, and at each segment's end reads its render buffer from the SRAM
-models. ``make coverage-exact`` holds the buffers to the exact codes and
-fails: 1,771 of 18,368 pixels differ by up to 3 codes, the same pixels in
-the model and in all three RTL copies. ``make coverage-exact-formula``
-holds them to the model's codes and passes, which shows that the
+``checks/coverage_exact_tb.sv`` sends the same link words to the RTL,
+plays every segment out with strobes 600 cycles apart, and at each
+segment's end reads its render buffer from the SRAM models. The targets
+are given in the table below.
+
+================================ ================================= ============== ==========================
+Target                           Model and RTL                     Codes expected Result
+================================ ================================= ============== ==========================
+``make coverage-exact``          ``build/exact/src``, and the RTL  exact          passes, 18,479 pixels of
+                                 of both levels with exact pixel                  2,436 trapezoids
+                                 codes
+``make coverage-exact-released`` release 1.3, and the RTL of       exact          fails
+                                 releases 1.0, 1.3 and 2.0
+``make coverage-exact-formula``  as ``coverage-exact-released``    release 1.3    passes
+                                                                   model's
+================================ ================================= ============== ==========================
+
+``make coverage-exact-released`` is the bad case of the check and must
+fail. On the first case set, of 2,424 trapezoids, 1,771 of 18,368 pixels
+differed by up to 3 codes, the same pixels in the model and in all three
+RTL copies (run 043). ``make coverage-exact-formula`` shows that the
 testbench reads the buffers right. The area sum was seen to fail on a
-first set of directed cases whose edges crossed. Neither target runs in
-CI, and ``make signoff`` runs both beside the releases.
+first set of directed cases whose edges crossed. None of the targets runs
+in CI, and ``make signoff`` runs ``coverage-exact`` and
+``coverage-exact-formula`` beside the releases.
+
+10 Levels with exact pixel codes
+================================
+
+The levels with exact pixel codes (specification, section 15) change the
+model and its self-test by ``eco/exact_model.patch``, the test vectors by
+``eco/exact_vectors.patch`` and the testbench by
+``eco/exact_bench.patch``. ``make exact-sources`` applies them after the
+patches of release 1.3 to the copy in ``build/exact/src``, and ``make
+g145exact-sources`` after those of the grade to ``build/g145exact/src``,
+so ``model/``, ``tests/cases/`` and ``tb/`` keep release 1.0.
+
+10.1 Model
+----------
+
+The changes of the model are listed in the table below. The encoder still
+computes the inverse slope fields of section 1.2, which no code reads.
+
+==================== ================================================================
+Function             Change
+==================== ================================================================
+``edge_walk``        column, span width and the walked 32-bit positions Ya and Yb of
+                     one edge in every column, wrapped, in 2^-23 pixel
+``touched_rows``     the rows of specification section 3.2 on the 32-bit positions
+``edge_area``        N and m' of one edge in one pixel, from Ya, the slope field, the
+                     width and the row (specification, section 3.3)
+``pixel_code``       the code of specification section 3.4 from both edges' N and m'
+==================== ================================================================
+
+10.2 Self-test
+--------------
+
+The hand-computed pixel tests take N and m' in place of A2. They check a
+full and an empty pixel, half a pixel under a flat edge, the diagonal, an
+edge entering and leaving the band, edges wholly below and above it, a
+flat edge 5/256 pixel under the band's top at its exact height, the line
+above the band at the band's full height, rounding at exactly half a
+code, crossing edges clamped at zero, and touched rows one step of 2^-23
+pixel past a row boundary. The walk test checks the 32-bit positions and
+their wrap-around.
+
+Three tests compare the model's codes and touched rows with the exact
+area of every pixel in each trapezoid's columns. The test clips the
+trapezoid's polygon to the pixel in exact fractions, takes its area by
+the shoelace formula and rounds it half up. Every trapezoid must lie
+within the decoder contract. The tests are given in the table below, with
+the pixels that the model of release 1.3 misses.
+
+================================= =================================================== ======== ===========
+Test                              Trapezoids                                          Pixels   Release 1.3
+                                                                                               misses
+================================= =================================================== ======== ===========
+``test_slivers_exact``            flat edges 1/256 to 8/256 pixel below each row's    10,240   576
+                                  top, as bottom and as top edge, over a full column,
+                                  a partial one and three columns
+``test_slopes_exact``             slope fields from 1 to 2^19 - 1 and -1 to -2^19 at  2,736    78
+                                  three offsets, the other edge flat, parallel or
+                                  mirrored
+``test_random_trapezoids_exact``  1,000 random trapezoids within the decoder          16,672   519
+                                  contract (seed 17)
+================================= =================================================== ======== ===========
+
+In ``build/exact/src`` the 47 tests pass in about 12 s. Run with the
+model of release 1.3, the three exact-area tests fail with the misses of
+the table.
+
+10.3 Test vectors
+-----------------
+
+``eco/exact_vectors.patch`` is generated. It is the ``diff -ruN`` of
+``tests/cases/`` before and after ``python3 model/generate.py`` runs with
+``eco/exact_model.patch`` applied on top of release 1.3's model, and it
+changes 35 files in 15 cases: ``segments.hex`` and ``expect.hex`` of all
+15, ``final.hex`` of ``accumulator``, ``passes`` and ``random_stream``,
+whose render-time bounds move, and ``link.hex`` and ``gains.hex`` of
+``workload``. The generator draws each workload segment until its pixel
+updates and render work meet their targets, and the touched rows of the
+exact code change those counts, so the draw changes. In
+``build/exact/src``, ``python3 model/generate.py --check`` finds the
+vectors up to date.
+
+10.4 Testbench
+--------------
+
+``eco/exact_bench.patch`` changes the testbench package, whose reference
+gives the touched rows and codes of each trapezoid word, to the exact
+code: the touched rows on the 32-bit walked positions, and each edge's N
+and m' and the code in 128-bit arithmetic. It points the bench's local
+file list at ``build/exact/src``. Every other check of the bench is
+unchanged.
+
+10.5 Coverage unit testbench
+----------------------------
+
+``tests/unit/coverage_unit_exact_tb.sv`` drives one coverage unit of the
+133 MHz level and holds every code to its own exact computation of
+specification sections 3.3 and 3.4 in 128-bit integers. A second
+reference integrates each clamped edge piece by piece in double precision
+and must agree with the first on every pixel that does not lie within
+10^-7 of a half step of the code. The unit is driven with the pixels
+below, its span end formed as the walker forms it and M as the link input
+forms it:
+
+- directed pixels at widths 1, 2, 255, 256 and one random width in every
+  row: flat and nearly flat edges within 8/256 pixel of a row boundary,
+  full and empty pixels, extreme and unit slopes, edges that cross the
+  whole band within the span, positions at and near -2^31 and 2^31 - 1,
+  and top edges below bottom edges,
+- pixels exactly on a half step of the code, and the same moved by a
+  sliver of area to just below or just above it,
+- random pixels within the decoder contract, near the band, with every
+  field at random, and near a half step.
+
+The directed pixels are sent back to back and then with gaps, and the
+random pixels with gaps of 1 to 40 cycles, followed by 2,000 pixels with
+``test_enable`` high and a reset with a full pipeline. The latency must
+be the same for every result, and ``out_valid`` and ``out_tag`` are
+checked with the code. ``+pixels=N`` sets the number of random pixels,
+200,000 unless given.
+
+``make coverage-unit`` runs it at ``CHECK_SEED``, and ``make
+coverage-unit-bad`` runs it on a copy of the unit without the term
+``2^31 * M`` of X, whose codes round down, and must see it fail. It also
+runs in Verilator after ``make exact-sources``, with the kit's cell
+models for the clock gate (``KIT`` is ``$PDK_ROOT/ihp-sg13g2/libs.ref``)::
+
+    verilator --binary --timing -Wno-fatal +define+FUNCTIONAL --top coverage_unit_exact_tb \
+        $KIT/sg13g2_stdcell/verilog/sg13g2_udp.v $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+        -f tests/unit/coverage_unit_exact.f -o unit_tb
+    obj_dir/unit_tb +verilator+seed+1
+
+In the simulator of ``make coverage-unit`` at seed 1, the testbench
+passed 235,750 pixels with a latency of 9 cycles. Every one of the 256 codes was seen, 1,307 pixels lay exactly on
+a half step, 3,519 just below and 2,591 just above, and the piecewise
+reference agreed on 227,567 pixels. The copy without the half step failed
+on 86,801 pixels. Verilator draws other random pixels from the same seed.
