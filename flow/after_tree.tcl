@@ -198,3 +198,108 @@ proc report_routed_figures {stage violations antenna_nets {extra {}}} {
     close $file
     puts [format "%s: %d cells, %.0f um2, utilization %.2f%%" $stage $cells $cell_area $utilization]
 }
+
+# ==================================================================
+# Clock net slew
+# ==================================================================
+# Nets of a clock tree from the nets given, through the cells that cts(slew_through) names at the pin
+# given
+proc clock_tree_nets {roots} {
+    global cts
+    set queue $roots
+    set seen {}
+    set nets {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set through 0
+            foreach {pattern pin} $cts(slew_through) {
+                if {[string match $pattern [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq $pin} {
+                    set through 1
+                }
+            }
+            if {!$through} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    return $nets
+}
+
+proc iterm_name {iterm} {
+    return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Larger of the rise and fall slew of the late analysis at a pin
+proc pin_slew {iterm scene} {
+    set text ""
+    catch {with_output_to_variable text [list report_slews -scenes $scene -digits 4 [get_pins [iterm_name $iterm]]]}
+    if {[regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} { return [expr {max($rise, $fall)}] }
+    return 0
+}
+
+# Next larger cell of the driver's ladder in cts(slew_sizes), or nothing at the top
+proc larger_cell {master} {
+    global cts
+    foreach ladder $cts(slew_sizes) {
+        set index [lsearch -exact $ladder $master]
+        if {$index >= 0 && $index < [llength $ladder] - 1} { return [lindex $ladder [expr {$index + 1}]] }
+    }
+    return ""
+}
+
+# Each clock net below the roots whose slowest pin is over cts(net_slew) gets the next larger driver,
+# pass by pass. Slews are read on global routes, because the placement estimate reads long wires far
+# faster than the routed extraction does (0.15 ns for 0.24 ns routed below a clock gate, where the
+# global route read 0.22 ns). No buffer is added, because buffers on single branches of the balanced
+# tree took the routed skew from 0.55 to 0.98 ns.
+proc repair_clock_slew {stage roots} {
+    global cts route
+    foreach {layer adjustment} $route(layer_adjustment) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set resized 0
+    for {set pass 1} {$pass <= $cts(slew_passes)} {incr pass} {
+        if {[catch {global_route} message]} { fail "$stage: global route for the clock slews: $message" }
+        estimate_parasitics -global_routing
+        set over {}
+        set worst_all 0
+        foreach net [clock_tree_nets $roots] {
+            set driver ""
+            set worst 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver $iterm }
+                if {[$iterm isOutputSignal] || [$iterm isInputSignal]} {
+                    set worst [expr {max($worst, [pin_slew $iterm slow])}]
+                }
+            }
+            set worst_all [expr {max($worst_all, $worst)}]
+            if {$driver ne "" && $worst > $cts(net_slew)} { lappend over $driver }
+        }
+
+        set changed 0
+        foreach driver $over {
+            set inst [$driver getInst]
+            set larger [larger_cell [[$inst getMaster] getName]]
+            if {$larger eq ""} continue
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            replace_cell [$inst getName] $larger
+            $inst setDoNotTouch $kept
+            incr changed
+        }
+        puts [format "%s: pass %d, %d clock nets over %.3f ns, worst %.3f ns, %d drivers resized" $stage $pass \
+            [llength $over] $cts(net_slew) $worst_all $changed]
+        incr resized $changed
+        if {!$changed} break
+        detailed_placement
+    }
+    estimate_parasitics -placement
+    puts [format "%s: clock slew repair resized %d drivers" $stage $resized]
+}

@@ -30,13 +30,33 @@ foreach inst [macro_instances] {
 }
 
 # Options of the tree builder beyond OpenROAD's come from the tool layer, when it gives a hook.
+# Where cts(tree_slew) is set, the tree is built to that sharper slew and not to cts(max_slew), the
+# limit that the clock-tree check holds.
+if {[info exists cts(tree_slew)]} {
+    set slew_limit $cts(max_slew)
+    set cts(max_slew) $cts(tree_slew)
+}
 set cts(tool_options) {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
 }
+if {[info exists cts(tree_slew)]} {
+    set cts(max_slew) $slew_limit
+}
+if {[info exists cts(slew_tree_options)]} {
+    lappend cts(tool_options) {*}$cts(slew_tree_options)
+}
+
 clock_tree_synthesis -sink_clustering_size $cts(leaf_sinks) {*}$cts(tool_options)
 report_cts -out_file [stage_report cts.tree.rpt]
 estimate_parasitics -placement
+
+# The tree's own nets are repaired before the macros are hung on it, so that the macros meet the
+# arrivals of the repaired tree.
+if {[info exists cts(net_slew)]} {
+    set clock_ports [lmap clock [list $cts(core_clock) $cts(axi_clock)] {[[block] findBTerm $clock] getNet}]
+    repair_clock_slew cts_tree $clock_ports
+}
 
 # Candidates are the ungated nets of the clk_core tree with a pin within reach of the macro's pin.
 proc driver_arrival {net scene} {
@@ -264,6 +284,13 @@ foreach kind $cts(balance_cells) {
 foreach cell $cells { set_dont_touch $cell }
 puts [format "cts: %d delay cells (%s) at the %s root, register arrival gap %.3f ns at the slow corner" \
     [llength $added] [join $added {, }] $cts(axi_clock) [arrival_gap]]
+
+# ==================================================================
+# Clock net slew
+# ==================================================================
+if {[info exists cts(net_slew)]} {
+    repair_clock_slew cts $clock_ports
+}
 
 # ==================================================================
 # Repair after the tree

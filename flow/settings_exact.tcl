@@ -6,6 +6,7 @@
 # are the PDK's own Liberty (revision 0.1.4), as in settings.tcl.
 
 source flow/lef_cuts.tcl
+source flow/clock_slew.tcl
 
 # ==================================================================
 # Floorplan
@@ -13,19 +14,22 @@ source flow/lef_cuts.tcl
 # The core is sized from one measured cell area and the stage at which it was measured: the synthesized
 # cell area (macros left out), which the floorplan stage prints, or the placed one, until the routed
 # utilization lies within half a point of the target.
-set floorplan(cell_area)        1710006
-set floorplan(cell_area_stage)  synthesis
+set floorplan(cell_area)        2096891
+set floorplan(cell_area_stage)  routed
 # Routed cell area over the measured one. From placement, the tree, hold and routed repair and the
 # spare groups add 5.07% (run 028: 944,998 um2 placed, 43,092 um2 of repair, 4,796 um2 of spares).
 # From synthesis the scan swap adds 16.3 um2 to each of the 13,232 registers (12.6%) and placement
 # repair about 7%, as for release 1.3 (run 028), which gives 1.257 with the step above (run 045).
 set floorplan(growth)           {plan 1.0 synthesis 1.257 placed 1.0507 routed 1.0}
 set floorplan(aspect)           1.5
+# Both levels share the outline, and the grade routes about 1.4 points fuller (run 046: 51.96% and
+# 53.38% on one core), so the 133 MHz level aims at the low side of the target's half point.
+set outline(aim)                52.6
 set floorplan(macro_size)       {784.48 118.78}
 # The 145 MHz level takes its outline and pins from this DEF of the floorplan.
 set floorplan(write_def)        1
 
-# Core at the utilization target, 3:2 with the long side east-west. The width is rounded to the
+# Core at the aim, 3:2 with the long side east-west. The width is rounded to the
 # nearest site and the height then up to whole rows, so the core is never smaller than the target
 # area. Run 012's routed area of 985,430 um2 gives release 1.0's core.
 lassign $floorplan(macro_size) outline(macro_width) outline(macro_height)
@@ -33,7 +37,7 @@ set outline(reference_width)    $floorplan(core_width)
 set outline(reference_height)   $floorplan(core_height)
 set outline(routed_area)        [expr {$floorplan(cell_area) * [dict get $floorplan(growth) $floorplan(cell_area_stage)]}]
 set outline(macro_area)         [expr {$design(macro_count) * $outline(macro_width) * $outline(macro_height)}]
-set outline(core_area)          [expr {($outline(routed_area) + $outline(macro_area)) * 100.0 / $floorplan(utilization)}]
+set outline(core_area)          [expr {($outline(routed_area) + $outline(macro_area)) * 100.0 / $outline(aim)}]
 set outline(sites)              [expr {round(sqrt($floorplan(aspect) * $outline(core_area)) / $kit(site_width))}]
 set floorplan(core_width)       [format %.2f [expr {$outline(sites) * $kit(site_width)}]]
 set outline(rows)               [expr {int(ceil($outline(core_area) / $floorplan(core_width) / $kit(row_height) - 1e-9))}]
