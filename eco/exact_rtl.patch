@@ -35,7 +35,7 @@ diff -ruN a/rtl/coverage_unit.sv b/rtl/coverage_unit.sv
  
    // ------------------------------------------------------------------
    // Clock gate and valid chain
-@@ -63,241 +67,304 @@
+@@ -63,241 +67,312 @@
    assign out_tag   = tag_q[LATENCY-1];
  
    // ------------------------------------------------------------------
@@ -281,16 +281,11 @@ diff -ruN a/rtl/coverage_unit.sv b/rtl/coverage_unit.sv
 -    logic signed [9:0] excess;
 -    logic [8:0]        rise_length;
 -    logic [8:0]        full_length;
-+    assign edge_area[e]  = area_s2_q;
-+    assign edge_scale[e] = scale_s2_q;
-+
-+  end
- 
+-
 -    assign remaining = width_s2_q - crossing_q;
 -    assign excess    = {1'b0, remaining} - {1'b0, inv_s2_q};
-+  // The product of both scales comes with the pixel, once per trapezoid.
-+  logic [38:0] denominator_s1_q;
-+  logic [38:0] denominator_s2_q;
++    assign edge_area[e]  = area_s2_q;
++    assign edge_scale[e] = scale_s2_q;
  
 -    always_comb begin
 -      if (!below_s2_q) begin
@@ -303,22 +298,15 @@ diff -ruN a/rtl/coverage_unit.sv b/rtl/coverage_unit.sv
 -        rise_length = inv_s2_q;
 -        full_length = excess[8:0];
 -      end
-+  always_ff @(posedge pipe_clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      denominator_s1_q <= '0;
-+      denominator_s2_q <= '0;
-+    end else begin
-+      denominator_s1_q <= in_scale;
-+      denominator_s2_q <= denominator_s1_q;
-     end
+-    end
 +  end
  
 -    logic [8:0] rise_length_q;
 -    logic [8:0] full_length_q;
 -    logic [9:0] height_sum_s3_q;
-+  // ------------------------------------------------------------------
-+  // Stages 3 and 4: D = Ntop mbot - Nbot mtop, |D| < 2^71
-+  // ------------------------------------------------------------------
++  // The product of both scales comes with the pixel, once per trapezoid.
++  logic [38:0] denominator_s1_q;
++  logic [38:0] denominator_s2_q;
  
 -    always_ff @(posedge pipe_clk or negedge rst_n) begin
 -      if (!rst_n) begin
@@ -330,43 +318,25 @@ diff -ruN a/rtl/coverage_unit.sv b/rtl/coverage_unit.sv
 -        full_length_q   <= full_length;
 -        height_sum_s3_q <= height_sum_s2_q;
 -      end
--    end
-+  // The products are split on the low 26 bits of N, one half a stage.
-+  logic signed [46:0] low_difference;
-+
-+  assign low_difference = $signed({1'b0, 46'(edge_area[1][25:0]) * 46'(edge_scale[0])})
-+                        - $signed({1'b0, 46'(edge_area[0][25:0]) * 46'(edge_scale[1])});
- 
++  always_ff @(posedge pipe_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      denominator_s1_q <= '0;
++      denominator_s2_q <= '0;
++    end else begin
++      denominator_s1_q <= in_scale;
++      denominator_s2_q <= denominator_s1_q;
+     end
+-
 -    assign edge_rise_length[e] = rise_length_q;
 -    assign edge_full_length[e] = full_length_q;
 -    assign edge_height_sum[e]  = height_sum_s3_q;
-+  logic signed [46:0] low_difference_q;
-+  logic [25:0]        area_high_q [2];
-+  logic [19:0]        scale_s3_q  [2];
-+  logic [38:0]        denominator_s3_q;
- 
-+  always_ff @(posedge pipe_clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      low_difference_q <= '0;
-+      area_high_q[0]   <= '0;
-+      area_high_q[1]   <= '0;
-+      scale_s3_q[0]    <= '0;
-+      scale_s3_q[1]    <= '0;
-+      denominator_s3_q <= '0;
-+    end else begin
-+      low_difference_q <= low_difference;
-+      area_high_q[0]   <= edge_area[0][51:26];
-+      area_high_q[1]   <= edge_area[1][51:26];
-+      scale_s3_q[0]    <= edge_scale[0];
-+      scale_s3_q[1]    <= edge_scale[1];
-+      denominator_s3_q <= denominator_s2_q;
-+    end
+-
    end
  
--  // ------------------------------------------------------------------
+   // ------------------------------------------------------------------
 -  // Stage 4: doubled pixel area, A2_top - A2_bot
--  // ------------------------------------------------------------------
-+  logic signed [71:0] difference;
++  // Stages 3 and 4: Ntop mbot - Nbot mtop, low and high part
+   // ------------------------------------------------------------------
  
 -  logic [18:0] top_area;
 -  logic [18:0] bottom_area;
@@ -379,41 +349,78 @@ diff -ruN a/rtl/coverage_unit.sv b/rtl/coverage_unit.sv
 -                           + 19'(edge_rise_length[0]) * 19'(edge_height_sum[0]);
 -  assign area_difference = top_area - bottom_area;
 -  assign covered         = area_difference[18] ? 18'd0 : area_difference[17:0];
-+  assign difference = 72'(low_difference_q)
-+                    + $signed({1'b0, 45'(area_high_q[1]) * 45'(scale_s3_q[0]), 26'd0})
-+                    - $signed({1'b0, 45'(area_high_q[0]) * 45'(scale_s3_q[1]), 26'd0});
++  // The products are split on the low 30 bits of N, one part a stage.
++  logic signed [50:0] low_difference;
  
 -  logic [17:0] covered_q;
-+  logic signed [71:0] difference_q;
-+  logic [38:0]        denominator_s4_q;
++  assign low_difference = $signed({1'b0, 50'(edge_area[1][29:0]) * 50'(edge_scale[0])})
++                        - $signed({1'b0, 50'(edge_area[0][29:0]) * 50'(edge_scale[1])});
++
++  logic signed [50:0] low_difference_q;
++  logic [21:0]        area_high_q [2];
++  logic [19:0]        scale_s3_q  [2];
++  logic [38:0]        denominator_s3_q;
  
    always_ff @(posedge pipe_clk or negedge rst_n) begin
      if (!rst_n) begin
 -      covered_q <= '0;
-+      difference_q     <= '0;
-+      denominator_s4_q <= '0;
++      low_difference_q <= '0;
++      area_high_q[0]   <= '0;
++      area_high_q[1]   <= '0;
++      scale_s3_q[0]    <= '0;
++      scale_s3_q[1]    <= '0;
++      denominator_s3_q <= '0;
      end else begin
 -      covered_q <= covered;
-+      difference_q     <= difference;
-+      denominator_s4_q <= denominator_s3_q;
++      low_difference_q <= low_difference;
++      area_high_q[0]   <= edge_area[0][51:30];
++      area_high_q[1]   <= edge_area[1][51:30];
++      scale_s3_q[0]    <= edge_scale[0];
++      scale_s3_q[1]    <= edge_scale[1];
++      denominator_s3_q <= denominator_s2_q;
++    end
++  end
++
++  // The high part stays apart from the low part until stage 5 adds both
++  // into X, which keeps the long sum out of this stage.
++  logic signed [41:0] high_difference;
++
++  assign high_difference = $signed({1'b0, 41'(area_high_q[1]) * 41'(scale_s3_q[0])})
++                         - $signed({1'b0, 41'(area_high_q[0]) * 41'(scale_s3_q[1])});
++
++  logic signed [41:0] high_difference_q;
++  logic signed [50:0] low_difference_s4_q;
++  logic [38:0]        denominator_s4_q;
++
++  always_ff @(posedge pipe_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      high_difference_q   <= '0;
++      low_difference_s4_q <= '0;
++      denominator_s4_q    <= '0;
++    end else begin
++      high_difference_q   <= high_difference;
++      low_difference_s4_q <= low_difference_q;
++      denominator_s4_q    <= denominator_s3_q;
      end
    end
  
    // ------------------------------------------------------------------
 -  // Stage 5: code, (cov2 * 255 + 65536) >> 17
-+  // Stage 5: X = 255 D + 2^31 M
++  // Stage 5: D = Ntop mbot - Nbot mtop, |D| < 2^71, and X = 255 D + 2^31 M
    // ------------------------------------------------------------------
  
 -  logic [25:0] scaled;
--
++  logic signed [71:0] difference;
++
++  assign difference = 72'(low_difference_s4_q) + $signed({high_difference_q, 30'd0});
+ 
 -  assign scaled = {covered_q, 8'd0} - 26'(covered_q) + 26'd65536;
--
--  logic [7:0] code_q;
 +  // code = floor(X / (2^32 M)) = floor((X >> 32) / M) for X >= 0, and
 +  // X >> 32 < 256 M, so eight quotient bits suffice.
 +  logic signed [80:0] scaled_sum;
-+
-+  assign scaled_sum = $signed({difference_q, 8'd0}) - 81'(difference_q) + $signed({11'd0, denominator_s4_q, 31'd0});
+ 
+-  logic [7:0] code_q;
++  assign scaled_sum = $signed({difference, 8'd0}) - 81'(difference) + $signed({11'd0, denominator_s4_q, 31'd0});
 +
 +  logic [46:0] dividend_q;
 +  logic        negative_q;

@@ -14,7 +14,7 @@ source flow/clock_slew.tcl
 # The core is sized from one measured cell area and the stage at which it was measured: the synthesized
 # cell area (macros left out), which the floorplan stage prints, or the placed one, until the routed
 # utilization lies within half a point of the target.
-set floorplan(cell_area)        2096891
+set floorplan(cell_area)        2116724
 set floorplan(cell_area_stage)  routed
 # Routed cell area over the measured one. From placement, the tree, hold and routed repair and the
 # spare groups add 5.07% (run 028: 944,998 um2 placed, 43,092 um2 of repair, 4,796 um2 of spares).
@@ -23,7 +23,8 @@ set floorplan(cell_area_stage)  routed
 set floorplan(growth)           {plan 1.0 synthesis 1.257 placed 1.0507 routed 1.0}
 set floorplan(aspect)           1.5
 # Both levels share the outline, and the grade routes about 1.4 points fuller (run 046: 51.96% and
-# 53.38% on one core), so the 133 MHz level aims at the low side of the target's half point.
+# 53.38% on one core), so the 133 MHz level aims at the low side of the target's half point. The area
+# is the 133 MHz level's after its last repair in run 046, with the tree of flow/clock_slew.tcl.
 set outline(aim)                52.6
 set floorplan(macro_size)       {784.48 118.78}
 # The 145 MHz level takes its outline and pins from this DEF of the floorplan.
