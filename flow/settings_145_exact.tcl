@@ -14,3 +14,10 @@ source flow/settings_exact.tcl
 # The die, core and pins are taken from the 133 MHz level's floorplan DEF, whose macros must lie where
 # these settings place them.
 set floorplan(outline_def)      [expr {[info exists env(FLOW_OUTLINE_DEF)] ? $env(FLOW_OUTLINE_DEF) : "build/exact/flow/1_floorplan.def"}]
+
+# ==================================================================
+# Routing
+# ==================================================================
+# The grade routed with +0.037 ns at the grade's margin in run 047, and its routed area sets the shared
+# core, so it keeps that margin in place of the 133 MHz level's.
+set route(setup_margin)         0.0

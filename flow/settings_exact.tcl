@@ -12,9 +12,12 @@ source flow/clock_slew.tcl
 # Floorplan
 # ==================================================================
 # The core is sized from one measured cell area and the stage at which it was measured: the synthesized
-# cell area (macros left out), which the floorplan stage prints, or the placed one, until the routed
-# utilization lies within half a point of the target.
-set floorplan(cell_area)        2116724
+# cell area (macros left out), which the floorplan stage prints, or the placed or routed one.
+# Both levels share the outline, and the grade has the larger routed area (run 047: 2,152,532 um2 at
+# 53.24%, against 2,100,496 um2 at 52.25% for the 133 MHz level, on one core), so the core is sized
+# from the grade's area to put the grade at 53.42%. That leaves the 133 MHz level at 52.43% before the
+# setup margin of its routing stage below, which adds repair.
+set floorplan(cell_area)        2152532
 set floorplan(cell_area_stage)  routed
 # Routed cell area over the measured one. From placement, the tree, hold and routed repair and the
 # spare groups add 5.07% (run 028: 944,998 um2 placed, 43,092 um2 of repair, 4,796 um2 of spares).
@@ -22,10 +25,7 @@ set floorplan(cell_area_stage)  routed
 # repair about 7%, as for release 1.3 (run 028), which gives 1.257 with the step above (run 045).
 set floorplan(growth)           {plan 1.0 synthesis 1.257 placed 1.0507 routed 1.0}
 set floorplan(aspect)           1.5
-# Both levels share the outline, and the grade routes about 1.4 points fuller (run 046: 51.96% and
-# 53.38% on one core), so the 133 MHz level aims at the low side of the target's half point. The area
-# is the 133 MHz level's after its last repair in run 046, with the tree of flow/clock_slew.tcl.
-set outline(aim)                52.6
+set outline(aim)                53.42
 set floorplan(macro_size)       {784.48 118.78}
 # The 145 MHz level takes its outline and pins from this DEF of the floorplan.
 set floorplan(write_def)        1
@@ -76,6 +76,13 @@ foreach group $pins(groups) {
     lappend outline(groups) [list $label $edge $layer $start $pitch $ports]
 }
 set pins(groups) $outline(groups)
+
+# ==================================================================
+# Routing
+# ==================================================================
+# The 133 MHz level's products of stage 4 lost 0.145 ns from the global route to the detailed route in
+# run 047, and the last repair then reached 0.000 ns, so the global route's repair keeps this margin.
+set route(setup_margin)         0.10
 
 # ==================================================================
 # Spare groups
