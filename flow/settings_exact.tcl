@@ -13,11 +13,12 @@ source flow/clock_slew.tcl
 # ==================================================================
 # The core is sized from one measured cell area and the stage at which it was measured: the synthesized
 # cell area (macros left out), which the floorplan stage prints, or the placed or routed one.
-# Both levels share the outline, and the grade has the larger routed area (run 047: 2,152,532 um2 at
-# 53.24%, against 2,100,496 um2 at 52.25% for the 133 MHz level, on one core), so the core is sized
-# from the grade's area to put the grade at 53.42%. That leaves the 133 MHz level at 52.43% before the
-# setup margin of its routing stage below, which adds repair.
-set floorplan(cell_area)        2152532
+# Both levels share the outline, and the grade routes about 1.1 points fuller (run 047: 2,152,532 um2
+# at 53.24% against 2,100,496 um2 at 52.25% on one core), so both cannot lie within half a point of
+# 53%. The core follows the 133 MHz level, whose routed area after its setup margin below was
+# 2,097,521 um2 (run 047, second pass), and aims it at 52.65%, below the middle, so that the grade lies
+# as near the band as the 133 MHz level allows.
+set floorplan(cell_area)        2097521
 set floorplan(cell_area_stage)  routed
 # Routed cell area over the measured one. From placement, the tree, hold and routed repair and the
 # spare groups add 5.07% (run 028: 944,998 um2 placed, 43,092 um2 of repair, 4,796 um2 of spares).
@@ -25,7 +26,7 @@ set floorplan(cell_area_stage)  routed
 # repair about 7%, as for release 1.3 (run 028), which gives 1.257 with the step above (run 045).
 set floorplan(growth)           {plan 1.0 synthesis 1.257 placed 1.0507 routed 1.0}
 set floorplan(aspect)           1.5
-set outline(aim)                53.42
+set outline(aim)                52.65
 set floorplan(macro_size)       {784.48 118.78}
 # The 145 MHz level takes its outline and pins from this DEF of the floorplan.
 set floorplan(write_def)        1
