@@ -805,43 +805,98 @@ grade's settings at 0.1.4 and then those of the 133 MHz level.
 ------------
 
 The exact coverage units set the size, so the outline of release 1.0 does
-not serve and the die bound of 3,250,000 um2 does not apply. The core is
-derived from one measured cell area, ``floorplan(cell_area)``, and the
-stage at which it was measured, ``floorplan(cell_area_stage)``, by the rule
-of section 2:
+not serve and the die bound of 3,250,000 um2 does not apply. Both levels
+share one outline, which the 133 MHz level's floorplan derives from one
+measured cell area, ``floorplan(cell_area)``, and the stage at which it
+was measured, ``floorplan(cell_area_stage)``, by the following rule:
 
 1. The routed cell area is the measured area times the growth of its
-   stage: 1.311 from synthesis, as release 2.0 grew from 759,866 um2
-   (run 028) to 996,283 um2 routed with its spare groups (run 032), and
-   1.0 for a routed area or the plan's estimate.
+   stage, ``floorplan(growth)``.
 2. The core area is the routed cell area and the seven macros
-   (652,264 um2) over 0.53.
+   (652,264 um2) over the aim, ``outline(aim)``.
 3. The width is the square root of 1.5 times the core area, rounded to
    the nearest site (0.48 um). The height is the core area over the
    width, rounded up to whole rows (3.78 um), so that the core is never
-   smaller than the target.
+   smaller than the aim asks.
 
-Run 012's routed area of 985,430 um2 gives 2,152.80 x 1,436.40 by this
-rule, the core of release 1.0. The margins of section 1 stay. The RTL is
-not yet synthesized, so the setting holds the plan's estimate of 2.7 mm2
-of routed cells, the middle of 2.4 to 3.0 mm2. The cores that the
-estimate and its bounds give are listed in the table below.
-
-========================= ==================== ============== ===================== ============
-Routed cell area          Core                 Core area      Die                   Utilization
-========================= ==================== ============== ===================== ============
-2,400,000 um2             2,939.04 x 1,961.82  5,765,867 um2  2,959.20 x 1,984.50   52.94%
-2,700,000 um2 (setting)   3,080.16 x 2,056.32  6,333,795 um2  3,100.32 x 2,079.00   52.93%
-3,000,000 um2             3,215.04 x 2,147.04  6,902,819 um2  3,235.20 x 2,169.72   52.91%
-========================= ==================== ============== ===================== ============
-
-The outline is derived again as the design is measured. Once the RTL is
-synthesized, ``floorplan(cell_area)`` takes the netlist's cell area, which
+The measured area is the netlist's cell area without the macros, which
 the floorplan stage prints (``floorplan: N cells of A um2 in the
-netlist``), with the stage ``synthesis``. Once a layout is routed, it takes
-the routed cell area with the stage ``routed``, until the routed layout
-of ``make exact-floorplan-check-final`` lies within half a point of 53%.
-Each change reruns both levels from the floorplan.
+netlist``), or a placed or routed cell area. The growth of each stage is
+given in the table below.
+
+========== ======= ===================================================
+Stage      Growth  Derivation
+========== ======= ===================================================
+plan       1.0     the plan's estimate is of routed cells
+synthesis  1.257   the scan swap adds 16.3 um2 to each register
+                   (12.6%) and placement repair about 7%, as for
+                   release 1.3 (run 028), and then the placed step
+                   (run 045)
+placed     1.0507  the tree, hold and routed repair and the spare groups
+                   add 5.07% (run 028: 944,998 um2 placed, 43,092 um2 of
+                   repair, 4,796 um2 of spares)
+routed     1.0
+========== ======= ===================================================
+
+The aim is 52.65%, below the 53% of ``floorplan(utilization)``, because
+the two levels share the outline and the grade routes about one point
+fuller. In run 047 the grade routed 2,152,532 um2 at 53.24% and the
+133 MHz level 2,100,496 um2 at 52.25% on one core, and placement alone
+moved the 133 MHz level's area by 0.9% between the two passes of that
+run. Both levels cannot therefore be held within half a point of 53% on
+one core. The outline follows the 133 MHz level, so that this level stays
+within the band, and the aim lies below the middle, so that the grade
+comes as near the band as the 133 MHz level allows. The layouts that measured the
+areas are given in the table below, with the area and aim that sized
+each core (runs 046 and 047).
+
+===== ====== ========================== ======= ==================== ============ ============
+Run   Pass   Sized from                 Aim     Core                 133 MHz      145 MHz
+                                                                     routed       routed
+===== ====== ========================== ======= ==================== ============ ============
+046   first  1,710,006 um2 synthesized  53.0%   2,816.16 x 1,878.66  51.96%       53.38%
+             (growth 1.257)
+046   second 2,096,891 um2, 133 MHz     52.6%   2,799.84 x 1,867.32  52.96%       stopped after
+             routed in run 046's first                                            the tree
+             pass
+047   first  2,116,724 um2, 133 MHz     52.6%   2,809.92 x 1,874.88  52.25%,      53.24%,
+             routed in run 046's                                     2,100,496    2,152,532
+             second pass                                             um2          um2
+047   second 2,152,532 um2, 145 MHz     53.42%  2,806.56 x 1,871.10  52.36%,      stopped after
+             routed in run 047                                       2,097,521    placement
+                                                                     um2          (52.44%)
+===== ====== ========================== ======= ==================== ============ ============
+
+The setting takes the 133 MHz level's area of the second pass of run 047,
+2,097,521 um2 at the stage ``routed``. That layout routed 1.236 times the
+netlist's 1,697,685 um2, a little under the growth of 1.257 that the rule
+gives from synthesis. The outline of the sign-off layouts (run 048) is
+given in the table below, as the floorplan writes it
+(``build/exact/flow/1_floorplan.def``).
+
+==================== ======================= ==================================
+Figure               Value                   Derivation
+==================== ======================= ==================================
+core width           2,798.88                5,831 sites of 0.48
+core height          1,867.32                494 rows of 3.78
+core area            5,226,405 um2           (2,097,521 + 652,264) / 0.5265
+                                             = 5,222,763, rounded up
+die                  2,819.04 x 1,890.00     core and the margins of section 1
+die area             5,327,986 um2
+utilization          52.61%                  at 2,097,521 um2 routed
+==================== ======================= ==================================
+
+``floorplan(utilization)`` stays 53.0, and the floorplan check holds the
+routed layout of each level to it within half a point
+(``make exact-floorplan-check-final`` and
+``make g145exact-floorplan-check-final``). The 133 MHz level is expected
+0.11 points inside the band. The grade is expected above the band on
+this outline, because its routed area of run 047 would give 53.67% here,
+so its floorplan check is expected to fail. The routed utilization of
+both levels on this outline is that of run 048.
+
+When the design changes, ``floorplan(cell_area)`` takes the new measured
+area with its stage, and both levels are run again from the floorplan.
 
 20.2 Macro column and pins
 --------------------------
@@ -849,47 +904,49 @@ Each change reruns both levels from the floorplan.
 The column keeps the order, orientations and pin faces of section 3.
 The west region keeps release 1.0's share of the width beside the column
 and its two mouths, 829.12 of 1,328.32 um (62.42%), rounded to whole
-sites. The south margin, channels and pair gaps of section 4 grow with the
-height that the seven macros leave free, 1,224.86 um against 604.94 um in
-release 1.0 (2.025 times). The column at the present setting is given in
-the table below.
+sites. With 1,974.40 um beside the column and its mouths, the west region
+runs from x = 0 to 1,232.32, the column from 1,252.32 (2,609 sites) to
+2,036.80, and the east region from 2,056.80 to 2,798.88.
 
-========================== ====== ====================== =====================
-Instance                   Orient x                      y
-========================== ====== ====================== =====================
-u_seg0.u_even.u_macro      MX     1,428.00 to 2,212.48   128.52 to 247.30
-u_seg0.u_odd.u_macro       R0     1,428.00 to 2,212.48   468.72 to 587.50
-u_seg1.u_even.u_macro      MX     1,428.00 to 2,212.48   612.36 to 731.14
-u_seg1.u_odd.u_macro       R0     1,428.00 to 2,212.48   952.56 to 1,071.34
-u_seg2.u_even.u_macro      MX     1,428.00 to 2,212.48   1,096.20 to 1,214.98
-u_seg2.u_odd.u_macro       R0     1,428.00 to 2,212.48   1,436.40 to 1,555.18
-u_gain.u_sram.u_macro      MX     1,428.00 to 2,212.48   1,580.04 to 1,698.82
-========================== ====== ====================== =====================
+The south margin, channels and pair gaps of section 4 grow with the
+height that the seven macros leave free, 1,035.86 um against 604.94 um in
+release 1.0 (1.712 times), before each origin is rounded to a whole row.
+The channels come out at 187.40 um, the pair gaps at 21.08 um and the
+south margin at 109.62 um, and the gain macro has 300.80 um of rows above
+it. The spare grid keeps its groups out of the scaled channels. The
+macros of the floorplan DEF are given in the table below, from the core's
+south-west corner.
 
-The channels come out at 221.42 um and the pair gaps at 24.86 um, and
-the gain macro has 357.50 um of rows above it. The spare grid keeps its
-groups out of the scaled channels.
+========================== ====== ====================== ===================== ============
+Instance                   Orient x                      y                     Pins face
+========================== ====== ====================== ===================== ============
+u_seg0.u_even.u_macro      MX     1,252.32 to 2,036.80   109.62 to 228.40      up
+u_seg0.u_odd.u_macro       R0     1,252.32 to 2,036.80   415.80 to 534.58      down
+u_seg1.u_even.u_macro      MX     1,252.32 to 2,036.80   555.66 to 674.44      up
+u_seg1.u_odd.u_macro       R0     1,252.32 to 2,036.80   861.84 to 980.62      down
+u_seg2.u_even.u_macro      MX     1,252.32 to 2,036.80   1,001.70 to 1,120.48  up
+u_seg2.u_odd.u_macro       R0     1,252.32 to 2,036.80   1,307.88 to 1,426.66  down
+u_gain.u_sram.u_macro      MX     1,252.32 to 2,036.80   1,447.74 to 1,566.52  up
+========================== ====== ====================== ===================== ============
 
-The pins keep the edges, layers, order and pitches of section 6: link,
-clocks, test ports and strobe on the west edge, beam on the east edge and
-AXI4-Lite on the north edge. The first pin of each group moves with the
-core along its edge, by the ratio of the core heights on the west and
-east edges and of the core widths on the north edge, and stays on its
-routing track. The first pins at the present setting are given in the
-table below, from the die's south-west corner.
+The pins keep the edges, layers, order and pitches of section 6. The
+first pin of each group moves with the core along its edge, by the ratio
+of the core heights on the west and east edges and of the core widths on
+the north edge (1.300 on each), and stays on its routing track. The pins
+of the floorplan DEF are given in the table below, as centers from the
+die's south-west corner.
 
-====== ================================ =============
-Edge   Group                            First pin
-====== ================================ =============
-west   dft_se to dft_so[7]              y 194.04
-west   trap_data[0:63]                  y 616.98
-west   rst_axi_n, clk_axi, clk_core,    y 1,021.02
-       rst_core_n
-west   trap_data[64:127] to trap_ready  y 1,081.50
-west   scan_start                       y 1,496.88
-north  AXI4-Lite ports and irq          x 96.00
-east   beam_data[0:47], beam_valid      y 693.00
-====== ================================ =============
+====== ==================================================== ===================== ======
+Edge   Ports in order                                       First to last pin     Pitch
+====== ==================================================== ===================== ======
+west   dft_se, dft_tm, dft_si[0:7], dft_so[0:7]             y 177.24 to 248.64    4.20
+west   trap_data[0:63]                                      y 561.12 to 825.72    4.20
+west   rst_axi_n, clk_axi, clk_core, rst_core_n             y 928.20 to 953.40    8.40
+west   trap_data[64:127], trap_valid, trap_ready            y 983.22 to 1,256.22  4.20
+west   scan_start                                           y 1,360.38
+north  AXI4-Lite ports and irq, in the order of section 6   x 88.32 to 698.88     5.76
+east   beam_data[0:47], beam_valid                          y 630.42 to 1,114.26  10.08
+====== ==================================================== ===================== ======
 
 20.3 The 145 MHz level
 ----------------------
@@ -904,7 +961,10 @@ the settings. The two layouts can therefore run side by side once the
 133 MHz floorplan exists (``make build-exact build-145exact``). Sign-off's
 frozen check holds the ports, pins, pin order and outline against the
 133 MHz level's routed DEF, and the views check holds its abstract to the
-133 MHz level's in size and pins.
+133 MHz level's in size and pins. The two floorplan DEFs of run 048 have
+the same die, macros and 309 pins
+(``floorplan: outline and 309 pins taken from
+build/exact/flow/1_floorplan.def``).
 
 20.4 Settings
 -------------
@@ -921,6 +981,17 @@ routed stages                script                                   (section 1
 hold margin, routed repair   0.02 ns          0.042 ns                section 18.1
 nets routed again            one              none                    release 1.0's router notch
 spare groups                 none             placed before the tree  section 17.3
+clock tree slew              0.15 ns          0.11 ns, leaf clusters  leaves built to 0.15 ns reached
+                                              within 150 um, tree     0.170 ns once routed
+                                              nets held to 0.12 ns
+                                              on global routes
+macro clock buffer trials    none             8 nets at both levels   each buffer is hung on the
+                                                                      nets nearest its target arrival
+                                                                      and the passes start from the
+                                                                      best
+setup margin, global-route   0.0 ns           0.10 ns at 133 MHz,     the 133 MHz level's stage-4
+repair                                        0.0 ns at 145 MHz       paths lost 0.145 ns to detailed
+                                                                      routing (run 047)
 ============================ ================ ======================= =============================
 
 The 145 MHz level adds the grade's settings of sections 17.4 and 18.1.

@@ -137,11 +137,11 @@ One exact coverage unit takes about 21,000 cells.
 =========================== ========= ================
 Level                       Cells     Area with macros
 =========================== ========= ================
-``kasolite_ras_exact``      118,677   2,362,270 um2
-``kasolite_ras_145_exact``  121,478   2,398,856 um2
+``kasolite_ras_exact``      116,335   2,349,498 um2
+``kasolite_ras_145_exact``  120,033   2,382,501 um2
 =========================== ========= ================
 
-The 133 MHz level holds 13,232 registers. Section 15.4 gives how the RTL
+The 133 MHz level holds 13,300 registers. Section 15.4 gives how the RTL
 comes to this size.
 
 2 Link word
@@ -801,10 +801,11 @@ Stage Register stage
       the factors ``b - a`` and ``b + a`` (w and 2a for a flat edge),
       and m'
 2     N of each edge
-3     low half of D, the products of the low 26 bits of each N with the
-      other edge's m', and the high 26 bits of each N
-4     D, with the products of the high halves added
-5     X, registered as ``X >> 32`` and the sign of X
+3     low part of D, the products of the low 30 bits of each N with the
+      other edge's m', and the high 22 bits of each N
+4     high part of D, the products of the high 22 bits, beside the low
+      part
+5     D and X, registered as ``X >> 32`` and the sign of X
 6     quotient bits 7 and 6 of the restoring division by M
 7     quotient bits 5 and 4
 8     quotient bits 3 and 2
@@ -1616,9 +1617,11 @@ Patch                       Change
 
 The exact coverage units set the size, so neither the outline of release
 1.3 nor the die bound of 3,250,000 um2 applies. The outline is derived in
-the floorplan document, section 20, from the cell area at 53% utilization
-with a 3:2 aspect. The 145 MHz level takes the die, core and pins of the
-133 MHz level, so that both drop into the same chip floorplan.
+the floorplan document, section 20, from the 133 MHz level's routed cell
+area with a 3:2 aspect, aimed at 52.65%, within half a point of 53%. The
+145 MHz level takes the die, core and pins of the 133 MHz level, so that
+both drop into the same chip floorplan. Its routed area is about 2.5%
+larger, so on the shared core it lies above that half point.
 
 15.3 Coverage pipeline
 ----------------------
@@ -1641,7 +1644,8 @@ slope magnitudes formed in every unit, gave 127,794 cells, and pipelined
 dividers of 39 steps for each edge took 28,000 to 39,000 cells a unit
 (run 045). The RTL therefore forms M once per trapezoid in the link
 input, takes the end of the span from the walker in place of forming
-``s * w`` in each unit, splits the two products of D on the low 26 bits
-of N over stages 3 and 4, and divides to eight quotient bits only. Both
+``s * w`` in each unit, splits the two products of D on the low 30 bits
+of N over stages 3 and 4, adds both parts in stage 5 beside X, and
+divides to eight quotient bits only. Both
 levels are synthesized at the highest effort. The sizes are given in
 section 1.2.

@@ -36,8 +36,12 @@ Unit of the block's first row alone                          23,954             
 Block, M once per trapezoid in the link input, span ends     122,883            7.52 ns met by 0.02 ns
 from the walker, both products in one sum
 Same at the highest synthesis effort                         120,055            7.52 ns met
-Same with D split over two stages (landed)                   118,677            7.52 ns met by 0.03 ns
-Grade copy of the landed form, highest effort                121,478            6.90 ns missed by 0.02 ns
+Same with D split over two stages on 26 bits of N            118,677            7.52 ns met by 0.03 ns
+Grade copy of that form, highest effort                      121,478            6.90 ns missed by 0.02 ns
+Grade copy, split on 30 bits of N                            121,218            6.90 ns missed by 0.002 ns
+Grade copy, split on 30 bits, both parts added in stage 5    120,033            6.90 ns met by 0.005 ns
+(landed, commit 6f073d8)
+133 MHz copy of the landed form                              116,335            7.52 ns met by 0.01 ns
 ============================================================ ================== ======================
 
 The dividers cost more than the products, because each step is a 22-bit
@@ -46,10 +50,16 @@ link input saves a 20 x 20 product in each unit for 624 register bits in
 the walker, and taking the span end from the walker saves the unit's
 s * w product. A trial that cut the top bit of each product operand,
 where it is set only as a power of two, synthesized to 122,730 cells and
-was dropped. At the default effort the landed form gave 121,483 cells,
-and sign-off's size check counted 119,684 cells without buffers and ties
-(``signoff run --only size``, PASS). The landed unit alone synthesizes to
-20,716 cells at 7.52 ns and 21,235 at 6.90 ns, with 1,106 registers.
+was dropped, and so was the grade's synthesis with area as its goal
+(121,700 cells). With D on 26 bits of N the grade counted 120,031 cells
+without buffers and ties, 31 over the limit, and the 133 MHz level's
+first layout missed 7.52 ns by 0.147 ns in stage 4 (run 046). Moving the
+long sum of both parts into stage 5 lightens stage 4 to two 22 x 20
+products. Sign-off's size check (``signoff run --only size``) counts the
+landed netlists at 114,803 cells (133 MHz) and 118,529 cells (145 MHz)
+without buffers and ties, of 116,328 and 120,026 in all, and passes on
+both. The unit of the 26-bit split alone synthesizes to 20,716 cells at
+7.52 ns and 21,235 at 6.90 ns, with 1,106 registers.
 
 2 Function
 ==========
@@ -74,7 +84,7 @@ bench, 145 MHz level                             PASS 16 of 16, 1,644 and 9
 3 Open
 ======
 
-The grade copy synthesizes to 2.2% more cell area than the 133 MHz copy
-(2,398,856 against 2,362,270 um2 with macros), and both levels share one
+The grade copy synthesizes to 1.4% more cell area than the 133 MHz copy
+(2,382,501 against 2,349,498 um2 with macros), and both levels share one
 outline, so the grade's routed utilization is expected above the 133 MHz
 level's. The layouts are runs 046 and 047.
