@@ -18,6 +18,7 @@ set floorplan(outline_def)      [expr {[info exists env(FLOW_OUTLINE_DEF)] ? $en
 # ==================================================================
 # Routing
 # ==================================================================
-# The grade routed with +0.037 ns at the grade's margin in run 047, and its routed area sets the shared
-# core, so it keeps that margin in place of the 133 MHz level's.
-set route(setup_margin)         0.0
+# On the 133 MHz level's core the grade's products of stages 3 and 4 routed at -0.080 ns and ended at
+# -0.132 ns after the last repair with no margin (run 048, first pass), so its global-route repair keeps
+# 0.15 ns of setup margin.
+set route(setup_margin)         0.15
