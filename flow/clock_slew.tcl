@@ -19,6 +19,9 @@ set cts(slew_tree_options)      [list -sink_clustering_max_diameter 150]
 # Each macro's buffer is first hung and measured on the eight candidate nets nearest its target
 # arrival, and the passes start from the best of them.
 set cts(macro_trials)           8
+# A tap net takes the macro's buffer only below the Liberty's fanout limit of 8, which sign-off's
+# electrical check holds on clock buffers too (run 048: one leaf buffer reached 9).
+set cts(max_fanout)             8
 
 # ==================================================================
 # Clock net repair
