@@ -638,7 +638,7 @@ which is within 2,048 cycles.
 The stack of one column counts double because its read and write fall on
 one macro, and a run of such stacks on one column parity runs at one
 update in two cycles. The 64 cycles cover the fill and drain of the
-walker, coverage and accumulator pipelines, the nine stages of each
+walker, coverage and accumulator pipelines, the ten stages of each
 coverage unit included (section 10.1), and the held reads at the joints
 of stacks. The bench's render time of the 133 MHz level with exact codes
 (figure ``bench_render_cycles``) is 1,644 cycles (run 045).
@@ -778,7 +778,7 @@ out_code       out   8      code of section 3.4 for that input
 ============== ===== ====== ================================================
 
 ``TAG`` is the parameter ``TAG_WIDTH``. The latency is the localparam
-``LATENCY`` of the module, 9 cycles, and ``UNIT_LATENCY`` of the top
+``LATENCY`` of the module, 10 cycles, and ``UNIT_LATENCY`` of the top
 level equals it. Inputs are valid in every cycle in which ``in_valid`` is
 high, and the unit computes on every such cycle. The edge walker drives
 the inputs from its outputs ``unit_bot_start``, ``unit_bot_end``,
@@ -801,15 +801,15 @@ Stage Register stage
       the factors ``b - a`` and ``b + a`` (w and 2a for a flat edge),
       and m'
 2     N of each edge
-3     low part of D, the products of the low 30 bits of each N with the
-      other edge's m', and the high 22 bits of each N
-4     high part of D, the products of the high 22 bits, beside the low
-      part
-5     D and X, registered as ``X >> 32`` and the sign of X
-6     quotient bits 7 and 6 of the restoring division by M
-7     quotient bits 5 and 4
-8     quotient bits 3 and 2
-9     quotient bits 1 and 0, and the code cleared where X < 0
+3     first part of D, the products of bits 17:0 of each N with the
+      other edge's m', and bits 51:18 of each N
+4     second part, the products of bits 34:18
+5     third part, the products of bits 51:35
+6     D and X, registered as ``X >> 32`` and the sign of X
+7     quotient bits 7 and 6 of the restoring division by M
+8     quotient bits 5 and 4
+9     quotient bits 3 and 2
+10    quotient bits 1 and 0, and the code cleared where X < 0
 ===== ==================================================================
 
 10.2 Render units and the sequencer
@@ -1595,13 +1595,13 @@ as ``make g145-TARGET`` does for the grade.
 =========================== ==================================================================
 Patch                       Change
 =========================== ==================================================================
-``eco/exact_rtl.patch``     ``coverage_unit.sv``: the exact code in 9 stages (section 10.1).
+``eco/exact_rtl.patch``     ``coverage_unit.sv``: the exact code in 10 stages (section 10.1).
                             ``edge_walker.sv``: the 32-bit positions at both ends of the span
                             and the slope field to the lanes, touched rows from the 32-bit
                             positions, and M of each trapezoid carried through bank, walk, pack
                             and lanes. ``trap_input.sv``: the inverse slope fields no longer
                             decoded, and M computed once per command.
-                            ``kasolite_ras.sv``: ``UNIT_LATENCY`` 9 and the wiring
+                            ``kasolite_ras.sv``: ``UNIT_LATENCY`` 10 and the wiring
 ``eco/exact_model.patch``   the model's codes and touched rows, and the self-test's exact-area
                             tests
 ``eco/exact_vectors.patch`` the test vectors that the patched model generates
@@ -1626,11 +1626,11 @@ larger, so on the shared core it lies above that half point.
 15.3 Coverage pipeline
 ----------------------
 
-The coverage unit computes the code in 9 stages (section 10.1), against
-5 in releases 1.0 to 2.1, and ``UNIT_LATENCY`` of the top level is 9. The
+The coverage unit computes the code in 10 stages (section 10.1), against
+5 in releases 1.0 to 2.1, and ``UNIT_LATENCY`` of the top level is 10. The
 accumulator's update queue holds the updates in flight through the
 coverage units, and its depth follows the latency as ``LATENCY + 4``,
-13 entries against 9. The render time of each segment grows by the four
+14 entries against 9. The render time of each segment grows by the five
 added stages, which the 64 cycles of section 7 cover. The beam-word
 latency of section 6.2 is unchanged.
 
@@ -1644,8 +1644,8 @@ slope magnitudes formed in every unit, gave 127,794 cells, and pipelined
 dividers of 39 steps for each edge took 28,000 to 39,000 cells a unit
 (run 045). The RTL therefore forms M once per trapezoid in the link
 input, takes the end of the span from the walker in place of forming
-``s * w`` in each unit, splits the two products of D on the low 30 bits
-of N over stages 3 and 4, adds both parts in stage 5 beside X, and
+``s * w`` in each unit, splits the two products of D on three parts of N
+over stages 3 to 5, adds the parts in stage 6 beside X, and
 divides to eight quotient bits only. Both
 levels are synthesized at the highest effort. The sizes are given in
 section 1.2.

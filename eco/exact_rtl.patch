@@ -28,14 +28,14 @@ diff -ruN a/rtl/coverage_unit.sv b/rtl/coverage_unit.sv
  );
  
 -  localparam int LATENCY = 5;
-+  localparam int LATENCY = 9;
++  localparam int LATENCY = 10;
 +
 +  // Row height, 2^23 in units of 2^-23 pixel
 +  localparam logic signed [33:0] ROW_HEIGHT = 34'sd8388608;
  
    // ------------------------------------------------------------------
    // Clock gate and valid chain
-@@ -63,241 +67,312 @@
+@@ -63,241 +67,339 @@
    assign out_tag   = tag_q[LATENCY-1];
  
    // ------------------------------------------------------------------
@@ -335,7 +335,7 @@ diff -ruN a/rtl/coverage_unit.sv b/rtl/coverage_unit.sv
  
    // ------------------------------------------------------------------
 -  // Stage 4: doubled pixel area, A2_top - A2_bot
-+  // Stages 3 and 4: Ntop mbot - Nbot mtop, low and high part
++  // Stages 3 to 5: Ntop mbot - Nbot mtop in three parts
    // ------------------------------------------------------------------
  
 -  logic [18:0] top_area;
@@ -349,70 +349,97 @@ diff -ruN a/rtl/coverage_unit.sv b/rtl/coverage_unit.sv
 -                           + 19'(edge_rise_length[0]) * 19'(edge_height_sum[0]);
 -  assign area_difference = top_area - bottom_area;
 -  assign covered         = area_difference[18] ? 18'd0 : area_difference[17:0];
-+  // The products are split on the low 30 bits of N, one part a stage.
-+  logic signed [50:0] low_difference;
- 
--  logic [17:0] covered_q;
-+  assign low_difference = $signed({1'b0, 50'(edge_area[1][29:0]) * 50'(edge_scale[0])})
-+                        - $signed({1'b0, 50'(edge_area[0][29:0]) * 50'(edge_scale[1])});
++  // The products are split on bits 17:0, 34:18 and 51:35 of N, one part a
++  // stage, and stage 6 adds the parts into X, which keeps each stage to
++  // two products of at most 18 x 20 bits.
++  function automatic logic signed [38:0] part_difference(input logic [17:0] top_part,
++                                                         input logic [19:0] bottom_scale,
++                                                         input logic [17:0] bottom_part,
++                                                         input logic [19:0] top_scale);
++    return $signed({1'b0, 38'(top_part) * 38'(bottom_scale)}) - $signed({1'b0, 38'(bottom_part) * 38'(top_scale)});
++  endfunction
 +
-+  logic signed [50:0] low_difference_q;
-+  logic [21:0]        area_high_q [2];
++  logic signed [38:0] part0_q;
++  logic [33:0]        area_rest_q [2];
 +  logic [19:0]        scale_s3_q  [2];
 +  logic [38:0]        denominator_s3_q;
- 
-   always_ff @(posedge pipe_clk or negedge rst_n) begin
-     if (!rst_n) begin
--      covered_q <= '0;
-+      low_difference_q <= '0;
-+      area_high_q[0]   <= '0;
-+      area_high_q[1]   <= '0;
++
++  always_ff @(posedge pipe_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      part0_q          <= '0;
++      area_rest_q[0]   <= '0;
++      area_rest_q[1]   <= '0;
 +      scale_s3_q[0]    <= '0;
 +      scale_s3_q[1]    <= '0;
 +      denominator_s3_q <= '0;
-     end else begin
--      covered_q <= covered;
-+      low_difference_q <= low_difference;
-+      area_high_q[0]   <= edge_area[0][51:30];
-+      area_high_q[1]   <= edge_area[1][51:30];
++    end else begin
++      part0_q          <= part_difference(edge_area[1][17:0], edge_scale[0], edge_area[0][17:0], edge_scale[1]);
++      area_rest_q[0]   <= edge_area[0][51:18];
++      area_rest_q[1]   <= edge_area[1][51:18];
 +      scale_s3_q[0]    <= edge_scale[0];
 +      scale_s3_q[1]    <= edge_scale[1];
 +      denominator_s3_q <= denominator_s2_q;
 +    end
 +  end
 +
-+  // The high part stays apart from the low part until stage 5 adds both
-+  // into X, which keeps the long sum out of this stage.
-+  logic signed [41:0] high_difference;
-+
-+  assign high_difference = $signed({1'b0, 41'(area_high_q[1]) * 41'(scale_s3_q[0])})
-+                         - $signed({1'b0, 41'(area_high_q[0]) * 41'(scale_s3_q[1])});
-+
-+  logic signed [41:0] high_difference_q;
-+  logic signed [50:0] low_difference_s4_q;
++  logic signed [38:0] part0_s4_q;
++  logic signed [38:0] part1_q;
++  logic [16:0]        area_top_q  [2];
++  logic [19:0]        scale_s4_q  [2];
 +  logic [38:0]        denominator_s4_q;
 +
 +  always_ff @(posedge pipe_clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      high_difference_q   <= '0;
-+      low_difference_s4_q <= '0;
-+      denominator_s4_q    <= '0;
++      part0_s4_q       <= '0;
++      part1_q          <= '0;
++      area_top_q[0]    <= '0;
++      area_top_q[1]    <= '0;
++      scale_s4_q[0]    <= '0;
++      scale_s4_q[1]    <= '0;
++      denominator_s4_q <= '0;
 +    end else begin
-+      high_difference_q   <= high_difference;
-+      low_difference_s4_q <= low_difference_q;
-+      denominator_s4_q    <= denominator_s3_q;
++      part0_s4_q       <= part0_q;
++      part1_q          <= part_difference({1'b0, area_rest_q[1][16:0]}, scale_s3_q[0],
++                                          {1'b0, area_rest_q[0][16:0]}, scale_s3_q[1]);
++      area_top_q[0]    <= area_rest_q[0][33:17];
++      area_top_q[1]    <= area_rest_q[1][33:17];
++      scale_s4_q[0]    <= scale_s3_q[0];
++      scale_s4_q[1]    <= scale_s3_q[1];
++      denominator_s4_q <= denominator_s3_q;
++    end
++  end
+ 
+-  logic [17:0] covered_q;
++  logic signed [38:0] part0_s5_q;
++  logic signed [38:0] part1_s5_q;
++  logic signed [38:0] part2_q;
++  logic [38:0]        denominator_s5_q;
+ 
+   always_ff @(posedge pipe_clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      covered_q <= '0;
++      part0_s5_q       <= '0;
++      part1_s5_q       <= '0;
++      part2_q          <= '0;
++      denominator_s5_q <= '0;
+     end else begin
+-      covered_q <= covered;
++      part0_s5_q       <= part0_s4_q;
++      part1_s5_q       <= part1_q;
++      part2_q          <= part_difference({1'b0, area_top_q[1]}, scale_s4_q[0], {1'b0, area_top_q[0]}, scale_s4_q[1]);
++      denominator_s5_q <= denominator_s4_q;
      end
    end
  
    // ------------------------------------------------------------------
 -  // Stage 5: code, (cov2 * 255 + 65536) >> 17
-+  // Stage 5: D = Ntop mbot - Nbot mtop, |D| < 2^71, and X = 255 D + 2^31 M
++  // Stage 6: D = Ntop mbot - Nbot mtop, |D| < 2^71, and X = 255 D + 2^31 M
    // ------------------------------------------------------------------
  
 -  logic [25:0] scaled;
 +  logic signed [71:0] difference;
 +
-+  assign difference = 72'(low_difference_s4_q) + $signed({high_difference_q, 30'd0});
++  assign difference = 72'(part0_s5_q) + $signed({part1_s5_q, 18'd0}) + $signed({part2_q, 35'd0});
  
 -  assign scaled = {covered_q, 8'd0} - 26'(covered_q) + 26'd65536;
 +  // code = floor(X / (2^32 M)) = floor((X >> 32) / M) for X >= 0, and
@@ -420,28 +447,28 @@ diff -ruN a/rtl/coverage_unit.sv b/rtl/coverage_unit.sv
 +  logic signed [80:0] scaled_sum;
  
 -  logic [7:0] code_q;
-+  assign scaled_sum = $signed({difference, 8'd0}) - 81'(difference) + $signed({11'd0, denominator_s4_q, 31'd0});
++  assign scaled_sum = $signed({difference, 8'd0}) - 81'(difference) + $signed({11'd0, denominator_s5_q, 31'd0});
 +
 +  logic [46:0] dividend_q;
 +  logic        negative_q;
-+  logic [38:0] denominator_s5_q;
++  logic [38:0] denominator_s6_q;
  
    always_ff @(posedge pipe_clk or negedge rst_n) begin
      if (!rst_n) begin
 -      code_q <= '0;
 +      dividend_q       <= '0;
 +      negative_q       <= 1'b0;
-+      denominator_s5_q <= '0;
++      denominator_s6_q <= '0;
      end else begin
 -      code_q <= scaled[24:17];
 +      dividend_q       <= scaled_sum[78:32];
 +      negative_q       <= scaled_sum[80];
-+      denominator_s5_q <= denominator_s4_q;
++      denominator_s6_q <= denominator_s5_q;
 +    end
 +  end
 +
 +  // ------------------------------------------------------------------
-+  // Stages 6 to 9: restoring division, two quotient bits a stage
++  // Stages 7 to 10: restoring division, two quotient bits a stage
 +  // ------------------------------------------------------------------
 +
 +  logic [46:0] remainder [4];
@@ -450,7 +477,7 @@ diff -ruN a/rtl/coverage_unit.sv b/rtl/coverage_unit.sv
 +  logic        negative  [4];
 +
 +  assign remainder[0] = dividend_q;
-+  assign divisor[0]   = denominator_s5_q;
++  assign divisor[0]   = denominator_s6_q;
 +  assign quotient[0]  = '0;
 +  assign negative[0]  = negative_q;
 +
@@ -890,7 +917,7 @@ diff -ruN a/rtl/kasolite_ras.sv b/rtl/kasolite_ras.sv
  
    localparam int UNITS         = COVERAGE_UNITS;
 -  localparam int UNIT_LATENCY  = 5;
-+  localparam int UNIT_LATENCY  = 9;
++  localparam int UNIT_LATENCY  = 10;
    localparam int ROW_TAG       = 3;
    localparam int LEAD_TAG      = ROW_TAG + 11;
  

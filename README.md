@@ -49,6 +49,21 @@ technology LEF's cut resistance (`make pdk133-layout pdk133-views`, in
 `build/pdk133/`). Its views replace release 1.3's in every chip that
 integrates the 133 MHz block (`doc/integration.rst` section 17).
 
+The levels `kasolite_ras_exact` (133 MHz) and `kasolite_ras_145_exact`
+(145 MHz) code every pixel as the exact area of the trapezoid inside it,
+rounded half up, as the statement of work asks (specification sections 3
+and 15). Their RTL is release 1.3's with `eco/exact_rtl.patch`, and the
+145 MHz level's also takes the grade's patches (`make exact-sources
+g145exact-sources`); the model, vectors and testbench follow by
+`eco/exact_model.patch`, `eco/exact_vectors.patch` and
+`eco/exact_bench.patch`. Both are laid out from RTL (`make build-exact
+build-145exact`, in `build/exact/` and `build/g145exact/`) on one outline,
+which the 133 MHz level's routed area sets, and signed off against the
+PDK's own cell Liberty (revision 0.1.4) with the limits of
+`signoff/kasolite_ras_exact.limits.toml` and
+`signoff/kasolite_ras_145_exact.limits.toml`. Their results are given
+under "Levels with exact pixel codes" below.
+
 The sign-off command gives **SIGNOFF PASS** on every released layout:
 release 1.0 (run 014, layout of commit fffb657, RTL frozen at e12f9c0;
 release commit 5403db0, run 018), release 1.1 (run 020, whose layout every
@@ -62,25 +77,23 @@ passed) and release 2.1 at revision 0.1.4 of the cell library (run 037,
 release 2.0's layout; release commit 29b00a2, release run 038 SIGNOFF PASS
 with 32 passed) and release 1.4 at revision 0.1.4 (run 039, release 1.3's
 layout; release commit ae7e1b6, release run 042 SIGNOFF PASS with 32 passed).
-Every target of the specification below is met. The pixel codes are not
-the exact area of the pixel rounded half up that the statement of work
-asks for: every release codes a pixel by the formula of specification
-sections 3.1 to 3.4, which is up to 3 codes off, and over random
-trapezoids within the decoder contract 8.9% of the pixels are one code off
-and 0.4% two (run 043). The exact code needs a divider by each sloped
-edge's slope field for each edge of each coverage unit, and eight of them
-take about 16 times the cell area that the die limit leaves, so the miss
-stands in `signoff/pending` (`coverage_exact_area`), and `make
-coverage-exact` fails on the model and on the RTL of every release. The
-project's own checks pass on the seven
-layouts and their final netlists but one: since run 040 the clock-tree
-check also reads the slew at every pin of both trees, and on every
-released layout it finds pins over the 150 ps that the tree is built to
-at the slow corner (worst 0.357 ns, on the branches below the clock gates
-and at four macro clock pins). The specification sets no limit on clock
-slew and sign-off's clock item passes, but the check fails, so the miss
-stands in `signoff/pending` (`clock_tree_slew`) and `make signoff` fails
-on it. The other open items of the flow are listed under "Not run or not
+Every target of the specification below is met by these releases but
+the pixel code. Releases 1.0 to 2.1 do not code the exact area of the
+pixel rounded half up that the statement of work asks for: they compute
+the formula of specification section 14, which is up to 3 codes off, and
+over random trapezoids within the decoder contract 8.9% of the pixels are
+one code off and 0.4% two (run 043). Their layouts are frozen, so the
+levels with exact pixel codes are the mend, and `make
+coverage-exact-released` fails on the model and the RTL of releases 1.0,
+1.3 and 2.0 as a listed miss, which `make signoff` requires to fail. The
+project's own checks pass on the seven layouts and their final netlists
+but one: since run 040 the clock-tree check also reads the slew at every
+pin of both trees, and on every released layout it finds pins over the
+150 ps that the tree is built to at the slow corner (worst 0.357 ns, on
+the branches below the clock gates and at four macro clock pins). The
+specification sets no limit on clock slew and sign-off's clock item
+passes, but the check fails, so the miss stands in `signoff/pending`
+(`clock_tree_slew`) and `make signoff` fails on it. The other open items of the flow are listed under "Not run or not
 checked". The releases are described in `doc/release.rst`.
 
 ## Targets and results
@@ -101,7 +114,7 @@ uncertainty, in modes `func` and `shift`.
 | Port budgets | link 3.0, strobe 3.4, beam 3.8, AXI 6.8 ns | met; port registers within 0.108 ns of the mean arrival | met; within 0.110 ns; AXI input setup 4.044 ns (slow) | met, as release 1.1; within 0.110 ns | met, as release 1.2; within 0.110 ns | sign-off sdc, clocks; `doc/integration.rst` section 12 |
 | Render time of a segment | at most 2,048 cycles | 1,648 cycles (workload, 10 segments) | 1,648 cycles | 1,648 cycles | 1,648 cycles | bench run workload |
 | Beam-word latency | at most 10 cycles, one value | 9 cycles in all 324 passes of the twelve runs, both directions | 9 cycles in all 568 passes, masks set, every order of the four passes in both directions | 9 cycles, bench of release 1.1 | 9 cycles in all 600 passes, also with every beam blanked from reset | bench, `doc/testbench.rst` sections 10 and 11 |
-| Pixel code | exact area of the pixel, rounded half up (statement of work, Function) | **missed**: the formula of specification section 3, up to 3 codes off; 8.9% of random pixels within the decoder contract one code off, 0.4% two (run 043) | missed, as release 1.0 | missed, as release 1.0 | missed, as release 1.0 | `make coverage-exact` |
+| Pixel code | exact area of the pixel, rounded half up (statement of work, Function) | **missed**: the formula of specification section 14, up to 3 codes off; 8.9% of random pixels within the decoder contract one code off, 0.4% two (run 043) | missed, as release 1.0 | missed, as release 1.0 | missed, as release 1.0 | `make coverage-exact-released` |
 | Outline | 3:2, long side east-west, 53% | 2,152.80 x 1,436.40 um core, 53.19% routed; die 3,170,522 um2 (goal at most 3,250,000) | same outline, 53.32% routed | same outline, 53.47% routed with 18 spare groups | same outline, 53.47% routed | `make floorplan-check-final`, sign-off goals |
 | Pin edges | link, clocks, strobe west; beam east; AXI north | held | unchanged (frozen ports, pins, pin order) | unchanged (frozen ports, pins, pin order) | unchanged (frozen ports, pins, pin order) | `make floorplan-check-final`, sign-off frozen |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met, 0 router violations, DRC (with the kit's extra rules, run 017) and LVS clean | met, 0 router violations, DRC and LVS clean | met, 0 router violations, DRC (with the kit's extra rules) and LVS clean | met, new wires on Metal1 to Metal3 only, 0 router violations, DRC (with the kit's extra rules) and LVS clean | sign-off routing, drc, lvs |
@@ -240,9 +253,9 @@ block's sign-off (`doc/integration.rst` sections 16 and 17).
 |---|---|
 | `doc/` | specification, interface, floorplan, integration, verification, testbench, design review, release |
 | `rtl/` | SystemVerilog of release 1.0, one module per file, top `kasolite_ras` (locked) |
-| `eco/` | release 1.1 and release 1.3 patches of the RTL, model, vectors and testbench, applied to copies in the build |
+| `eco/` | release 1.1, release 1.3 and exact-code patches of the RTL, model, vectors and testbench, applied to copies in the build |
 | `grade/` | timing patches of the 145 MHz grade's RTL (release 2.0), applied after those of release 1.3 to a copy in the build |
-| `designs/` | design descriptions of the release 1.1 copy (also release 1.2's), the release 1.3 copy (also release 1.4's) and the 145 MHz grade for sign-off |
+| `designs/` | design descriptions of the release 1.1 copy (also release 1.2's), the release 1.3 copy (also release 1.4's), the 145 MHz grade and the two levels with exact pixel codes for sign-off |
 | `model/` | reference model, vector generator and its self-test |
 | `tb/` | self-checking top-level testbench (twelve runs) and its SRAM model (release 1.0, locked) |
 | `tests/` | generated vectors (`tests/cases/`), planted faults (`tests/faults/`) and unit testbenches |
@@ -279,7 +292,11 @@ copy, and its own synthesis and flow through detailed placement with the
 floorplan check, the equivalence check of its placed netlist and its early
 sign-off. For release 2.1 it runs the lock and design groups, and the
 grade's flow at revision 0.1.4 (`g145pdk-*`, in `build/g145_pdk/`) through
-detailed placement with the same checks.
+detailed placement with the same checks. For the levels with exact pixel
+codes it runs the exact model's self-test and vector check, `make
+coverage-exact coverage-unit coverage-unit-bad`, and the lock, design and
+bench groups of both levels; their layouts, which take about 25 minutes
+each, run in `make signoff` alone.
 
 `make signoff` rebuilds the seven releases from a clean checkout and
 signs each off. Release 1.0 is built from RTL to GDS with the routed
@@ -300,9 +317,12 @@ shift and four-state on every release, the spare check on releases 1.2 to
 2.1, the mask XOR of release 1.3 against release 1.2, the views of
 release 1.4 against release 1.3's, and the planted fault at both
 revisions of releases 2.1 and 1.4 (`make fault-revisions`,
-`make fault-revisions-133`). Beside the releases, the pixel codes of the
-RTL of releases 1.0, 1.3 and 2.0 are held to the exact area (`make
-coverage-exact coverage-exact-formula`, listed as `rtl`). The target
+`make fault-revisions-133`). The two levels with exact pixel codes are
+built from RTL (`make build-exact build-145exact`) and signed off with the
+own checks of release 2.0 (`make signoff-exact signoff-145exact`). Beside
+them, `make coverage-exact coverage-exact-formula coverage-unit
+coverage-unit-bad` must pass and `make coverage-exact-released` must
+fail (listed as `rtl`). The target
 fails if any sign-off or own check fails, and names the releases. It stops at its start when the build
 folder's disk has less free space than a whole run was measured to need
 (`SIGNOFF_DISK_GB`, 35 GB: run 041 used 31.8 GB). Its failures are the next work.
@@ -315,23 +335,24 @@ g145pdk-correlation` compares it with sign-off endpoint by endpoint (run
 
 ## Not run or not checked
 
-For the pixel codes (run 043):
+For the pixel codes (runs 043 and 045):
 
-- `make coverage-exact` holds 2,424 trapezoids in 18 segments (flat
+- `make coverage-exact` holds 2,436 trapezoids in 18 segments (flat
   slivers 1/256 to 8/256 pixel below a row's top as bottom and as top
-  edge, edges at slopes from 1/64 to 31/2, the failing cases, and random
-  trapezoids within the decoder contract) to the exact area rounded half
-  up. It fails on the model and on the RTL of releases 1.0, 1.3 and 2.0:
-  1,771 of 18,368 pixels differ, by up to 3 codes. `make
-  coverage-exact-formula` passes on the same segments, so the RTL equals
-  the specification's formula in every pixel. Neither runs in CI.
-- The mend was not made. The exact code needs, for each edge of each
-  coverage unit, a divider of the area by the slope field (85,156 um2
-  alone in synthesis, and 346,522 um2 for one whole exact unit), against
-  about 43,000 um2 of cells that the die limit of 3,250,000 um2 leaves at
-  53% utilization. No release, layout or view changed.
+  edge, edges at slopes from 1/64 to 31/2 and the steepest fields, the
+  failing cases, and random trapezoids within the decoder contract) to the
+  exact area rounded half up. It passes on the exact model and on the RTL
+  of both levels with exact codes (18,479 pixels). On releases 1.0, 1.3
+  and 2.0 the same check, `make coverage-exact-released`, fails: 1,813 of
+  18,482 pixels differ, by up to 3 codes, and `make
+  coverage-exact-formula` passes there, so that RTL equals its formula in
+  every pixel.
+- The unit testbench of the exact coverage unit (`make coverage-unit`)
+  passed 235,750 pixels at seed 1; it was run at seeds 1 to 4, not more.
+  Its bad copy, codes rounded down, fails (`make coverage-unit-bad`).
 - The comment banner of `rtl/coverage_unit.sv` and the model's docstrings
-  still speak of the exact area, because both files are locked.
+  still speak of the exact area, because both files are locked; the
+  released RTL computes the formula of specification section 14.
 
 For release 1.4:
 
