@@ -15,16 +15,16 @@ source flow/clock_slew.tcl
 # cell area (macros left out), which the floorplan stage prints, or the placed or routed one.
 # Both levels share the outline, and the grade routes about 1.1 points fuller (run 047: 2,152,532 um2
 # at 53.24% against 2,100,496 um2 at 52.25% on one core), so both cannot lie within half a point of
-# 53%. The core follows the 133 MHz level, whose routed area after its setup margin below was
-# 2,097,521 um2 (run 047, second pass), and aims it at 52.65%, below the middle, so that the grade lies
-# as near the band as the 133 MHz level allows.
-set floorplan(cell_area)        2097521
-set floorplan(cell_area_stage)  routed
-# Routed cell area over the measured one. From placement, the tree, hold and routed repair and the
-# spare groups add 5.07% (run 028: 944,998 um2 placed, 43,092 um2 of repair, 4,796 um2 of spares).
-# From synthesis the scan swap adds 16.3 um2 to each of the 13,232 registers (12.6%) and placement
-# repair about 7%, as for release 1.3 (run 028), which gives 1.257 with the step above (run 045).
-set floorplan(growth)           {plan 1.0 synthesis 1.257 placed 1.0507 routed 1.0}
+# 53%. The core follows the 133 MHz level and aims it at 52.65%, below the middle, so that the grade
+# lies as near the band as the 133 MHz level allows. The area is the 133 MHz level's placed area with
+# the three product stages of commit eded45b (run 048, 2,086,409 um2).
+set floorplan(cell_area)        2086409
+set floorplan(cell_area_stage)  placed
+# Routed cell area over the measured one. From placement, the tree, the repairs and the spare groups
+# added 4.19% to the 133 MHz level (run 048, first pass: 2,019,273 um2 placed, 2,103,944 um2 after
+# the last repair). From synthesis the scan swap adds 16.3 um2 to each register (12.6% in run 045)
+# and placement repair about 7%, as for release 1.3 (run 028), which gives 1.257 with that step.
+set floorplan(growth)           {plan 1.0 synthesis 1.257 placed 1.0419 routed 1.0}
 set floorplan(aspect)           1.5
 set outline(aim)                52.65
 set floorplan(macro_size)       {784.48 118.78}
