@@ -531,7 +531,7 @@ coverage-exact-formula: coverage-cases-released
 COVERAGE_UNIT     := $(BUILD)/coverage_unit
 COVERAGE_UNIT_RTL  = $(EXACT_SRC)/rtl/clock_gate.sv $(EXACT_SRC)/rtl/coverage_unit.sv
 COVERAGE_UNIT_BAD := $(COVERAGE_UNIT)/bad
-COVERAGE_UNIT_CUT := + $$signed({11'"'"'d0, denominator_s4_q, 31'"'"'d0})
+COVERAGE_UNIT_CUT := [+] [$$]signed[(][{]11'"'"'d0, denominator_s[0-9]_q, 31'"'"'d0[}][)]
 
 .PHONY: coverage-unit coverage-unit-bad
 coverage-unit: exact-sources
@@ -545,8 +545,8 @@ coverage-unit-bad: exact-sources
 	@$(need_simulator)
 	@rm -rf $(COVERAGE_UNIT_BAD) && mkdir -p $(COVERAGE_UNIT_BAD)
 	@cp $(COVERAGE_UNIT_RTL) $(COVERAGE_UNIT_BAD)/
-	@python3 -c 'import sys; p, cut = sys.argv[1], sys.argv[2]; s = open(p).read(); \
-	    assert s.count(cut) == 1, "cut not found"; open(p, "w").write(s.replace(cut, ""))' \
+	@python3 -c 'import re, sys; p, cut = sys.argv[1], sys.argv[2]; s = open(p).read(); \
+	    assert len(re.findall(cut, s)) == 1, "cut not found"; open(p, "w").write(re.sub(cut, "", s))' \
 	    $(COVERAGE_UNIT_BAD)/coverage_unit.sv '$(COVERAGE_UNIT_CUT)' || { echo "$@: FAIL, no broken copy"; exit 1; }
 	@$(call file_list,$(COVERAGE_UNIT_BAD)/unit.f,$(CELL_MODELS) $(COVERAGE_UNIT_BAD)/clock_gate.sv \
 	    $(COVERAGE_UNIT_BAD)/coverage_unit.sv tests/unit/coverage_unit_exact_tb.sv)

@@ -338,8 +338,8 @@ the synthesis of both levels. The findings are given in the table below.
 ==== ========================================== ======== ============================================== ==========================================
 Item Failing case                               Severity Fix                                            Covered by
 ==== ========================================== ======== ============================================== ==========================================
-X1   a coverage unit of the plan's form takes   serious  M formed once per trapezoid in the link input, synthesis of both levels, 116,335 cells at
-     about 25,600 cells, not 9,000, so the               the end of the span taken from the walker in   133 MHz and 120,033 at 145 MHz (run 045);
+X1   a coverage unit of the plan's form takes   serious  M formed once per trapezoid in the link input, synthesis of both levels, 116,648 cells at
+     about 25,600 cells, not 9,000, so the               the end of the span taken from the walker in   133 MHz and 121,333 at 145 MHz (run 045);
      block comes to about 131,000 cells against          place of s * w in each unit, the two cross     sign-off's size group on each level
      the limit of 120,000 (1.5 times 80,000,             products of D fused, and synthesis at the
      buffers and ties aside)                             highest effort (specification, section 15.4)

@@ -137,11 +137,12 @@ One exact coverage unit takes about 21,000 cells.
 =========================== ========= ================
 Level                       Cells     Area with macros
 =========================== ========= ================
-``kasolite_ras_exact``      116,335   2,349,498 um2
-``kasolite_ras_145_exact``  120,033   2,382,501 um2
+``kasolite_ras_exact``      116,648   2,394,951 um2
+``kasolite_ras_145_exact``  121,333   2,430,432 um2
 =========================== ========= ================
 
-The 133 MHz level holds 13,300 registers. Section 15.4 gives how the RTL
+The 133 MHz level holds 14,309 registers. Sign-off's size check counts
+114,912 and 119,541 cells without buffers and ties. Section 15.4 gives how the RTL
 comes to this size.
 
 2 Link word

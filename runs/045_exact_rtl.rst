@@ -40,8 +40,11 @@ Same with D split over two stages on 26 bits of N            118,677            
 Grade copy of that form, highest effort                      121,478            6.90 ns missed by 0.02 ns
 Grade copy, split on 30 bits of N                            121,218            6.90 ns missed by 0.002 ns
 Grade copy, split on 30 bits, both parts added in stage 5    120,033            6.90 ns met by 0.005 ns
-(landed, commit 6f073d8)
-133 MHz copy of the landed form                              116,335            7.52 ns met by 0.01 ns
+(commit 6f073d8)
+133 MHz copy of that form                                    116,335            7.52 ns met by 0.01 ns
+Grade copy, D over three stages, parts added in stage 6      121,333            6.90 ns met by 0.03 ns
+(landed, commit eded45b)
+133 MHz copy of the landed form                              116,648            7.52 ns met by 0.02 ns
 ============================================================ ================== ======================
 
 The dividers cost more than the products, because each step is a 22-bit
@@ -55,10 +58,13 @@ was dropped, and so was the grade's synthesis with area as its goal
 without buffers and ties, 31 over the limit, and the 133 MHz level's
 first layout missed 7.52 ns by 0.147 ns in stage 4 (run 046). Moving the
 long sum of both parts into stage 5 lightens stage 4 to two 22 x 20
-products. Sign-off's size check (``signoff run --only size``) counts the
-landed netlists at 114,803 cells (133 MHz) and 118,529 cells (145 MHz)
-without buffers and ties, of 116,328 and 120,026 in all, and passes on
-both. The unit of the 26-bit split alone synthesizes to 20,716 cells at
+products. That form counted 114,803 and 118,529 cells without buffers and
+ties, but its products still ended at -0.148 ns in the grade's layout on
+the shared core (run 048), so commit eded45b spreads them over three
+stages, with 1,009 more registers. Sign-off's size check (``signoff run
+--only size``) counts the landed netlists at 114,912 cells (133 MHz) and
+119,541 cells (145 MHz) without buffers and ties, of 116,641 and 121,326
+in all, and passes on both. The unit of the 26-bit split alone synthesizes to 20,716 cells at
 7.52 ns and 21,235 at 6.90 ns, with 1,106 registers.
 
 2 Function
@@ -73,7 +79,7 @@ Check                                            Result
                                                  model and in both RTL copies
 ``make coverage-exact-released``                 fails as listed: 1,813 of 18,482 pixels off by up to 3
                                                  codes in releases 1.0, 1.3 and 2.0
-``make coverage-unit``, seed 1                   PASS, 235,750 pixels, latency 9
+``make coverage-unit``, seed 1                   PASS, 235,750 pixels, latency 10
 ``make coverage-unit-bad``                       fails as it should, codes rounded down
 exact model self-test                            47 passed
 bench, 133 MHz level (sign-off groups lock,      PASS 16 of 16, ``bench_render_cycles`` 1,644,
