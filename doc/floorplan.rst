@@ -832,9 +832,10 @@ synthesis  1.257   the scan swap adds 16.3 um2 to each register
                    (12.6%) and placement repair about 7%, as for
                    release 1.3 (run 028), and then the placed step
                    (run 045)
-placed     1.0507  the tree, hold and routed repair and the spare groups
-                   add 5.07% (run 028: 944,998 um2 placed, 43,092 um2 of
-                   repair, 4,796 um2 of spares)
+placed     1.0419  the tree, the repairs and the spare groups add 4.19%
+                   to the 133 MHz level (run 048, first pass:
+                   2,019,273 um2 placed, 2,103,944 um2 after the last
+                   repair)
 routed     1.0
 ========== ======= ===================================================
 
@@ -846,9 +847,9 @@ moved the 133 MHz level's area by 0.9% between the two passes of that
 run. Both levels cannot therefore be held within half a point of 53% on
 one core. The outline follows the 133 MHz level, so that this level stays
 within the band, and the aim lies below the middle, so that the grade
-comes as near the band as the 133 MHz level allows. The layouts that measured the
-areas are given in the table below, with the area and aim that sized
-each core (runs 046 and 047).
+comes as near the band as the 133 MHz level allows. The layouts that
+measured the areas are given in the table below, with the area and aim
+that sized each core (runs 046 to 048).
 
 ===== ====== ========================== ======= ==================== ============ ============
 Run   Pass   Sized from                 Aim     Core                 133 MHz      145 MHz
@@ -865,35 +866,49 @@ Run   Pass   Sized from                 Aim     Core                 133 MHz    
 047   second 2,152,532 um2, 145 MHz     53.42%  2,806.56 x 1,871.10  52.36%,      stopped after
              routed in run 047                                       2,097,521    placement
                                                                      um2          (52.44%)
+048   first  2,097,521 um2, 133 MHz     52.65%  2,798.88 x 1,867.32  52.74%,      54.36%,
+             routed in run 047's                                     2,103,944    2,188,613
+             second pass                                             um2          um2, setup
+                                                                                  -0.148 ns
+048   final  2,086,409 um2, 133 MHz     52.65%  2,837.76 x 1,893.78  52.42%,      53.17%,
+             placed in run 048 with                                  2,164,723    2,205,093
+             three product stages                                    um2          um2
+             (growth 1.0419)
 ===== ====== ========================== ======= ==================== ============ ============
 
-The setting takes the 133 MHz level's area of the second pass of run 047,
-2,097,521 um2 at the stage ``routed``. That layout routed 1.236 times the
-netlist's 1,697,685 um2, a little under the growth of 1.257 that the rule
-gives from synthesis. The outline of the sign-off layouts (run 048) is
-given in the table below, as the floorplan writes it
+In the first pass of run 048 the grade's products, then in two stages,
+ended at -0.148 ns after the last repair. The coverage unit now spreads
+them over three stages (commit eded45b), and the 133 MHz level with
+these stages placed 2,086,409 um2 on that core (52.40%). The setting
+takes this area at the stage ``placed``, so the rule gives a routed
+cell area of 2,173,830 um2. The netlist holds 116,641 cells of
+1,743,132 um2 at 133 MHz and 121,326 cells of 1,778,586 um2 at 145 MHz.
+The outline of the sign-off layouts (run 048, final pass) is given in
+the table below, as the floorplan writes it
 (``build/exact/flow/1_floorplan.def``).
 
 ==================== ======================= ==================================
 Figure               Value                   Derivation
 ==================== ======================= ==================================
-core width           2,798.88                5,831 sites of 0.48
-core height          1,867.32                494 rows of 3.78
-core area            5,226,405 um2           (2,097,521 + 652,264) / 0.5265
-                                             = 5,222,763, rounded up
-die                  2,819.04 x 1,890.00     core and the margins of section 1
-die area             5,327,986 um2
-utilization          52.61%                  at 2,097,521 um2 routed
+core width           2,837.76                5,912 sites of 0.48
+core height          1,893.78                501 rows of 3.78
+core area            5,374,093 um2           (2,086,409 x 1.0419 + 652,264)
+                                             / 0.5265 = 5,367,699, rounded up
+die                  2,857.92 x 1,916.46     core and the margins of section 1
+die area             5,477,089 um2
+utilization          52.59%                  at 2,173,830 um2 routed
 ==================== ======================= ==================================
 
 ``floorplan(utilization)`` stays 53.0, and the floorplan check holds the
 routed layout of each level to it within half a point
 (``make exact-floorplan-check-final`` and
-``make g145exact-floorplan-check-final``). The 133 MHz level is expected
-0.11 points inside the band. The grade is expected above the band on
-this outline, because its routed area of run 047 would give 53.67% here,
-so its floorplan check is expected to fail. The routed utilization of
-both levels on this outline is that of run 048.
+``make g145exact-floorplan-check-final``). In run 048 the grade routed
+139,199 cells of 2,205,093 um2 at 53.17%, inside the band. The 133 MHz
+level routed 135,647 cells of 2,164,723 um2 at 52.42%, 0.08 points below
+the band, because its cells grew by 3.75% from placement against the
+4.19% of the first pass. Its floorplan check therefore fails, and the
+miss is held as pending in ``signoff/pending``
+(``floorplan_exact_utilization``).
 
 When the design changes, ``floorplan(cell_area)`` takes the new measured
 area with its stage, and both levels are run again from the floorplan.
@@ -904,15 +919,15 @@ area with its stage, and both levels are run again from the floorplan.
 The column keeps the order, orientations and pin faces of section 3.
 The west region keeps release 1.0's share of the width beside the column
 and its two mouths, 829.12 of 1,328.32 um (62.42%), rounded to whole
-sites. With 1,974.40 um beside the column and its mouths, the west region
-runs from x = 0 to 1,232.32, the column from 1,252.32 (2,609 sites) to
-2,036.80, and the east region from 2,056.80 to 2,798.88.
+sites. With 2,013.28 um beside the column and its mouths, the west region
+runs from x = 0 to 1,256.80, the column from 1,276.80 (2,660 sites) to
+2,061.28, and the east region from 2,081.28 to 2,837.76.
 
 The south margin, channels and pair gaps of section 4 grow with the
-height that the seven macros leave free, 1,035.86 um against 604.94 um in
-release 1.0 (1.712 times), before each origin is rounded to a whole row.
-The channels come out at 187.40 um, the pair gaps at 21.08 um and the
-south margin at 109.62 um, and the gain macro has 300.80 um of rows above
+height that the seven macros leave free, 1,062.32 um against 604.94 um in
+release 1.0 (1.756 times), before each origin is rounded to a whole row.
+The channels come out at 194.96 um, the pair gaps at 21.08 um and the
+south margin at 113.40 um, and the gain macro has 300.80 um of rows above
 it. The spare grid keeps its groups out of the scaled channels. The
 macros of the floorplan DEF are given in the table below, from the core's
 south-west corner.
@@ -920,32 +935,32 @@ south-west corner.
 ========================== ====== ====================== ===================== ============
 Instance                   Orient x                      y                     Pins face
 ========================== ====== ====================== ===================== ============
-u_seg0.u_even.u_macro      MX     1,252.32 to 2,036.80   109.62 to 228.40      up
-u_seg0.u_odd.u_macro       R0     1,252.32 to 2,036.80   415.80 to 534.58      down
-u_seg1.u_even.u_macro      MX     1,252.32 to 2,036.80   555.66 to 674.44      up
-u_seg1.u_odd.u_macro       R0     1,252.32 to 2,036.80   861.84 to 980.62      down
-u_seg2.u_even.u_macro      MX     1,252.32 to 2,036.80   1,001.70 to 1,120.48  up
-u_seg2.u_odd.u_macro       R0     1,252.32 to 2,036.80   1,307.88 to 1,426.66  down
-u_gain.u_sram.u_macro      MX     1,252.32 to 2,036.80   1,447.74 to 1,566.52  up
+u_seg0.u_even.u_macro      MX     1,276.80 to 2,061.28   113.40 to 232.18      up
+u_seg0.u_odd.u_macro       R0     1,276.80 to 2,061.28   427.14 to 545.92      down
+u_seg1.u_even.u_macro      MX     1,276.80 to 2,061.28   567.00 to 685.78      up
+u_seg1.u_odd.u_macro       R0     1,276.80 to 2,061.28   880.74 to 999.52      down
+u_seg2.u_even.u_macro      MX     1,276.80 to 2,061.28   1,020.60 to 1,139.38  up
+u_seg2.u_odd.u_macro       R0     1,276.80 to 2,061.28   1,334.34 to 1,453.12  down
+u_gain.u_sram.u_macro      MX     1,276.80 to 2,061.28   1,474.20 to 1,592.98  up
 ========================== ====== ====================== ===================== ============
 
 The pins keep the edges, layers, order and pitches of section 6. The
 first pin of each group moves with the core along its edge, by the ratio
 of the core heights on the west and east edges and of the core widths on
-the north edge (1.300 on each), and stays on its routing track. The pins
+the north edge (1.318 on each), and stays on its routing track. The pins
 of the floorplan DEF are given in the table below, as centers from the
 die's south-west corner.
 
 ====== ==================================================== ===================== ======
 Edge   Ports in order                                       First to last pin     Pitch
 ====== ==================================================== ===================== ======
-west   dft_se, dft_tm, dft_si[0:7], dft_so[0:7]             y 177.24 to 248.64    4.20
-west   trap_data[0:63]                                      y 561.12 to 825.72    4.20
-west   rst_axi_n, clk_axi, clk_core, rst_core_n             y 928.20 to 953.40    8.40
-west   trap_data[64:127], trap_valid, trap_ready            y 983.22 to 1,256.22  4.20
-west   scan_start                                           y 1,360.38
-north  AXI4-Lite ports and irq, in the order of section 6   x 88.32 to 698.88     5.76
-east   beam_data[0:47], beam_valid                          y 630.42 to 1,114.26  10.08
+west   dft_se, dft_tm, dft_si[0:7], dft_so[0:7]             y 179.76 to 251.16    4.20
+west   trap_data[0:63]                                      y 569.10 to 833.70    4.20
+west   rst_axi_n, clk_axi, clk_core, rst_core_n             y 941.22 to 966.42    8.40
+west   trap_data[64:127], trap_valid, trap_ready            y 997.08 to 1,270.08  4.20
+west   scan_start                                           y 1,379.70
+north  AXI4-Lite ports and irq, in the order of section 6   x 89.28 to 699.84     5.76
+east   beam_data[0:47], beam_valid                          y 639.24 to 1,123.08  10.08
 ====== ==================================================== ===================== ======
 
 20.3 The 145 MHz level
