@@ -103,3 +103,29 @@ row of the new level:
    SIGNOFF FAIL kasolite_ras_145_exact (not signed off): 31 passed; failed: record
 
 Both levels were then run whole again with ``--record`` (7 cores each).
+
+The 133 MHz level's run with ``--record`` (commit bd149d2's layout, DEF
+``f1616770...``) passed 29 groups and failed ``equiv``; ``record`` wrote
+its 16 figures:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 2486 s
+     fail registers: 815 of 14309 registers' next states differ from the synthesised netlist:
+       g_coverage[0].u_coverage.part0_q[0], ... and 810 more
+     note: 30 registers of the final netlist have no partner:
+       g_coverage[0].u_coverage.g_edge[0].scale_s2_q[0]$_DFF_PP0__clone1, ...
+   PASS  rtl          7 of 7 items passed, 2733 s
+   PASS  faults       6 of 6 items passed, 551 s
+   figures: bench_render_cycles=1645 bench_beam_latency=9 synth_cells=1.1664e+05 ...
+     power_mw=104.45 period_ns=7.52 setup_slack_ns=0.10782 hold_slack_ns=0.088096
+   SIGNOFF FAIL kasolite_ras_exact (not signed off): 29 passed; failed: equiv
+
+The clone stage copied 30 registers of ``scale_s2_q`` with 16 or more
+loads. The grade's 70 clones passed ``equiv`` in its first run. The
+unpaired clones of the 133 MHz level leave the registers they feed
+unproved; sign-off's own comparison with the RTL (``rtl``) and the
+gate-level simulation pass on the same netlist. The layout was not built
+again without the clone stage in this session (``signoff/pending``,
+``equiv_exact_clones``).
+

@@ -63,6 +63,22 @@ kasolite_ras_eco,setup_slack_ns,0.521815
 kasolite_ras_eco,synth_cells,41740
 kasolite_ras_eco,timed_endpoints,43212
 kasolite_ras_eco,wire_length_um,3.85045e+06
+kasolite_ras_exact,beam_latency_spread,0
+kasolite_ras_exact,bench_beam_latency,9
+kasolite_ras_exact,bench_render_cycles,1645
+kasolite_ras_exact,cell_area_um2,2.16472e+06
+kasolite_ras_exact,core_area_um2,5.37409e+06
+kasolite_ras_exact,die_area_um2,5.47709e+06
+kasolite_ras_exact,excepted_endpoints,12
+kasolite_ras_exact,exceptions,8
+kasolite_ras_exact,hold_slack_ns,0.088096
+kasolite_ras_exact,max_delays_ns,47.52
+kasolite_ras_exact,period_ns,7.52
+kasolite_ras_exact,power_mw,104.447
+kasolite_ras_exact,setup_slack_ns,0.107817
+kasolite_ras_exact,synth_cells,116641
+kasolite_ras_exact,timed_endpoints,72980
+kasolite_ras_exact,wire_length_um,8.10985e+06
 kasolite_ras_metal_eco,beam_latency_spread,0
 kasolite_ras_metal_eco,bench_beam_latency,9
 kasolite_ras_metal_eco,bench_render_cycles,1648

@@ -247,6 +247,34 @@ commit ae7e1b6.
 The chip must time its top against the cell-library revision of the
 block's sign-off (`doc/integration.rst` sections 16 and 17).
 
+### Levels with exact pixel codes
+
+![kasolite_ras_exact floorplan](doc/kasolite_ras_exact.png)
+
+Figures come from run 048 (`runs/048_exact_layouts.rst`): the layouts of
+commit 0cc59f1 (RTL of commit eded45b), the flow's last repair and the
+own checks on the same layouts, and the whole sign-off runs named in the
+table. The two levels share one outline, 2,857.92 x 1,916.46 um.
+
+| Target | Limit | `kasolite_ras_exact`, 133 MHz | `kasolite_ras_145_exact`, 145 MHz | Source |
+|---|---|---|---|---|
+| Pixel code | exact area of the pixel, rounded half up | met: 18,479 pixels of 2,436 trapezoids exact in the RTL; unit testbench 235,750 pixels | met, as the 133 MHz level | `make coverage-exact coverage-unit` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (run 048, 29 passed, failed `equiv`): 815 registers' next states not proved against the synthesized netlist, behind 30 registers of `scale_s2_q` that the clone stage copied; the RTL check (`rtl`) and gate-level simulation (`gatesim`) pass | @SO145@ | `signoff run` |
+| Core clock | 7.52 ns and 6.90 ns at slow, 1.08 V, 125 C | flow +0.027 ns slow setup, +2.550 ns fast; sign-off setup +0.108 ns, hold +0.088 ns | flow +0.028 ns, +2.470 ns fast; @SLACK145@ | flow's last repair, sign-off slack |
+| Hold | 0 ns with 0.05 ns uncertainty | flow +0.268 ns slow, +0.091 ns fast | flow +0.291 ns slow, +0.093 ns fast | flow's last repair, sign-off slack |
+| Clock insertion, skew | at most 2.7 ns, at most 0.6 ns | clk_core latest 2.573 ns, skew 0.455 ns; clk_axi latest 2.304 ns (slow) | clk_core latest 2.443 ns, skew 0.412 ns; clk_axi latest 2.335 ns (slow) | clock-tree check |
+| Clock slew | as the tree is built, 150 ps | **missed**: 31 clk_core tree pins over 150 ps at the slow corner, worst 0.465 ns at `clkbuf_3_1__f_clk_core/A`, and the clk_axi root input at 0.690 ns | **missed**: 30 clk_core tree pins over 150 ps at the slow corner, worst 0.244 ns at `u_accumulator.g_macro[1].u_buffer_word_gate.u_cell/CLK`; clk_axi within 150 ps | clock-tree check |
+| Render time, latency | at most 2,048 cycles; at most 10 (133 MHz) and exactly 9 (145 MHz), one value | 1,645 cycles; 9 in every pass | 1,645 cycles; 9 in every pass | bench, sign-off goals |
+| Outline | 3:2, 53% within half a point | **missed**: 52.42% routed (135,647 cells, 2,164,723 um2) | 53.17% routed (139,199 cells, 2,205,093 um2) on the same outline, pins and pin order | `make exact-floorplan-check-final`, `make g145exact-floorplan-check-final`, sign-off frozen |
+| Size | 80,000 cells planned, at most 1.5 times that without buffers and ties | 116,648 cells synthesized, 114,912 counted | 121,333 synthesized, 119,541 counted | sign-off size |
+| Layers, DRC, LVS | no violation | 0 router violations; DRC and LVS clean (sign-off; the kit's extra rules not run) | 0 router violations; DRC and LVS clean (sign-off; the kit's extra rules not run) | sign-off routing, drc, lvs |
+
+The 145 MHz level routes about 1 point fuller than the 133 MHz level on
+one core, so both cannot lie within half a point of 53%. The core follows
+the 133 MHz level, aimed at 52.65% from its measured area, and came out
+at 52.42% after three sizings from measured areas (runs 046 to 048), so
+the miss stands in `signoff/pending` (`floorplan_exact_utilization`).
+
 ## Repository
 
 | Folder | Content |
