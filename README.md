@@ -382,6 +382,20 @@ For the pixel codes (runs 043 and 045):
   still speak of the exact area, because both files are locked; the
   released RTL computes the formula of specification section 14.
 
+For the levels with exact pixel codes (run 048):
+
+- `make signoff` as a whole (the seven releases and the two levels) was
+  not run; each level was built by `make build-exact build-145exact` and
+  signed off by its own targets and whole `signoff run`s.
+- The 133 MHz level's `equiv` group fails behind 30 cloned registers
+  (`equiv_exact_clones`), its routed utilization is 52.42%
+  (`floorplan_exact_utilization`), and the clock-tree check fails its
+  slew item on both levels (`clock_tree_slew`).
+- The kit's extra DRC rules and the density rules were not run on either
+  layout (`extra_rules = false` above 10,000 cells).
+- CI runs the exact levels' model, vectors, coverage, unit testbench and
+  bench groups, not their layouts, which take about 25 minutes each.
+
 For release 1.4:
 
 - `make signoff` of the seven releases on a new machine, from a clean
