@@ -118,6 +118,16 @@ Run   Commit or state           Stage reached WNS (ns) TNS    Hold     Overflow 
                                 clock and
                                 coverage
                                 checks FAIL
+045   eded45b, RTL of the exact synthesis     -        -      -        -            -     -            -
+      levels                    trials
+046   6677179, exact levels'    layout        -0.147   -      -        -            0     2,116,724    52.96%
+      first layouts                                                                       um2
+047   6f073d8, exact levels     layout        -0.000   -      +0.085   -            0     2,100,496    52.25%
+      on one core                                                                         um2
+048   0cc59f1, 133 MHz exact    sign-off FAIL +0.108   0      +0.088   -            0     2,164,723    52.42%
+      level                     (equiv)                                                   um2
+048   0cc59f1, 145 MHz exact    sign-off FAIL +0.090   0      +0.092   -            0     2,205,093    53.17%
+      level                     (record)                                                  um2
 ===== ========================= ============= ======== ====== ======== ============ ===== ============ ======
 
 Run 000 gives the estimate of synthesis and the cell area before the scan
@@ -169,4 +179,9 @@ Run 044 is ``make signoff`` of the seven releases on a new machine, from a
 clean checkout of 0979727, whose first row gives the worst of all seven.
 The overflow of runs 028 and 033 counts the gcell edges over the tracks
 at placement, with those over the adjusted capacity in brackets.
+Runs 045 to 048 build the levels ``kasolite_ras_exact`` and
+``kasolite_ras_145_exact``: run 045 the RTL and its synthesis trials, runs
+046 and 047 the first layouts on one outline (flow figures after the last
+repair), and run 048 the sign-off layouts and their whole sign-off runs,
+whose rows give sign-off's slack.
 
