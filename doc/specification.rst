@@ -642,7 +642,7 @@ update in two cycles. The 64 cycles cover the fill and drain of the
 walker, coverage and accumulator pipelines, the ten stages of each
 coverage unit included (section 10.1), and the held reads at the joints
 of stacks. The bench's render time of the 133 MHz level with exact codes
-(figure ``bench_render_cycles``) is 1,644 cycles (run 045).
+(figure ``bench_render_cycles``) is 1,645 cycles (run 048).
 
 8 Configuration
 ===============

@@ -70,7 +70,9 @@ in all, and passes on both. The unit of the 26-bit split alone synthesizes to 20
 2 Function
 ==========
 
-The RTL of both levels was checked before layout:
+The RTL of both levels was checked before layout, on the form with two
+product stages (latency 9); the landed form's benches in run 048 give
+1,645 cycles and 9:
 
 ================================================ =====================================================
 Check                                            Result
