@@ -129,3 +129,19 @@ gate-level simulation pass on the same netlist. The layout was not built
 again without the clone stage in this session (``signoff/pending``,
 ``equiv_exact_clones``).
 
+The grade's run with ``--record`` passed:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          10 of 10 items passed, 1719 s
+   PASS  drc          3 of 3 items passed, 1770 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_render_cycles=1645 bench_beam_latency=9 synth_cells=1.2133e+05 ...
+     power_mw=115.65 period_ns=6.9 setup_slack_ns=0.089909 hold_slack_ns=0.092208
+   SIGNOFF PASS kasolite_ras_145_exact: 31 passed; not applicable: rebuilt, levels, record
+
+Its first whole run had killed the second one by memory, and that second
+run, with ``--record``, was killed by the kernel too; the run above ran
+beside the 133 MHz level's last groups only.
+

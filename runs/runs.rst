@@ -126,8 +126,8 @@ Run   Commit or state           Stage reached WNS (ns) TNS    Hold     Overflow 
       on one core                                                                         um2
 048   0cc59f1, 133 MHz exact    sign-off FAIL +0.108   0      +0.088   -            0     2,164,723    52.42%
       level                     (equiv)                                                   um2
-048   0cc59f1, 145 MHz exact    sign-off FAIL +0.090   0      +0.092   -            0     2,205,093    53.17%
-      level                     (record)                                                  um2
+048   0cc59f1, 145 MHz exact    sign-off      +0.090   0      +0.092   -            0     2,205,093    53.17%
+      level                     PASS                                                      um2
 ===== ========================= ============= ======== ====== ======== ============ ===== ============ ======
 
 Run 000 gives the estimate of synthesis and the cell area before the scan

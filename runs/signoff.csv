@@ -31,6 +31,22 @@ kasolite_ras_145,setup_slack_ns,0.250727
 kasolite_ras_145,synth_cells,41825
 kasolite_ras_145,timed_endpoints,42973
 kasolite_ras_145,wire_length_um,3.74094e+06
+kasolite_ras_145_exact,beam_latency_spread,0
+kasolite_ras_145_exact,bench_beam_latency,9
+kasolite_ras_145_exact,bench_render_cycles,1645
+kasolite_ras_145_exact,cell_area_um2,2.20509e+06
+kasolite_ras_145_exact,core_area_um2,5.37409e+06
+kasolite_ras_145_exact,die_area_um2,5.47709e+06
+kasolite_ras_145_exact,excepted_endpoints,12
+kasolite_ras_145_exact,exceptions,8
+kasolite_ras_145_exact,hold_slack_ns,0.092208
+kasolite_ras_145_exact,max_delays_ns,46.9
+kasolite_ras_145_exact,period_ns,6.9
+kasolite_ras_145_exact,power_mw,115.651
+kasolite_ras_145_exact,setup_slack_ns,0.089909
+kasolite_ras_145_exact,synth_cells,121326
+kasolite_ras_145_exact,timed_endpoints,72941
+kasolite_ras_145_exact,wire_length_um,8.42724e+06
 kasolite_ras_145_pdk,beam_latency_spread,0
 kasolite_ras_145_pdk,bench_beam_latency,9
 kasolite_ras_145_pdk,bench_render_cycles,1648

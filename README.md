@@ -259,7 +259,7 @@ table. The two levels share one outline, 2,857.92 x 1,916.46 um.
 | Target | Limit | `kasolite_ras_exact`, 133 MHz | `kasolite_ras_145_exact`, 145 MHz | Source |
 |---|---|---|---|---|
 | Pixel code | exact area of the pixel, rounded half up | met: 18,479 pixels of 2,436 trapezoids exact in the RTL; unit testbench 235,750 pixels | met, as the 133 MHz level | `make coverage-exact coverage-unit` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (run 048, 29 passed, failed `equiv`): 815 registers' next states not proved against the synthesized netlist, behind 30 registers of `scale_s2_q` that the clone stage copied; the RTL check (`rtl`) and gate-level simulation (`gatesim`) pass | first whole run (run 048): 31 passed, failed only `record`, because `runs/signoff.csv` held no row of the level; the run with `--record` is given in run 048 | `signoff run` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (run 048, 29 passed, failed `equiv`): 815 registers' next states not proved against the synthesized netlist, behind 30 registers of `scale_s2_q` that the clone stage copied; the RTL check (`rtl`) and gate-level simulation (`gatesim`) pass | **SIGNOFF PASS** (run 048, with `--record`): 31 passed | `signoff run` |
 | Core clock | 7.52 ns and 6.90 ns at slow, 1.08 V, 125 C | flow +0.027 ns slow setup, +2.550 ns fast; sign-off setup +0.108 ns, hold +0.088 ns | flow +0.028 ns, +2.470 ns fast; sign-off setup +0.090 ns, hold +0.092 ns | flow's last repair, sign-off slack |
 | Hold | 0 ns with 0.05 ns uncertainty | flow +0.268 ns slow, +0.091 ns fast | flow +0.291 ns slow, +0.093 ns fast | flow's last repair, sign-off slack |
 | Clock insertion, skew | at most 2.7 ns, at most 0.6 ns | clk_core latest 2.573 ns, skew 0.455 ns; clk_axi latest 2.304 ns (slow) | clk_core latest 2.443 ns, skew 0.412 ns; clk_axi latest 2.335 ns (slow) | clock-tree check |
