@@ -141,7 +141,7 @@ The grade's run with ``--record`` passed:
      power_mw=115.65 period_ns=6.9 setup_slack_ns=0.089909 hold_slack_ns=0.092208
    SIGNOFF PASS kasolite_ras_145_exact: 31 passed; not applicable: rebuilt, levels, record
 
-Its first whole run had killed the second one by memory, and that second
-run, with ``--record``, was killed by the kernel too; the run above ran
-beside the 133 MHz level's last groups only.
+A first run with ``--record`` was killed by the kernel for memory while
+it shared the machine with the 133 MHz level's run; the run above shared
+it with that run's last groups only.
 
