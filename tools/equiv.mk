@@ -56,14 +56,23 @@ equiv_reference = \
 	    -o $(2)/in/$(TOP).ref.v $(RTL_FILES) > $(2)/reference.log 2>&1 \
 	    || { tail -5 $(2)/reference.log; echo "$(1): FAIL, no reference from the RTL"; exit 1; }
 
-# The flow's synthesis runs again with its stages kept, because eqcheck found no relation for the
-# sums and products of the link input without them. The hints are checked, never believed.
+# eqcheck found no relation for the sums and products of the link input without the inner stages of
+# synthesis. The flow's synthesis keeps them beside its netlist, and where they are missing it runs
+# again with them kept. The hints are checked, never believed.
 # $(call equiv_stages,NAME,FOLDER)
 equiv_stages = \
+	if [ -d $(dir $(NETLIST))stages ]; then \
+	    rm -rf $(2)/in/stages && cp -r $(dir $(NETLIST))stages $(2)/in/stages; \
+	else \
+	    $(call equiv_stages_again,$(1),$(2)); \
+	fi
+
+# $(call equiv_stages_again,NAME,FOLDER)
+equiv_stages_again = \
 	EQUIV_STAGES=$(2)/in/stages EQUIV_THREADS=$(EQUIV_THREADS) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDE)" \
 	SYNTH_OUT=$(2)/synth SYNTH_SDC=$(FUNC_SDC) CELL_LIB=$(CELL_LIB) SRAM_LIB=$(SRAM_LIB) \
 	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
-	timeout 300 $(SYNTH_TOOL) $(EQUIV_STAGES) > $(2)/stages.log 2>&1 \
+	timeout 1200 $(SYNTH_TOOL) $(EQUIV_STAGES) > $(2)/stages.log 2>&1 \
 	    || { tail -5 $(2)/stages.log; echo "$(1): FAIL, no synthesis stages"; exit 1; }; \
 	cmp -s $(2)/synth/$(TOP).v $(NETLIST) || echo "$(1): note, the stages belong to another netlist than $(NETLIST)"
 

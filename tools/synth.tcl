@@ -51,11 +51,12 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # ==================================================================
 # Synthesis
 # ==================================================================
-if {[info exists env(SYNTH_EFFORT)]} {
-    synthesize -effort $env(SYNTH_EFFORT)
-} else {
-    synthesize
-}
+# Where SYNTH_STAGES names a folder, the inner stages go there for the equivalence check, which then
+# needs no second run. They do not change the netlist.
+set options {}
+if {[info exists env(SYNTH_EFFORT)]} { lappend options -effort $env(SYNTH_EFFORT) }
+if {[info exists env(SYNTH_STAGES)]} { lappend options -stages $env(SYNTH_STAGES) }
+synthesize {*}$options
 
 # ==================================================================
 # Results
