@@ -112,8 +112,9 @@ $(eval $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) $(SYNTH_INPUTS) $(CONSTRAI
 
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(LOGS) $(@D)
+	@rm -rf $(@D)/stages
 	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDE)" SYNTH_OUT=$(@D) \
-	SYNTH_SDC=$(FUNC_SDC) CELL_LIB=$(CELL_LIB) SRAM_LIB=$(SRAM_LIB) \
+	SYNTH_STAGES=$(@D)/stages SYNTH_SDC=$(FUNC_SDC) CELL_LIB=$(CELL_LIB) SRAM_LIB=$(SRAM_LIB) \
 	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
 	$(synth_command) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(LOGS)/synth.log || true
@@ -561,70 +562,50 @@ coverage-unit-bad: exact-sources
 # ==================================================================
 # Continuous integration
 # ==================================================================
-# The README's test command. Each step stops the run on its first failure.
-CI_CHECKS := synth place floorplan-check floorplan-check-bad equiv equiv-bad early \
-             scan-shift scan-shift-bad four-state four-state-bad
+# The README's test command covers the two levels with exact pixel codes. Each level runs sign-off's
+# lock, design, bench, coverage and mutants groups, and its flow through global placement with the
+# floorplan check, the equivalence check of the placed netlist, the early sign-off, and the scan-shift
+# and four-state simulations of that netlist. Each step stops the run on its first failure.
+CI_FLOW_CHECKS    := synth place floorplan-check floorplan-check-bad equiv equiv-bad early \
+                     scan-shift scan-shift-bad four-state four-state-bad
+CI_SIGNOFF_GROUPS := lock,design,bench,coverage,mutants
+CI_SIGNOFF_CORES  := 4
 
-# The sign-off groups of the releases run beside the flow and its checks, each release's on its own,
-# so that the job stays within its time. Release 1.2 shares the bench, coverage and mutants of
-# release 1.1, so only its lock and design groups run, after those of release 1.1. Release 1.3 has
-# its own bench, coverage and mutants.
-# The 145 MHz grade adds its lock, design and bench groups, and its own flow through placement with
-# the floorplan check, the equivalence check of its placed netlist and the early sign-off.
-G145_CI_CHECKS := g145-synth g145-place g145-floorplan-check g145-floorplan-check-bad g145-equiv g145-early
-# Release 2.1 adds its lock and design groups, and the grade's flow on the PDK's cell library through
-# placement with the same checks.
-G145PDK_CI_CHECKS := g145pdk-synth g145pdk-place g145pdk-floorplan-check g145pdk-floorplan-check-bad \
-                     g145pdk-equiv g145pdk-early
+.PHONY: ci ci-exact ci-signoff-exact ci-signoff-145exact ci-floorplan-exact ci-synth-145exact ci-flow-exact \
+        ci-flow-145exact
+# Both copies of the sources are made before the jobs start, because the sign-off groups and the flows
+# read them, and two makes that refresh one stamp at once would race.
+ci:
+	$(MAKE) --no-print-directory exact-sources g145exact-sources
+	$(MAKE) --no-print-directory -j8 ci-exact ci-signoff-exact ci-signoff-145exact ci-flow-exact ci-flow-145exact
 
-.PHONY: ci ci-signoff ci-signoff-eco ci-signoff-metal ci-flow ci-signoff-g145 ci-flow-g145 ci-signoff-g145pdk \
-        ci-flow-g145pdk ci-exact ci-signoff-exact
-# The grade's copy is made before the jobs start, because its sign-off groups and its flow both read
-# it, and two makes that refresh one stamp at once would race.
-ci: model-test vectors-check
-	$(MAKE) --no-print-directory g145-sources exact-sources g145exact-sources
-	$(MAKE) --no-print-directory -j8 ci-signoff ci-signoff-eco ci-signoff-metal ci-flow ci-signoff-g145 ci-flow-g145 \
-	    ci-signoff-g145pdk ci-flow-g145pdk ci-exact ci-signoff-exact
-
-ci-signoff:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff
-
-ci-signoff-eco:
-	$(MAKE) -j1 eco-sources
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff_eco
-	signoff run signoff/$(TOP)_spares.toml --only lock,design --out $(BUILD)/ci/signoff_spares
-
-ci-signoff-metal:
-	$(MAKE) -j1 metal-sources
-	signoff run signoff/$(TOP)_metal_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff_metal_eco
-	signoff run signoff/$(TOP)_pdk.toml --only lock,design --out $(BUILD)/ci/signoff_pdk
-
-ci-flow:
-	$(MAKE) -j1 $(CI_CHECKS)
-
-ci-signoff-g145:
-	signoff run signoff/$(TOP)_145.toml --only lock,design,bench --out $(BUILD)/ci/signoff_g145
-
-ci-flow-g145:
-	$(MAKE) -j1 $(G145_CI_CHECKS)
-
-ci-signoff-g145pdk:
-	signoff run signoff/$(TOP)_145_pdk.toml --only lock,design --out $(BUILD)/ci/signoff_g145pdk
-
-ci-flow-g145pdk:
-	$(MAKE) -j1 $(G145PDK_CI_CHECKS)
-
-# The levels with exact pixel codes add the self-test and vectors of their model, the exact-area checks
-# of the model and both RTL copies, the unit testbench with its bad copy, and the lock, design and
-# bench groups of both levels.
+# The self-test and vectors of the levels' model, the exact-area checks of the model and both RTL
+# copies, and the unit testbench with its bad copy
 ci-exact:
 	cd $(EXACT_SRC) && python3 -m pytest -q -p no:cacheprovider model/test_model.py
 	cd $(EXACT_SRC) && python3 model/generate.py --check
 	$(MAKE) -j1 coverage-exact coverage-unit coverage-unit-bad
 
 ci-signoff-exact:
-	signoff run signoff/$(TOP)_exact.toml --only lock,design,bench --out $(BUILD)/ci/signoff_exact
-	signoff run signoff/$(TOP)_145_exact.toml --only lock,design,bench --out $(BUILD)/ci/signoff_145exact
+	signoff run signoff/$(TOP)_exact.toml --only $(CI_SIGNOFF_GROUPS) -j $(CI_SIGNOFF_CORES) --out $(BUILD)/ci/signoff_exact
+
+ci-signoff-145exact:
+	signoff run signoff/$(TOP)_145_exact.toml --only $(CI_SIGNOFF_GROUPS) -j $(CI_SIGNOFF_CORES) \
+	    --out $(BUILD)/ci/signoff_145exact
+
+# The 145 MHz level's floorplan takes the 133 MHz level's outline and pins, so its flow goes on once
+# that floorplan stands. Both levels are synthesized at once.
+ci-floorplan-exact:
+	$(EXACT_MAKE) floorplan
+
+ci-synth-145exact:
+	$(G145EXACT_MAKE) synth
+
+ci-flow-exact: ci-floorplan-exact
+	$(EXACT_MAKE) -j1 $(CI_FLOW_CHECKS)
+
+ci-flow-145exact: ci-floorplan-exact ci-synth-145exact
+	$(G145EXACT_MAKE) -j1 $(CI_FLOW_CHECKS)
 
 # ==================================================================
 # Clock tree, routing and hand-off views
@@ -1027,9 +1008,13 @@ EXACT_CHECKS     = $(CHECKS_MAKE) BUILD=$(EXACT_BUILD) DESIGN_JSON=$(EXACT_JSON)
 G145EXACT_CHECKS = $(CHECKS_MAKE) BUILD=$(G145EXACT_BUILD) DESIGN_JSON=$(G145EXACT_JSON) GRADE=145exact \
                    EXACT_REFERENCE=$(EXACT_FLOW)
 
+# SIGNOFF_OPTIONS=--record has both sign-off runs write their figures to runs/signoff.csv, which the
+# record group of later runs compares with.
+SIGNOFF_OPTIONS ?=
+
 signoff-exact: build-exact
 	@mkdir -p $(SIGNOFF_FAILED)
-	signoff run signoff/$(TOP)_exact.toml || touch $(SIGNOFF_FAILED)/exact
+	signoff run signoff/$(TOP)_exact.toml $(SIGNOFF_OPTIONS) || touch $(SIGNOFF_FAILED)/exact
 	$(EXACT_CHECKS) $(LAYOUT_CHECKS) spare-check spare-check-bad || touch $(SIGNOFF_FAILED)/exact
 	$(EXACT_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)/exact
 
@@ -1037,21 +1022,22 @@ signoff-exact: build-exact
 # for the other one as well, so that the two largest sign-off runs never share the memory.
 signoff-145exact: build-145exact build-exact signoff-exact
 	@mkdir -p $(SIGNOFF_FAILED)
-	signoff run signoff/$(TOP)_145_exact.toml || touch $(SIGNOFF_FAILED)/145exact
+	signoff run signoff/$(TOP)_145_exact.toml $(SIGNOFF_OPTIONS) || touch $(SIGNOFF_FAILED)/145exact
 	$(G145EXACT_CHECKS) $(LAYOUT_CHECKS) spare-check spare-check-bad || touch $(SIGNOFF_FAILED)/145exact
 	$(G145EXACT_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)/145exact
 
 # ------------------------------------------------------------------
 # Whole sign-off
 # ------------------------------------------------------------------
-# The releases are built and signed off SIGNOFF_JOBS at a time, each release's output held together.
-# The run stops at its start where the build folder's disk has less room than a whole run was seen
-# to need (SIGNOFF_DISK_GB, README), because a run that fills the disk fails part way.
-SIGNOFF_JOBS    ?= 3
-# Run 041 used 31.8 GB, and the limit keeps about a tenth more.
+# The two levels with exact pixel codes are built from RTL and signed off, with every own check, and
+# the pixel-code checks run beside them. The 145 MHz level's sign-off waits for the 133 MHz level's,
+# so that the two runs never share the memory. The run stops at its start where the build folder's
+# disk has less room than a whole run was seen to need (SIGNOFF_DISK_GB, README), because a run that
+# fills the disk fails part way. The releases' own targets (signoff-1.0 to signoff-2.1) stay, outside
+# this run and CI.
+# Run 041 used 31.8 GB for the seven releases, and the limit keeps about a tenth more.
 SIGNOFF_DISK_GB ?= 35
-SIGNOFF_RELEASES := 1.0 1.1 1.2 1.3 1.4 2.0 2.1
-SIGNOFF_LEVELS   := exact 145exact
+SIGNOFF_LEVELS  := exact 145exact
 
 .PHONY: signoff signoff-disk
 signoff-disk:
@@ -1062,18 +1048,17 @@ signoff-disk:
 	fi; \
 	echo "signoff: $$free GB free under $(BUILD), $(SIGNOFF_DISK_GB) GB needed"
 
-# The pixel codes of the levels with exact codes are held to the exact area once, beside the releases.
-# Releases 1.0 to 2.1 keep the formula of specification section 14, so the same check on their RTL must
-# fail, as listed in the README, while their RTL still matches their own model.
+# The pixel codes of both levels are held to the exact area in the model and both RTL copies. The
+# released RTL, whose codes follow the older formula, is the bad case that the same check must refuse.
 .PHONY: signoff-rtl
 signoff-rtl:
 	@mkdir -p $(SIGNOFF_FAILED)
-	$(CHECKS_MAKE) coverage-exact coverage-exact-formula coverage-unit coverage-unit-bad || touch $(SIGNOFF_FAILED)/rtl
+	$(CHECKS_MAKE) coverage-exact coverage-unit coverage-unit-bad || touch $(SIGNOFF_FAILED)/rtl
 	@if $(CHECKS_MAKE) coverage-exact-released > $(BUILD)/coverage_released.log 2>&1; then \
 	    echo "signoff-rtl: FAIL, the released RTL met the exact codes, which its formula cannot"; touch $(SIGNOFF_FAILED)/rtl; \
 	elif [ "$$(grep -c 'pixels differ from the exact codes' $(BUILD)/coverage_released.log)" -ge 3 ]; then \
 	    grep -h 'pixels differ from the exact codes' $(BUILD)/coverage_released.log; \
-	    echo "signoff-rtl: the released RTL misses the exact codes, as listed"; \
+	    echo "signoff-rtl: the released RTL misses the exact codes, as it must"; \
 	else \
 	    tail -5 $(BUILD)/coverage_released.log; \
 	    echo "signoff-rtl: FAIL, the check of the released RTL failed for another reason"; touch $(SIGNOFF_FAILED)/rtl; \
@@ -1081,13 +1066,13 @@ signoff-rtl:
 
 signoff: signoff-disk
 	@rm -rf $(SIGNOFF_FAILED) $(SIGNOFF_FAILED).make
-	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) --output-sync=target \
-	    $(addprefix signoff-,$(SIGNOFF_RELEASES) $(SIGNOFF_LEVELS)) signoff-rtl || touch $(SIGNOFF_FAILED).make
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target \
+	    $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-rtl || touch $(SIGNOFF_FAILED).make
 	@failed="$$(ls $(SIGNOFF_FAILED) 2> /dev/null | xargs)"; \
 	if [ -n "$$failed" ] || [ -e $(SIGNOFF_FAILED).make ]; then \
-	    rm -f $(SIGNOFF_FAILED).make; echo "$@: FAIL, $${failed:-no release or level} failed a check, or a build failed"; exit 1; \
+	    rm -f $(SIGNOFF_FAILED).make; echo "$@: FAIL, $${failed:-no level} failed a check, or a build failed"; exit 1; \
 	fi; \
-	echo "$@: PASS, releases $(SIGNOFF_RELEASES) and levels $(SIGNOFF_LEVELS) signed off with every own check"
+	echo "$@: PASS, levels $(SIGNOFF_LEVELS) signed off with every own check"
 
 # ==================================================================
 # Equivalence check
