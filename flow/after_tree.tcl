@@ -257,18 +257,21 @@ proc larger_cell {master} {
 # Each clock net below the roots whose slowest pin is over cts(net_slew) gets the next larger driver,
 # pass by pass. Slews are read on global routes, because the placement estimate reads long wires far
 # faster than the routed extraction does (0.15 ns for 0.24 ns routed below a clock gate, where the
-# global route read 0.22 ns). No buffer is added, because buffers on single branches of the balanced
-# tree took the routed skew from 0.55 to 0.98 ns.
+# global route read 0.22 ns). Where the driver can grow no further and the net is over
+# cts(wide_slew), the net routes wider (widen_clock_net). No buffer is added, because buffers on single
+# branches of the balanced tree took the routed skew from 0.55 to 0.98 ns.
 proc repair_clock_slew {stage roots} {
     global cts route
     foreach {layer adjustment} $route(layer_adjustment) {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     set resized 0
+    set widened 0
     for {set pass 1} {$pass <= $cts(slew_passes)} {incr pass} {
         if {[catch {global_route} message]} { fail "$stage: global route for the clock slews: $message" }
         estimate_parasitics -global_routing
         set over {}
+        set net_worst {}
         set worst_all 0
         foreach net [clock_tree_nets $roots] {
             set driver ""
@@ -280,26 +283,52 @@ proc repair_clock_slew {stage roots} {
                 }
             }
             set worst_all [expr {max($worst_all, $worst)}]
-            if {$driver ne "" && $worst > $cts(net_slew)} { lappend over $driver }
+            if {$driver ne "" && $worst > $cts(net_slew)} {
+                lappend over $driver
+                dict set net_worst $driver $worst
+            }
         }
 
         set changed 0
+        set added 0
         foreach driver $over {
             set inst [$driver getInst]
             set larger [larger_cell [[$inst getMaster] getName]]
-            if {$larger eq ""} continue
+            if {$larger eq ""} {
+                if {[info exists cts(wide_slew)] && [dict get $net_worst $driver] > $cts(wide_slew)} {
+                    incr added [widen_clock_net $stage $driver [dict get $net_worst $driver]]
+                }
+                continue
+            }
             set kept [$inst isDoNotTouch]
             $inst setDoNotTouch 0
             replace_cell [$inst getName] $larger
             $inst setDoNotTouch $kept
             incr changed
         }
-        puts [format "%s: pass %d, %d clock nets over %.3f ns, worst %.3f ns, %d drivers resized" $stage $pass \
-            [llength $over] $cts(net_slew) $worst_all $changed]
+        puts [format "%s: pass %d, %d clock nets over %.3f ns, worst %.3f ns, %d drivers resized, %d nets widened" \
+            $stage $pass [llength $over] $cts(net_slew) $worst_all $changed $added]
         incr resized $changed
-        if {!$changed} break
+        incr widened $added
+        if {!$changed && !$added} break
         detailed_placement
     }
     estimate_parasitics -placement
-    puts [format "%s: clock slew repair resized %d drivers" $stage $resized]
+    puts [format "%s: clock slew repair resized %d drivers and widened %d nets" $stage $resized $widened]
+}
+
+# A net whose driver can grow no further and which reads over cts(wide_slew) routes at double width
+# and spacing (cts(wide_rule)), once a net. That halves its resistance and adds no stage, so the tree
+# keeps its balance and its insertion delay.
+proc widen_clock_net {stage driver slew} {
+    global cts
+    set net [$driver getNet]
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq $cts(wide_rule)} { return 0 }
+    if {[[block] findNonDefaultRule $cts(wide_rule)] eq "NULL"} {
+        create_ndr -name $cts(wide_rule) -width *2 -spacing *2
+    }
+    assign_ndr -ndr $cts(wide_rule) -net [$net getName]
+    puts [format "%s: %s on the net of %s, %.3f ns on global routes" $stage $cts(wide_rule) [iterm_name $driver] $slew]
+    return 1
 }

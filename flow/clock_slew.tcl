@@ -14,6 +14,15 @@ set cts(tree_slew)              0.11
 set cts(slew_tree_options)      [list -sink_clustering_max_diameter 150]
 
 # ==================================================================
+# clk_axi root wire
+# ==================================================================
+# The balance cells at the clk_axi port are weak, and the last of them drove the whole wire to the
+# root buffer (run 048: 0.690 ns at clkbuf_0_clk_axi/A, 870 um away). Buffers go along that wire first,
+# the nearest beside the port, so that the balance cells drive a short net.
+set cts(root_buffer)            sg13g2_buf_16
+set cts(root_spacing)           300.0
+
+# ==================================================================
 # Macro clock pins
 # ==================================================================
 # Each macro's buffer is first hung and measured on the eight candidate nets nearest its target
@@ -30,6 +39,14 @@ set cts(max_fanout)             8
 # within 0.92 to 1.2 times the routed extraction, so 0.12 ns leaves the limit for nearly every net.
 set cts(net_slew)               0.12
 set cts(slew_passes)            3
+# Where the driver can grow no further and the net reads over cts(wide_slew), the net routes at double
+# width and spacing (widen_clock_net). The upper nets span the core: a buf_16 with three loads 560 to
+# 960 um away reached 0.465 ns at one of them once routed round the macro column (run 048,
+# clknet_2_0__f_clk_core). Cells added on such nets moved the latest register by 0.21 ns at the tree
+# stage, as buffers in series and as copies of the driver alike, and holding the tree builder to 300 um
+# between its cells made the tree 1.0 ns later, all beyond what the 2.7 ns insertion limit leaves.
+set cts(wide_slew)              0.25
+set cts(wide_rule)              clock_wide
 set cts(slew_sizes) {
     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}

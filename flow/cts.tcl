@@ -261,6 +261,39 @@ proc take_out {name} {
 }
 
 set port_net [[[block] findBTerm $cts(axi_clock)] getNet]
+
+# Repeaters from the root buffer back to the port, each inserted on the port's net, so that the last
+# one stands beside the port.
+if {[info exists cts(root_spacing)]} {
+    set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} { fail "cts: $cts(axi_clock) drives [llength $loads] pins, not one root buffer" }
+    set port_box [[[block] findBTerm $cts(axi_clock)] getBBox]
+    set root_box [[[lindex $loads 0] getInst] getBBox]
+    set from_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0}]
+    set from_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0}]
+    set to_x [expr {double([$root_box xMin])}]
+    set to_y [expr {double([$root_box yMin])}]
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set count [expr {max(1, int(ceil($length / [dbu $cts(root_spacing)])))}]
+    set core [[block] getCoreArea]
+    for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+        # Along the wire, x first and then y, from a point just inside the core
+        set along [expr {$index * $length / $count}]
+        set step_x [expr {min($along, abs($to_x - $from_x))}]
+        set x [expr {$from_x + ($to_x >= $from_x ? 1 : -1) * $step_x}]
+        set y [expr {$from_y + ($to_y >= $from_y ? 1 : -1) * ($along - $step_x)}]
+        set x [expr {min(max($x, [$core xMin] + [dbu 10.0]), [$core xMax] - [dbu 10.0])}]
+        set y [expr {min(max($y, [$core yMin] + [dbu 10.0]), [$core yMax] - [dbu 10.0])}]
+        set repeater [insert_buffer -net [$port_net getName] -buffer_cell $cts(root_buffer) \
+            -location [list [expr {$x / [dbu 1.0]}] [expr {$y / [dbu 1.0]}]] \
+            -buffer_name $cts(axi_clock)_root_$index -net_name $cts(axi_clock)_root_$index]
+        set_dont_touch $repeater
+    }
+    estimate_parasitics -placement
+    puts [format "cts: %d %s along the %.0f um from the %s port to its root" $count $cts(root_buffer) \
+        [expr {$length / [dbu 1.0]}] $cts(axi_clock)]
+}
+
 set added {}
 set cells {}
 foreach kind $cts(balance_cells) {

@@ -13,20 +13,19 @@ source flow/clock_slew.tcl
 # ==================================================================
 # The core is sized from one measured cell area and the stage at which it was measured: the synthesized
 # cell area (macros left out), which the floorplan stage prints, or the placed or routed one.
-# Both levels share the outline, and the grade routes about 1.1 points fuller (run 047: 2,152,532 um2
-# at 53.24% against 2,100,496 um2 at 52.25% on one core), so both cannot lie within half a point of
-# 53%. The core follows the 133 MHz level and aims it at 52.65%, below the middle, so that the grade
-# lies as near the band as the 133 MHz level allows. The area is the 133 MHz level's placed area with
-# the three product stages of commit eded45b (run 048, 2,086,409 um2).
+# Both levels share the outline, and the 145 MHz level routes about 0.8 points fuller (run 048:
+# 2,205,093 um2 at 53.17% against 2,164,723 um2 at 52.42% on one core), so both cannot lie near the
+# middle of 53% within half a point. The core follows the 133 MHz level and aims it at the middle. The
+# area is the 133 MHz level's placed area with the three product stages of commit eded45b (2,086,409
+# um2, run 048).
 set floorplan(cell_area)        2086409
 set floorplan(cell_area_stage)  placed
-# Routed cell area over the measured one. From placement, the tree, the repairs and the spare groups
-# added 4.19% to the 133 MHz level (run 048, first pass: 2,019,273 um2 placed, 2,103,944 um2 after
-# the last repair). From synthesis the scan swap adds 16.3 um2 to each register (12.6% in run 045)
-# and placement repair about 7%, as for release 1.3 (run 028), which gives 1.257 with that step.
-set floorplan(growth)           {plan 1.0 synthesis 1.257 placed 1.0419 routed 1.0}
+# Routed cell area over the measured one. The 133 MHz level routed at 2,164,723 um2 in run 048
+# (1.0375). From synthesis the scan swap adds 16.3 um2 to each register (12.6% in run 045) and
+# placement repair about 7%, as for release 1.3 (run 028), which gives 1.257 with that step.
+set floorplan(growth)           {plan 1.0 synthesis 1.257 placed 1.0375 routed 1.0}
 set floorplan(aspect)           1.5
-set outline(aim)                52.65
+set outline(aim)                53.0
 set floorplan(macro_size)       {784.48 118.78}
 # The 145 MHz level takes its outline and pins from this DEF of the floorplan.
 set floorplan(write_def)        1
