@@ -87,7 +87,7 @@ equiv_job = \
 # $(call equiv_run,NAME,FOLDER,EXPECT[,RECORD])
 equiv_run = \
 	python3 $(EQUIV_SCRIPT) run $(2) $(TOP).job.yaml --name $(1) --expect $(3) \
-	    --timeout $(EQUIV_TIMEOUT) $(if $(4),--record $(4))
+	    --timeout $(EQUIV_TIMEOUT) $(if $(4),--record $(4)) --database $(PLACED_DB)
 
 # ==================================================================
 # Whole check

@@ -137,7 +137,7 @@ def run_check(arguments):
 
     if arguments.expect == "equivalent":
         if status == 0 and verdict == "EQUIVALENT":
-            print(f"{name}: PASS, {summary}, the placed netlist equals the RTL")
+            print(f"{name}: PASS, {summary}, the netlist of {arguments.database} equals the RTL")
             return
         fail(name, f"{summary}: {why}")
 
@@ -175,6 +175,7 @@ def main():
     run.add_argument("--expect", choices=["equivalent", "different"], required=True)
     run.add_argument("--timeout", type=float, default=900)
     run.add_argument("--record", type=pathlib.Path)
+    run.add_argument("--database", default="the placed database")
 
     arguments = parser.parse_args()
     if arguments.command == "job":
