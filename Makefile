@@ -1015,7 +1015,7 @@ SIGNOFF_OPTIONS ?=
 signoff-exact: build-exact
 	@mkdir -p $(SIGNOFF_FAILED)
 	signoff run signoff/$(TOP)_exact.toml $(SIGNOFF_OPTIONS) || touch $(SIGNOFF_FAILED)/exact
-	$(EXACT_CHECKS) $(LAYOUT_CHECKS) spare-check spare-check-bad || touch $(SIGNOFF_FAILED)/exact
+	$(EXACT_CHECKS) $(LAYOUT_CHECKS) spare-check spare-check-bad equiv-final equiv-final-bad || touch $(SIGNOFF_FAILED)/exact
 	$(EXACT_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)/exact
 
 # The frozen start and the footprint of the 145 MHz level are the 133 MHz level's. Its sign-off waits
@@ -1023,7 +1023,7 @@ signoff-exact: build-exact
 signoff-145exact: build-145exact build-exact signoff-exact
 	@mkdir -p $(SIGNOFF_FAILED)
 	signoff run signoff/$(TOP)_145_exact.toml $(SIGNOFF_OPTIONS) || touch $(SIGNOFF_FAILED)/145exact
-	$(G145EXACT_CHECKS) $(LAYOUT_CHECKS) spare-check spare-check-bad || touch $(SIGNOFF_FAILED)/145exact
+	$(G145EXACT_CHECKS) $(LAYOUT_CHECKS) spare-check spare-check-bad equiv-final equiv-final-bad || touch $(SIGNOFF_FAILED)/145exact
 	$(G145EXACT_CHECKS) CHECK_STAGE=final $(NETLIST_CHECKS) || touch $(SIGNOFF_FAILED)/145exact
 
 # ------------------------------------------------------------------
@@ -1093,6 +1093,16 @@ equiv:
 # check must find a difference.
 equiv-bad:
 	@$(call equiv_check,$@,$(EQUIV_BAD),--break $(EQUIV_BREAK) --record $(EQUIV_BAD)/changed,different,$(EQUIV_BAD)/changed)
+
+# The same check on the final netlist of the routed database, with its bad case. It stands in for
+# sign-off's equiv group where that group leaves the clone stage's copies unpaired (signoff/pending).
+.PHONY: equiv-final equiv-final-bad
+equiv-final equiv-final-bad: PLACED_DB := $(FLOW)/11_eco.odb
+equiv-final:
+	@$(call equiv_check,$@,$(EQUIV_DIR)/final,,equivalent)
+
+equiv-final-bad:
+	@$(call equiv_check,$@,$(EQUIV_DIR)/final_bad,--break $(EQUIV_BREAK) --record $(EQUIV_DIR)/final_bad/changed,different,$(EQUIV_DIR)/final_bad/changed)
 
 # ==================================================================
 # Housekeeping
