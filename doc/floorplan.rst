@@ -832,83 +832,38 @@ synthesis  1.257   the scan swap adds 16.3 um2 to each register
                    (12.6%) and placement repair about 7%, as for
                    release 1.3 (run 028), and then the placed step
                    (run 045)
-placed     1.0419  the tree, the repairs and the spare groups add 4.19%
-                   to the 133 MHz level (run 048, first pass:
-                   2,019,273 um2 placed, 2,103,944 um2 after the last
-                   repair)
+placed     1.0375  the 133 MHz level's routed cell area in run 048 over
+                   the placed area that sized its core (2,164,723 um2
+                   over 2,086,409 um2)
 routed     1.0
 ========== ======= ===================================================
 
-The aim is 52.65%, below the 53% of ``floorplan(utilization)``, because
-the two levels share the outline and the grade routes about one point
-fuller. In run 047 the grade routed 2,152,532 um2 at 53.24% and the
-133 MHz level 2,100,496 um2 at 52.25% on one core, and placement alone
-moved the 133 MHz level's area by 0.9% between the two passes of that
-run. Both levels cannot therefore be held within half a point of 53% on
-one core. The outline follows the 133 MHz level, so that this level stays
-within the band, and the aim lies below the middle, so that the grade
-comes as near the band as the 133 MHz level allows. The layouts that
-measured the areas are given in the table below, with the area and aim
-that sized each core (runs 046 to 048).
-
-===== ====== ========================== ======= ==================== ============ ============
-Run   Pass   Sized from                 Aim     Core                 133 MHz      145 MHz
-                                                                     routed       routed
-===== ====== ========================== ======= ==================== ============ ============
-046   first  1,710,006 um2 synthesized  53.0%   2,816.16 x 1,878.66  51.96%       53.38%
-             (growth 1.257)
-046   second 2,096,891 um2, 133 MHz     52.6%   2,799.84 x 1,867.32  52.96%       stopped after
-             routed in run 046's first                                            the tree
-             pass
-047   first  2,116,724 um2, 133 MHz     52.6%   2,809.92 x 1,874.88  52.25%,      53.24%,
-             routed in run 046's                                     2,100,496    2,152,532
-             second pass                                             um2          um2
-047   second 2,152,532 um2, 145 MHz     53.42%  2,806.56 x 1,871.10  52.36%,      stopped after
-             routed in run 047                                       2,097,521    placement
-                                                                     um2          (52.44%)
-048   first  2,097,521 um2, 133 MHz     52.65%  2,798.88 x 1,867.32  52.74%,      54.36%,
-             routed in run 047's                                     2,103,944    2,188,613
-             second pass                                             um2          um2, setup
-                                                                                  -0.148 ns
-048   final  2,086,409 um2, 133 MHz     52.65%  2,837.76 x 1,893.78  52.42%,      53.17%,
-             placed in run 048 with                                  2,164,723    2,205,093
-             three product stages                                    um2          um2
-             (growth 1.0419)
-===== ====== ========================== ======= ==================== ============ ============
-
-In the first pass of run 048 the grade's products, then in two stages,
-ended at -0.148 ns after the last repair. The coverage unit now spreads
-them over three stages (commit eded45b), and the 133 MHz level with
-these stages placed 2,086,409 um2 on that core (52.40%). The setting
-takes this area at the stage ``placed``, so the rule gives a routed
-cell area of 2,173,830 um2. The netlist holds 116,641 cells of
-1,743,132 um2 at 133 MHz and 121,326 cells of 1,778,586 um2 at 145 MHz.
-The outline of the sign-off layouts (run 048, final pass) is given in
-the table below, as the floorplan writes it
-(``build/exact/flow/1_floorplan.def``).
+The setting takes the 133 MHz level's placed area of run 048, 2,086,409
+um2, with the aim of 53.0%. The outline that the rule gives is in the
+table below, as the floorplan writes it (``build/exact/flow/1_floorplan.def``,
+run 049).
 
 ==================== ======================= ==================================
 Figure               Value                   Derivation
 ==================== ======================= ==================================
-core width           2,837.76                5,912 sites of 0.48
-core height          1,893.78                501 rows of 3.78
-core area            5,374,093 um2           (2,086,409 x 1.0419 + 652,264)
-                                             / 0.5265 = 5,367,699, rounded up
-die                  2,857.92 x 1,916.46     core and the margins of section 1
-die area             5,477,089 um2
-utilization          52.59%                  at 2,173,830 um2 routed
+core width           2,823.36                5,882 sites of 0.48
+core height          1,886.22                499 rows of 3.78
+core area            5,325,478 um2           (2,086,409 x 1.0375 + 652,264)
+                                             / 0.53 = 5,314,930, rounded up
+die                  2,843.52 x 1,908.90     core and the margins of section 1
+die area             5,427,995 um2
 ==================== ======================= ==================================
 
 ``floorplan(utilization)`` stays 53.0, and the floorplan check holds the
 routed layout of each level to it within half a point
 (``make exact-floorplan-check-final`` and
-``make g145exact-floorplan-check-final``). In run 048 the grade routed
-139,199 cells of 2,205,093 um2 at 53.17%, inside the band. The 133 MHz
-level routed 135,647 cells of 2,164,723 um2 at 52.42%, 0.08 points below
-the band, because its cells grew by 3.75% from placement against the
-4.19% of the first pass. Its floorplan check therefore fails, and the
-miss is held as pending in ``signoff/pending``
-(``floorplan_exact_utilization``).
+``make g145exact-floorplan-check-final``). Both levels share the outline,
+and the 145 MHz level routes about one point fuller than the 133 MHz
+level on it, so the two cannot both lie near the middle of the band. The
+outline follows the 133 MHz level, which the statement of work asks for.
+In run 049 the 133 MHz level routed 133,738 cells of 2,148,195 um2 at
+52.59%, and the 145 MHz level 141,138 cells of 2,207,927 um2 at 53.71%,
+outside the band (``signoff/pending``).
 
 When the design changes, ``floorplan(cell_area)`` takes the new measured
 area with its stage, and both levels are run again from the floorplan.
@@ -1000,13 +955,21 @@ clock tree slew              0.15 ns          0.11 ns, leaf clusters  leaves bui
                                               within 150 um, tree     0.170 ns once routed
                                               nets held to 0.12 ns
                                               on global routes
+clk_axi root wire            the port drives  a sg13g2_buf_16 every   the balance cell beside the port
+                             it through the   300 um from the port    drove the 870 um wire at 0.690 ns
+                             balance cells    to the root buffer      (run 048)
+upper clock nets             default rule     double width and        a buf_16 drove 0.465 ns into a
+                                              spacing where the net   load 960 um away (run 048); an
+                                              reads over 0.25 ns on   added cell made the latest
+                                              global routes and its   register 0.2 ns later at the
+                                              driver cannot grow      tree stage
 macro clock buffer trials    none             8 nets at both levels   each buffer is hung on the
                                                                       nets nearest its target arrival
                                                                       and the passes start from the
                                                                       best
-setup margin, global-route   0.0 ns           0.10 ns at 133 MHz,     the 133 MHz level's stage-4
-repair                                        0.0 ns at 145 MHz       paths lost 0.145 ns to detailed
-                                                                      routing (run 047)
+setup margin, global-route   0.0 ns           0.10 ns at 133 MHz,     the product paths lost up to
+repair                                        0.15 ns at 145 MHz      0.15 ns to detailed routing
+                                                                      (runs 047 and 048)
 ============================ ================ ======================= =============================
 
 The 145 MHz level adds the grade's settings of sections 17.4 and 18.1.

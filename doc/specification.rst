@@ -1448,14 +1448,13 @@ the slow corner.
 13.3 Whole runs
 ---------------
 
-``make signoff`` builds and signs off the seven releases from a clean
-checkout: releases 1.0 to 1.4 in one chain and the grade with release 2.1
-beside it, three releases at a time (``SIGNOFF_JOBS``). The two levels of
-section 15 run beside them. It stops at its
-start when the build folder's disk has less room than a whole run was
-measured to need (``SIGNOFF_DISK_GB``), because a run that fills the disk
-fails part way, and a run that fails for want of disk or time is a failed
-run, not a pass of its parts.
+``make signoff`` builds and signs off the two levels of section 15 from
+a clean checkout, the 145 MHz level's sign-off after the 133 MHz level's.
+The releases keep their own targets outside it. It stops at its start
+when the build folder's disk has less room than a whole run was measured
+to need (``SIGNOFF_DISK_GB``), because a run that fills the disk fails
+part way, and a run that fails for want of disk or time is a failed run,
+not a pass of its parts.
 
 14 Pixel codes of releases 1.0 to 2.1
 =====================================
@@ -1611,18 +1610,19 @@ Patch                       Change
 =========================== ==================================================================
 
 ``make build-exact`` and ``make build-145exact`` lay both levels out, and
-``make signoff`` signs them off beside the releases.
+``make signoff`` builds and signs off the two levels alone.
 
 15.2 Outline
 ------------
 
 The exact coverage units set the size, so neither the outline of release
 1.3 nor the die bound of 3,250,000 um2 applies. The outline is derived in
-the floorplan document, section 20, from the 133 MHz level's routed cell
-area with a 3:2 aspect, aimed at 52.65%, within half a point of 53%. The
-145 MHz level takes the die, core and pins of the 133 MHz level, so that
-both drop into the same chip floorplan. Its routed area is about 2.5%
-larger, so on the shared core it lies above that half point.
+the floorplan document, section 20, from the 133 MHz level's cell area
+with a 3:2 aspect, aimed at 53%, within half a point of which the 133 MHz
+level must route. The 145 MHz level takes the die, core and pins of the
+133 MHz level, so that both drop into the same chip floorplan. Its routed
+area is about 2.5% larger, so on the shared core it lies above that half
+point.
 
 15.3 Coverage pipeline
 ----------------------

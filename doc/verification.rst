@@ -604,64 +604,9 @@ covered by the deliberate changes of the testbench document, section
 5.3 Continuous integration time
 -------------------------------
 
-``make ci`` runs the model's self-test and the vector check, makes the
-grade's copy, and then runs the sign-off groups of the releases beside the
-flows and their checks, eight jobs at a time. The jobs are the following:
-
-- release 1.0's groups, release 1.1's with release 1.2's lock and design
-  groups after them, and release 1.3's with release 1.4's lock and design
-  groups after them,
-- release 2.0's lock, design and bench groups, and release 2.1's lock and
-  design groups,
-- the flow through placement with its checks,
-- the grade's flow through placement with the floorplan check and its bad
-  case, the equivalence check of the placed netlist and the early
-  sign-off, once at revision 0.1.3 and once at 0.1.4 (``GRADE=145pdk``,
-  in ``build/g145_pdk``).
-
-The runs up to 0b03e59 took four jobs at a time. The aim is 20 minutes.
-The measured times are given in the table below, each from ``.ci/run`` on
-a clean clone with an empty ``HOME``.
-
-=================== ====================== ===================================================
-Commit              Time                   Conditions
-=================== ====================== ===================================================
-a14df36             6 min 35 s             three releases, their groups one after another
-c1ee738             9 min 37 s             four releases in parallel, beside a whole sign-off
-                                           run of release 1.3 on the same machine
-5926aeb             9 min 39 s             four releases in parallel, beside ``make signoff``
-                                           from a clean checkout on the same machine
-00465e3             7 min 27 s             four releases in parallel, no other run on the
-                                           machine
-0b03e59             10 min 11 s            four releases and the 145 MHz grade (its lock,
-                                           design and bench groups and its flow through
-                                           placement with the floorplan, equivalence and
-                                           early checks) in parallel, beside ``make
-                                           signoff`` from a clean checkout and the kit's
-                                           extra DRC rules on the same machine
-69f258d             13 min 47 s            six releases and the grade's flow at both
-                                           revisions, eight jobs at a time, beside a
-                                           whole sign-off run of release 2.1 and a
-                                           power run on the same machine
-7aff811             13 min 54 s            as 69f258d, beside ``make signoff`` from a
-                                           clean checkout, the release run of release
-                                           2.1 and the kit's extra DRC rules
-ebb646d             11 min 34 s            as 69f258d, no other run on the machine
-4692425             11 min 24 s            seven releases, release 1.4's lock and design
-                                           groups after release 1.3's groups, beside the
-                                           own checks of release 1.4 on the same machine
-d2e8919             11 min 35 s            as 4692425, no other run on the machine
-f2ddc27             6 min 47 s             as 4692425, no other run, on a new machine of
-                                           the same kind (15 cores, 47 GB)
-494b2b6             6 min 28 s             as f2ddc27
-33a0fcd             6 min 19 s             as f2ddc27
-=================== ====================== ===================================================
-
-The times of c1ee738, 5926aeb and 0b03e59 are upper bounds, because
-other runs shared the machine's 15 cores for the length of the job. The
-first clean-clone run of the grade's CI (commit 8cdc731) failed, because
-its sign-off groups and its flow made the grade's copy at once and raced
-on one stamp. The copy is now made before the jobs start.
+The releases' sign-off groups and flows ran in ``make ci`` up to commit
+db9af8a, in 6 to 14 minutes on a clean clone. ``make ci`` now covers the
+two levels with exact pixel codes alone (section 10.6).
 
 6 Release 2.0, the 145 MHz grade
 ================================
@@ -800,10 +745,8 @@ on release 2.1's layout (section 8).
 7.5 Continuous integration
 --------------------------
 
-``make ci`` adds release 2.1's lock and design groups
-(``ci-signoff-g145pdk``) and the grade's flow at 0.1.4 through placement
-with its checks (``ci-flow-g145pdk``), as section 5.3 gives with the
-measured time.
+Release 2.1's lock and design groups and the grade's flow at 0.1.4 ran in
+``make ci`` up to commit db9af8a (section 5.3).
 
 8 Release 1.4
 =============
@@ -862,15 +805,15 @@ every release within 2.9 ps.
 8.2 Continuous integration
 --------------------------
 
-``make ci`` adds release 1.4's lock and design groups after release 1.3's
-groups, in the same job, because both read release 1.3's patched copy. Its
-time is given in section 5.3.
+Release 1.4's lock and design groups ran in ``make ci`` up to commit
+db9af8a (section 5.3).
 
 8.3 Whole run
 -------------
 
-``make signoff`` builds and signs off the seven releases three at a time.
-From a clean checkout of ae7e1b6 it took 179 minutes and 31.8 GB of disk,
+Up to commit db9af8a ``make signoff`` built and signed off the seven
+releases three at a time; it now covers the two levels with exact pixel
+codes alone (section 10.6). From a clean checkout of ae7e1b6 it took 179 minutes and 31.8 GB of disk,
 and every level gave SIGNOFF PASS with its seven DEFs unchanged. Every own
 check and bad case passed but the clock-tree check, whose slew item fails
 on every release, so the run ended ``signoff: FAIL`` (run 041). The target
@@ -938,9 +881,10 @@ fail. On the first case set, of 2,424 trapezoids, 1,771 of 18,368 pixels
 differed by up to 3 codes, the same pixels in the model and in all three
 RTL copies (run 043). ``make coverage-exact-formula`` shows that the
 testbench reads the buffers right. The area sum was seen to fail on a
-first set of directed cases whose edges crossed. None of the targets runs
-in CI, and ``make signoff`` runs ``coverage-exact`` and
-``coverage-exact-formula`` beside the releases.
+first set of directed cases whose edges crossed. ``make ci`` runs
+``coverage-exact``, and ``make signoff`` runs it beside the two levels with
+``coverage-exact-released`` as its bad case, which must fail (section
+10.6).
 
 10 Levels with exact pixel codes
 ================================
@@ -1077,3 +1021,36 @@ passed 235,750 pixels with a latency of 9 cycles. Every one of the 256 codes was
 a half step, 3,519 just below and 2,591 just above, and the piecewise
 reference agreed on 227,567 pixels. The copy without the half step failed
 on 86,801 pixels. Verilator draws other random pixels from the same seed.
+
+10.6 Continuous integration and sign-off
+----------------------------------------
+
+``make ci`` covers the two levels with exact pixel codes. It makes both
+patched copies of the sources first, because several jobs read them, and
+then runs the jobs below, eight at a time:
+
+- the levels' model self-test and vector check, ``make coverage-exact``,
+  and the coverage unit testbench with its bad copy,
+- sign-off's lock, design, bench, coverage and mutants groups of each
+  level, on 4 cores each,
+- each level's synthesis and flow through detailed placement, with the
+  floorplan check and its bad case, the equivalence check of the placed
+  netlist against the RTL and its bad case, the early sign-off on the
+  placed DEF, and the scan-shift and four-state simulations of the placed
+  netlist with their bad cases. The 145 MHz level's flow goes on once the
+  133 MHz level's floorplan stands, because it takes that outline and
+  those pins.
+
+The equivalence check copies the inner stages that the flow's synthesis
+writes beside its netlist (``tools/README.rst`` section 4.1). On the
+133 MHz level of run 048 the check proved the placed netlist equal to the
+RTL in 36 s once the stages were there.
+
+``make signoff`` builds both levels from RTL to GDS with the hand-off
+views, signs each off with its own checks (floorplan, clock tree, views,
+spare groups, scan shift and four-state, each beside its bad case), and
+runs ``coverage-exact`` and the coverage unit testbench with its bad copy
+beside them. ``coverage-exact-released`` must fail there. The 145 MHz
+level's sign-off run waits for the 133 MHz level's, so that the two never
+share the memory. ``SIGNOFF_OPTIONS=--record`` has both runs write their
+figures to ``runs/signoff.csv``.
