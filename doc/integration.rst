@@ -924,3 +924,48 @@ branches below the clock gates and at four macro clock pins reaches 0.357
 ns at the slow corner, above the 150 ps that the tree is built to (run
 040). The models and SPEF carry these slews, and the chip needs no
 action for them.
+
+18 Levels with exact pixel codes
+================================
+
+The levels ``kasolite_ras_exact`` (133 MHz) and ``kasolite_ras_145_exact``
+(145 MHz) replace the releases wherever the chip needs the exact pixel
+codes. Both have release 1.3's ports, function and register map, and
+both share one outline, pins and pin order, so either drops into the same
+chip floorplan. The outline differs from the releases': the die is
+2,843.52 x 1,908.90 um and the core 2,823.36 x 1,886.22 um (run 049).
+
+18.1 Views
+----------
+
+``make signoff`` (or ``make build-exact build-145exact``) writes the
+views of section 2 into ``build/exact/flow/views/`` and
+``build/g145exact/flow/views/``, with the GDS in each level's
+``flow/final/``. Both levels are timed against revision 0.1.4 of the cell
+library, and their SPEF and models take the technology LEF's cut
+resistance, as release 2.1's do (section 16).
+
+18.2 Clocks
+-----------
+
+The trees of the 133 MHz level are given in the table below, in ns from
+the clock pin, for both modes alike (clock-tree check of run 049). The
+port registers of the neighbours follow the mean arrival, as in
+section 4.
+
+======== ====== ====== ======= ======= ======= ======= =============
+Clock    Corner Sinks  Mean    First   Last    Skew    Macro pins
+======== ====== ====== ======= ======= ======= ======= =============
+clk_core slow   14,150 2.127   1.771   2.304   0.533   1.771-2.052
+clk_core typ    14,150 1.368   1.138   1.527   0.389   1.138-1.300
+clk_core fast   14,150 0.936   0.780   1.081   0.301   0.780-0.880
+clk_axi  slow   179    2.147   2.073   2.174   0.101
+clk_axi  typ    179    1.392   1.343   1.410   0.067
+clk_axi  fast   179    0.959   0.923   0.978   0.055
+======== ====== ====== ======= ======= ======= ======= =============
+
+The slew at 29 pins of the clk_core tree reaches 0.285 ns at the slow
+corner, above the 150 ps that the tree is built to. The models and SPEF
+carry these slews, and the chip needs no action for them. The 145 MHz
+level is not signed off in run 049 (README), so its views are not given
+here as a hand-off.
