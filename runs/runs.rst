@@ -128,6 +128,11 @@ Run   Commit or state           Stage reached WNS (ns) TNS    Hold     Overflow 
       level                     (equiv)                                                   um2
 048   0cc59f1, 145 MHz exact    sign-off      +0.090   0      +0.092   -            0     2,205,093    53.17%
       level                     PASS                                                      um2
+049   82e26bd, 133 MHz exact    sign-off FAIL +0.135   0      +0.087   -            0     2,148,195    52.59%
+      level, make signoff       (equiv)                                                   um2
+049   82e26bd, 145 MHz exact    sign-off FAIL -0.653   -35.91 +0.071   -            0     2,207,927    53.71%
+      level, make signoff       (slack,                                                   um2
+                                electrical)
 ===== ========================= ============= ======== ====== ======== ============ ===== ============ ======
 
 Run 000 gives the estimate of synthesis and the cell area before the scan
@@ -184,4 +189,5 @@ Runs 045 to 048 build the levels ``kasolite_ras_exact`` and
 046 and 047 the first layouts on one outline (flow figures after the last
 repair), and run 048 the sign-off layouts and their whole sign-off runs,
 whose rows give sign-off's slack.
-
+Run 049 is the first ``make signoff`` of the two levels alone, from a
+clean checkout of 82e26bd, whose rows give sign-off's slack.

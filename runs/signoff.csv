@@ -34,19 +34,19 @@ kasolite_ras_145,wire_length_um,3.74094e+06
 kasolite_ras_145_exact,beam_latency_spread,0
 kasolite_ras_145_exact,bench_beam_latency,9
 kasolite_ras_145_exact,bench_render_cycles,1645
-kasolite_ras_145_exact,cell_area_um2,2.20509e+06
-kasolite_ras_145_exact,core_area_um2,5.37409e+06
-kasolite_ras_145_exact,die_area_um2,5.47709e+06
+kasolite_ras_145_exact,cell_area_um2,2.20793e+06
+kasolite_ras_145_exact,core_area_um2,5.32548e+06
+kasolite_ras_145_exact,die_area_um2,5.428e+06
 kasolite_ras_145_exact,excepted_endpoints,12
 kasolite_ras_145_exact,exceptions,8
-kasolite_ras_145_exact,hold_slack_ns,0.092208
+kasolite_ras_145_exact,hold_slack_ns,0.070553
 kasolite_ras_145_exact,max_delays_ns,46.9
 kasolite_ras_145_exact,period_ns,6.9
-kasolite_ras_145_exact,power_mw,115.651
-kasolite_ras_145_exact,setup_slack_ns,0.089909
+kasolite_ras_145_exact,power_mw,114.668
+kasolite_ras_145_exact,setup_slack_ns,-0.653493
 kasolite_ras_145_exact,synth_cells,121326
-kasolite_ras_145_exact,timed_endpoints,72941
-kasolite_ras_145_exact,wire_length_um,8.42724e+06
+kasolite_ras_145_exact,timed_endpoints,73041
+kasolite_ras_145_exact,wire_length_um,8.38204e+06
 kasolite_ras_145_pdk,beam_latency_spread,0
 kasolite_ras_145_pdk,bench_beam_latency,9
 kasolite_ras_145_pdk,bench_render_cycles,1648
@@ -82,19 +82,19 @@ kasolite_ras_eco,wire_length_um,3.85045e+06
 kasolite_ras_exact,beam_latency_spread,0
 kasolite_ras_exact,bench_beam_latency,9
 kasolite_ras_exact,bench_render_cycles,1645
-kasolite_ras_exact,cell_area_um2,2.16472e+06
-kasolite_ras_exact,core_area_um2,5.37409e+06
-kasolite_ras_exact,die_area_um2,5.47709e+06
+kasolite_ras_exact,cell_area_um2,2.1482e+06
+kasolite_ras_exact,core_area_um2,5.32548e+06
+kasolite_ras_exact,die_area_um2,5.428e+06
 kasolite_ras_exact,excepted_endpoints,12
 kasolite_ras_exact,exceptions,8
-kasolite_ras_exact,hold_slack_ns,0.088096
+kasolite_ras_exact,hold_slack_ns,0.086515
 kasolite_ras_exact,max_delays_ns,47.52
 kasolite_ras_exact,period_ns,7.52
-kasolite_ras_exact,power_mw,104.447
-kasolite_ras_exact,setup_slack_ns,0.107817
+kasolite_ras_exact,power_mw,104.724
+kasolite_ras_exact,setup_slack_ns,0.13459
 kasolite_ras_exact,synth_cells,116641
-kasolite_ras_exact,timed_endpoints,72980
-kasolite_ras_exact,wire_length_um,8.10985e+06
+kasolite_ras_exact,timed_endpoints,72895
+kasolite_ras_exact,wire_length_um,8.12935e+06
 kasolite_ras_metal_eco,beam_latency_spread,0
 kasolite_ras_metal_eco,bench_beam_latency,9
 kasolite_ras_metal_eco,bench_render_cycles,1648
