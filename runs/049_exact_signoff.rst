@@ -182,10 +182,11 @@ double-width rule, run on the same placement, gave -0.636 ns at the tree
 stage and a skew of 0.286 ns, so the rule is not the cause of the setup
 miss. No second layout of the level was made in this run.
 
-In the placed DEF ``axi_awaddr[7]`` already drives a ``sg13g2_nand2_2``
-directly, so the buffer that global placement gives every port was taken
-out before detailed placement. Run 048's layout of the same netlist kept
-it. The routed utilization, 53.71%, lies above 53% within half a point,
+The buffer of ``axi_awaddr[7]`` (``rebuffer293``, a ``sg13g2_buf_1``)
+stands in the databases up to scan stitching and is gone from
+``7_detail_place.odb``, where the port drives a ``sg13g2_nand2_2``
+directly: the setup repair of the detailed-placement stage took it out.
+Run 048's layout of the same netlist kept it. The routed utilization, 53.71%, lies above 53% within half a point,
 as the shared outline made likely.
 
 The own checks on the same layout and final netlist gave the results

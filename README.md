@@ -95,9 +95,9 @@ The items below stand in `signoff/pending` with their figures.
   coverage units' dividers, where run 048's placement on a core 0.9%
   larger had +0.222 ns with the same netlist; the repairs at the tree,
   global route and routed stages did not close it.
-- `kasolite_ras_145_exact:electrical`: the input buffer that global
-  placement gives `axi_awaddr[7]` is gone before detailed placement, so
-  the port meets logic directly.
+- `kasolite_ras_145_exact:electrical`: the setup repair of the
+  detailed-placement stage took out the buffer of `axi_awaddr[7]`, so the
+  port meets logic directly.
 - `floorplan_145exact_utilization`: the 145 MHz level routes at 53.71% on
   the 133 MHz level's outline, outside 53% within half a point.
 - `clock_tree_skew_145exact`: the 145 MHz level's clk_core skew is 0.601
