@@ -1041,6 +1041,11 @@ then runs the jobs below, eight at a time:
   133 MHz level's floorplan stands, because it takes that outline and
   those pins.
 
+On a clean clone of commit ece67c2, with the machine otherwise quiet,
+``make ci`` took 29 minutes, over the aim of 20 minutes, because each
+level's synthesis at the highest effort takes 10 to 18 minutes before its
+flow can start.
+
 The equivalence check copies the inner stages that the flow's synthesis
 writes beside its netlist (``tools/README.rst`` section 4.1). On the
 133 MHz level of run 048 the check proved the placed netlist equal to the

@@ -156,7 +156,7 @@ against the RTL, the early sign-off on the placed DEF, and the
 scan-shift and four-state simulations of the placed netlist, each beside
 its planted-fault counterpart. It also runs the levels' model self-test
 and vector check, `make coverage-exact` and the coverage unit testbench
-with its bad copy (`doc/verification.rst` section 10.6). On a clean clone of commit 96575e8 it took 38 minutes beside run 049's sign-off of the 145 MHz level, over the aim of 20 minutes, because each level's synthesis at the highest effort takes 10 to 18 minutes before its flow can start.
+with its bad copy (`doc/verification.rst` section 10.6). On a clean clone of commit ece67c2, with the machine otherwise quiet, it took 29 minutes (38 minutes for 96575e8 beside a sign-off run), over the aim of 20 minutes, because each level's synthesis at the highest effort takes 10 to 18 minutes before its flow can start.
 
 `make signoff` builds both levels from RTL to GDS with the hand-off views
 (LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC of both
