@@ -563,7 +563,7 @@ coverage-unit-bad: exact-sources
 # Continuous integration
 # ==================================================================
 # The README's test command covers the two levels with exact pixel codes. Each level runs sign-off's
-# lock, design, bench, coverage and mutants groups, and its flow through global placement with the
+# lock, design, bench, coverage and mutants groups, and its flow through detailed placement with the
 # floorplan check, the equivalence check of the placed netlist, the early sign-off, and the scan-shift
 # and four-state simulations of that netlist. Each step stops the run on its first failure.
 CI_FLOW_CHECKS    := synth place floorplan-check floorplan-check-bad equiv equiv-bad early \
@@ -1030,12 +1030,14 @@ signoff-145exact: build-145exact build-exact signoff-exact
 # Whole sign-off
 # ------------------------------------------------------------------
 # The two levels with exact pixel codes are built from RTL and signed off, with every own check, and
-# the pixel-code checks run beside them. The 145 MHz level's sign-off waits for the 133 MHz level's,
-# so that the two runs never share the memory. The run stops at its start where the build folder's
+# the pixel-code checks run beside them, three jobs at a time, so that both builds and the pixel-code
+# checks start at once (with two, run 049's 145 MHz synthesis waited for the pixel-code checks). The
+# 145 MHz level's sign-off waits for the 133 MHz level's, so that the two runs never share the memory. The run stops at its start where the build folder's
 # disk has less room than a whole run was seen to need (SIGNOFF_DISK_GB, README), because a run that
 # fills the disk fails part way. The releases' own targets (signoff-1.0 to signoff-2.1) stay, outside
 # this run and CI.
-# Run 041 used 31.8 GB for the seven releases, and the limit keeps about a tenth more.
+# Run 041 used 31.8 GB for the seven releases, and run 049 19 GB for the two levels. The limit stays
+# at the larger figure with about a tenth more, so that a release target run beside it has room.
 SIGNOFF_DISK_GB ?= 35
 SIGNOFF_LEVELS  := exact 145exact
 
@@ -1066,7 +1068,7 @@ signoff-rtl:
 
 signoff: signoff-disk
 	@rm -rf $(SIGNOFF_FAILED) $(SIGNOFF_FAILED).make
-	$(MAKE) --no-print-directory -k -j2 --output-sync=target \
+	$(MAKE) --no-print-directory -k -j3 --output-sync=target \
 	    $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-rtl || touch $(SIGNOFF_FAILED).make
 	@failed="$$(ls $(SIGNOFF_FAILED) 2> /dev/null | xargs)"; \
 	if [ -n "$$failed" ] || [ -e $(SIGNOFF_FAILED).make ]; then \
